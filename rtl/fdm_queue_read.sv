@@ -1,0 +1,292 @@
+// Read side of a channel queue, on the memory controller's clock. It reads
+// each committed entry from the macros one row per cycle, holds the row on
+// the macro outputs until one of two output banks is free, and offers the
+// banks to the controller. mc_ready goes into one flop only, so the banks
+// form a skid whose pop lags the transfer by a cycle and the output mux skips
+// the entry that was just taken. The read pointer counts delivered entries.
+module fdm_queue_read (
+  input  logic         mclk,
+  input  logic         mclk_rst,
+  input  logic         scan_en,
+
+  // Memory controller port
+  output logic         mc_valid,
+  output logic         mc_first,
+  output logic         mc_last,
+  output logic [127:0] mc_hdr,
+  output logic [255:0] mc_data,
+  input  logic         mc_ready,
+
+  // Crossing to and from the write side
+  output logic [6:0]   read_gray,
+  input  logic [6:0]   write_gray,
+  output logic         flush_req,
+  output logic         flush_ack,
+  input  logic         peer_flush_req,
+  input  logic         peer_flush_ack,
+
+  // Macro read ports
+  output logic         hdr_ren,
+  output logic [5:0]   hdr_raddr,
+  input  logic [127:0] hdr_rdata,
+  output logic         data_ren,
+  output logic [6:0]   data_raddr,
+  input  logic [255:0] data_rdata
+);
+
+  // Synchronizers
+  logic [6:0] write_gray_seen;
+  logic       peer_req_seen;
+  logic       peer_ack_seen;
+
+  fdm_sync #(.WIDTH(7)) u_write_sync (
+    .clk (mclk),
+    .d   (write_gray),
+    .q   (write_gray_seen)
+  );
+
+  fdm_sync #(.WIDTH(2)) u_flush_sync (
+    .clk (mclk),
+    .d   ({peer_flush_req, peer_flush_ack}),
+    .q   ({peer_req_seen, peer_ack_seen})
+  );
+
+  // Flush handshake
+  logic flush_arm;
+  logic zeroed_once;
+  logic zeroed_twice;
+  logic own_zero;
+  logic peer_zero;
+  logic zero;
+  logic clear;
+  logic release_req;
+  logic flushing;
+  logic port_busy;
+
+  assign own_zero = flush_req && peer_ack_seen;
+  assign peer_zero = flush_ack && peer_req_seen;
+  assign zero = own_zero || peer_zero;
+  assign clear = mclk_rst || zero;
+  assign release_req = own_zero && zeroed_twice && !mclk_rst;
+  assign flushing = mclk_rst || flush_arm || flush_req || peer_ack_seen || flush_ack || peer_req_seen;
+
+  // The request is raised from flush_arm, one edge after the reset, so that
+  // the last read pointer move reaches lclk no later than the request.
+  always_ff @(posedge mclk) begin
+    flush_arm <= mclk_rst || (flush_arm && !flush_req);
+    flush_req <= (flush_arm && !peer_ack_seen) || (flush_req && !release_req);
+    flush_ack <= !mclk_rst && peer_req_seen && (flush_ack || !port_busy);
+    zeroed_once <= own_zero;
+    zeroed_twice <= own_zero && zeroed_once;
+  end
+
+  // Output banks and the registered ready
+  logic         ready_seen;
+  logic         shown;
+  logic         taken;
+  logic [1:0]   bank_valid;
+  logic         head;
+  logic [1:0]   kept;
+  logic         front;
+  logic         tail;
+  logic         bank_free;
+  logic         hold;
+  logic         offer;
+  logic         mid_rwd;
+  logic [1:0]   bank_first;
+  logic [1:0]   bank_last;
+  logic [1:0]   bank_rwd;
+  logic         bank0_first;
+  logic         bank1_first;
+  logic         bank0_last;
+  logic         bank1_last;
+  logic         bank0_rwd;
+  logic         bank1_rwd;
+  logic [127:0] bank0_hdr;
+  logic [127:0] bank1_hdr;
+  logic [255:0] bank0_data;
+  logic [255:0] bank1_data;
+
+  always_ff @(posedge mclk) begin
+    ready_seen <= mc_ready;
+    shown <= mc_valid;
+  end
+
+  // The transfer on the last edge is known one cycle late. Its bank stays
+  // valid until the next edge, so the front moves past it at once.
+  assign taken = shown && ready_seen;
+  assign kept = bank_valid & ~({1'b0, taken && !head} | {taken && head, 1'b0});
+  assign front = head ^ taken;
+  assign tail = front ^ kept[front];
+  assign bank_free = !(kept[0] && kept[1]);
+  assign hold = shown && !ready_seen;
+
+  // During a flush only a transfer already offered, or beat 1 of a line whose
+  // beat 0 went out, is offered.
+  assign offer = kept[front] && (hold || !flushing || !bank_first[front]);
+  assign mc_valid = !mclk_rst && offer;
+  assign mc_first = kept[front] && bank_first[front];
+  assign mc_last = kept[front] && bank_last[front];
+  assign mc_hdr = front ? bank1_hdr : bank0_hdr;
+  assign mc_data = ({256{!front && bank_rwd[0]}} & bank0_data) | ({256{front && bank_rwd[1]}} & bank1_data);
+
+  assign port_busy = mc_valid || mid_rwd;
+
+  // Macro output stage
+  logic       row_valid;
+  logic       row_second;
+  logic [5:0] row_entry;
+  logic       row_rwd;
+  logic       row_move;
+  logic       need_second;
+  logic       read_first;
+  logic       read_second;
+  logic [6:0] fetch_ptr;
+  logic [6:0] fetch_gray;
+  logic       committed;
+
+  assign row_rwd = hdr_rdata[3:0] == fdm_pkg::FMT_M2S_RWD;
+  assign row_move = row_valid && bank_free;
+  assign need_second = row_valid && !row_second && row_rwd;
+  assign fetch_gray = fetch_ptr ^ (fetch_ptr >> 1);
+  assign committed = fetch_gray != write_gray_seen;
+  assign read_second = need_second && row_move;
+  assign read_first = !need_second && (!row_valid || row_move) && committed && !flushing;
+
+  assign hdr_ren = read_first;
+  assign hdr_raddr = fetch_ptr[5:0];
+  assign data_ren = read_first || read_second;
+  assign data_raddr = read_second ? {row_entry, 1'b1} : {fetch_ptr[5:0], 1'b0};
+
+  always_ff @(posedge mclk) begin
+    if (clear) begin
+      row_valid <= 1'b0;
+    end else begin
+      row_valid <= read_first || read_second || (row_valid && !row_move);
+    end
+  end
+
+  always_ff @(posedge mclk) begin
+    if (read_first || read_second) begin
+      row_second <= read_second;
+    end
+    if (read_first) begin
+      row_entry <= fetch_ptr[5:0];
+    end
+  end
+
+  always_ff @(posedge mclk) begin
+    if (zero) begin
+      fetch_ptr <= '0;
+    end else begin
+      fetch_ptr <= fetch_ptr + {6'd0, read_first};
+    end
+  end
+
+  // Bank control
+  always_ff @(posedge mclk) begin
+    if (clear) begin
+      bank_valid <= '0;
+      head <= 1'b0;
+      mid_rwd <= 1'b0;
+    end else begin
+      bank_valid <= kept | ({1'b0, row_move && !tail} | {row_move && tail, 1'b0});
+      head <= front;
+      mid_rwd <= (mc_valid && mc_first && !mc_last) || (mid_rwd && !(taken && bank_last[head]));
+    end
+  end
+
+  // Bank registers load through their own clock gates
+  logic [1:0] hdr_load;
+  logic [1:0] data_load;
+  logic [1:0] hdr_clk;
+  logic [1:0] data_clk;
+
+  assign hdr_load = {row_move && tail, row_move && !tail};
+  assign data_load = hdr_load & {2{row_rwd}};
+
+  fdm_clock_gate u_hdr_gate_0 (
+    .clk         (mclk),
+    .enable      (hdr_load[0]),
+    .test_enable (scan_en),
+    .gated_clk   (hdr_clk[0])
+  );
+
+  fdm_clock_gate u_hdr_gate_1 (
+    .clk         (mclk),
+    .enable      (hdr_load[1]),
+    .test_enable (scan_en),
+    .gated_clk   (hdr_clk[1])
+  );
+
+  fdm_clock_gate u_data_gate_0 (
+    .clk         (mclk),
+    .enable      (data_load[0]),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk[0])
+  );
+
+  fdm_clock_gate u_data_gate_1 (
+    .clk         (mclk),
+    .enable      (data_load[1]),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk[1])
+  );
+
+  always_ff @(posedge hdr_clk[0]) begin
+    bank0_hdr <= hdr_rdata;
+    bank0_first <= !row_second;
+    bank0_last <= row_second || !row_rwd;
+    bank0_rwd <= row_rwd;
+  end
+
+  always_ff @(posedge hdr_clk[1]) begin
+    bank1_hdr <= hdr_rdata;
+    bank1_first <= !row_second;
+    bank1_last <= row_second || !row_rwd;
+    bank1_rwd <= row_rwd;
+  end
+
+  assign bank_first = {bank1_first, bank0_first};
+  assign bank_last = {bank1_last, bank0_last};
+  assign bank_rwd = {bank1_rwd, bank0_rwd};
+
+  always_ff @(posedge data_clk[0]) begin
+    bank0_data <= data_rdata;
+  end
+
+  always_ff @(posedge data_clk[1]) begin
+    bank1_data <= data_rdata;
+  end
+
+  // Read pointer: entries whose last transfer the controller has taken
+  logic [6:0] read_ptr;
+  logic [6:0] read_ptr_next;
+
+  assign read_ptr_next = read_ptr + {6'd0, taken && bank_last[head]};
+
+  always_ff @(posedge mclk) begin
+    if (zero) begin
+      read_ptr <= '0;
+      read_gray <= '0;
+    end else begin
+      read_ptr <= read_ptr_next;
+      read_gray <= read_ptr_next ^ (read_ptr_next >> 1);
+    end
+  end
+
+  // Checks
+  property gray_single_step;
+    @(posedge mclk) disable iff (flushing)
+      $onehot0(read_gray ^ $past(read_gray));
+  endproperty
+
+  property offer_held;
+    @(posedge mclk) disable iff (mclk_rst)
+      mc_valid && !mc_ready |=> mc_valid && $stable(mc_hdr) && $stable(mc_first) && $stable(mc_last);
+  endproperty
+
+  assert property (gray_single_step);
+  assert property (offer_held);
+
+endmodule

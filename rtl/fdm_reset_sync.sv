@@ -1,0 +1,18 @@
+// Reset synchronizer from an active-low pin
+module fdm_reset_sync (
+  input  logic clk,
+  input  logic rst_n_pin,
+  output logic rst
+);
+
+  logic rst_n_sync;
+
+  fdm_sync #(.WIDTH(1)) u_sync (
+    .clk (clk),
+    .d   (rst_n_pin),
+    .q   (rst_n_sync)
+  );
+
+  assign rst = !rst_n_sync;
+
+endmodule
