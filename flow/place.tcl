@@ -1,0 +1,26 @@
+# Placement with timing repair at the slow corner
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage 3_2_scan_stitch
+read_modes func
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+improve_placement
+
+check_placement -verbose
+check_macros
+global_connect
+check_supplies
+
+report_design_area
+report_cell_usage
+save_stage 3_3_place 1
+
+# Congestion
+# A trial global route of the saved placement gives the overflow that decides
+# soft blockages at the mouths of the macro channels.
+global_route -allow_congestion -verbose -congestion_report_file $layout_dir/3_3_place.congestion.rpt

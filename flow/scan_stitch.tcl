@@ -1,0 +1,205 @@
+# Scan chains stitched by location, then the placement legalized and checked
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage 3_1_global_place
+read_modes {func shift}
+
+set block [ord::get_db_block]
+source $scan_ports
+
+proc center {object} {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc by_x {a b} {
+  return [expr {[lindex [center $a] 0] - [lindex [center $b] 0]}]
+}
+
+proc by_y {a b} {
+  return [expr {[lindex [center $a] 1] - [lindex [center $b] 1]}]
+}
+
+proc port_net {name} {
+  global block
+  set term [$block findBTerm $name]
+  if {$term eq "NULL"} {
+    fail "no port $name"
+  }
+  set net [$term getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $term connect $net
+  }
+  return $net
+}
+
+# The RTL ties each scan output low until now. Its driver, and a tie cell left
+# with nothing to drive, are removed before the port joins the chain.
+proc free_output {name} {
+  global block
+  set term [$block findBTerm $name]
+  set old [$term getNet]
+  if {$old eq "NULL"} {
+    return
+  }
+  foreach iterm [$old getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set inputs {}
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        lappend inputs [$pin getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach net $inputs {
+      if {[$net getITermCount] == 1 && [$net getBTermCount] == 0} {
+        set tie [[lindex [$net getITerms] 0] getInst]
+        if {[string match TIE* [[$tie getMaster] getName]]} {
+          odb::dbInst_destroy $tie
+          odb::dbNet_destroy $net
+        }
+      }
+    }
+  }
+  $term disconnect
+  if {[$old getITermCount] == 0 && [$old getBTermCount] == 0} {
+    odb::dbNet_destroy $old
+  }
+}
+
+# Scan pin places
+# A scan pin takes the free track nearest to its chain's end, at least
+# pin_spacing_tracks from every other pin of its layer on the south edge.
+set scan_pin_layer [lindex $pin_layers_vertical 0]
+set scan_tracks [[$block findTrackGrid [[[ord::get_db] getTech] findLayer $scan_pin_layer]] getGridX]
+set pin_gap [expr {$pin_spacing_tracks * ([lindex $scan_tracks 1] - [lindex $scan_tracks 0])}]
+set taken {}
+set die_bottom [[$block getDieArea] yMin]
+foreach term [$block getBTerms] {
+  if {[string match scan_* [$term getName]]} {
+    continue
+  }
+  foreach pin [$term getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getName] eq $scan_pin_layer && [$box yMin] == $die_bottom} {
+        lappend taken [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+}
+
+proc free_spot {x} {
+  global scan_tracks pin_gap taken
+  set best ""
+  foreach track $scan_tracks {
+    if {$best ne "" && abs($track - $x) >= abs($best - $x)} {
+      continue
+    }
+    set clear 1
+    foreach other $taken {
+      if {abs($track - $other) < $pin_gap} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      set best $track
+    }
+  }
+  lappend taken $best
+  return $best
+}
+
+# Flops by domain
+set domains {}
+foreach flop [scan_flops] {
+  set domain [clock_domain $flop]
+  if {[lsearch -exact $scan_domains $domain] < 0} {
+    fail "[$flop getName] is clocked from '$domain', which has no scan chain"
+  }
+  dict lappend domains $domain $flop
+}
+
+# A chain of at most the limit needs this many chains in each domain, which is
+# printed for the scan port assignment.
+dict for {domain flops} $domains {
+  set need [expr {int(ceil(double([llength $flops]) / $scan_chain_limit))}]
+  puts [format "%-6s %6d flops, %2d chains on its ports, at least %d needed" \
+    $domain [llength $flops] [llength $scan_in($domain)] $need]
+}
+
+# Chains
+# A domain's flops are cut into strips of equal count from west to east, one a
+# chain, and the strips go to the domain's scan inputs in the order of their
+# pins. Each chain climbs the west half of its strip and comes down the east
+# half, so it starts and ends near the south edge.
+set report [open $layout_dir/scan_chains.rpt w]
+puts $report [format "%-12s %-13s %-6s %6s  %s" input output clock flops last]
+set chain_count 0
+foreach domain $scan_domains {
+  if {![dict exists $domains $domain]} {
+    fail "no flop is clocked from $domain, whose ports are [join $scan_in($domain)]"
+  }
+  set flops [lsort -command by_x [dict get $domains $domain]]
+  set inputs [lsort -command {apply {{a b} {
+    expr {[lindex [center [$::block findBTerm $a]] 0] - [lindex [center [$::block findBTerm $b]] 0]}
+  }}} $scan_in($domain)]
+  set count [llength $inputs]
+  set total [llength $flops]
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set strip [lrange $flops [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
+    set half [expr {[llength $strip] / 2}]
+    set order [concat [lsort -command by_y [lrange $strip 0 [expr {$half - 1}]]] \
+                 [lsort -decreasing -command by_y [lrange $strip $half end]]]
+
+    # A synchronizer's first stage must not drive the scan output, so it moves
+    # to the head of the chain.
+    for {set tries 0} {$tries < [llength $order] && [is_first_stage [lindex $order end] $domain]} {incr tries} {
+      set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
+    }
+
+    set input [lindex $inputs $chain]
+    set output [lindex $scan_out($domain) [lsearch -exact $scan_in($domain) $input]]
+    set net [port_net $input]
+    foreach flop $order {
+      [$flop findITerm SI] connect $net
+      set net [[$flop findITerm QN] getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_link_[incr ::link_count]"]
+        [$flop findITerm QN] connect $net
+      }
+    }
+    free_output $output
+    [$block findBTerm $output] connect $net
+
+    # The scan pins move onto the south edge below the chain's two ends.
+    foreach port [list $input $output] flop [list [lindex $order 0] [lindex $order end]] {
+      set x [microns [free_spot [lindex [center $flop] 0]]]
+      place_pin -pin_name $port -layer $scan_pin_layer -location [list $x 0] -force_to_die_boundary
+    }
+    puts $report [format "%-12s %-13s %-6s %6d  %s" $input $output $domain [llength $order] [[lindex $order end] getName]]
+    incr chain_count
+  }
+}
+close $report
+if {$chain_count != $scan_chain_count} {
+  fail "$chain_count chains stitched, $scan_chain_count planned"
+}
+
+# Legal placement
+global_connect
+detailed_placement
+check_placement -verbose
+check_macros
+check_supplies
+
+# Constraints in both modes
+check_constraints func
+check_constraints shift
+
+report_design_area
+save_stage 3_2_scan_stitch 1

@@ -1,0 +1,94 @@
+# Layout settings, by stage
+
+# Kit
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set tap_cell TAPCELL_ASAP7_75t_R
+set dont_use {
+  *x1p*_ASAP7* *xp*_ASAP7*
+  DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
+  DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_L SDF*_ASAP7_75t_SL
+  DHL*_ASAP7_75t_L DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_L DLL*_ASAP7_75t_SL
+  ICG*
+}
+
+# M8 and M9 carry only the grid. The platform gives them no resistance, which
+# stops grid analysis, so they get the extraction rules' values.
+set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# Floorplan
+set utilization 54
+set aspect 1.4
+set core_margin 2.16
+
+# Macros
+set macro_masters {fakeregfile_128x64 fakeregfile_64x64}
+set macro_channels {0 u_queue0 1 u_queue1}
+set macro_edges {0 top 1 bottom}
+set macro_halo 2.0
+set macro_channel 10.0
+set macro_east_gap 10.0
+set macro_orients {R0 MY}
+
+# Pins
+# Each pattern goes to one edge, or to a share of it (0 is the west or south end).
+set pin_edges {
+  link_*      {left 0.0 1.0}
+  lclk_rst_n  {left 0.0 1.0}
+  io_*        {top 0.0 1.0}
+  cache_*     {top 0.0 1.0}
+  mc0_*       {right 0.5 1.0}
+  mclk0_rst_n {right 0.5 1.0}
+  mc1_*       {right 0.0 0.5}
+  mclk1_rst_n {right 0.0 0.5}
+  ahb_*       {bottom 0.0 1.0}
+  scan_*      {bottom 0.0 1.0}
+  fclk_rst_n  {bottom 0.0 1.0}
+}
+# A clock pin stands at a share of its edge, or in the middle of the pins that
+# match a pattern.
+set clock_pins {
+  lclk  {left 0.50 M6}
+  mclk0 {right mc0_* M6}
+  mclk1 {right mc1_* M6}
+  fclk  {bottom 0.50 M5}
+}
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set pin_corner_keepout 3.0
+set pin_spacing_tracks 4
+
+# Power grid
+set supply_nets {VDD VSS}
+set rail_width 0.018
+set straps {
+  M5 {width 0.120 spacing 0.072 pitch 5.40 offset 0.300}
+  M6 {width 0.288 spacing 0.096 pitch 10.80 offset 0.513}
+  M7 {width 0.544 spacing 0.256 pitch 21.60 offset 2.000}
+  M8 {width 1.600 spacing 1.600 pitch 10.80 offset 2.000}
+  M9 {width 1.600 spacing 1.600 pitch 10.80 offset 2.000}
+}
+set macro_straps {
+  M5 {width 0.120 spacing 0.072 pitch 2.16 offset 0.540}
+}
+set via_cut_pitch {M6-M7 {0.34 0.08} M8-M9 {0.114 0.114}}
+set bump_pitch 50.0
+set bump_pad 16.0
+
+# Taps
+set tap_distance 25.0
+
+# Scan
+set scan_chain_count 16
+set scan_chain_limit 800
+set scan_domains {lclk mclk0 mclk1 fclk}
+set scan_swaps {DFFHQN SDFH DFFLQN SDFL}
+set scan_ports constraints/scan_chains.tcl
+set asynchronous_inputs {lclk_rst_n mclk0_rst_n mclk1_rst_n fclk_rst_n}
+
+# Placement
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.62
+set place_seed 1
