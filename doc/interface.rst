@@ -37,8 +37,10 @@ port              dir  description
 
 Each reset may be asserted and released asynchronously. It enters its domain
 through a two-flop synchronizer, and the logic behind it is reset
-synchronously. A reset must be held for at least four cycles of its clock,
-with the clock running. The effect of each reset alone is given under Resets.
+synchronously. A reset must be held for at least 16 cycles of its clock,
+with the clock running, because the queue flush handshake is proved only for
+resets that outlast a round trip through the synchronizers. The effect of
+each reset alone is given under Resets.
 
 West edge, lclk
 ---------------
@@ -252,8 +254,10 @@ each channel queue, one header for each of ``cache_req_`` and ``cache_rsp_``,
 256 bits for ``cache_data_`` and 512 bits for ``io_``.
 
 An M2S message is written into its channel queue by the ninth lclk edge after
-the edge that takes the beat holding its last slot, when its queue is not full
-and no flush is in progress. With the queue empty and ``mcN_ready`` high, its
+the edge that takes the beat holding its last slot, without contention: that
+is, while ``link_rx_ready`` stays high from that edge on, no earlier message
+of the same channel is still waiting to be written, and no flush is in
+progress. With the queue empty and ``mcN_ready`` high, its
 first transfer is offered on ``mcN_valid`` no later than 9 lclk periods plus
 6 mclk periods after that edge.
 
@@ -278,7 +282,7 @@ address     name               access  domain  description
                                                2 bit 12; 3 is refused
 0x014       ``QUEUE_STATUS``   RO      lclk    bit 0: queue 0 empty; bit 1:
                                                queue 1 empty; bit 2: no memory
-                                               message inside the block
+                                               message steered and unwritten
 0x020       ``FLITS``          RO      lclk    flits taken, every type
 0x024       ``IDLE_FLITS``     RO      lclk    idle flits
 0x028       ``IO_FLITS``       RO      lclk    CXL.io flits
@@ -311,8 +315,10 @@ Interleave change
 
 A write of 0, 1 or 2 to ``INTERLEAVE`` is checked and applied by lclk in one
 cycle. It is applied, and answered OKAY, only if both queues are empty and no
-memory message is anywhere between the flit input and the queues in that
-cycle. Otherwise it is refused: the select keeps its value and the write is
+memory message has been steered to a channel without being written into its
+queue in that cycle. A message that is still ahead of the slot decode is
+steered by the new value, so the change can't split the messages to one
+address between the channels. Otherwise it is refused: the select keeps its value and the write is
 answered ERROR. A write of 3 is always refused. Reads return the live value.
 For verification: with a memory message still in a queue (for example with
 ``mc0_ready`` held low) a write must be refused, and after 40 lclk cycles with

@@ -6,8 +6,8 @@ Each memory channel has one queue, ``u_queue0`` on ``mclk0`` and
 ``u_queue1`` on ``mclk1``. A queue holds 64 M2S messages, each a 128-bit
 header and, for an RwD, a 64-byte line. It is written on lclk by the queue
 write region (``u_write``) and read on the channel's mclk by ``u_read``, and
-the only signals that pass between the two are two Gray pointers and the four
-flush handshake wires. Both halves share six two-clock macros.
+the only signals that pass between the two are two Gray pointers and the six
+flush handshake flags. Both halves share six two-clock macros.
 
 Storage
 =======
@@ -122,58 +122,80 @@ Flush
 
 A reset of either side flushes the queue as a unit, because a pointer that
 jumps back to zero on one side would look like a run of new entries to the
-other. Each side has a request that it raises after its own reset and an
-acknowledge with which it answers the other side's request. The side in reset
-is the initiator and the other side the responder. All four wires cross
-through ``fdm_sync``.
+other. Each side publishes its Gray pointer and three flags, each a flop of
+its own: ``flush_req`` (it has started a flush), ``flush_zeroed`` (during its
+own flush it has zeroed its pointer) and ``flush_ack`` (it has answered the
+other side's request). The side in reset is the initiator and the other side
+the responder, and a side can be both at once. The three flags cross through
+``u_flush_sync`` and the pointers through ``u_read_sync`` and
+``u_write_sync``, all ``fdm_sync`` instances.
 
 Phases
 ------
 
-The reset sets a flag from which the request rises on the next edge, and only
-while the responder's acknowledge is low, so that an acknowledge left over
-from an earlier flush is never taken for a new one.
+A reset moves the initiator out of running, clears the side's acknowledge and
+lowers ``flush_zeroed`` if it was up. The request rises two edges later, and
+only while the other side's acknowledge reads low, so that an acknowledge left
+over from an earlier flush is never taken for a new one. It may rise while the
+reset is still on.
 
 =====  =======================================  ==================================
 phase  initiator                                responder
 =====  =======================================  ==================================
-1      raises ``flush_req``                     sees it, stops starting new work
+1      raises ``flush_req``                     sees it with ``flush_zeroed``
+                                                low, stops starting new work
 2      waits                                    finishes what it must (below),
-                                                raises ``flush_ack``, clears its
-                                                pointers and state
+                                                clears its pointers and state,
+                                                raises ``flush_ack`` two edges
+                                                later
 3      sees the acknowledge, clears its         holds its port idle
-       pointers and state, keeps the request
-       up two more edges, then drops it
+       pointers and state, raises
+       ``flush_zeroed`` two edges later, then
+       drops ``flush_req`` once its reset has
+       ended
 4      waits for the acknowledge to fall        sees the request fall, drops the
                                                 acknowledge and runs
-5      runs                                     runs
+5      lowers ``flush_zeroed`` and runs         runs
 =====  =======================================  ==================================
 
-Both pointers are cleared only while both sides are in the flush. The request
-stays up two edges after the initiator clears its pointer, so that the
-cleared Gray pointer has passed the responder's synchronizer before the
-request is seen to fall, even with the bits of one crossing arriving up to a
-period apart. The responder clears its pointer long before its acknowledge
-falls. A side ignores the other side's pointer from the moment it sees a
-request or has raised one, until the handshake has ended.
+The responder answers only while it sees the request high and
+``flush_zeroed`` low. A request whose sender has already zeroed its pointer is
+therefore never answered a second time, for example by a responder that a
+reset of its own has cleared in the middle of its answer, and the handshake
+does not depend on how soon the initiator drops its request.
 
-The write responder has nothing to finish. It drops every outstanding entry,
-including one taken on the edge where the acknowledge rises, and pulses
-``drop_valid`` with the counts per class for the credit unit and the
+Each side changes its pointer at least two edges before the flag that reports
+the change, and changes at most one flag per edge except on the first edge of
+a reset. Where the initiator and the responder of one side would change a flag
+on the same edge, the initiator waits. With every crossing bounded to one lclk
+period, the other side sees the pointer no later than the flag. A reset moves
+a pointer for the last time on its first edge, and the request rises two edges
+later, so the pointer seen with the request is final.
+
+A side ignores the other side's pointer from the moment it sees a request or
+starts its own flush, until it runs again. The read side fetches nothing in
+that time, and the credit unit counts no pointer movement.
+
+The write responder has nothing to finish. In the cycle in which it answers
+while running, the credit unit still returns the credits of the entries that
+the read pointer seen with the request shows as read. On the next edge it
+pulses ``drop_valid`` with the entries still outstanding per class, including
+one taken on the edge of the answer, for the credit unit and the
 ``FLUSH_DROPPED`` counter. The read responder first completes any transfer
 already offered on ``mc_valid``, and beat 1 of an RwD whose beat 0 was
-offered, and offers nothing new. It acknowledges once the port is idle.
+offered, and offers nothing new. It answers once the port is idle.
 
 A reset that arrives while the request is already up joins that flush, and
 only the drop of the request waits for the reset to end. A reset clears the
 side's own acknowledge, and the other side then simply waits for it again.
 The queue write region must be clocked for its pointers to clear, so ``wake``
-is high whenever the write side is in a flush or has seen a request, which
-lets a flush finish while the region would otherwise sleep.
+is high whenever the write side is not running or sees a request, which lets
+a flush finish while the region would otherwise sleep.
 
-The protocol assumes that a reset lasts at least four cycles of its clock,
-with the clock running, so that both synchronizers of the handshake have
-caught up by the time it ends.
+The protocol needs each reset to outlast a round trip through the
+synchronizers, so that when it ends each side sees the other's flags as they
+are. The interface therefore requires every reset pin to be held for at
+least 16 cycles of its clock.
 
 Reset cases
 -----------
@@ -183,9 +205,11 @@ reset            write side                      read side
 ===============  ==============================  ================================
 lclk alone       counters, staging and credit    finishes an offered transfer and
                  outputs clear, no credits are   beat 1 of an offered RwD, then
-                 returned, the flush starts      acknowledges and drops the rest
-mclk alone       answers at once, drops every    ``mc_valid`` low, banks clear,
-                 outstanding entry with one      the flush starts
+                 returned, the flush starts      answers and drops the rest
+mclk alone       answers at once, returns the    ``mc_valid`` low, banks clear,
+                 credits of entries already      the flush starts
+                 read, drops every other
+                 outstanding entry with one
                  ``drop_valid`` pulse, holds
                  ``entry_ready`` low until the
                  flush ends
@@ -194,8 +218,7 @@ both             each side initiates and each    as for the write side
                  flushes run together
 ===============  ==============================  ================================
 
-Entries taken after a flush start at entry 0 on both sides. In simulation the
-flush ended 9 to 16 ns after the reset was released.
+Entries taken after a flush start at entry 0 on both sides.
 
 Ports
 =====

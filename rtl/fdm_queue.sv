@@ -41,8 +41,10 @@ module fdm_queue (
   logic [6:0]   write_gray;
   logic [6:0]   read_gray;
   logic         write_flush_req;
+  logic         write_flush_zeroed;
   logic         write_flush_ack;
   logic         read_flush_req;
+  logic         read_flush_zeroed;
   logic         read_flush_ack;
 
   // Macro ports
@@ -60,57 +62,61 @@ module fdm_queue (
   logic [255:0] data_rdata;
 
   fdm_queue_write u_write (
-    .lclk            (lclk),
-    .wclk            (wclk),
-    .lclk_rst        (lclk_rst),
-    .entry_valid     (entry_valid),
-    .entry_hdr       (entry_hdr),
-    .entry_rwd       (entry_rwd),
-    .entry_line      (entry_line),
-    .entry_ready     (entry_ready),
-    .wake            (wake),
-    .empty           (empty),
-    .freed_req       (freed_req),
-    .freed_rwd       (freed_rwd),
-    .drop_valid      (drop_valid),
-    .drop_req        (drop_req),
-    .drop_rwd        (drop_rwd),
-    .write_gray      (write_gray),
-    .read_gray       (read_gray),
-    .flush_req       (write_flush_req),
-    .flush_ack       (write_flush_ack),
-    .peer_flush_req  (read_flush_req),
-    .peer_flush_ack  (read_flush_ack),
-    .hdr_wen         (hdr_wen),
-    .hdr_waddr       (hdr_waddr),
-    .hdr_wdata       (hdr_wdata),
-    .data_wen        (data_wen),
-    .data_waddr      (data_waddr),
-    .data_wdata      (data_wdata)
+    .lclk              (lclk),
+    .wclk              (wclk),
+    .lclk_rst          (lclk_rst),
+    .entry_valid       (entry_valid),
+    .entry_hdr         (entry_hdr),
+    .entry_rwd         (entry_rwd),
+    .entry_line        (entry_line),
+    .entry_ready       (entry_ready),
+    .wake              (wake),
+    .empty             (empty),
+    .freed_req         (freed_req),
+    .freed_rwd         (freed_rwd),
+    .drop_valid        (drop_valid),
+    .drop_req          (drop_req),
+    .drop_rwd          (drop_rwd),
+    .write_gray        (write_gray),
+    .read_gray         (read_gray),
+    .flush_req         (write_flush_req),
+    .flush_zeroed      (write_flush_zeroed),
+    .flush_ack         (write_flush_ack),
+    .peer_flush_req    (read_flush_req),
+    .peer_flush_zeroed (read_flush_zeroed),
+    .peer_flush_ack    (read_flush_ack),
+    .hdr_wen           (hdr_wen),
+    .hdr_waddr         (hdr_waddr),
+    .hdr_wdata         (hdr_wdata),
+    .data_wen          (data_wen),
+    .data_waddr        (data_waddr),
+    .data_wdata        (data_wdata)
   );
 
   fdm_queue_read u_read (
-    .mclk            (mclk),
-    .mclk_rst        (mclk_rst),
-    .scan_en         (scan_en),
-    .mc_valid        (mc_valid),
-    .mc_first        (mc_first),
-    .mc_last         (mc_last),
-    .mc_hdr          (mc_hdr),
-    .mc_data         (mc_data),
-    .mc_ready        (mc_ready),
-    .read_gray       (read_gray),
-    .write_gray      (write_gray),
-    .flush_req       (read_flush_req),
-    .flush_ack       (read_flush_ack),
-    .peer_flush_req  (write_flush_req),
-    .peer_flush_ack  (write_flush_ack),
-    .hdr_ren         (hdr_ren),
-    .hdr_raddr       (hdr_raddr),
-    .hdr_rdata       (hdr_rdata),
-    .data_ren        (data_ren),
-    .data_raddr      (data_raddr),
-    .data_rdata      (data_rdata)
+    .mclk              (mclk),
+    .mclk_rst          (mclk_rst),
+    .scan_en           (scan_en),
+    .mc_valid          (mc_valid),
+    .mc_first          (mc_first),
+    .mc_last           (mc_last),
+    .mc_hdr            (mc_hdr),
+    .mc_data           (mc_data),
+    .mc_ready          (mc_ready),
+    .read_gray         (read_gray),
+    .write_gray        (write_gray),
+    .flush_req         (read_flush_req),
+    .flush_zeroed      (read_flush_zeroed),
+    .flush_ack         (read_flush_ack),
+    .peer_flush_req    (write_flush_req),
+    .peer_flush_zeroed (write_flush_zeroed),
+    .peer_flush_ack    (write_flush_ack),
+    .hdr_ren           (hdr_ren),
+    .hdr_raddr         (hdr_raddr),
+    .hdr_rdata         (hdr_rdata),
+    .data_ren          (data_ren),
+    .data_raddr        (data_raddr),
+    .data_rdata        (data_rdata)
   );
 
   // Header macros, 64 bits each

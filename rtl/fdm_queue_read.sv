@@ -21,8 +21,10 @@ module fdm_queue_read (
   output logic [6:0]   read_gray,
   input  logic [6:0]   write_gray,
   output logic         flush_req,
+  output logic         flush_zeroed,
   output logic         flush_ack,
   input  logic         peer_flush_req,
+  input  logic         peer_flush_zeroed,
   input  logic         peer_flush_ack,
 
   // Macro read ports
@@ -37,6 +39,7 @@ module fdm_queue_read (
   // Synchronizers
   logic [6:0] write_gray_seen;
   logic       peer_req_seen;
+  logic       peer_zeroed_seen;
   logic       peer_ack_seen;
 
   fdm_sync #(.WIDTH(7)) u_write_sync (
@@ -45,40 +48,99 @@ module fdm_queue_read (
     .q   (write_gray_seen)
   );
 
-  fdm_sync #(.WIDTH(2)) u_flush_sync (
+  fdm_sync #(.WIDTH(3)) u_flush_sync (
     .clk (mclk),
-    .d   ({peer_flush_req, peer_flush_ack}),
-    .q   ({peer_req_seen, peer_ack_seen})
+    .d   ({peer_flush_req, peer_flush_zeroed, peer_flush_ack}),
+    .q   ({peer_req_seen, peer_zeroed_seen, peer_ack_seen})
   );
 
   // Flush handshake
-  logic flush_arm;
-  logic zeroed_once;
-  logic zeroed_twice;
-  logic own_zero;
-  logic peer_zero;
-  logic zero;
-  logic clear;
-  logic release_req;
-  logic flushing;
-  logic port_busy;
+  typedef enum logic [2:0] {
+    OWN_RUN,
+    OWN_ARM_1,
+    OWN_ARM_2,
+    OWN_REQ,
+    OWN_ZERO_1,
+    OWN_ZERO_2,
+    OWN_HOLD,
+    OWN_DONE
+  } own_state_t;
 
-  assign own_zero = flush_req && peer_ack_seen;
-  assign peer_zero = flush_ack && peer_req_seen;
-  assign zero = own_zero || peer_zero;
-  assign clear = mclk_rst || zero;
-  assign release_req = own_zero && zeroed_twice && !mclk_rst;
-  assign flushing = mclk_rst || flush_arm || flush_req || peer_ack_seen || flush_ack || peer_req_seen;
+  typedef enum logic [1:0] {
+    ANSWER_IDLE,
+    ANSWER_ZERO_1,
+    ANSWER_ZERO_2,
+    ANSWER_ACK
+  } answer_state_t;
 
-  // The request is raised from flush_arm, one edge after the reset, so that
-  // the last read pointer move reaches lclk no later than the request.
-  always_ff @(posedge mclk) begin
-    flush_arm <= mclk_rst || (flush_arm && !flush_req);
-    flush_req <= (flush_arm && !peer_ack_seen) || (flush_req && !release_req);
-    flush_ack <= !mclk_rst && peer_req_seen && (flush_ack || !port_busy);
-    zeroed_once <= own_zero;
-    zeroed_twice <= own_zero && zeroed_once;
+  own_state_t    own;
+  own_state_t    own_next;
+  answer_state_t answer;
+  answer_state_t answer_next;
+  logic          answer_flag;
+  logic          answer_start;
+  logic          own_zero;
+  logic          zero;
+  logic          running;
+  logic          flushing;
+  logic          clear;
+  logic          port_busy;
+
+  // Answer to a write side flush, once the port is idle
+  assign answer_start = !mclk_rst && (answer == ANSWER_IDLE) && peer_req_seen && !peer_zeroed_seen && !port_busy;
+
+  always_comb begin
+    answer_next = ANSWER_IDLE;
+    case (answer)
+      ANSWER_IDLE:   answer_next = answer_start ? ANSWER_ZERO_1 : ANSWER_IDLE;
+      ANSWER_ZERO_1: answer_next = mclk_rst ? ANSWER_IDLE : ANSWER_ZERO_2;
+      ANSWER_ZERO_2: answer_next = mclk_rst ? ANSWER_IDLE : ANSWER_ACK;
+      ANSWER_ACK:    answer_next = (mclk_rst || !peer_req_seen) ? ANSWER_IDLE : ANSWER_ACK;
+      default:       answer_next = ANSWER_IDLE;
+    endcase
   end
+
+  // Own flag changes wait for an edge on which the acknowledge is steady
+  assign answer_flag = !mclk_rst && ((answer == ANSWER_ZERO_2) || ((answer == ANSWER_ACK) && !peer_req_seen));
+
+  // Flush started by this side's reset
+  always_comb begin
+    own_next = OWN_ARM_1;
+    case (own)
+      OWN_RUN:    own_next = mclk_rst ? OWN_ARM_1 : OWN_RUN;
+      OWN_ARM_1:  own_next = OWN_ARM_2;
+      OWN_ARM_2:  own_next = (!peer_ack_seen && !answer_flag) ? OWN_REQ : OWN_ARM_2;
+      OWN_REQ:    own_next = peer_ack_seen ? OWN_ZERO_1 : OWN_REQ;
+      OWN_ZERO_1: own_next = OWN_ZERO_2;
+      OWN_ZERO_2: own_next = answer_flag ? OWN_ZERO_2 : OWN_HOLD;
+      OWN_HOLD:   own_next = (!mclk_rst && !answer_flag) ? OWN_DONE : OWN_HOLD;
+      OWN_DONE: begin
+        if (mclk_rst) begin
+          own_next = OWN_ARM_1;
+        end else if (!peer_ack_seen && !answer_flag) begin
+          own_next = OWN_RUN;
+        end else begin
+          own_next = OWN_DONE;
+        end
+      end
+      default:    own_next = OWN_ARM_1;
+    endcase
+  end
+
+  // The flags are flops of their own, so that they cross without glitches
+  always_ff @(posedge mclk) begin
+    own <= own_next;
+    answer <= answer_next;
+    flush_req <= (own_next == OWN_REQ) || (own_next == OWN_ZERO_1) || (own_next == OWN_ZERO_2) || (own_next == OWN_HOLD);
+    flush_zeroed <= (own_next == OWN_HOLD) || (own_next == OWN_DONE);
+    flush_ack <= answer_next == ANSWER_ACK;
+  end
+
+  assign own_zero = (own == OWN_REQ) && peer_ack_seen;
+  assign zero = own_zero || answer_start;
+  assign running = !mclk_rst && (own == OWN_RUN) && (answer == ANSWER_IDLE);
+  assign flushing = !running || peer_req_seen;
+  assign clear = mclk_rst || zero;
 
   // Output banks and the registered ready
   logic         ready_seen;

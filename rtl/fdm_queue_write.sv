@@ -29,8 +29,10 @@ module fdm_queue_write (
   output logic [6:0]   write_gray,
   input  logic [6:0]   read_gray,
   output logic         flush_req,
+  output logic         flush_zeroed,
   output logic         flush_ack,
   input  logic         peer_flush_req,
+  input  logic         peer_flush_zeroed,
   input  logic         peer_flush_ack,
 
   // Macro write ports
@@ -45,6 +47,7 @@ module fdm_queue_write (
   // Synchronizers
   logic [6:0] read_gray_seen;
   logic       peer_req_seen;
+  logic       peer_zeroed_seen;
   logic       peer_ack_seen;
 
   fdm_sync #(.WIDTH(7)) u_read_sync (
@@ -53,41 +56,100 @@ module fdm_queue_write (
     .q   (read_gray_seen)
   );
 
-  fdm_sync #(.WIDTH(2)) u_flush_sync (
+  fdm_sync #(.WIDTH(3)) u_flush_sync (
     .clk (lclk),
-    .d   ({peer_flush_req, peer_flush_ack}),
-    .q   ({peer_req_seen, peer_ack_seen})
+    .d   ({peer_flush_req, peer_flush_zeroed, peer_flush_ack}),
+    .q   ({peer_req_seen, peer_zeroed_seen, peer_ack_seen})
   );
 
   // Flush handshake
-  logic flush_arm;
-  logic zeroed_once;
-  logic zeroed_twice;
-  logic own_zero;
-  logic peer_zero;
-  logic zero;
-  logic release_req;
-  logic flushing;
-  logic credit_enable;
+  typedef enum logic [2:0] {
+    OWN_RUN,
+    OWN_ARM_1,
+    OWN_ARM_2,
+    OWN_REQ,
+    OWN_ZERO_1,
+    OWN_ZERO_2,
+    OWN_HOLD,
+    OWN_DONE
+  } own_state_t;
 
-  assign own_zero = flush_req && peer_ack_seen;
-  assign peer_zero = flush_ack && peer_req_seen;
-  assign zero = own_zero || peer_zero;
+  typedef enum logic [1:0] {
+    ANSWER_IDLE,
+    ANSWER_ZERO_1,
+    ANSWER_ZERO_2,
+    ANSWER_ACK
+  } answer_state_t;
 
-  // The request stays up two edges after the pointers clear, so that the
-  // read side sees the cleared pointer before it sees the request fall.
-  assign release_req = own_zero && zeroed_twice && !lclk_rst;
+  own_state_t    own;
+  own_state_t    own_next;
+  answer_state_t answer;
+  answer_state_t answer_next;
+  logic          answer_flag;
+  logic          answer_start;
+  logic          own_zero;
+  logic          zero;
+  logic          running;
+  logic          flushing;
+  logic          credit_enable;
 
-  assign flushing = lclk_rst || flush_arm || flush_req || peer_ack_seen || flush_ack || peer_req_seen;
-  assign credit_enable = !(lclk_rst || flush_arm || flush_req || peer_ack_seen || flush_ack);
+  // Answer to a read side flush
+  assign answer_start = !lclk_rst && (answer == ANSWER_IDLE) && peer_req_seen && !peer_zeroed_seen;
 
-  always_ff @(posedge lclk) begin
-    flush_arm <= lclk_rst || (flush_arm && !flush_req);
-    flush_req <= (flush_arm && !peer_ack_seen) || (flush_req && !release_req);
-    flush_ack <= !lclk_rst && peer_req_seen;
-    zeroed_once <= own_zero;
-    zeroed_twice <= own_zero && zeroed_once;
+  always_comb begin
+    answer_next = ANSWER_IDLE;
+    case (answer)
+      ANSWER_IDLE:   answer_next = answer_start ? ANSWER_ZERO_1 : ANSWER_IDLE;
+      ANSWER_ZERO_1: answer_next = lclk_rst ? ANSWER_IDLE : ANSWER_ZERO_2;
+      ANSWER_ZERO_2: answer_next = lclk_rst ? ANSWER_IDLE : ANSWER_ACK;
+      ANSWER_ACK:    answer_next = (lclk_rst || !peer_req_seen) ? ANSWER_IDLE : ANSWER_ACK;
+      default:       answer_next = ANSWER_IDLE;
+    endcase
   end
+
+  // Own flag changes wait for an edge on which the acknowledge is steady
+  assign answer_flag = !lclk_rst && ((answer == ANSWER_ZERO_2) || ((answer == ANSWER_ACK) && !peer_req_seen));
+
+  // Flush started by this side's reset
+  always_comb begin
+    own_next = OWN_ARM_1;
+    case (own)
+      OWN_RUN:    own_next = lclk_rst ? OWN_ARM_1 : OWN_RUN;
+      OWN_ARM_1:  own_next = OWN_ARM_2;
+      OWN_ARM_2:  own_next = (!peer_ack_seen && !answer_flag) ? OWN_REQ : OWN_ARM_2;
+      OWN_REQ:    own_next = peer_ack_seen ? OWN_ZERO_1 : OWN_REQ;
+      OWN_ZERO_1: own_next = OWN_ZERO_2;
+      OWN_ZERO_2: own_next = answer_flag ? OWN_ZERO_2 : OWN_HOLD;
+      OWN_HOLD:   own_next = (!lclk_rst && !answer_flag) ? OWN_DONE : OWN_HOLD;
+      OWN_DONE: begin
+        if (lclk_rst) begin
+          own_next = OWN_ARM_1;
+        end else if (!peer_ack_seen && !answer_flag) begin
+          own_next = OWN_RUN;
+        end else begin
+          own_next = OWN_DONE;
+        end
+      end
+      default:    own_next = OWN_ARM_1;
+    endcase
+  end
+
+  // The flags are flops of their own, so that they cross without glitches
+  always_ff @(posedge lclk) begin
+    own <= own_next;
+    answer <= answer_next;
+    flush_req <= (own_next == OWN_REQ) || (own_next == OWN_ZERO_1) || (own_next == OWN_ZERO_2) || (own_next == OWN_HOLD);
+    flush_zeroed <= (own_next == OWN_HOLD) || (own_next == OWN_DONE);
+    flush_ack <= answer_next == ANSWER_ACK;
+  end
+
+  assign own_zero = (own == OWN_REQ) && peer_ack_seen;
+  assign zero = own_zero || answer_start;
+  assign running = !lclk_rst && (own == OWN_RUN) && (answer == ANSWER_IDLE);
+  assign flushing = !running || peer_req_seen;
+
+  // The read pointer seen with the request is final and is still counted
+  assign credit_enable = running && (!peer_req_seen || answer_start);
 
   // Staging
   logic         take;
@@ -209,8 +271,9 @@ module fdm_queue_write (
   assign out_rwd_next = out_rwd + {6'd0, take && entry_rwd} - {5'd0, free_rwd_now};
   assign out_total_next = out_total + {6'd0, take} - {5'd0, free_total_now};
 
-  // A flush that the read side started drops every entry outstanding. The
-  // counts are stable while drop_valid is high and clear on the next edge.
+  // An answer to the read side drops every entry still outstanding after the
+  // credits of its own cycle. The counts are stable while drop_valid is high
+  // and clear on the next edge.
   assign out_clear = lclk_rst || drop_valid;
 
   always_ff @(posedge lclk) begin
@@ -228,7 +291,7 @@ module fdm_queue_write (
   end
 
   always_ff @(posedge lclk) begin
-    drop_valid <= !lclk_rst && peer_req_seen && !flush_ack;
+    drop_valid <= answer_start;
   end
 
   assign drop_req = out_req;
