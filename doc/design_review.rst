@@ -1,0 +1,219 @@
+========================
+Pawpaw-FDM design review
+========================
+
+The plan was reviewed against the requirements before design work, by
+reviewers who had no part in it and worked concrete cases through it by hand.
+A second set of cases came from a later reading of the plan. Each row below is
+a case that held for the plan as it then stood, the fix that the design now
+carries, and the test, assertion, model or run that covers it. Run names are
+the testbench's plusargs (see the verification plan).
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A lone M2S Req in slot 5 of a cache-mem flit between idle flits
+       reaches queue write 0 at edge 6, after the wake has closed the gate,
+       and is lost with its credit.
+     - high
+     - Each enable also ORs in, live, the valid flag of every register that
+       feeds the region.
+     - ``test=collide``: lone messages in late slots between idle flits,
+       with the gate wrapper simulated as latch and AND
+   * - R2
+     - A stall copy on a gated branch keeps its old value while its region
+       sleeps, so a beat is taken twice or dropped when the stall rises in
+       the cycle that wakes the region.
+     - high
+     - Every stall copy is clocked by the ungated ingress branch.
+     - ``test=collide``: a CXL.io flit fills the egress skid just ahead of a
+       cache-mem flit; pipeline model
+   * - R3
+     - One global stall guarding a one-header-per-cycle path freezes the
+       pipeline for two channel-0 headers in one beat; random mixes ran at
+       about 4.4 lclk per flit.
+     - high
+     - Header FIFOs per destination take a whole beat's headers in one cycle
+       and drain at their path's rate; the stall comes from their fill.
+     - ``test=workload``, ``FIGURE lclk_per_flit``
+   * - R4
+     - Choosing the line-buffer count by cell count alone picks one buffer,
+       and a stream of writes then runs at about 4.8 lclk per flit.
+     - high
+     - The count is chosen among the values whose sustained run meets 4.0
+       with straddling lines in it.
+     - ``test=workload`` and ``test=straddle`` at the chosen count
+   * - R5
+     - One beat completes an RwD and a Req for the same channel; a pointer
+       that jumps by two changes two Gray bits, and mclk can decode a stale
+       entry as new.
+     - medium
+     - Entries commit in order and the write pointer advances at most one
+       entry a cycle.
+     - RTL assertion on each Gray pointer; ``test=collide``
+   * - R6
+     - An mclk0 reset with ten entries queued jumps the read pointer to 0;
+       lclk sees a forward move of 68, over-returns credits, and old entries
+       are replayed.
+     - high
+     - A reset of either side flushes the queue as a unit by a four-phase
+       handshake; credits of dropped entries come from the queue's own count.
+     - message model; ``test=reset_mclk0``, ``test=reset_mclk1``
+   * - R7
+     - An lclk reset during idle flits leaves every gate closed, so no gated
+       flop sees the reset.
+     - high
+     - The synchronized reset is a registered term of every enable, and the
+       enable flops reset to 1.
+     - ``test=reset_lclk``; four-state simulation of control outputs
+   * - R8
+     - A change of the interleave select checked on 10 ns old status lets a
+       read pass an earlier write to the same address; an fclk reset reloads
+       the select.
+     - high
+     - The select lives in lclk, which checks and applies a change in one
+       cycle; an fclk reset leaves it alone.
+     - ``test=registers``, ``test=reset_fclk``
+   * - R9
+     - A register read while lclk is in reset or stopped never completes, and
+       the AHB bus hangs.
+     - high
+     - fclk answers ERROR at once from a synchronized in-reset flag, and after
+       64 fclk cycles without acknowledge.
+     - ``test=registers``
+   * - R10
+     - Enable flops clocked at the root arrive about 150 ps before the gated
+       leaves, so lclk skew exceeds 80 ps.
+     - high
+     - The enable flops are ordinary leaf sinks of the ingress branch; the
+       clock gating check times the enable path.
+     - per-region insertion and skew at every corner (clock tree stage)
+   * - R11
+     - The stage budget ignores a scan flop's clock-to-output, derates and
+       skew.
+     - medium
+     - The stage budget is 700 ps of logic and wire.
+     - placed timing at the slow corner with scan flops
+   * - R12
+     - An east-west trunk on M7 runs against the layer's direction, and a
+       west-edge pin needs a horizontal layer.
+     - medium
+     - The pin and the east-west trunk use M6; north-south branches use M7.
+     - floorplan check (pin sides and layers)
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - An mclk0 reset while queue write 0 sleeps moves the read pointer to 0
+       but leaves the write pointer at 5, so five old requests are sent again
+       and five extra credits returned.
+     - high
+     - The queue's flush request and unfinished flush state are live terms of
+       the queue write enable until the handshake ends.
+     - ``test=reset_mclk0`` with the region asleep; message model
+   * - S2
+     - With one FIFO and one ready for all H2D classes, a coherency agent
+       that needs an H2D Data line to free room for an H2D Req holds the
+       stream, and the common stall then stops every path.
+     - high
+     - Each H2D class has its own stream, ready and queue, and its credit
+       grant fits its queue, so a blocked class never raises the stall. This
+       changed the plan's north port list.
+     - ``test=backpressure``
+   * - S3
+     - An lclk reset cuts off an RwD whose first beat the memory controller
+       has taken, and the controller then takes a new request as its second
+       half.
+     - high
+     - The read side delivers the rest of a presented entry before it
+       acknowledges the flush.
+     - ``test=reset_lclk``; message model
+   * - S4
+     - The line-buffer stall freezes the input while the open line waits for
+       its last data slot, and consecutive lines overlap, so no buffer count
+       reaches 4.0.
+     - high
+     - Line buffers are reserved at the stage A decode; only a beat that
+       starts a new line with no free buffer stalls.
+     - pipeline model; ``test=straddle``, ``test=workload``
+   * - S5
+     - An AHB write taken while fclk is in reset is lost but answered OKAY.
+     - high
+     - A two-flop error sequencer without reset answers any transfer taken in
+       reset, or cut off by it, with ERROR.
+     - ``test=reset_fclk`` with ``ahb_hready`` driven by another slave
+   * - S6
+     - A register request that timed out can still apply later and answer the
+       next access with its data.
+     - medium
+     - The request and its data stay up until the handshake ends, its late
+       acknowledge is discarded, other lclk accesses get ERROR meanwhile, and
+       the interface document says a timed-out write must be read back.
+     - ``test=registers`` with lclk stopped
+
+Found by the models and the build
+=================================
+
+These cases came from the protocol models and the first synthesis and
+placement, after the reviews.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - An lclk reset while lclk acknowledges a flush that mclk started makes
+       lclk answer the same request again after it has resumed, and an entry
+       being read is dropped. The first RTL escaped it only through the
+       timing of its request drop.
+     - high
+     - Each side publishes a zeroed flag, and a responder never answers a
+       request whose sender has already zeroed.
+     - message model; ``test=reset_lclk``, ``test=reset_mclk0``
+   * - M2
+     - A reset shorter than a synchronizer round trip lets a side answer a
+       request that is already complete.
+     - medium
+     - The interface requires every reset pin to be held for at least 16
+       cycles of its clock. The bench also drives shorter pulses (4 and about
+       12 cycles), which pass but lie outside what the model proves.
+     - message model
+   * - M3
+     - With one line buffer, a beat that holds the last data slot of one
+       line and the header of the next waits for ever.
+     - high
+     - ``LINE_BUFFERS`` is 2 or 3, not 1 to 3; 2 is built.
+     - pipeline model; ``test=straddle``
+   * - M4
+     - The plan asks for output flops at the north edge and for each ready
+       input to land on one flop. A two-entry skid buffer can't give both, so
+       the north ports come through one 2:1 mux behind the entry flops.
+     - low
+     - The ready input lands on one flop; the mux is timed against the
+       500 ps output budget.
+     - placed timing, run 006

@@ -1,0 +1,1497 @@
+===============
+Pawpaw-FDM plan
+===============
+
+Pawpaw-FDM is the receive flit demultiplexer for one CXL x8 port of an AI
+accelerator. It takes 256-byte flits from the link layer on lclk, sends
+CXL.io flits and H2D cache messages north, and queues M2S memory requests for
+two memory controllers, each on its own clock. The chip places the block four
+times, once per port. It is built in ASAP7 as one flat level, ``pawpaw_fdm``,
+with about 50,000 cells and 12 SRAM macros. What is seen at the ports and
+registers is specified in the Pawpaw-FDM interface document, and this plan
+covers how the block is built to meet it.
+
+Clocks and modes
+================
+
+=========  ==========  ===============  =====================================
+clock      period      setup / hold     relation
+                       uncertainty
+=========  ==========  ===============  =====================================
+``lclk``   1.000 ns    30 ps / 10 ps    main; gated trunk
+``mclk0``  1.250 ns    30 ps / 10 ps    asynchronous
+``mclk1``  1.250 ns    30 ps / 10 ps    asynchronous to all
+``fclk``   2.500 ns    75 ps / 10 ps    asynchronous; AHB-Lite
+=========  ==========  ===============  =====================================
+
+Two modes are timed. In ``func`` the scan enable is held at 0 and the clocks
+run at the periods above. In ``shift`` it is held at 1 and every clock runs at
+10 ns. The SDC names each clock after its port in both modes and creates no
+generated clock: a gated branch of lclk is still lclk.
+
+Every crossing is one of three kinds: Gray-coded queue pointers through
+two-flop synchronizers, register values passed between fclk and lclk by a
+held request and acknowledge, and reset pins, each through the synchronizer
+of its own domain. The SDC bounds each crossing with
+``set_max_delay -ignore_clock_latency`` of at most 1.0 ns, one lclk period,
+which keeps the bits of a Gray pointer within one period of each other, and
+removes only its hold check with ``set_false_path -hold``.
+
+Units and pipeline
+==================
+
+=================  ==================  ========  ===============================
+unit               instance            clock     job
+=================  ==================  ========  ===============================
+ingress            ``u_ingress``       lclk      input register, flit type,
+                                                 region enables, stall and
+                                                 ``link_rx_ready``, credit unit
+slot decode        ``u_decode``        lclk      slot kinds (stage A), header
+                                       gated     lanes and data slots (stage B)
+reassembly         ``u_reasm``         lclk      header FIFOs, line buffers,
+                                       gated     interleave
+queue 0 and 1      ``u_queue0``,       lclk      write side: staging, macros,
+                   ``u_queue1``        gated,    Gray write pointer; read side:
+                                       mclkN     read pointer, output skid
+egress             ``u_egress``        lclk      CXL.io skid, per-class cache
+                                       gated     queues and output registers
+registers          ``u_regs``,         fclk,     AHB-Lite slave; counters and
+                   ``u_reg_bank``      lclk      controls in lclk
+=================  ==================  ========  ===============================
+
+Cycle numbers count lclk edges after the input register takes the beat that
+holds a message's last slot (edge 0). The header unit decodes the flit type at
+edge 0 and the enable flops take it at edge 1, so a gated region's first edge
+is edge 2, when that flit's first beat leaves the header stage. An M2S message
+is committed to its queue, with its write pointer advanced, by edge 9.
+
+Flow control inside lclk is one registered stall. It is computed from the fill
+of the header FIFOs, the line buffers and the CXL.io skid, each of which
+raises almost-full with room for one more beat, because the stall freezes
+every stage ahead of it. ``link_rx_ready`` is the stall flop's inverse, so a
+beat taken in the stalling cycle waits in the input register. The per-class
+north queues and the channel queues never raise the stall, because the credit
+grants of their classes fit in them. The details of each unit follow in
+Pipeline, Queues and Registers below.
+
+Credits
+=======
+
+The credit invariant is that the credits held by the link partner plus the
+messages of a class inside the block never exceed the entries that can hold
+that class. For the north classes the entries are the per-class queues in
+egress (8 H2D Req, 8 H2D Rsp, 6 H2D Data lines). For the memory classes, a
+burst can send every M2S message to one channel, so the grants must fit one
+queue: 40 M2S Req plus 24 M2S RwD is 64 headers, and 24 lines fit the 64
+lines. A flushed entry returns its credit from the queue's own count of
+entries outstanding, not from pointer movement.
+
+Clock trunk and regions
+=======================
+
+lclk runs from its pin in the middle of the west edge on M6 to a root cluster
+near the middle of the lclk logic, and its north-south branches use M7. Five
+clock gates (``ICGx1`` behind ``fdm_clock_gate``) sit in that cluster, one
+each for slot decode, reassembly, queue write 0, queue write 1 and egress,
+with their test enable on ``scan_en``. The ungated ingress branch leaves the
+same cluster through a buffer matched to a gate's delay.
+
+Each gate's enable is the OR of registered terms and live terms. The
+registered terms come from enable flops on the ungated branch, which reset to
+1: the wake decoded from the flit type, and the domain's synchronized reset,
+so that every region is clocked during reset. The live terms are the region's
+own busy flag and the valid flag of every register that feeds the region,
+which wakes a region one edge ahead of its data and keeps it on while it holds
+any. The queue write regions also take the queue's flush state, so that a
+flush completes while no traffic flows. The enable path launches from a late
+leaf flop while the gate samples early, so it loses the depth of the tree
+below the gates, about 200 ps, and keeps about 550 ps for one flop, the wire
+to the root cluster and one OR gate. The sign-off's clock gating check times
+it.
+
+Resets
+======
+
+Each reset pin enters its domain through its own two-flop synchronizer, and
+the domain resets synchronously behind it. While a domain is in reset its
+ports take no transfer. A reset of either side of a queue flushes that queue
+as a unit with a four-phase handshake, because a pointer that jumps back to
+zero on one side would decode on the other as a long run of new entries. The
+effect of each reset alone, as seen at the ports, is in the interface
+document.
+
+Budgets
+=======
+
+lclk stage
+----------
+
+At the slow corner a stage has 1,000 ps, less 30 ps of setup uncertainty,
+137 ps for a scan flop's clock-to-output, about 30 ps of setup, 5% derates on
+the rest (about 40 ps) and 80 ps of skew. That leaves about 700 ps for logic
+and wire. The wide paths are cut in the RTL to fit it: the format-field chain
+and the lane muxes sit in different stages, and the 512-bit path is registered
+once more near each queue set before it crosses east.
+
+Ports
+-----
+
+============  ==========  ===========================================
+edge          budget      how it is met
+============  ==========  ===========================================
+west inputs   400 ps      straight into flops at the edge; 600 ps left
+west outputs  450 ps      credit fields and ready from flops at the edge
+north         500 ps      output flops at the edge; each ready into one flop
+east          550/500 ps  output flops at the edge on mclkN; ready into one flop
+south         1.0 ns      AHB-Lite on fclk, registered slave
+============  ==========  ===========================================
+
+Clock trees
+-----------
+
+Each clock has an insertion delay of at most 350 ps from its pin to every
+flop, and a skew of at most 80 ps, across all lclk regions with the gates
+included. Registers on port paths sit within 5% of the period of their
+clock's mean arrival.
+
+Power
+-----
+
+Idle power is mostly clock pins that still toggle with only idle flits: the
+ungated lclk flops, every mclk and fclk flop, the trunk and leakage. The
+target is 15% of full-load standard-cell power or less, measured from the
+testbench's idle and workload runs on the final netlist. The SRAMs are
+counted at 2.5 mW each at full load for static IR, and the static drop must
+stay within 3% of the supply on each rail.
+
+Cells and threshold voltages
+----------------------------
+
+The plan is about 50,000 placed cells, of which at most 35% are SLVT. Flops
+and clock buffers are not SLVT.
+
+Synthesis gives 70,289 cells and 18,752 flops (commit ``2032ce9``), 40% over
+the estimate, with 5.2% SLVT. Most of the excess is storage that the credit
+rules call for: each H2D class keeps its whole grant in egress (8 Req, 8 Rsp
+and 6 Data lines, 5,888 bits), and the header FIFOs and line buffers of
+reassembly hold 4,400 flops. ASAP7 has no flop with an enable, so each
+stored bit also costs a hold mux, and its scan flops have only an inverted
+output, so synthesis adds an inverter behind each flop to keep the
+registers' polarity. The function was neither padded nor cut to reach the
+estimate. The line-buffer count is 2, the smallest that meets 4.0 lclk per
+flit on the workload (run 005).
+
+Pipeline
+========
+
+The lclk pipeline takes one 512-bit beat a cycle from the link layer and
+delivers its contents to the north streams and to the two channel queues. It
+is one chain of registers under a single registered stall: the input register
+and header stage on the ungated ingress branch, then the slot decode register,
+then the storage of reassembly and egress, each on its own gated branch. When
+the stall is high, every stage ahead of the storage holds its beat, while the
+storage keeps draining. The units are ``fdm_ingress``, ``fdm_decode``,
+``fdm_reasm`` and ``fdm_egress``, with the common pieces ``fdm_hdr_fifo``,
+``fdm_out_buffer`` and ``fdm_credit``.
+
+Stages
+------
+
+Edges are counted as in the interface document, from the edge that takes the
+beat holding a message's last slot (edge 0). The table follows an M2S Req
+through a pipeline that is not stalled.
+
+====  ==================  ===================================================
+edge  unit                what is registered
+====  ==================  ===================================================
+0     ingress             input register: the beat, its valid and first bits
+1     ingress             header stage: the beat, its number in the flit and
+                          its destination (cache-mem or CXL.io); the enable
+                          flops take the wake for that destination
+2     slot decode         decode register: the beat with stage A's results,
+                          which are the slot kinds, each header's FIFO bank
+                          and each data slot's line quarter; CXL.io beats
+                          enter the egress output buffer instead
+3     reassembly, egress  stage B's lane muxes write the headers into their
+                          FIFOs or class queues and the data slots into a
+                          line buffer or the H2D Data queue
+4     reassembly, egress  channel output register loads the FIFO head; a
+                          north queue moves its head into its output buffer
+5     queue write         the channel queue takes the entry into its staging
+                          registers
+6     queue write         the queue's write pointer advances
+====  ==================  ===================================================
+
+An RwD usually closes in the beat of edge 0 with its header already at the head
+of its channel FIFO. Its channel output register then loads at edge 3, straight
+from the quarter lanes, and the queue takes it at edge 4 and commits both rows
+by edge 6. The interface document's bound of edge 9 therefore leaves three
+edges for headers queued ahead of it in the same channel FIFO. The bench's
+latency run measured at most 10.9 ns from edge 0 to ``mcN_valid``, against
+16.5 ns.
+
+The north streams are offered in the cycle after their output buffer is
+loaded: CXL.io beats from cycle 2, H2D Req and Rsp headers from cycle 4, and
+the lower half of an H2D Data line from cycle 4 with the upper half behind it.
+
+Units
+-----
+
+Ingress
+~~~~~~~
+
+The input register takes a beat on every edge at which the stall is low, so a
+beat offered while ``link_rx_ready`` rises waits there and needs no skid. The
+flit type comes from slot 0 of beat 0 and is held for beats 1 to 3. Idle and
+reserved flits stop at the input register, where the flit counters see them.
+Cache-mem and CXL.io beats move into the header stage.
+
+The enable flops for slot decode and egress take the wake on edge 1 from the
+beat in the input register, so that a region's first clock edge is edge 2.
+Both flops, and a third that only carries the reset, are set while the domain
+is in reset, so every region is clocked through it.
+
+The credit unit keeps, for each class, the count of freed entries not yet paid
+back to the link partner, and returns up to seven of them a cycle on
+``link_crd_*``. H2D credits come from the egress output buffers, and M2S
+credits from each queue's freed and flush-dropped counts. The count of a class
+never exceeds its grant, which an assertion checks.
+
+Slot decode
+~~~~~~~~~~~
+
+Stage A reads the beat in the header stage. A slot of a cache-mem flit is a
+data slot if the carried count says the open line still owes it data, and is
+otherwise a header. The first header in the beat with data (H2D Data or M2S
+RwD) opens a line, and the message slots after it in the beat are that line's
+data. Slot 0 of beat 0 and slot 3 of beat 3 are skipped and do not count as
+data. The carried count and the class of the open line are the only state that
+crosses beats, and they are updated only by cache-mem beats, so a line
+continues across any number of idle or CXL.io flits. Because a header with data
+is followed by four data slots, a beat opens at most one line, closes at most
+one, and the quarters of the two never collide.
+
+Stage A also steers every M2S header to channel ``addr[b]`` with the live
+interleave select, ranks the headers of each destination within the beat, and
+adds that destination's write pointer (modulo four) to get the FIFO bank of
+each header. For example, with channel 0's FIFO pointer at 3, two channel-0
+headers in slots 1 and 3 go to banks 3 and 0.
+
+Stage B holds the beat with these selects as one-hot fields, so its lane muxes
+are AND-OR trees of one level of select: four bank lanes for each of channel 0,
+channel 1, H2D Req and H2D Rsp, one H2D Data header lane and four line-quarter
+lanes. The message counters are counted from stage B when the beat is written.
+
+Reassembly
+~~~~~~~~~~
+
+Each channel has an eight-entry header FIFO in four banks. Entry ``n`` lives in
+bank ``n mod 4``, so stage B's lanes write up to four headers in one edge with
+no mux at the FIFO. Each header carries the tag of the line buffer taken by the
+beat, which only an RwD uses.
+
+An RwD line is rebuilt in one of ``LINE_BUFFERS`` line buffers, taken when
+stage B writes the beat that opens the line and released when the line leaves
+in its channel output register. A channel output register loads the FIFO head
+when it is empty or being taken, and an RwD head only once its line is
+complete. When the line closes in the beat being written and its header is
+already at the head, the register takes the closing quarters from the lanes
+and the rest from the buffer, which releases the buffer one edge earlier. Lines
+close in the order they open, so quarter 3 always closes the open line.
+
+The channel output registers are placed beside their queues and drive the
+queue's entry stream. An M2S Req is one entry. An RwD is one entry with its
+line, and the queue takes at most one RwD every second cycle.
+
+Egress
+~~~~~~
+
+CXL.io beats go from the header stage into a three-entry output buffer. The
+H2D Req and H2D Rsp classes each have an eight-entry four-bank queue like the
+channel FIFOs, followed by a two-entry output buffer. H2D Data lines are rebuilt
+in place in a six-entry queue of header and line, and each line leaves as two
+half-line transfers.
+
+Every output buffer samples its ready input into one flop. The transfer at an
+edge is therefore known only in the next cycle, and until the entries shift on
+the following edge the port shows the second entry in place of the first. The
+port outputs come through one 2:1 mux after the entry flops.
+
+Flow control
+------------
+
+The stall is computed from the state after the coming edge and registered, so
+it freezes the edge after that. Each source therefore asks for the stall while
+one more beat would not fit. The stall flop is copied five times on the
+ungated branch: one drives ``link_rx_ready`` and one serves each of ingress,
+slot decode, reassembly and egress.
+
+=====================  ========  ============================================
+source                 size      the stall is requested when
+=====================  ========  ============================================
+channel header FIFO    8         its fill after the coming edge exceeds 4
+line buffers           2         the beat that stage B will hold next opens
+                                 an RwD line and no buffer is free after the
+                                 coming edge
+CXL.io output buffer   3         its level plus the beat being pushed is 3
+=====================  ========  ============================================
+
+The three-entry CXL.io buffer is the least that runs at one beat a cycle. The
+stall decision for a beat is made two edges before it arrives, without the
+ready of the cycle between, so one entry is on show, one arrives, and one more
+must be free.
+
+The H2D queues never request the stall. Each holds the whole credit grant of
+its class, so a message always finds room even when its ready stays low. The
+same holds for the channel queues. A channel queue that is flushing, or that
+is writing the second row of an RwD, holds ``entry_ready`` low. The channel
+output register then waits, and the channel FIFO fills until it requests the
+stall.
+
+A beat that only continues the open line never stalls. With one line buffer,
+a beat that closes one RwD line and opens the next would need two buffers at
+once and wait for ever, so ``LINE_BUFFERS`` must be 2 or 3.
+
+Regions
+-------
+
+Each gated region's enable is an OR of flop outputs, registered terms from the
+enable flops and live terms from the region's own busy flag and the valid flags
+of the registers that feed it.
+
+=============  ================================  =================================
+region         holds                             enable
+=============  ================================  =================================
+ingress        input register, header stage,     always clocked
+               enable flops, stall copies,
+               credit unit
+slot decode    decode register, carried count,   wake from a cache-mem beat,
+               FIFO bank pointers                decode register valid, header
+                                                 stage cache-mem valid
+reassembly     channel FIFOs, line buffers,      reset flop, FIFOs or output
+               channel output registers          registers not empty, decode
+                                                 register holds reassembly work
+queue write N  queue staging and write pointer   reset flop, channel N output
+                                                 register valid, queue wake
+egress         CXL.io buffer, H2D queues,        wake from a CXL.io beat, any
+               output buffers                    queue or buffer not empty,
+                                                 header stage CXL.io valid,
+                                                 decode register holds egress
+                                                 work
+=============  ================================  =================================
+
+A line that stays open across idle flits keeps no region awake by itself. Its
+buffer only changes when the next cache-mem beat arrives, which wakes slot
+decode and then reassembly or egress one edge ahead of its data.
+
+Storage
+-------
+
+========================  =============  =========  ============
+storage                   entries        bits       region
+========================  =============  =========  ============
+input register            1 beat         514        ingress
+header stage              1 beat         516        ingress
+decode register           1 beat         about 630  slot decode
+channel header FIFO       8 per channel  129        reassembly
+line buffer               2              512        reassembly
+channel output register   1 per channel  641        reassembly
+CXL.io output buffer      3              514        egress
+H2D Req, H2D Rsp queue    8 each         128        egress
+H2D Req, H2D Rsp buffer   2 each         128        egress
+H2D Data queue            6              640        egress
+H2D Data buffer           2              386        egress
+========================  =============  =========  ============
+
+Load
+----
+
+A cache-mem flit carries 14 message slots. With the five classes in equal
+numbers a message takes 2.6 slots on average, so a flit carries 5.4 messages,
+1.08 of each class. With a share ``f`` of CXL.io flits and one flit every four
+cycles, each class arrives at 0.27(1 - f) messages a cycle, and each channel
+gets half of the M2S messages. The table gives each path's load against its
+rate for ``f`` = 0 and ``f`` = 0.5, which is close to the bench's workload run.
+
+============================  ===================  ========  ========
+path                          rate a cycle         f = 0     f = 0.5
+============================  ===================  ========  ========
+flit input                    one beat             100%      100%
+``io_``                       one beat             0%        50%
+``cache_req_``                one header           27%       13%
+``cache_rsp_``                one header           27%       13%
+``cache_data_``               one half-line        54%       27%
+channel N headers             one header           27%       13%
+channel N data                one half-line        27%       13%
+channel N entry stream        Req 1, RwD 2 cycles  40%       20%
+``mcN_`` port                 one transfer (mclk)  51%       25%
+============================  ===================  ========  ========
+
+The bench's workload run reported io 46%, cache_req 14%, cache_rsp 15%,
+cache_data 29% and 13 to 16% for each channel's headers and data, and
+4.00 lclk per flit. The last row counts in mclk cycles, 1.25 times as long as
+an lclk cycle.
+
+Line buffer count
+-----------------
+
+The line buffers are the one storage that the credit grants do not bound, so
+their count sets the stall rate on streams of writes. A completed line waits in
+its buffer while the output register of its channel is busy, for instance with
+the RwD before it, which the queue takes every second cycle. Runs of 3,000
+flits with every ready high, two or three seeds each, gave these lclk cycles
+per flit:
+
+=====================================  ==================  ==================
+traffic                                ``LINE_BUFFERS`` 2  ``LINE_BUFFERS`` 3
+=====================================  ==================  ==================
+equal classes, 10% CXL.io flits        4.000 to 4.003      4.000
+equal classes, no CXL.io flits         4.002 to 4.003      4.000
+RwD only, random channels, 40% CXL.io  4.033 to 4.034      4.000 to 4.002
+RwD only, random channels              4.11 to 4.13        4.014 to 4.020
+=====================================  ==================  ==================
+
+With two buffers the workload keeps a few stall cycles in ten thousand, which
+round to 4.00. A stream of RwD alone loads each channel's entry stream to 70%
+and its ``mcN_`` port to 88%, above the 80% that the interface document allows.
+
+Resets and special cases
+------------------------
+
+An lclk reset clears every valid flag, pointer and count in the pipeline, so
+the messages inside are dropped. The stall copies reset to 1, which holds
+``link_rx_ready`` low until the cycle after the domain leaves reset.
+``STALL_CYCLES`` counts the cycles in which ``link_rx_ready`` is low and the
+domain is out of reset, so it reads 1 after a reset with no traffic.
+
+The interleave select is read only in stage A. A change is applied only when
+no M2S header is in stage A, in the decode register, in a channel FIFO or in
+a channel output register and both queues are empty, which is the memory busy
+flag given to the register bank. Headers still in the input register or the
+header stage are steered after the change, with the new select, so they cannot
+pass an older message to the same address.
+
+A reserved format code is counted in ``MALFORMED`` and the slot is skipped. An
+empty slot is skipped without a count. Neither touches the carried count.
+
+Channel queues
+==============
+
+Each memory channel has one queue, ``u_queue0`` on ``mclk0`` and
+``u_queue1`` on ``mclk1``. A queue holds 64 M2S messages, each a 128-bit
+header and, for an RwD, a 64-byte line. It is written on lclk by the queue
+write region (``u_write``) and read on the channel's mclk by ``u_read``, and
+the only signals that pass between the two are two Gray pointers and the six
+flush handshake flags. Both halves share six two-clock macros.
+
+Storage
+-------
+
+A header is one 128-bit row across the two header macros, and a line is two
+256-bit rows across the four data macros, at row ``2 * entry + beat``. Entry
+``e`` therefore lives in header row ``e`` and data rows ``2e`` and ``2e + 1``.
+A Req writes no data row, and the read side sends zeros in its place.
+
+===================  ======================  =====  ======================
+instance             macro                   rows   holds
+===================  ======================  =====  ======================
+``u_hdr_sram_0``     ``fakeregfile_64x64``   64     header bits 63 to 0
+``u_hdr_sram_1``     ``fakeregfile_64x64``   64     header bits 127 to 64
+``u_data_sram_0``    ``fakeregfile_128x64``  128    line bits 63 to 0 of a beat
+``u_data_sram_1``    ``fakeregfile_128x64``  128    bits 127 to 64
+``u_data_sram_2``    ``fakeregfile_128x64``  128    bits 191 to 128
+``u_data_sram_3``    ``fakeregfile_128x64``  128    bits 255 to 192
+===================  ======================  =====  ======================
+
+The write ports are clocked by the queue write region's gated lclk and the
+read ports by mclk. The write mask is tied to all ones, so a write replaces
+the word.
+
+Write side
+----------
+
+The entry stream is a valid/ready interface on the gated clock ``wclk``. An
+entry taken on edge 0 sits in staging registers beside the macros during the
+next cycle. On edge 1 the header row and data row 0 are written, and for an
+RwD data row 1 follows on edge 2. To keep the staging small, beat 1 waits in
+the upper half of the staging and moves down to the lower half on edge 1, so
+the macros always write from the lower half.
+
+The write pointer advances on the edge that writes an entry's last row, so
+it becomes visible one lclk edge after the take for a Req and two for an RwD.
+Entries commit in order, at most one per cycle, and the 7-bit Gray copy of the
+pointer is the only thing the read side sees. An RTL assertion checks that it
+changes at most one bit per edge outside a flush.
+
+``entry_ready`` is a flop on the ungated lclk. It falls for one cycle after an
+RwD is taken (the macros are busy with row 1), while 64 entries are
+outstanding, and during a flush. A Req can therefore be taken every cycle and
+an RwD every second cycle. With credits obeyed the queue never fills, because
+the M2S grants add up to 64.
+
+Credit return
+~~~~~~~~~~~~~
+
+The ungated lclk part keeps a class bit per entry, written with the header
+row, and counts the entries outstanding per class. An entry is outstanding
+from its take until the read pointer, synchronized into lclk, has passed it.
+Each cycle it compares the synchronized read pointer with its own freed
+pointer, takes up to two entries, looks up their class bits and reports them
+on ``freed_req`` and ``freed_rwd`` on the next edge. The read side moves its
+pointer at most once per mclk cycle, so two per lclk cycle is always enough.
+
+``empty`` is high when no entry is outstanding. It feeds the interleave check,
+and because an entry stays outstanding until its credit is returned, a queue
+reads as empty only after the controller has taken the last beat and the
+pointer has crossed back.
+
+Read side
+---------
+
+The read side fetches one macro row per mclk cycle. A fetch of beat 0 reads the
+header row and data row ``2e``. The macro outputs hold the row until it moves
+on, and act as a pipeline stage of their own. When the row is beat 0 of an RwD
+(format field 5 in the header), the next fetch is data row ``2e + 1`` of the
+same entry, while the header macros keep their output. Entries are fetched while
+the fetch pointer differs from the synchronized write pointer.
+
+From the macro outputs a row moves into one of two output banks (header, data,
+first and last flags). The banks are the east-edge output registers and load
+through their own clock gates on mclk, one for each bank's header half and one
+for its data half. A Req does not load the data half, and the output mux
+sends zeros for it.
+
+``mc_ready`` goes into one flop, ``ready_seen``. A transfer on edge N is
+therefore known only in the cycle after it, when ``shown`` (the registered
+``mc_valid``) and ``ready_seen`` are both high. The bank that was taken still
+holds its entry in that cycle, so the output mux moves straight to the other
+bank, and the taken bank is freed on the following edge. With both banks and
+the macro outputs in use, the port sustains one transfer per mclk cycle.
+
+The read pointer counts entries whose last transfer the controller has taken.
+It moves one edge after that transfer and is the pointer that frees the entry
+for the write side and returns its credit.
+
+Latency
+~~~~~~~
+
+Counting mclk edges from the one on which the first synchronizer stage
+captures a new write pointer, with the queue empty and ``mc_ready`` high:
+
+====  ===================================================
+edge  event
+====  ===================================================
+0     first synchronizer stage captures the pointer
+1     second stage, so the entry reads as committed
+2     header and data row 0 are read from the macros
+3     the row loads into an output bank, ``mc_valid`` rises
+====  ===================================================
+
+The first transfer is offered three mclk periods after the pointer reaches the
+synchronizer, within the six that the latency figure of the interface
+document allows. The first read of a row comes at least two mclk edges after
+the lclk edge that wrote it.
+
+Flush
+-----
+
+A reset of either side flushes the queue as a unit, because a pointer that
+jumps back to zero on one side would look like a run of new entries to the
+other. Each side publishes its Gray pointer and three flags, each a flop of
+its own: ``flush_req`` (it has started a flush), ``flush_zeroed`` (during its
+own flush it has zeroed its pointer) and ``flush_ack`` (it has answered the
+other side's request). The side in reset is the initiator and the other side
+the responder, and a side can be both at once. The three flags cross through
+``u_flush_sync`` and the pointers through ``u_read_sync`` and
+``u_write_sync``, all ``fdm_sync`` instances.
+
+Phases
+~~~~~~
+
+A reset moves the initiator out of running, clears the side's acknowledge and
+lowers ``flush_zeroed`` if it was up. The request rises two edges later, and
+only while the other side's acknowledge reads low, so that an acknowledge left
+over from an earlier flush is never taken for a new one. It may rise while the
+reset is still on.
+
+=====  =======================================  ==================================
+phase  initiator                                responder
+=====  =======================================  ==================================
+1      raises ``flush_req``                     sees it with ``flush_zeroed``
+                                                low, stops starting new work
+2      waits                                    finishes what it must (below),
+                                                clears its pointers and state,
+                                                raises ``flush_ack`` two edges
+                                                later
+3      sees the acknowledge, clears its         holds its port idle
+       pointers and state, raises
+       ``flush_zeroed`` two edges later, then
+       drops ``flush_req`` once its reset has
+       ended
+4      waits for the acknowledge to fall        sees the request fall, drops the
+                                                acknowledge and runs
+5      lowers ``flush_zeroed`` and runs         runs
+=====  =======================================  ==================================
+
+The responder answers only while it sees the request high and
+``flush_zeroed`` low. A request whose sender has already zeroed its pointer is
+therefore never answered a second time, for example by a responder that a
+reset of its own has cleared in the middle of its answer, and the handshake
+does not depend on how soon the initiator drops its request.
+
+Each side changes its pointer at least two edges before the flag that reports
+the change, and changes at most one flag per edge except on the first edge of
+a reset. Where the initiator and the responder of one side would change a flag
+on the same edge, the initiator waits. With every crossing bounded to one lclk
+period, the other side sees the pointer no later than the flag. A reset moves
+a pointer for the last time on its first edge, and the request rises two edges
+later, so the pointer seen with the request is final.
+
+A side ignores the other side's pointer from the moment it sees a request or
+starts its own flush, until it runs again. The read side fetches nothing in
+that time, and the credit unit counts no pointer movement.
+
+The write responder has nothing to finish. In the cycle in which it answers
+while running, the credit unit still returns the credits of the entries that
+the read pointer seen with the request shows as read. On the next edge it
+pulses ``drop_valid`` with the entries still outstanding per class, including
+one taken on the edge of the answer, for the credit unit and the
+``FLUSH_DROPPED`` counter. The read responder first completes any transfer
+already offered on ``mc_valid``, and beat 1 of an RwD whose beat 0 was
+offered, and offers nothing new. It answers once the port is idle.
+
+A reset that arrives while the request is already up joins that flush, and
+only the drop of the request waits for the reset to end. A reset clears the
+side's own acknowledge, and the other side then simply waits for it again.
+The queue write region must be clocked for its pointers to clear, so ``wake``
+is high whenever the write side is not running or sees a request, which lets
+a flush finish while the region would otherwise sleep.
+
+The protocol needs each reset to outlast a round trip through the
+synchronizers, so that when it ends each side sees the other's flags as they
+are. The interface therefore requires every reset pin to be held for at
+least 16 cycles of its clock.
+
+Reset cases
+~~~~~~~~~~~
+
+===============  ==============================  ================================
+reset            write side                      read side
+===============  ==============================  ================================
+lclk alone       counters, staging and credit    finishes an offered transfer and
+                 outputs clear, no credits are   beat 1 of an offered RwD, then
+                 returned, the flush starts      answers and drops the rest
+mclk alone       answers at once, returns the    ``mc_valid`` low, banks clear,
+                 credits of entries already      the flush starts
+                 read, drops every other
+                 outstanding entry with one
+                 ``drop_valid`` pulse, holds
+                 ``entry_ready`` low until the
+                 flush ends
+both             each side initiates and each    as for the write side
+                 answers the other, so two
+                 flushes run together
+===============  ==============================  ================================
+
+Entries taken after a flush start at entry 0 on both sides.
+
+Ports
+-----
+
+=================  ====  ======  ===============================================
+port               dir   clock   description
+=================  ====  ======  ===============================================
+``lclk``           in            ungated lclk for handshake, synchronizers and
+                                 credits
+``wclk``           in            the queue write region's gated lclk
+``lclk_rst``       in    lclk    synchronized lclk reset
+``scan_en``        in            test enable of the output bank clock gates
+``entry_valid``    in    wclk    an entry is offered
+``entry_hdr``      in    wclk    header slot, 128 bits
+``entry_rwd``      in    wclk    1 for an RwD, which must match format field 5
+``entry_line``     in    wclk    the line of an RwD, 512 bits
+``entry_ready``    out   lclk    the entry is taken on this edge if valid
+``wake``           out   lclk    live enable term for the region's clock gate
+``empty``          out   lclk    no entry outstanding
+``freed_req``      out   lclk    Req credits freed in this cycle, 0 to 2
+``freed_rwd``      out   lclk    RwD credits freed in this cycle, 0 to 2
+``drop_valid``     out   lclk    one pulse per flush that an mclk reset started
+``drop_req``       out   lclk    Req entries dropped, valid with ``drop_valid``
+``drop_rwd``       out   lclk    RwD entries dropped, valid with ``drop_valid``
+``mclk``           in            the channel's clock
+``mclk_rst``       in    mclk    synchronized mclk reset
+``mc_*``           both  mclk    the channel port of the interface document
+=================  ====  ======  ===============================================
+
+Size
+----
+
+Synthesis of each unit alone at the slow corner gave these counts. The macro
+timing view is typical only, so the figures that rest on it are estimates.
+
+===================  ========  =====  ====================================
+unit                 cells     flops  of which clocked while idle
+===================  ========  =====  ====================================
+queue write, one     1,937     778    about 50 on ungated lclk
+queue read, one      1,373     832    58 on mclk, the banks are gated
+both channels        6,620     3,220  plan: 5,000 write and 6,000 read
+===================  ========  =====  ====================================
+
+The longest lclk path runs from the synchronized read pointer through the
+freed count to the outstanding counters, about 430 ps when synthesized for
+speed, against a stage budget of 700 ps.
+
+Registers
+=========
+
+The registers are split between two clocks. ``u_regs`` on fclk is the AHB-Lite
+slave and holds ``ID``, ``SCRATCH`` and ``RESET_STATUS``. ``u_reg_bank`` on the
+ungated lclk holds the counters, ``INTERLEAVE`` and ``QUEUE_STATUS``, because
+they count and steer lclk events. An access to an lclk register travels as a
+held request and acknowledge, and the slave inserts wait states until it
+returns.
+
+AHB-Lite slave
+--------------
+
+An address phase is taken when ``ahb_hsel``, ``ahb_htrans[1]`` and
+``ahb_hready`` are high. The slave checks size, alignment and the address map
+at once and enters one of four data phase states.
+
+=================  ==============  ============  =================================
+state              ``hreadyout``   ``hresp``     entered for
+=================  ==============  ============  =================================
+``ok``             1               0             an fclk register, or an lclk
+                                                 access that ended without error
+``waiting``        0               0             an lclk register
+``error_first``    0               1             illegal size, misaligned or
+                                                 unmapped address, lclk in reset
+                                                 or a request still pending,
+                                                 timeout, refused write
+``error_second``   1               1             always after ``error_first``
+=================  ==============  ============  =================================
+
+With no state active the slave shows ``hreadyout`` high and OKAY. The fclk
+registers answer with no wait state. Read data comes from a mux in the ``ok``
+cycle, so a read of ``SCRATCH`` right after a write to it returns the new
+value. It is 0 in every other cycle.
+
+``error_first`` and ``error_second`` have no reset. They are what answers a
+transfer while fclk is in reset, so that no write is ever lost with OKAY:
+
+- An address phase taken while the synchronized fclk reset is high, which
+  covers the two cycles after the pin rises, goes to ``error_first``.
+- A data phase that is in ``ok`` or ``waiting`` when the reset is first seen is
+  cut. In that cycle the slave already drives the first ERROR cycle, and
+  ``error_second`` follows on the next edge.
+
+Outside these two cases ``hreadyout`` stays high in reset.
+
+lclk handshake
+--------------
+
+``reg_req`` is raised in the data phase, once the previous handshake has ended
+(``reg_req`` and the synchronized acknowledge both low). The address index
+(``haddr[6:2]``), the write flag and ``hwdata[1:0]`` are loaded with it and
+held until the request falls. On lclk, ``reg_ack`` follows the synchronized
+request one edge later, and the edge on which the request is first seen is
+the access. It reads the selected register into ``reg_rdata``, or decides a
+write, and sets ``reg_error``. Both hold until the next access.
+
+When fclk sees the acknowledge it takes ``reg_rdata`` and ``reg_error``, drops
+the request and completes with OKAY or ERROR. A read of an lclk register took
+5 wait states in simulation. The return to zero then runs in the background,
+and a following lclk access waits for it.
+
+A request seen while lclk is in reset is acknowledged with an error and has no
+effect. Each counter is sampled on the access edge, so it is read as one
+32-bit value.
+
+Timeout and a pending request
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A counter runs through the wait states. On the 64th the slave answers ERROR
+and marks the handshake as pending. The request stays up with its data until
+lclk acknowledges, so a timed-out write can still take effect later. That
+acknowledge is discarded, and the request then falls. Until the acknowledge
+has also fallen, every further lclk access is answered ERROR at once, while
+fclk registers answer as usual. If the timeout comes before the request could
+be raised (the previous acknowledge never fell), nothing is sent.
+
+fclk reset
+~~~~~~~~~~
+
+A reset of fclk clears ``SCRATCH``, the data phase states and the request.
+lclk state is untouched. A request that the reset drops may still be seen by
+lclk and acted on, which is allowed because the access was answered ERROR.
+Since the reset lasts at least four fclk cycles and the next request can rise
+no earlier than two cycles after it ends, any acknowledge of the dropped
+request has left the synchronizer before a new request rises.
+
+Counters and controls
+---------------------
+
+The event inputs are registered beside the counters, so each counter lags its
+event by one lclk cycle. Every counter is 32 bits, wraps and is cleared by an
+lclk reset. ``FLUSH_DROPPED`` adds the Req and RwD counts of each queue's
+``drop_valid`` pulse.
+
+``INTERLEAVE`` accepts a write of 0, 1 or 2 on the access edge only if both
+queue ``empty`` flags are high and ``mem_busy`` is low in that cycle.
+Otherwise, and always for 3, the select keeps its value and ``reg_error`` is
+set. ``QUEUE_STATUS`` returns the two ``empty`` flags and their AND with
+``!mem_busy`` from the same cycle. An lclk reset returns the select to bit 6,
+and an fclk reset leaves it alone.
+
+Ports
+-----
+
+``u_regs`` takes the AHB-Lite ports of the interface document under their
+top-level names. The other ports are below.
+
+======================  ====  ======  ========================================
+port                    dir   clock   description
+======================  ====  ======  ========================================
+``fclk``, ``fclk_rst``  in            clock and synchronized reset
+``lclk_rst``            in    lclk    synchronized reset, synchronized again
+                                      for ``RESET_STATUS`` bit 0 and the
+                                      ERROR check
+``mclk0_rst``           in    mclk0   for ``RESET_STATUS`` bit 1
+``mclk1_rst``           in    mclk1   for ``RESET_STATUS`` bit 2
+``reg_req``             out   fclk    request, held until acknowledged
+``reg_addr[4:0]``       out   fclk    ``haddr[6:2]``
+``reg_write``           out   fclk    the access is a write
+``reg_wdata[1:0]``      out   fclk    ``hwdata[1:0]``, the only bits lclk uses
+``reg_ack``             in    lclk    acknowledge
+``reg_rdata[31:0]``     in    lclk    read data, held with the acknowledge
+``reg_error``           in    lclk    ERROR, held with the acknowledge
+======================  ====  ======  ========================================
+
+``u_reg_bank`` has the same handshake ports in the other direction, the event
+inputs (one bit each for flits, idle, CXL.io, cache-mem and bad flits and for
+a stall cycle, 3-bit counts for the six message classes, and each queue's
+drop pulse and counts), the two ``empty`` flags, ``mem_busy`` and the
+``interleave`` output.
+
+Size
+----
+
+Synthesis of each unit alone at the slow corner gave 1,995 cells with 494
+flops for ``u_reg_bank`` and 355 cells with 99 flops for ``u_regs``, against
+a plan of 4,000 cells for both.
+
+Protocol models
+===============
+
+Two small Murphi models check the parts of the block whose correctness rests
+on ordering rather than on data paths. The message model covers the credit
+return and the flush handshake of one channel queue across lclk and its mclk,
+with a reset of either side at any time. The pipeline model follows the lclk
+pipeline from the input register to the queue write pointer, cycle by cycle,
+with the stall, the header FIFOs and the line buffers. Both run at the
+smallest sizes at which requests collide, and every state they reach is
+checked.
+
+The rules that each model needed are part of the specification and are
+listed below with the model. Each counterexample found on the way is also
+written as a case for the testbench under ``tests/cases``, in files named
+``model_cex_*.txt``.
+
+Running the models
+------------------
+
+``make model`` runs both models outside CI. The model sources are in
+``model/``, and the verifiers are generated by rumur, compiled with
+``cc -O2 -mcx16`` and run under ``/var/cache/pawpaw_fdm/model`` (``BUILD``
+overrides it). ``model/run.sh`` builds and checks one configuration, and any
+constant of a model can be set on its command line, for example
+``./run.sh pipeline pass LINE_BUFFERS=3``. The log of each run, with the
+full trace of any error, is left in the build directory.
+
+Each model has a constant ``FAULT``. At 0 the model is the design, and every
+other value switches in one deliberate mistake, and ``make model`` passes
+only if the design passes and every fault fails. The faults are the
+counterexamples of the tables below.
+
+Results of the last run, on the 15-core development machine while other
+jobs ran:
+
+=============================================  ======  ==========  ========
+configuration                                  result  states      time
+=============================================  ======  ==========  ========
+message model                                  pass    509,888     11 s
+pipeline, ``LINE_BUFFERS`` 2                   pass    900,862     12 s
+pipeline, ``LINE_BUFFERS`` 3                   pass    1,592,846   19 s
+pipeline, three slots a beat, buffers 2        pass    75,840      2 s
+pipeline, three slots a beat, buffers 3        pass    160,528     4 s
+pipeline, ``LINE_BUFFERS`` 1                   fails               0 s
+pipeline, header FIFO of one beat              fails               0 s
+each fault of either model                     fails               0 to 2 s
+=============================================  ======  ==========  ========
+
+A failing run stops at its first error, so its state count depends on the
+order in which the threads explore and is not given. The whole target takes
+about four minutes, most of it compiling the verifiers.
+
+Message model
+-------------
+
+What it covers
+~~~~~~~~~~~~~~
+
+The model has one channel queue of two entries and two message classes,
+M2S Req and M2S RwD, with one credit each, so the grants fill the queue
+exactly as the real grants fill 64 entries. The link partner holds the
+credits and sends messages into a one-message pipeline that feeds either
+this queue or the other channel. The other channel is reduced to its count
+of outstanding entries per class, which its controller frees at any time,
+so the credit pool is shared as in the block.
+
+The lclk side writes entries at its write pointer, keeps a class bit per
+entry and a count of outstanding entries per class, and returns a credit
+when the synchronized read pointer passes an entry. The mclk side reads at
+its read pointer and offers each entry on a port where a Req is one transfer
+and an RwD two, with the memory controller's ready free in every cycle.
+Either domain can be reset at any time, including in the middle of a flush
+and while the other domain is in reset. An lclk reset also resets the link
+partner to its grants.
+
+Each side sees the other's pointer and handshake flags through
+synchronizers, modelled as a copy that is updated, whole, to the other
+side's current values at any time. A copy can therefore lag by any number
+of steps, but it is always a snapshot that the other side once had. The RTL
+gets this from the rules below on the order of changes across a crossing.
+The queue write region's clock enable is modelled, so a pointer is zeroed
+only when the region is clocked.
+
+What it checks
+~~~~~~~~~~~~~~
+
+==========================  ==================================================
+property                    check
+==========================  ==================================================
+ownership                   an entry is written only when free, and no credit
+                            is returned while the link partner already holds
+                            its grant
+credit conservation         in every state, credits held plus messages in the
+                            pipeline plus entries outstanding in either queue
+                            equal the grant of each class
+one credit per entry        the outstanding count of a class equals its
+                            entries not yet read plus those read and not yet
+                            credited
+no overflow                 credits held plus messages in flight never exceed
+                            the free entries of the queue
+data                        each entry offered is the one written at that
+                            place, never a dropped or stale one, and it does
+                            not change between the two beats of an RwD
+order                       entries are offered in the order written
+drop count                  the entries that a flush counts as dropped are
+                            exactly those never read
+unexpected messages         an acknowledge seen while no request is up, a
+                            request already zeroed seen by an idle side, a read
+                            pointer passing the write pointer, and a write
+                            pointer more than a queue ahead are all errors
+deadlock                    from every state the queue drains, both sides run
+                            and every credit is back with the link partner,
+                            with no further reset
+==========================  ==================================================
+
+The last property is a liveness check. A reset can rescue any stuck state,
+so the model has a flag that stops further resets at any point, and the
+check is made from the states after it.
+
+What it leaves out
+~~~~~~~~~~~~~~~~~~
+
+The decode pipeline is one message register, and an entry is written in one
+step rather than in header and data rows. The credit return to the link is
+immediate. The other queue has no flush of its own. Pointers are two bits
+wide over two entries, so a pointer wraps every two laps. The drop counter
+is checked at each flush and not kept as a register. Clock frequencies and
+the synchronizer latency are absent, so the model assumes nothing about
+which side is faster.
+
+Protocol
+~~~~~~~~
+
+The Channel queues section, section Flush, gives the four-phase handshake.
+The model checks that handshake with one flag added, zeroed, and with the
+reset length and credit rules stated here. Each side publishes, through the
+synchronizers, its Gray pointer and three flags: request (it has started a
+flush), zeroed (during its own flush it has zeroed its pointer) and
+acknowledge (it has answered the other side's request).
+
+1. A reset of a domain clears that side's acknowledge and starts a flush.
+   If the side's request is already up, the reset joins that flush.
+   Otherwise the request rises once the other side's acknowledge reads low,
+   which may be while the reset is still on. Pointers are not reset, since
+   only a flush zeroes them.
+2. The initiator, on seeing the acknowledge, zeroes its pointer (the lclk
+   side also drops its outstanding entries), raises zeroed and then drops the
+   request. Only the drop waits for the end of its reset. It runs again when
+   it sees the acknowledge low.
+3. The responder answers a request only while it sees the request high and
+   zeroed low. It stops first: the read side starts no transfer and finishes
+   one whose first beat it has offered, and the lclk side stops writing. It
+   then zeroes its pointer and raises the acknowledge. It drops the
+   acknowledge and runs again when it sees the request low.
+4. When the lclk side answers while it was running, the credit unit first
+   returns the credits of the entries that the synchronized read pointer,
+   seen with the request, shows as read. It then returns the remaining
+   outstanding entries as dropped and adds them to the queue's drop counter.
+   An lclk reset clears the drop counter and the outstanding counts, so the
+   entries that its own flush drops are not counted.
+5. From the moment a side sees a request, or starts its own flush, until it
+   runs again, it ignores the other side's pointer, and the credit unit
+   counts no pointer movement.
+6. A side changes its pointer at least two cycles of its own clock before the
+   flag that reports the change (zeroed or acknowledge), and changes at most
+   one flag a cycle except in the first cycle of a reset. With every crossing
+   bounded to one lclk period, the other side then sees the pointer no later
+   than the flag, which is the snapshot that the model assumes.
+7. The reset of each domain lasts at least 16 cycles of its own clock,
+   which is longer than a round trip through the synchronizers. When it
+   ends, each side sees the other's flags as they are. The interface puts
+   this on the reset pins.
+8. The clock enable of each queue write region includes the synchronized
+   request of the read side and every state of the lclk handshake other than
+   running, so the write pointer is zeroed in the cycle the handshake
+   requires even when no traffic wakes the region.
+9. Entries written before an lclk reset may still be delivered until the read
+   side sees the request. They return no credit and are not counted as
+   dropped. A read side reset drops every entry written before the lclk side
+   answers its request, and the lclk side writes nothing more to that queue
+   until the reset has ended and the request has dropped.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+Each row is a fault that ``make model`` switches in, with what the model
+then found. The origin says whether the rule came from the plan or the design
+review and the model confirms it, or whether the model found the problem in
+an earlier draft of the protocol.
+
+=====  ================================  ===========================  ========
+fault  what goes wrong                   rule                         origin
+=====  ================================  ===========================  ========
+1      A flush while queue write 0       8                            review
+       sleeps zeroes the read pointer
+       but not the write pointer, and
+       the read side offers a dropped
+       entry again.
+2      Resets shorter than a round trip  7                            draft
+       leave the lclk side answering an
+       mclk request that is already
+       complete. It drops an entry
+       written after the flush while
+       the read side delivers it.
+3      Without the zeroed flag, an lclk  3 (zeroed low)               draft
+       reset while lclk acknowledges an
+       mclk flush makes lclk answer the
+       same request again after it has
+       resumed, and an entry being read
+       is dropped.
+4      Dropping every outstanding entry  4                            plan
+       counts entries already read, so
+       the drop counter is too high.
+5      Acknowledging while a transfer    3 (finish the offered one)   review
+       is offered lets the flush drop
+       an entry that the controller
+       then takes.
+6      Counting pointer movement during  5                            plan
+       the flush counts the jump to
+       zero as entries read.
+7      Raising a request while the old   1 (acknowledge low first)    draft
+       acknowledge is still up takes
+       it as the answer, and the
+       handshake stops with one side
+       waiting.
+=====  ================================  ===========================  ========
+
+Fault 3 is the handshake as the Channel queues section first had it,
+without the zeroed flag. The first RTL escaped it only because an initiator
+dropped its request two edges after it zeroed, so the lclk responder saw the
+request low before it could answer it again. The RTL now carries the zeroed
+flag, so the protocol holds without that timing. Fault 2 shows that the
+model needs a reset longer than a round trip through the synchronizers, so
+the interface requires every reset pin to be held for at least 16 cycles of
+its clock.
+
+Two drafts failed before the protocol above. A draft that cleared the whole
+handshake on a reset, including a request already up, withdrew the request
+after the responder had zeroed its pointer, and the responder resumed with one
+pointer zeroed and the other not. A draft whose synchronizers a reset
+cleared let a side take the cleared copy of the acknowledge as a fresh one.
+
+Pipeline model
+--------------
+
+What it covers
+~~~~~~~~~~~~~~
+
+The model follows the pipeline of the Pipeline section, one rule
+firing per lclk edge. A flit is reduced to one beat of four slots: the flit
+header, two message slots and the trailer. A line is two data slots, written
+as two rows, and each channel's header FIFO is twice a beat's headers deep,
+as in the block (8 for four message slots). In every cycle the link offers a
+cache-mem flit, an idle or CXL.io flit, or nothing, and the CXL.io output
+buffer is an almost-full input that can rise in any cycle. A second
+configuration has three message slots a beat and RwD traffic only, so that
+one beat can close a line, open the next and fill its first data slot.
+
+Edges are counted as in the Pipeline section, from the edge that takes the
+beat holding a message's last slot. The table follows a Req, and an RwD whose
+header arrives in the same beat as its last data slot. An RwD whose header is
+already at the head of its FIFO when its line closes reaches the output
+register at edge 3 and is one edge earlier from there on.
+
+====  ===============================================================
+edge  registered
+====  ===============================================================
+0     input register
+1     header stage; the model folds it into the input register, so its
+      own edge numbers are one lower from here on
+2     decode register with stage A's slot kinds and carried count
+3     stage B's lanes write the beat's headers into the channel FIFOs and
+      its data slots into a line buffer; a line that closes here with its
+      header at the FIFO head goes straight to the output register
+4     channel output register loads the FIFO head
+5     the queue takes the entry into its staging
+6     header row and data row 0; a Req's write pointer advances
+7     an RwD's data row 1 and write pointer
+====  ===============================================================
+
+The stall is one flop, computed from the state after the coming edge. It is
+the OR of each channel FIFO's almost-full, the CXL.io buffer's input and the
+line buffer term, and it freezes the input register, the header stage and
+the decode register while the FIFOs, line buffers, output registers and
+queues keep going. The slot decode and queue write regions are gated, each
+by its wake and live terms, and the slot decode region keeps its own copy of
+the stall.
+
+Messages carry marks, with at most two marked messages, both on channel 0,
+in a run. Because the pipeline never looks at a mark, a fault that loses,
+repeats, reorders or mixes up any messages is found on some run in which
+they are the marked ones.
+
+What it checks
+~~~~~~~~~~~~~~
+
+==========================  ==================================================
+property                    check
+==========================  ==================================================
+loss                        a marked message reaches its queue
+duplication                 a marked message is committed once
+order                       marked messages commit in channel order
+line with its header        every data row written with an RwD carries that
+                            RwD's mark
+slot kinds                  stage A never takes a data slot for a header or a
+                            header for data
+overflow                    no header FIFO is pushed when full, and no line
+                            opens without a free buffer
+deadlock                    the front of the pipeline never stays stuck behind
+                            the stall, and once it is empty everything left
+                            commits within 16 edges of the link stopping
+latency                     a message that met no stall and had nothing of its
+                            channel ahead of it commits at a fixed edge
+==========================  ==================================================
+
+What it leaves out
+~~~~~~~~~~~~~~~~~~
+
+The H2D classes and the north path are left out, and the egress only raises
+the stall. Flits are one beat, so the flit type is never carried across beats
+and the skipped header and trailer slots are in every beat. Channel 0
+carries unmarked Reqs and the marked messages, channel 1 unmarked RwDs. The
+queues' read sides, credits and resets are in the message model, and here a
+queue always has room, which the credit grants guarantee. The interleave
+select does not change. The reassembly region is always clocked. With three
+message slots a beat the model has no Req traffic, because the full mix did
+not finish within five minutes, so headers per beat above two are checked
+only for lines.
+
+Rules
+~~~~~
+
+1. Stage A takes a message slot as data while the carried count says the
+   open line still owes data, and otherwise reads its format field. Slots 0
+   and 15 are neither. The count changes only on cache-mem beats, so a line
+   continues across any number of idle and CXL.io flits.
+2. The beat that holds an RwD header takes a free line buffer when it is
+   written, and the header keeps the buffer's tag. The buffer is released
+   when its line leaves for the channel output register, not when the line
+   completes.
+3. The line buffer term of the stall is set when the beat that the decode
+   register will hold after the coming edge holds an RwD header and no buffer
+   is free after that edge. A beat that only continues a line never waits.
+   Deciding on the beat being written instead is also safe, only slower.
+4. ``LINE_BUFFERS`` is 2 or 3. With one, a beat that holds the last data slot
+   of one line and the header of the next waits for ever.
+5. Each channel FIFO's almost-full is loaded from its count after the coming
+   edge, and is set when fewer entries are free than one beat can bring. A
+   FIFO holds more entries than one beat can bring, so that a lone RwD header
+   waiting for its data never sets it.
+6. The output register loads an RwD head only once its line is complete,
+   from the buffer or, when the line closes in the beat being written and its
+   header was already at the head, from the lanes.
+7. Every copy of the stall is a flop on the ungated ingress branch.
+8. The queue write region's enable includes the valid flag of its channel
+   output register as well as its own staging.
+9. A queue takes an entry in any cycle except the one after it took an RwD.
+   Entries commit in order, at most one a cycle.
+
+Latency
+~~~~~~~
+
+With no stall and nothing of its channel ahead of it, a Req is committed at
+edge 6. An RwD is committed at edge 6 when its header is already at the head
+of its FIFO as its line closes, and at edge 7 when the header arrives in the
+same beat as the line's last data slot. The interface bound is edge 9.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+===============  =================================  ==========  ========
+run              what goes wrong                    rule        origin
+===============  =================================  ==========  ========
+buffers 1        A beat with the last data slot of  4           draft
+                 line A and the header of line B
+                 waits for a buffer that A holds
+                 until that beat is written.
+FIFO depth 2     A lone RwD header sets almost-     5           draft
+                 full, and the stall freezes its
+                 data.
+fault 1          Clearing the carried count at a    1           plan
+                 flit boundary decodes a line's
+                 remaining data as headers.
+fault 2          A buffer released when its line    2           model
+                 closes is taken by the next line
+                 before the first one leaves, and
+                 its data is overwritten.
+fault 3          Almost-full from the count before  5           model
+                 the edge rises one beat late and
+                 a FIFO overflows.
+fault 4          A queue write region without the   8           review
+                 output register's valid flag
+                 sleeps with a lone request in
+                 that register.
+fault 5          A stall copy in the gated slot     7           review
+                 decode region keeps its old value
+                 and the decoder takes the waiting
+                 beat twice.
+fault 6          Free buffers counted before the    3           model
+                 edge miss the buffer just taken,
+                 and a line opens with none.
+===============  =================================  ==========  ========
+
+In the origin column, draft means that an earlier draft of the model failed
+this way, and model means that the rule was chosen when the model was written
+and the fault shows that it is needed. The first draft gave each FIFO only
+one more entry than a beat's headers, which is enough, but computed
+almost-full from the slots of a beat rather than its message slots and so
+deadlocked on a lone RwD header. The one-buffer deadlock appeared once a
+reduced beat could hold the end of one line and the header of the next, and
+agrees with the Pipeline section's choice of 2 or 3 buffers.
+
+Floorplan
+=========
+
+The block is a rectangle about 1.4 times as wide as it is tall. The link
+enters on the short west edge and the two memory channels leave on the east
+edge, so data flows west to east: ingress and slot decode near the west edge,
+reassembly in the middle, and the two queue sets with their twelve register
+files in the east. The streams to the north leave from egress along the north
+edge, and the registers sit on the south edge beside the AHB-Lite port.
+
+::
+
+   north:  io_* and cache_* pins
+   +--------------------------------------+----+------+----+------+----+------+----+
+   |                                      |    |d0 d1 |    |d2 d3 |    |h0 h1 |    |
+   | egress                               |    |R0 MY |    |R0 MY |    |R0 MY |    | mc0_*
+   |                                      |    +------+    +------+    +------+    | mclk0
+   | ingress     slot decode   reassembly     queue 0 write / read, output regs    |
+   | lclk pin                                 queue 1 write / read, output regs    |
+   |                                      |    +------+    +------+    +------+    | mclk1
+   | registers                            |    |d0 d1 |    |d2 d3 |    |h0 h1 |    | mc1_*
+   |                                      |    |R0 MY |    |R0 MY |    |R0 MY |    |
+   +--------------------------------------+----+------+----+------+----+------+----+
+   south:  ahb_* and scan_* pins, fclk pin
+
+The flow's settings are in ``flow/settings.tcl``, and the scripts find every
+object by query, so the numbers below follow from the netlist at each run.
+
+Outline
+-------
+
+The core is sized from the synthesized netlist, counting standard cells and
+register files, at a starting utilization of 54%:
+
+.. math::
+
+   A_\mathrm{core} = \frac{A_\mathrm{cells} + A_\mathrm{macros}}{0.54}, \qquad
+   H = \sqrt{A_\mathrm{core} / 1.4}, \qquad W = 1.4\,H
+
+Both sides are then rounded to whole rows (0.270 um) and sites (0.054 um), and
+the die adds a margin of 2.16 um (eight rows) on every side for the pins.
+
+=================================  ============  ==============
+quantity                           plan          run 001
+=================================  ============  ==============
+standard cell area                 7,500 um2     10,771 um2
+register file area                 3,183 um2     3,183 um2
+core area at 54%                   19,780 um2    25,829 um2
+core, width x height               166 x 119 um  190.2 x 135.8 um
+die, width x height                              194.5 x 140.1 um
+=================================  ============  ==============
+
+The synthesized netlist of run 001 is larger than planned (72,352 cells and
+18,721 flops against 50,000 and 12,000), and the core grows with it.
+
+The register files are eight ``fakeregfile_128x64`` of 8.36 x 33.60 um and four
+``fakeregfile_64x64`` of 8.36 x 28.00 um.
+
+Register files
+--------------
+
+Each channel's six register files stand in a row along its edge, channel 0
+against the north edge and channel 1 against the south edge, both ending
+10 um short of the east edge. A row holds three pairs: the two header files
+at the east end, then the data files 2 and 3, then 0 and 1. Within a pair the
+R0 file stands west of its mirrored (MY) twin, back to back, so that both pin
+edges face outwards. Between two pairs is a channel of 10 um that the pins of
+both neighbours share, and the west end of each row faces the reassembly
+logic. No file is rotated, since their pins are on M4, which runs east to
+west.
+
+A row is 3 x 16.72 + 2 x 10 = 70.2 um long, plus the 10 um gap at the east
+edge, and 33.6 um tall. The band between the two rows is the core height less
+67.2 um (68.6 um in run 001), and it holds both channels' write staging and
+read logic. The output registers of each channel sit in the east gap and the
+band beside it, next to their pins. The placer is free to spread a queue over
+the band: an inclusive region for each queue kept all other logic out of the
+east and overflowed global routing (run 002).
+
+Rows stop 2 um short of every file, so no cell stands in a halo. That leaves
+6 um of rows in each channel for the buffers that the files' 50 ps of input
+hold will need. Where a trial global route shows overflow at the mouth of a
+channel, a soft blockage goes over it. Runs 001 and 003 showed none, so none
+is placed. Each file gets M5 straps at 2.16 um over its M4 supply rails.
+
+A 10 um channel is crossed by about 270 M3, 200 M5 and 150 M7 tracks (less the
+straps), for the 420 signal pins of the two files that face it.
+
+Pins
+----
+
+=====================  =====  ===================================
+ports                  edge   where
+=====================  =====  ===================================
+``link_*``             west   whole edge
+``lclk``               west   middle, on M6
+``io_*``, ``cache_*``  north  whole edge
+``mc0_*``              east   north half
+``mclk0``              east   middle of the ``mc0_*`` pins, on M6
+``mc1_*``              east   south half
+``mclk1``              east   middle of the ``mc1_*`` pins, on M6
+``ahb_*``, ``scan_*``  south  whole edge
+``fclk``               south  middle, on M5
+resets                        beside their clock's ports
+=====================  =====  ===================================
+
+Horizontal pins use M4 and M6, vertical ones M5 and M7, at least four tracks
+apart and 3 um clear of the corners, which spreads each bus along its edge
+rather than packing it against its logic. The north edge carries the most
+pins, 1,164 on 194 um in run 001, against about 4,000 M5 and 3,000 M7
+tracks.
+
+Power grid
+----------
+
+=======  ==========================  =========  ========
+layer    use                         width      pitch
+=======  ==========================  =========  ========
+M1, M2   rails on the rows           0.018 um   0.54 um
+M5       straps                      0.120 um   5.40 um
+M6       straps                      0.288 um   10.80 um
+M7       straps                      0.544 um   21.60 um
+M8       mesh                        1.600 um   10.80 um
+M9       mesh, the block's pins      1.600 um   10.80 um
+=======  ==========================  =========  ========
+
+Each pitch holds one VDD and one VSS strap. The vias between M6 and M7 stand
+at a cut pitch of 0.34 by 0.08 um, and those between M8 and M9 at 0.114 um, as
+the kit's spacing rules need. M8 and M9 carry nothing but the grid, so signals
+keep to M1 to M7.
+
+For static IR drop the supply enters at bump sites on the M9 straps, 50 um
+apart for each rail, with the VSS lattice shifted 25 um east of the VDD one. A bump feeds every M9 strap of its net under a 16 um pad, and
+each such crossing is one source point. The power stage writes these points
+to ``build/layout/bumps.toml`` for the sign-off configuration. With about
+30 mW of register files and 30 mW of cells the limit is 3% of 0.7 V, or
+21 mV, at the typical corner.
+
+Taps
+----
+
+Tap cells stand every 50 um along each row, staggered by 25 um from one row
+to the next, and at both ends of every row piece. Along each well, which two
+rows share, a cell is then within about 13 um of a tap, against the kit's
+30 um. The stage checks that every row piece, including the short ones in the
+channels, holds a tap.
+
+Scan
+----
+
+After the floorplan every flop becomes the scan flop of the same drive
+(``DFFHQN`` to ``SDFH``, ``DFFLQN`` to ``SDFL``), which keeps its ``QN`` function.
+A scan flop's ``QN`` is the inverse of its ``SI``, so each chain inverts at every
+stage. After the first global placement the flops are stitched into 16
+chains, each in one clock domain, in the split that the scan port assignment
+gives (13 for lclk and one each for mclk0, mclk1 and fclk). A domain's flops are
+cut into strips of equal count from west to east, and each chain climbs the
+west half of its strip and returns down the east half, so it starts and ends
+near the scan pins on the south edge. A chain that would end on the first
+stage of a synchronizer starts on it instead. No chain needs a lockup latch.
+Both pins of a chain then move onto the south edge below its two ends. A chain
+holds at most 800 flops, which bounds the design to 12,800 flops in 16 chains.
+
+Stages
+------
+
+Each stage reads the database of the one before and writes its own to
+``build/layout``, and make reruns a stage only when its script, the settings
+or its inputs change. ``make layout-ci`` runs up to the stitched placement and
+the check below, as CI does, and ``make layout`` adds the placement with timing
+repair and its timing reports in each mode.
+
+====================  =========================  ==========================================
+checkpoint            script                     work
+====================  =========================  ==========================================
+``2_1_floorplan``     ``flow/floorplan.tcl``     core from the netlist's area, rows, tracks
+``2_2_macros``        ``flow/macros.tcl``        register file rows, halos, macro checks
+``2_3_pins``          ``flow/pins.tcl``          pins by edge, clock pins
+``2_4_power``         ``flow/power.tcl``         grid, supply checks, bump sites
+``2_5_taps``          ``flow/taps.tcl``          taps in every row piece
+``2_6_scan_swap``     ``flow/scan_swap.tcl``     scan flops in place of plain ones
+``3_1_global_place``  ``flow/global_place.tcl``  timing-driven global placement
+``3_2_scan_stitch``   ``flow/scan_stitch.tcl``   chains, legal placement, constraint checks
+``3_3_place``         ``flow/place.tcl``         repair at the slow corner, trial route
+====================  =========================  ==========================================
+
+The stitched and the repaired placements are also written as DEF and as a
+netlist without taps. ``flow/timing.tcl`` reports a stage's setup slack by path
+group in one mode, and ``flow/picture.tcl`` draws ``doc/layout.png`` from the
+repaired placement.
+
+Checks
+------
+
+``make check-floorplan`` holds the placed design and these settings to the
+targets above: the starting utilization and the outline ratio, the macros'
+rows, pairs, orientations, channels and halos, the pin edges and the clock
+pins, the routing layers, and the 16 chains with their clocks, lengths and
+last flops. A miss whose key (``floorplan_chain_length``, for example) stands
+in ``signoff/pending`` is printed as open and does not fail the check.
+``make check-floorplan-case`` shows the check failing on
+``tests/cases/floorplan_wrong_settings.tcl``, which routes signals on M8.
