@@ -170,8 +170,8 @@ Cells and threshold voltages
 The plan is about 50,000 placed cells, of which at most 35% are SLVT. Flops
 and clock buffers are not SLVT.
 
-Synthesis gives 70,289 cells and 18,752 flops (commit ``2032ce9``), 40% over
-the estimate, with 5.2% SLVT. Most of the excess is storage that the credit
+Synthesis gives 70,744 cells and 18,772 flops (run 007), 41% over the
+estimate, with 5.5% SLVT. Most of the excess is storage that the credit
 rules call for: each H2D class keeps its whole grant in egress (8 Req, 8 Rsp
 and 6 Data lines, 5,888 bits), and the header FIFOs and line buffers of
 reassembly hold 4,400 flops. ASAP7 has no flop with an enable, so each

@@ -5,3 +5,4 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,note
 004,2026-12-20,3_3_place,-291.0,-291.0,-11.2,0,,16085,62,committed constraints; CI checks pass to the chain lengths; reset input delays break their 1 ns bound
 005,2026-12-20,bench,,,,,,,,LINE_BUFFERS 2 against 3; workload 4.000 at both; 2 chosen
 006,2026-12-20,3_3_place,54.0,0.0,-11.2,0,,15912,62,reset pins with zero input delay; every group met in both modes
+007,2026-12-20,3_3_place,71.0,0.0,-11.2,0,,15913,62,queue flush with zeroed flags; every group met in both modes

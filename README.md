@@ -8,9 +8,9 @@ memory controllers, each on its own clock, in twelve SRAM macros. Registers
 and counters sit behind a 32-bit AHB-Lite slave. The block is built in ASAP7 as
 one flat level, `pawpaw_fdm`.
 
-![Placement of run 006: cell density, with the two rows of register files in the east](doc/layout.png)
+![Placement of run 007: cell density, with the two rows of register files in the east](doc/layout.png)
 
-*Placement density of run 006 (die 194.5 x 140.1 um). The link enters on the
+*Placement density of run 007 (die 193.9 x 139.9 um). The link enters on the
 west edge, and each channel's six register files stand in a row against the
 north-east and south-east edges.*
 
@@ -23,19 +23,19 @@ targets that need them are still open.
 | target (specification) | measured | run |
 |---|---|---|
 | throughput, one flit per 4 lclk cycles | 4.000 lclk per flit, workload at seeds 1 to 5 | bench, run 005 |
-| lclk 1.0 GHz at SS, func mode | +54.0 ps WNS at placement, ideal clocks | run 006 |
-| mclk0, mclk1 800 MHz; fclk 400 MHz | +279.7, +276.6, +932.8 ps at placement | run 006 |
-| shift mode, every clock at 10 ns | +4,433 ps or more on every clock | run 006 |
-| crossings within 1.0 ns | +283.2 ps at placement | run 006 |
-| port budgets (west 400/450, north 500, east 550/500, south 1.0 ns) | met at placement with ideal clocks | run 006 |
+| lclk 1.0 GHz at SS, func mode | +71.0 ps WNS at placement, ideal clocks | run 007 |
+| mclk0, mclk1 800 MHz; fclk 400 MHz | +259.2, +242.3, +879.9 ps at placement | run 007 |
+| shift mode, every clock at 10 ns | +4,380 ps or more on every clock | run 007 |
+| crossings within 1.0 ns | +278.0 ps at placement | run 007 |
+| port budgets (west 400/450, north 500, east 550/500, south 1.0 ns) | met at placement with ideal clocks | run 007 |
 | lclk insertion 350 ps, skew 80 ps, per region | not measured: no clock tree yet | |
 | mclk0, mclk1, fclk insertion 350 ps, skew 80 ps | not measured: no clock tree yet | |
 | idle power at most 15% of full load | not measured: needs the final netlist | |
-| SLVT at most 35% of cells | 5.2% of synthesized cells | synthesis, commit 2032ce9 |
+| SLVT at most 35% of cells | 5.5% of synthesized cells | run 007 |
 | static IR drop at most 3% per rail | not measured: needs the routed database | |
-| outline about 1.4:1, 54% starting utilization | 1.39:1, 54.0% at the floorplan, 62.3% placed | run 006 |
-| signals on M1 to M7, power on M8 and M9 | set in the flow, held by the floorplan check | run 006 |
-| about 50,000 cells | 70,289 synthesized, 18,752 flops | synthesis, commit 2032ce9 |
+| outline about 1.4:1, 54% starting utilization | 1.39:1, 54.0% at the floorplan, 62% placed | run 007 |
+| signals on M1 to M7, power on M8 and M9 | set in the flow, held by the floorplan check | run 007 |
+| about 50,000 cells | 70,744 synthesized, 18,772 flops | run 007 |
 
 The cell count is 40% over the estimate, mostly in egress and reassembly.
 Each H2D class holds its whole credit grant in flops (8 Req, 8 Rsp and 6 Data
