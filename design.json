@@ -14,6 +14,7 @@
     "rtl/fdm_decode.sv",
     "rtl/fdm_reasm.sv",
     "rtl/fdm_egress.sv",
+    "rtl/fdm_flush_handshake.sv",
     "rtl/fdm_queue_write.sv",
     "rtl/fdm_queue_read.sv",
     "rtl/fdm_queue.sv",

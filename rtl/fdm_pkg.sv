@@ -1,11 +1,7 @@
 package fdm_pkg;
 
-  // Flit and slot sizes
-  localparam int BEAT_BITS = 512;
+  // Slot size
   localparam int SLOT_BITS = 128;
-  localparam int SLOTS_PER_BEAT = 4;
-  localparam int HALF_LINE_BITS = 256;
-  localparam int LINE_BITS = 512;
 
   // Flit header type, slot 0 bits [1:0]
   localparam logic [1:0] FLIT_IDLE = 2'd0;
@@ -20,9 +16,6 @@ package fdm_pkg;
   localparam logic [3:0] FMT_M2S_REQ = 4'h4;
   localparam logic [3:0] FMT_M2S_RWD = 4'h5;
 
-  // Data slots that follow a header with data
-  localparam int DATA_SLOTS = 4;
-
   // Address field of an M2S header: byte address in bits [127:64]
   localparam int ADDR_LSB = 64;
 
@@ -33,7 +26,6 @@ package fdm_pkg;
 
   // Queue sizes, per channel
   localparam int QUEUE_ENTRIES = 64;
-  localparam int QUEUE_PTR_BITS = 7;
 
   // Initial credit grants, per class
   localparam int CRD_H2D_REQ = 8;
@@ -41,6 +33,5 @@ package fdm_pkg;
   localparam int CRD_H2D_DATA = 6;
   localparam int CRD_M2S_REQ = 40;
   localparam int CRD_M2S_RWD = 24;
-  localparam int CRD_FIELD_BITS = 3;
 
 endpackage

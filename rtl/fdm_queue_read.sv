@@ -55,91 +55,28 @@ module fdm_queue_read (
   );
 
   // Flush handshake
-  typedef enum logic [2:0] {
-    OWN_RUN,
-    OWN_ARM_1,
-    OWN_ARM_2,
-    OWN_REQ,
-    OWN_ZERO_1,
-    OWN_ZERO_2,
-    OWN_HOLD,
-    OWN_DONE
-  } own_state_t;
+  logic zero;
+  logic running;
+  logic flushing;
+  logic clear;
+  logic port_busy;
 
-  typedef enum logic [1:0] {
-    ANSWER_IDLE,
-    ANSWER_ZERO_1,
-    ANSWER_ZERO_2,
-    ANSWER_ACK
-  } answer_state_t;
+  fdm_flush_handshake u_flush (
+    .clk              (mclk),
+    .rst              (mclk_rst),
+    .peer_req_seen    (peer_req_seen),
+    .peer_zeroed_seen (peer_zeroed_seen),
+    .peer_ack_seen    (peer_ack_seen),
+    .busy             (port_busy),
+    .flush_req        (flush_req),
+    .flush_zeroed     (flush_zeroed),
+    .flush_ack        (flush_ack),
+    .answer_start     (),
+    .zero             (zero),
+    .running          (running),
+    .flushing         (flushing)
+  );
 
-  own_state_t    own;
-  own_state_t    own_next;
-  answer_state_t answer;
-  answer_state_t answer_next;
-  logic          answer_flag;
-  logic          answer_start;
-  logic          own_zero;
-  logic          zero;
-  logic          running;
-  logic          flushing;
-  logic          clear;
-  logic          port_busy;
-
-  // Answer to a write side flush, once the port is idle
-  assign answer_start = !mclk_rst && (answer == ANSWER_IDLE) && peer_req_seen && !peer_zeroed_seen && !port_busy;
-
-  always_comb begin
-    answer_next = ANSWER_IDLE;
-    case (answer)
-      ANSWER_IDLE:   answer_next = answer_start ? ANSWER_ZERO_1 : ANSWER_IDLE;
-      ANSWER_ZERO_1: answer_next = mclk_rst ? ANSWER_IDLE : ANSWER_ZERO_2;
-      ANSWER_ZERO_2: answer_next = mclk_rst ? ANSWER_IDLE : ANSWER_ACK;
-      ANSWER_ACK:    answer_next = (mclk_rst || !peer_req_seen) ? ANSWER_IDLE : ANSWER_ACK;
-      default:       answer_next = ANSWER_IDLE;
-    endcase
-  end
-
-  // Own flag changes wait for an edge on which the acknowledge is steady
-  assign answer_flag = !mclk_rst && ((answer == ANSWER_ZERO_2) || ((answer == ANSWER_ACK) && !peer_req_seen));
-
-  // Flush started by this side's reset
-  always_comb begin
-    own_next = OWN_ARM_1;
-    case (own)
-      OWN_RUN:    own_next = mclk_rst ? OWN_ARM_1 : OWN_RUN;
-      OWN_ARM_1:  own_next = OWN_ARM_2;
-      OWN_ARM_2:  own_next = (!peer_ack_seen && !answer_flag) ? OWN_REQ : OWN_ARM_2;
-      OWN_REQ:    own_next = peer_ack_seen ? OWN_ZERO_1 : OWN_REQ;
-      OWN_ZERO_1: own_next = OWN_ZERO_2;
-      OWN_ZERO_2: own_next = answer_flag ? OWN_ZERO_2 : OWN_HOLD;
-      OWN_HOLD:   own_next = (!mclk_rst && !answer_flag) ? OWN_DONE : OWN_HOLD;
-      OWN_DONE: begin
-        if (mclk_rst) begin
-          own_next = OWN_ARM_1;
-        end else if (!peer_ack_seen && !answer_flag) begin
-          own_next = OWN_RUN;
-        end else begin
-          own_next = OWN_DONE;
-        end
-      end
-      default:    own_next = OWN_ARM_1;
-    endcase
-  end
-
-  // The flags are flops of their own, so that they cross without glitches
-  always_ff @(posedge mclk) begin
-    own <= own_next;
-    answer <= answer_next;
-    flush_req <= (own_next == OWN_REQ) || (own_next == OWN_ZERO_1) || (own_next == OWN_ZERO_2) || (own_next == OWN_HOLD);
-    flush_zeroed <= (own_next == OWN_HOLD) || (own_next == OWN_DONE);
-    flush_ack <= answer_next == ANSWER_ACK;
-  end
-
-  assign own_zero = (own == OWN_REQ) && peer_ack_seen;
-  assign zero = own_zero || answer_start;
-  assign running = !mclk_rst && (own == OWN_RUN) && (answer == ANSWER_IDLE);
-  assign flushing = !running || peer_req_seen;
   assign clear = mclk_rst || zero;
 
   // Output banks and the registered ready

@@ -63,90 +63,27 @@ module fdm_queue_write (
   );
 
   // Flush handshake
-  typedef enum logic [2:0] {
-    OWN_RUN,
-    OWN_ARM_1,
-    OWN_ARM_2,
-    OWN_REQ,
-    OWN_ZERO_1,
-    OWN_ZERO_2,
-    OWN_HOLD,
-    OWN_DONE
-  } own_state_t;
+  logic answer_start;
+  logic zero;
+  logic running;
+  logic flushing;
+  logic credit_enable;
 
-  typedef enum logic [1:0] {
-    ANSWER_IDLE,
-    ANSWER_ZERO_1,
-    ANSWER_ZERO_2,
-    ANSWER_ACK
-  } answer_state_t;
-
-  own_state_t    own;
-  own_state_t    own_next;
-  answer_state_t answer;
-  answer_state_t answer_next;
-  logic          answer_flag;
-  logic          answer_start;
-  logic          own_zero;
-  logic          zero;
-  logic          running;
-  logic          flushing;
-  logic          credit_enable;
-
-  // Answer to a read side flush
-  assign answer_start = !lclk_rst && (answer == ANSWER_IDLE) && peer_req_seen && !peer_zeroed_seen;
-
-  always_comb begin
-    answer_next = ANSWER_IDLE;
-    case (answer)
-      ANSWER_IDLE:   answer_next = answer_start ? ANSWER_ZERO_1 : ANSWER_IDLE;
-      ANSWER_ZERO_1: answer_next = lclk_rst ? ANSWER_IDLE : ANSWER_ZERO_2;
-      ANSWER_ZERO_2: answer_next = lclk_rst ? ANSWER_IDLE : ANSWER_ACK;
-      ANSWER_ACK:    answer_next = (lclk_rst || !peer_req_seen) ? ANSWER_IDLE : ANSWER_ACK;
-      default:       answer_next = ANSWER_IDLE;
-    endcase
-  end
-
-  // Own flag changes wait for an edge on which the acknowledge is steady
-  assign answer_flag = !lclk_rst && ((answer == ANSWER_ZERO_2) || ((answer == ANSWER_ACK) && !peer_req_seen));
-
-  // Flush started by this side's reset
-  always_comb begin
-    own_next = OWN_ARM_1;
-    case (own)
-      OWN_RUN:    own_next = lclk_rst ? OWN_ARM_1 : OWN_RUN;
-      OWN_ARM_1:  own_next = OWN_ARM_2;
-      OWN_ARM_2:  own_next = (!peer_ack_seen && !answer_flag) ? OWN_REQ : OWN_ARM_2;
-      OWN_REQ:    own_next = peer_ack_seen ? OWN_ZERO_1 : OWN_REQ;
-      OWN_ZERO_1: own_next = OWN_ZERO_2;
-      OWN_ZERO_2: own_next = answer_flag ? OWN_ZERO_2 : OWN_HOLD;
-      OWN_HOLD:   own_next = (!lclk_rst && !answer_flag) ? OWN_DONE : OWN_HOLD;
-      OWN_DONE: begin
-        if (lclk_rst) begin
-          own_next = OWN_ARM_1;
-        end else if (!peer_ack_seen && !answer_flag) begin
-          own_next = OWN_RUN;
-        end else begin
-          own_next = OWN_DONE;
-        end
-      end
-      default:    own_next = OWN_ARM_1;
-    endcase
-  end
-
-  // The flags are flops of their own, so that they cross without glitches
-  always_ff @(posedge lclk) begin
-    own <= own_next;
-    answer <= answer_next;
-    flush_req <= (own_next == OWN_REQ) || (own_next == OWN_ZERO_1) || (own_next == OWN_ZERO_2) || (own_next == OWN_HOLD);
-    flush_zeroed <= (own_next == OWN_HOLD) || (own_next == OWN_DONE);
-    flush_ack <= answer_next == ANSWER_ACK;
-  end
-
-  assign own_zero = (own == OWN_REQ) && peer_ack_seen;
-  assign zero = own_zero || answer_start;
-  assign running = !lclk_rst && (own == OWN_RUN) && (answer == ANSWER_IDLE);
-  assign flushing = !running || peer_req_seen;
+  fdm_flush_handshake u_flush (
+    .clk              (lclk),
+    .rst              (lclk_rst),
+    .peer_req_seen    (peer_req_seen),
+    .peer_zeroed_seen (peer_zeroed_seen),
+    .peer_ack_seen    (peer_ack_seen),
+    .busy             (1'b0),
+    .flush_req        (flush_req),
+    .flush_zeroed     (flush_zeroed),
+    .flush_ack        (flush_ack),
+    .answer_start     (answer_start),
+    .zero             (zero),
+    .running          (running),
+    .flushing         (flushing)
+  );
 
   // The read pointer seen with the request is final and is still counted
   assign credit_enable = running && (!peer_req_seen || answer_start);

@@ -51,7 +51,7 @@ reason = "Gray-coded queue pointers, which advance by at most one entry a cycle"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_queue*.u_write.flush_req*", "u_queue*.u_write.flush_ack*", "u_queue*.u_read.flush_req*", "u_queue*.u_read.flush_ack*"]
+from = ["u_queue*.u_write.u_flush.flush_*", "u_queue*.u_read.u_flush.flush_*"]
 reason = "four-phase flush handshake between the two sides of a queue"
 
 [[crossing]]
