@@ -603,7 +603,9 @@ own flush it has zeroed its pointer) and ``flush_ack`` (it has answered the
 other side's request). The side in reset is the initiator and the other side
 the responder, and a side can be both at once. The three flags cross through
 ``u_flush_sync`` and the pointers through ``u_read_sync`` and
-``u_write_sync``, all ``fdm_sync`` instances.
+``u_write_sync``, all ``fdm_sync`` instances. Both sides run the same
+handshake, ``fdm_flush_handshake`` (instance ``u_flush``), which differs only
+in that the read side answers once its port is idle.
 
 Phases
 ~~~~~~
