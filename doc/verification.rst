@@ -384,6 +384,26 @@ monitor saw or gave the scoreboard a wrong expectation. The copy is not kept.
    * - the model reads a corrupted format field
      - ``io: data ..., expected ...``
 
+Mutants
+=======
+
+The sign-off's mutant check draws 30 mutants over all modules and 20 more in
+control logic. On the bench of commit ``95805a2`` it caught all 30 and 19 of
+the 20. The survivor, ``u_queue1.u_read.hold`` stuck at 1, offers a new entry
+on mc1 during an lclk flush as soon as a held transfer completes. The
+``reset_lclk`` run now holds two entries on mc1 across an lclk reset, and
+fails on that mutant, reproduced by hand in channel 1 alone::
+
+   BENCH FAIL at 1804.040 ns: mc1: 6fd1..., taken at 1685.261 ns before the
+   lclk reset, offered after it
+
+The survivors of the first draw got directed cases too: the reassembly's
+head-closing term (a beat that closes one line and opens the next, in
+``straddle``), bit 15 of ``BAD_FLITS`` (enough reserved flits to carry it
+past 2^15, in ``malformed``) and the memory-busy term of the ``INTERLEAVE``
+rule (a write refused while a message waits out a flush of queue 0, in
+``registers``).
+
 What is not covered
 ===================
 
@@ -391,9 +411,7 @@ What is not covered
   changes (counters are read only when the block is quiet).
 * Scan: ``scan_en`` is held at 0 and ``scan_out`` is not checked, because
   it carries the chains once they are stitched.
-* Two resets at once, a reset held for only the minimum four cycles (every
-  reset is held for at least 10 cycles of its clock), and a reset while lclk
-  is stopped.
+* A reset while lclk is stopped.
 * The window in which an ``INTERLEAVE`` write may be either applied or
   refused. Writes are made only where the specification fixes the outcome.
 * Framing errors on ``link_rx_first``, which the specification leaves out.
