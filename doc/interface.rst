@@ -14,7 +14,9 @@ Every stream is a valid/ready interface. A transfer happens on a rising edge
 of the stream's clock when valid and ready are both high. Once valid is high
 it stays high, with the other outputs of the stream unchanged, until the
 transfer happens. The block holds every output valid low while the domain
-that drives it is in reset.
+that drives it is in reset. The other outputs of a stream, ``first`` and
+``last`` included, carry meaning only while its valid is high, and may be
+unknown after reset until the first transfer.
 
 Ports
 =====
@@ -281,8 +283,9 @@ address     name               access  domain  description
 0x010       ``INTERLEAVE``     RW      lclk    bits [1:0]: 0 bit 6, 1 bit 8,
                                                2 bit 12; 3 is refused
 0x014       ``QUEUE_STATUS``   RO      lclk    bit 0: queue 0 empty; bit 1:
-                                               queue 1 empty; bit 2: no memory
-                                               message steered and unwritten
+                                               queue 1 empty; bit 2: memory
+                                               path idle, as an ``INTERLEAVE``
+                                               write needs it
 0x020       ``FLITS``          RO      lclk    flits taken, every type
 0x024       ``IDLE_FLITS``     RO      lclk    idle flits
 0x028       ``IO_FLITS``       RO      lclk    CXL.io flits
@@ -320,10 +323,14 @@ queue in that cycle. A message that is still ahead of the slot decode is
 steered by the new value, so the change can't split the messages to one
 address between the channels. Otherwise it is refused: the select keeps its value and the write is
 answered ERROR. A write of 3 is always refused. Reads return the live value.
+Bit 2 of ``QUEUE_STATUS`` is high exactly when a write made in that cycle
+would be applied: both queues empty and no memory message steered but
+unwritten.
 For verification: with a memory message still in a queue (for example with
-``mc0_ready`` held low) a write must be refused, and after 40 lclk cycles with
-no memory traffic and both controllers ready it must be applied. Between
-those, either outcome is correct.
+``mc0_ready`` held low) a write must be refused, and so must a write made
+while a memory message has passed the slot decode but is not yet written into
+its queue. After 40 lclk cycles with no memory traffic and both controllers
+ready it must be applied. Between those, either outcome is correct.
 
 Accesses while lclk is unavailable
 ----------------------------------
