@@ -13,6 +13,13 @@ CELL_GROUPS := AO INVBUF OA SEQ SIMPLE
 SLOW_LIBS := $(foreach flavour,$(VT_FLAVOURS),$(foreach group,$(CELL_GROUPS),$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_2*.lib*)))
 MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 
+# Fast and typical corners, for hold repair after the clock tree and for the views
+# The same releases as the slow corner's; the kit ships a second, later FF file
+# of the RVT simple cells with arcs that the others lack.
+corner_libs = $(subst _SS_,_$(1)_,$(SLOW_LIBS))
+FAST_LIBS := $(call corner_libs,FF)
+TYPICAL_LIBS := $(call corner_libs,TT)
+
 TOOL_VERSIONS = $(shell gatesyn --version 2>&1 | head -1; laypnr --version 2>&1 | head -1; poppy --version 2>&1 | head -1; eqcheck --version 2>&1 | head -1)
 
 # Synthesis
@@ -33,6 +40,7 @@ $(SYNTH_NETLIST): $(call stamp,synth)
 # Place and route: $(PNR) script.tcl runs one stage script with the environment
 # that flow/layout.mk exports.
 PNR = laypnr -no_init -no_splash -exit -threads $(THREADS)
+LAYOUT_HOOKS := tools/hooks
 
 # Simulation
 SIM = poppy sim
@@ -71,3 +79,4 @@ tools-check:
 	@for tool in gatesyn laypnr poppy eqcheck; do \
 	  command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; \
 	done
+include tools/xcheck.mk
