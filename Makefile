@@ -72,6 +72,7 @@ $(BUILD)/stamps: | $(BUILD)
 
 include tools/tools.mk
 -include flow/layout.mk
+include $(sort $(wildcard checks/*.mk))
 
 .PHONY: all synth floorplan place eq early early-synth bench mutants model signoff ci design-check
 all: synth eq signoff
@@ -102,8 +103,16 @@ early-synth: $(SYNTH_NETLIST)
 
 BUMPS ?= $(BUILD)/layout/bumps.toml
 
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(BUMPS)
-	$(SIGNOFF) -D bumps=$(BUMPS) --out $(BUILD)/signoff
+# The whole sign-off: the command on the final layout, then the project's own
+# checks of what it does not measure, and the hand-off views. Every part runs
+# even when an earlier one fails, and the target fails if any did.
+OWN_CHECKS := check-scan check-xprop check-clocks check-cells check-power
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(BUMPS)
+	status=0; \
+	$(SIGNOFF) -D bumps=$(BUMPS) --out $(BUILD)/signoff || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	$(MAKE) --no-print-directory views region-map || status=1; \
+	exit $$status
 
 model:
 	$(MAKE) -C model

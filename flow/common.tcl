@@ -35,6 +35,17 @@ proc read_timing_views {} {
   }
 }
 
+# Hooks of the place-and-route tool, where it has commands beyond OpenROAD's
+proc run_hook {name} {
+  if {![info exists ::env(LAYOUT_HOOKS)]} {
+    return
+  }
+  set file $::env(LAYOUT_HOOKS)/$name.tcl
+  if {[file exists $file]} {
+    uplevel #0 [list source $file]
+  }
+}
+
 proc open_stage {name} {
   global layout_dir
   set file $layout_dir/$name.odb
@@ -250,6 +261,26 @@ proc read_modes {modes} {
     foreach mode $modes {
       define_scene ${mode}_slow -mode $mode -liberty $::env(LAYOUT_LIBS)
     }
+  }
+}
+
+# After the clock tree every stage times both modes at the slow corner for
+# setup and at the fast corner for hold, with propagated clocks.
+proc read_corners {modes} {
+  set ::clock_tree_built 1
+  foreach lib $::env(LAYOUT_FAST_LIBS) {
+    if {[lsearch -exact $::env(LAYOUT_LIBS) $lib] < 0} {
+      read_liberty $lib
+    }
+  }
+  foreach mode $modes {
+    read_constraints $mode $::env([string toupper "SDC_$mode"])
+  }
+  foreach mode $modes {
+    define_scene ${mode}_slow -mode $mode -liberty $::env(LAYOUT_LIBS)
+    define_scene ${mode}_fast -mode $mode -liberty $::env(LAYOUT_FAST_LIBS)
+    set_mode $mode
+    set_propagated_clock [all_clocks]
   }
 }
 

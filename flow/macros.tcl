@@ -69,6 +69,20 @@ foreach {channel path} $macro_channels {
 
 check_macros
 
+# Pin access
+# The register files' pins are 24 nm squares on their pin edge. A via dropped
+# onto one leaves an M5 stub that reaches the next pin's, so the cut layer
+# below M5 is blocked along each pin edge, and the router reaches the pins on
+# M4 from outside the macro.
+set tech [[ord::get_db] getTech]
+set cut_layer [$tech findLayer $pin_edge_cut_layer]
+foreach inst [macro_instances] {
+  set box [$inst getBBox]
+  set edge [expr {[$inst getOrient] eq "R0" ? [$box xMin] : [$box xMax]}]
+  odb::dbObstruction_create $block $cut_layer [expr {$edge - [dbu $pin_edge_band]}] [$box yMin] \
+    [expr {$edge + [dbu $pin_edge_band]}] [$box yMax]
+}
+
 # Keep-out
 # Rows stop a halo short of every macro, so no cell stands against a pin edge.
 cut_rows -endcap_master $tap_cell -halo_width_x $macro_halo -halo_width_y $macro_halo

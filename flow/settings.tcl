@@ -30,6 +30,8 @@ set macro_halo 2.0
 set macro_channel 10.0
 set macro_east_gap 10.0
 set macro_orients {R0 MY}
+set pin_edge_cut_layer V4
+set pin_edge_band 0.06
 
 # Pins
 # Each pattern goes to one edge, or to a share of it (0 is the west or south end).
@@ -92,3 +94,31 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.62
 set place_seed 1
+
+# Clock trees
+set lclk_regions {decode reasm qw0 qw1 egress}
+set lclk_trunk_layers M6-M7
+set ungated_buffer BUFx4_ASAP7_75t_R
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_cluster_size 24
+set clock_cluster_diameter 40
+set clock_estimate_layer M5
+
+# Repair after the clock tree
+set setup_margin 10
+set hold_margin 5
+
+# Routing
+set bottom_routing_layer M2
+set top_routing_layer M7
+set routing_adjustment 0.25
+
+# Finish
+# Each threshold flavour has its own implant, so each gets its own fillers.
+set filler_cells {}
+foreach flavour {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
