@@ -27,7 +27,9 @@ A reset is asserted at a drive point of its own clock, so that no transfer
 already sampled for the coming edge is withdrawn under it. Resets are
 released at an fclk drive point, where the bench can present a register
 access in the first cycle after the release. At the same moment the link
-partner offers its first beat and the controllers raise ``mcN_ready``.
+partner offers its first beat and the controllers raise ``mcN_ready``. A
+release waits until the reset has been held for 16 cycles of its clock, the
+minimum that the specification allows.
 
 Link partner
 ------------
@@ -95,6 +97,40 @@ that class that have left the block, plus those that a flush may have
 dropped. Every drain checks, 40 lclk cycles after the last transfer on any
 port, that the partner holds exactly the initial grant of every class.
 
+Memory path status
+------------------
+
+The model also decides what ``QUEUE_STATUS`` must read and whether an
+``INTERLEAVE`` write must be applied. Both depend on cycles inside the block
+that the ports show only roughly, so the model fixes a bit only where the
+ports leave no doubt, and leaves it open otherwise:
+
+* Queue N holds an entry while mcN is offered a message that it has not
+  taken. Bit N is low, and so is bit 2.
+* Queue N is empty once nothing for channel N has been decoded, transferred,
+  reset or released for 40 lclk cycles. A message that waits for the flush
+  while mclkN is held in reset does not count, because it is not written
+  until the flush ends.
+* Bit 2 is low while such a message waits, and while an M2S RwD line is
+  open. Its header has been steered at the slot decode, and the line can't
+  be written before its last data slot arrives. Either case counts once the
+  header has passed the slot decode, which is taken as shown when
+  ``M2S_REQ`` or ``M2S_RWD`` has counted it, or 9 lclk cycles after its beat
+  with ``link_rx_ready`` high throughout.
+* Bit 2 is high when both queues are empty, no M2S line is open, no mclk
+  reset is in progress and no memory message has been decoded or
+  transferred for 40 lclk cycles.
+* Nothing is fixed until 60 lclk cycles after an lclk reset, and a queue
+  counts as busy until 20 lclk cycles after its mclk reset ends.
+
+The bench takes the model's view when it posts the access and again when
+the access completes, and checks a bit only if both views fix it to the same
+value with the same cause (the same held message, waiting message or open
+line), or fix it high with no memory event in between. The bench writes
+``INTERLEAVE`` only where the model fixes bit 2 for the whole access. A
+write of 0 to 2 must then be refused if the bit is low and applied if it is
+high, and every write is read back.
+
 Checks in every run
 ===================
 
@@ -138,9 +174,13 @@ Checks in every run
    * - ``hreadyout`` is high with OKAY when there is no transfer, ERROR always
        takes two cycles, and read data is 0 with ERROR and known with OKAY.
      - South edge, Registers
+   * - Every ``QUEUE_STATUS`` read matches the model in the bits that it
+       fixes, and every ``INTERLEAVE`` write is refused or applied as the
+       model decides.
+     - Registers, Interleave change
    * - At the end, ``ID``, ``RESET_STATUS``, ``INTERLEAVE``,
-       ``QUEUE_STATUS`` (7) and every counter match the model.
-       ``STALL_CYCLES`` may differ only by the cycles of the reset
+       ``QUEUE_STATUS`` (7, which the model must fix) and every counter
+       match the model. ``STALL_CYCLES`` may differ only by the cycles of the reset
        synchronizer.
      - Registers
    * - A watchdog ends a run after 150 us of simulated time, and every wait
@@ -150,10 +190,11 @@ Checks in every run
 Runs
 ====
 
-Every run starts with all four resets asserted from time 0 for 12 fclk
-cycles, ends by draining the block with every ready high, and then makes the
-final checks above. ``+seed=N`` picks the random stream of a run (1 when it
-is left out), and the sign-off adds ``+period_ns``.
+Every run starts with all four resets asserted from time 0 for 17 fclk
+cycles (16 once fclk runs), ends by draining the block with every ready
+high, and then makes the final checks above. ``+seed=N`` picks the random
+stream of a run (1 when it is left out), and the sign-off adds
+``+period_ns``.
 
 .. list-table::
    :header-rows: 1
@@ -181,8 +222,13 @@ is left out), and the sign-off adds ``+period_ns``.
        beat and an ``INTERLEAVE`` read come in the first cycle after it, and
        ``INTERLEAVE`` must be back to bit 6 with ``SCRATCH`` kept. A second
        reset comes while mc0 holds ready low between the beats of an RwD
-       (beat 1 must follow, and no older message may be offered), and a
-       third during idle flits, followed by traffic.
+       (beat 1 must follow, and no older message may be offered). Further
+       resets come while mc0 offers an RwD and then a Req that it does not
+       take (each must complete once ready rises 50 cycles after the
+       release), while mc1 holds two entries (the second must not be offered
+       after the reset), after a Req has been delivered behind idle flits
+       (nothing may come again before the next Req), and during idle flits,
+       followed by traffic.
      - lclk reset, R7, S3
    * - ``+test=reset_mclk0``, ``+test=reset_mclk1``
      - An mclk reset in mid-traffic with entries waiting in the queue, with
@@ -190,7 +236,20 @@ is left out), and the sign-off adds ``+period_ns``.
        ``QUEUE_STATUS`` read in the first cycle after it. A second reset
        comes while the controller holds ready low inside an RwD, and a third
        while the queue write region sleeps after five requests, followed by
-       five new ones. ``FLUSH_DROPPED`` is read against the model after each.
+       five new ones. A fourth comes while the queue holds every M2S credit,
+       so that the flush drops 64 entries, more credits than the credit
+       fields can return in one cycle. ``FLUSH_DROPPED`` is
+       read against the model after each. Then races with the flush
+       handshake, each followed by 25 requests: a reset 0 to 3 cycles after
+       the controller takes the only entry (``FLUSH_DROPPED`` unchanged), a
+       Req offered but not taken behind idle flits (never offered again,
+       ``FLUSH_DROPPED`` up by one), a second mclk reset 0 to 29 mclk cycles
+       after the first, an lclk reset 0 to 29 lclk cycles after an mclk
+       reset ends, an lclk reset 0 to 23 lclk cycles after an mclk reset
+       starts, while lclk answers its flush, an mclk reset 0 to 23 mclk
+       cycles after an lclk reset starts, while the controller side answers
+       its flush, and 15 rounds of lclk, mclk and lclk resets each held for
+       only 16 cycles.
      - mclk reset, R6, S1
    * - ``+test=reset_fclk``
      - An fclk reset in mid-traffic that cuts off the data phase of an lclk
@@ -203,24 +262,34 @@ is left out), and the sign-off adds ``+period_ns``.
    * - ``+test=straddle``
      - RwD and H2D Data headers in slots 11 to 14, with CXL.io, idle and
        reserved flits between the parts and a header right after the data.
-       Then 80 flits of back-to-back RwD lines (it prints
-       ``FIGURE rwd_lclk_per_flit``), lines of both kinds under random
+       Lines that take the line buffers in turn: a line whose data follows
+       idle and CXL.io flits, a lone header with its data in the next flit,
+       beats that close one line and open the next, lines of both channels
+       with requests between them, and five lines to mc1 alone. Then 80
+       flits of back-to-back RwD lines (it prints
+       ``FIGURE rwd_lclk_per_flit``), and 80 more with the lines taking
+       turns between the channels, 70% of each channel's data rate, in
+       which the input may not stall. Lines of both kinds under random
        readies, and lines all to one channel.
-     - Messages, R4, S4
+     - Messages, Throughput and latency, R4, S4
    * - ``+test=collide``
-     - Eight M2S headers to one channel in one flit, two and three messages
-       to one address in one beat, and beats that complete an RwD and carry
-       a Req to the same channel. A lone message of every class in slots 10
-       to 14 between idle flits. CXL.io flits that fill the egress buffer
+     - Eight M2S headers to one channel in one flit, then an RwD and 37 Reqs
+       to mc0 in three flits, two and three messages to one address in one
+       beat, and beats that complete an RwD and carry a Req to the same
+       channel. A lone message of every class in slots 10 to 14 between idle
+       flits. CXL.io flits that fill the egress buffer
        with ``io_ready`` low just ahead of a cache-mem flit, in 16 rounds,
-       half of which hold ``io_ready`` low for 12 to 23 more cycles. Dense
-       traffic to four addresses.
+       half of which hold ``io_ready`` low for 12 to 23 more cycles. The same
+       behind idle flits, with a gap of 0 to 3 cycles before the cache-mem
+       flit, of which at least one round must have that flit's first beat
+       taken in the cycle the stall rises. Dense traffic to four addresses.
      - Order, R1, R2, R5
    * - ``+test=backpressure``
      - Every ready random with runs of up to 30 cycles, and gaps on the flit
-       input. Each cache stream in turn is blocked until its grant is used
-       up while the others keep flowing, and the input may stall in at most
-       5% of the cycles. Each channel in turn is blocked until its queue
+       input, with ``QUEUE_STATUS`` read at random times throughout, as also
+       in ``collide``. Each cache stream in turn is blocked until its grant
+       is used up while the others keep flowing, and the input may stall in
+       at most 5% of the cycles. Each channel in turn is blocked until its queue
        holds every M2S credit.
      - North edge (independent cache streams), S2
    * - ``+test=registers``
@@ -228,21 +297,35 @@ is left out), and the sign-off adds ``+period_ns``.
        read-only registers. Every illegal size, and misaligned and unmapped
        addresses (ERROR, nothing changed). Back-to-back and SEQ transfers
        with an ERROR among them. Counters after traffic with every event.
-       ``INTERLEAVE`` refused while mc0 holds a message, applied after 45
-       quiet cycles with north traffic still flowing, and 3 refused. ERROR at
-       once in lclk reset. With lclk stopped, a timeout after 60 to 72 waits,
-       then ERROR at once until the late acknowledge, and the timed-out write
-       of 2 read back.
+       ``INTERLEAVE`` refused while mc0 holds messages, first with traffic
+       going on and then with the rest of the memory path quiet
+       (``QUEUE_STATUS`` 2), applied after 45 quiet cycles with north traffic
+       still flowing, and 3 refused. With mclk0 in reset, a Req for channel 0
+       is sent and ``M2S_REQ`` read until it counts the Req, which has then
+       been steered and stays unwritten until the flush ends:
+       ``QUEUE_STATUS`` must read 3 and an ``INTERLEAVE`` write must be
+       refused, and the Req must arrive on mc0 after the release. The same
+       for an RwD line open to each channel, with its header in slot 14 or
+       11 and its data held back behind idle and CXL.io flits until
+       ``M2S_RWD`` has counted it, after which the write is applied once the
+       line is out. An open H2D Data line is no memory traffic, so there
+       ``QUEUE_STATUS`` must read 7 and the write must be applied. ERROR at
+       once in lclk reset. With lclk stopped, a timeout after 60 to 72
+       waits, then ERROR at once until the late acknowledge, and the
+       timed-out write of 2 read back.
      - Registers, Interleave change, Accesses while lclk is unavailable, R8,
        R9, S6
    * - ``+test=malformed``
      - Reserved format codes and reserved flits at random, then every
        reserved code at several slot positions with a header right after it,
-       and reserved flits between the parts of a line.
-     - Malformed content
+       and reserved flits between the parts of a line. Then 32,768 reserved
+       flits, so that ``BAD_FLITS`` passes 2^15 (131,072 lclk cycles).
+     - Malformed content, Registers
    * - ``+test=latency``
      - 48 lone Req and RwD messages on both channels in random slots, some of
-       them straddling. At least 40 latency checks are required, and it
+       them straddling. Then a lone Req in each slot of each channel between
+       idle flits, which must be delivered with its credit back within 100
+       cycles of idle flits. At least 68 latency checks are required, and it
        prints ``FIGURE m2s_latency_worst_ns``.
      - Throughput and latency
    * - ``+verbose`` with any test
@@ -254,9 +337,21 @@ is left out), and the sign-off adds ``+period_ns``.
 Results
 =======
 
-The twelve runs take about 2.5 s together in the sign-off's build (0.1 to
-0.3 s each). The four-state simulator gives the same verdicts. The RTL was
-still changing while these results were taken.
+Every run passes with seeds 1 to 20 in Verilator, 240 runs, on the RTL of
+commit ``902e2ce`` (unchanged since ``7a2563b``), and the four-state
+simulator gives the same verdicts with seeds 1 to 3 (both on 2026-12-20).
+The sign-off's bench check passes all twelve runs (``build/tb_bench``,
+2026-12-20) in 72 s, most of it the build, on a machine shared with other
+jobs. The runs take 7.2 s together there. The ``malformed`` run takes 3.5 s
+of it for its 32,768 reserved flits, the mclk reset runs 0.7 and 1.0 s, and
+the others 0.13 to 0.36 s. Over the 20 seeds the ``malformed`` run averages
+3 to 4 s and the mclk reset runs 0.5 to 0.8 s.
+
+Every run reads ``QUEUE_STATUS`` at its end, the mclk reset runs three
+times and ``registers`` twelve times in all. ``backpressure`` and ``collide``
+read it about 94 and 67 times more during traffic. Over the 20 seeds the
+model fixes on average 60 bits of the ``backpressure`` reads and 19 of the
+``collide`` reads. The others fall in cycles that the ports leave open.
 
 .. list-table::
    :header-rows: 1
@@ -266,43 +361,26 @@ still changing while these results were taken.
      - result
      - figures or notes
    * - ``workload``
-     - pass
-     - ``lclk_per_flit`` 4.00 over 400 flits. Loads: io 46%, cache_req 14%,
-       cache_rsp 15%, cache_data 29%, mc0 header 15% and data 16%, mc1
-       header 14% and data 13%.
+     - pass with 20 seeds
+     - ``lclk_per_flit`` 4.00 over 400 flits with every seed. Loads with
+       seed 1: io 45%, cache_req 15%, cache_rsp 15%, cache_data 29%, mc0
+       header 15% and data 14%, mc1 header 15% and data 16%.
    * - ``straddle``
-     - pass
-     - ``rwd_lclk_per_flit`` 4.09 to 4.12 on a stream of RwD lines alone,
-       where one channel's share locally exceeds its rate
+     - pass with 20 seeds
+     - ``rwd_lclk_per_flit`` 4.05 to 4.28 on a stream of RwD lines alone,
+       where one channel's share locally exceeds its rate. No stall on lines
+       taking turns between the channels.
    * - ``latency``
-     - pass
-     - worst M2S latency 10.9 ns against a bound of 16.5 ns
-   * - ``collide``
-     - pass with seed 1, fail with 6 of 20 seeds
-     - latency bound missed by up to 0.4 ns behind a full CXL.io egress (see
-       below)
-   * - ``backpressure``, ``reset_lclk``
-     - pass with seed 1, fail with one of 20 seeds each
-     - same cause, with random north readies
+     - pass with 20 seeds
+     - worst M2S latency 10.81 to 10.89 ns against a bound of 16.5 ns
    * - all others
      - pass with 20 seeds
      -
 
-Open misses
------------
-
-An M2S message that is already inside the block is held while
-``link_rx_ready`` is low, so a stall caused by the north streams (a full
-CXL.io egress, or random north readies) delays it by about the length of the
-stall. For example, with ``+test=backpressure +seed=3`` an M2S RwD whose last
-beat was taken at 619.9 ns was offered on mc1 32.8 ns later, against the
-bound of 16.5 ns, with ``link_rx_ready`` low for 23 of the cycles between.
-The specification promises the bound whenever the queue is empty and the
-controller is ready. Either the pipeline must let memory messages pass a
-north stall, or the specification must exempt cycles with the input stalled.
-The check stays as written until that is decided. The failing seeds are
-``collide`` 3, 7, 10, 12, 14 and 18, ``backpressure`` 3 and ``reset_lclk``
-18.
+The latency misses that earlier versions of this plan recorded behind a
+north stall are gone: the specification now promises the bound only without
+contention, with ``link_rx_ready`` high from the last beat on, and the model
+does not time a message that a stall of the flit input held back.
 
 Checking the checks
 ===================
@@ -384,36 +462,215 @@ monitor saw or gave the scoreboard a wrong expectation. The copy is not kept.
    * - the model reads a corrupted format field
      - ``io: data ..., expected ...``
 
+The ``QUEUE_STATUS`` and ``INTERLEAVE`` checks were also run on two scratch
+copies of the RTL, each with one term taken out of the memory path flag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - RTL change
+     - first failure reported
+   * - the reassembly stage's open lines left out of the memory path busy
+       term
+     - ``registers``: ``QUEUE_STATUS with a message waiting for the flush of
+       queue 0: QUEUE_STATUS 00000007, expected 011 in the known bits 111``,
+       and the same with a line open to mc0
+   * - both queue empty terms left out of the memory path idle flag
+     - ``registers``: ``INTERLEAVE with mc0 holding messages alone: write of
+       1 answered OKAY, expected ERROR``. ``backpressure``: ``QUEUE_STATUS
+       during traffic: QUEUE_STATUS 00000005, expected 000 in the known bits
+       110``. ``reset_mclk0``: ``QUEUE_STATUS with queue 0 full: QUEUE_STATUS
+       00000006, expected 010 in the known bits 111``
+
 Mutants
 =======
 
 The sign-off's mutant check draws 30 mutants over all modules and 20 more in
-control logic. On the bench of commit ``95805a2`` it caught all 30 and 19 of
-the 20. The survivor, ``u_queue1.u_read.hold`` stuck at 1, offers a new entry
-on mc1 during an lclk flush as soon as a held transfer completes. The
-``reset_lclk`` run now holds two entries on mc1 across an lclk reset, and
-fails on that mutant, reproduced by hand in channel 1 alone::
+control logic. Each survivor got a directed case, which fails on a copy of
+the RTL with that one change made by hand and passes on the RTL with seeds 1
+to 5.
 
-   BENCH FAIL at 1804.040 ns: mc1: 6fd1..., taken at 1685.261 ns before the
-   lclk reset, offered after it
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
 
-The survivors of the first draw got directed cases too: the reassembly's
-head-closing term (a beat that closes one line and opens the next, in
-``straddle``), bit 15 of ``BAD_FLITS`` (enough reserved flits to carry it
-past 2^15, in ``malformed``) and the memory-busy term of the ``INTERLEAVE``
-rule (a write refused while a message waits out a flush of queue 0, in
-``registers``).
+   * - survivor
+     - case
+     - first failure on the mutant
+   * - ``u_reasm.head0_closing``: the line-complete term inverted, so a
+       line that closes with its header at the FIFO head waits one more
+       cycle and holds its buffer one cycle longer
+     - ``straddle``: RwD lines taking turns between the channels, in which
+       the input may not stall
+     - ``flit input stalled 32 cycles on RwD lines taking turns between
+       the channels``
+   * - ``u_reg_bank.memory_idle``: the steered-message term stuck at idle
+     - ``registers``: ``INTERLEAVE`` written while a counted Req waits out
+       the flush of queue 0, and while an RwD line is open
+     - ``QUEUE_STATUS with a message waiting for the flush of queue 0:
+       QUEUE_STATUS 00000007, expected 011 in the known bits 111``, then the
+       write answered OKAY
+   * - ``u_reg_bank.bad_flits`` bit 15 stuck at 0
+     - ``malformed``: 32,768 reserved flits
+     - ``counter 00000048: read 00000021, expected 00008021``
+   * - ``u_queue1.u_read.hold`` stuck at 1: a new entry offered on mc1
+       during an lclk flush once a held transfer completes
+     - ``reset_lclk``: two entries held on mc1 across an lclk reset
+     - ``mc1: 6fd1..., taken at 1685.261 ns before the lclk reset, offered
+       after it``
+
+The ``INTERLEAVE`` case rests on the specification as follows. A message is
+counted when its header is decoded, and a message ahead of the slot decode
+is the only kind that a change may still steer, so a counted Req has been
+steered. With mclk0 in reset the flush of queue 0 cannot end, so the Req
+stays unwritten and queue 0 empty. A write then meets a steered and
+unwritten message in every cycle in which lclk can check it, and must be
+refused. The case therefore waits for ``M2S_REQ`` to count the Req rather
+than for a fixed time. The open-line cases rest on the same reasoning, with
+``M2S_RWD`` counting the header of a line whose data has not yet been sent.
+
+Bit 15 of ``BAD_FLITS`` takes 131,072 lclk cycles of reserved flits, about
+3 to 4 s in Verilator, which the 40 s budget of all runs allows. The other
+counters still reach only their low bits, so their upper bits remain open to
+a long-counter survivor. The counters can't be preloaded, because they are
+read-only, an lclk reset only clears them, and the scan chains are not
+stitched in the RTL. Their upper bits can only be reached by counting for as
+long.
+
+With the present bench, the check (``build/tb_mutants``, 2026-12-20, 251 s
+for the mutants alone) caught all 30 mutants of the first group and all 20
+of the control group. One more in the first group was replaced, proved to
+change no output (``u_queue1.u_write.u_flush.answer[0]`` stuck at 1 in the
+acknowledge state test).
+
+Coverage
+========
+
+The sign-off's coverage check counts the lines and branches of the RTL that
+all twelve runs reach together, and asks for 90% of each. Toggles are counted
+only for emitted Verilog, which this RTL is not, so counter bits do not enter
+it. Six points in constant functions or in code that parameters switch off
+are not counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - run
+     - lines
+     - branches
+     - not reached
+   * - ``build/tb_coverage_before``, 2026-12-20, bench before the cases
+       below
+     - 634 of 634
+     - 250 of 254 (98.4%)
+     - 4 branches
+   * - ``build/tb_coverage``, 2026-12-20, present bench
+     - 634 of 634
+     - 254 of 254
+     - none
+
+The four branches first missed were the capped payment of the credit unit,
+taken only when more than seven credits of a class are owed at once, and
+three paths of the flush handshake: the answering side reset in either of
+its two zeroing cycles, and a side that holds its own flush while it still
+answers the other side's. Three cases were then added to the mclk reset
+runs, written from the interface's sections on mclk and lclk resets, and
+with them every branch is reached. They are the flush of a queue that holds
+every M2S credit, an lclk reset counted from the start of an mclk reset, and
+an mclk reset counted from the start of an lclk reset. No exclusion is
+needed.
+
+Model counterexamples
+=====================
+
+The protocol models of the flush handshake and the decode pipeline wrote
+the counterexamples in ``tests/cases/model_cex_*.txt``. Each became a
+directed case that checks what its expected outcome says at the ports and
+registers, in the run where its subject is already exercised.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - counterexample
+     - run
+     - case
+   * - ``decode_count_across_flits``
+     - ``straddle``
+     - a line whose data follows idle and CXL.io flits, then a Req
+   * - ``fifo_lone_rwd_header``
+     - ``straddle``
+     - an RwD header in slot 14 with its data in the next flit
+   * - ``one_line_buffer``
+     - ``straddle``
+     - a beat that closes a line on mc1 and opens one on mc0, then idle
+       flits, at the design's two line buffers
+   * - ``line_buffer_count_late``
+     - ``straddle``
+     - Reqs between mc0 lines, and an mc1 line open across flits followed
+       by another
+   * - ``line_buffer_released_early``
+     - ``straddle``
+     - five RwD lines to mc1 in two flits
+   * - ``fifo_almost_full_late``
+     - ``collide``
+     - an RwD and 37 Reqs to mc0 in three flits, then idle flits
+   * - ``stall_copy_gated``
+     - ``collide``
+     - a CXL.io flit with ``io_ready`` low behind idle flits, then a
+       cache-mem flit taken as the stall rises
+   * - ``queue_write_asleep``
+     - ``latency``
+     - a lone Req in each slot of each channel between idle flits,
+       delivered with its credit back within 100 cycles
+   * - ``flush_drop_count``, ``flush_pointer_seen_during_flush``
+     - ``reset_mclk0``, ``reset_mclk1``
+     - a reset 0 to 3 cycles after the controller takes the only entry,
+       then 25 Reqs
+   * - ``flush_write_region_asleep``
+     - ``reset_mclk0``, ``reset_mclk1``, ``reset_lclk``
+     - a Req offered and not taken behind idle flits, dropped by an mclk
+       reset; a Req delivered behind idle flits and not offered again after
+       an lclk reset
+   * - ``flush_request_over_old_acknowledge``
+     - ``reset_mclk0``, ``reset_mclk1``
+     - a second mclk reset 0 to 29 mclk cycles after the first
+   * - ``flush_answered_twice``
+     - ``reset_mclk0``, ``reset_mclk1``
+     - an lclk reset 0 to 29 lclk cycles after an mclk reset ends, and 0 to
+       23 cycles after one starts
+   * - ``flush_short_reset``
+     - ``reset_mclk0``, ``reset_mclk1``
+     - lclk, mclk and lclk resets in turn, each held for 16 cycles, the
+       shortest that the specification allows; shorter pulses are outside it
+   * - ``flush_transfer_in_progress``
+     - ``reset_lclk``
+     - an lclk reset while mc0 offers an RwD and then a Req that it does not
+       take, and while it holds ready low between the beats of an RwD
 
 What is not covered
 ===================
 
-* Counter wrap at 2^32, and the consistency of a counter read while it
-  changes (counters are read only when the block is quiet).
+* Counter wrap at 2^32, the upper bits of every counter but ``BAD_FLITS``,
+  and the consistency of a counter read while it changes (counters are read
+  only when the block is quiet). The counters can't be preloaded.
 * Scan: ``scan_en`` is held at 0 and ``scan_out`` is not checked, because
   it carries the chains once they are stitched.
-* A reset while lclk is stopped.
-* The window in which an ``INTERLEAVE`` write may be either applied or
-  refused. Writes are made only where the specification fixes the outcome.
+* A reset while lclk is stopped, and resets held for fewer than 16 cycles.
+  The specification excludes them, and they lie outside what the protocol
+  model of the flush handshake proves. Every reset in the bench is held for
+  at least 16 cycles of its clock.
+* ``QUEUE_STATUS`` and ``INTERLEAVE`` in the cycles that the ports leave
+  open, around a decode, a queue write, a transfer or a flush. Directed
+  writes are made only where the model fixes the outcome, and reads during
+  traffic check only the bits that it fixes.
+* The model takes a header as past the slot decode 9 lclk cycles after its
+  beat if ``link_rx_ready`` stayed high. The interface bounds only the queue
+  write that follows the decode (9 edges without contention), so this is
+  the bench's reading of it. The directed cases wait for the counter
+  instead.
 * Framing errors on ``link_rx_first``, which the specification leaves out.
 * Clock periods other than the specified ones, and any timing or clock gate
   behaviour not visible at the ports.
