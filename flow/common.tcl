@@ -24,11 +24,12 @@ proc read_views {} {
 }
 
 proc read_timing_views {} {
-  global kit_dir dont_use upper_layer_resistance
+  global kit_dir dont_use hold_cells upper_layer_resistance
   foreach lib $::env(LAYOUT_LIBS) {
     read_liberty $lib
   }
   set_dont_use $dont_use
+  unset_dont_use $hold_cells
   source $kit_dir/setRC.tcl
   foreach {layer resistance} $upper_layer_resistance {
     set_layer_rc -layer $layer -resistance $resistance

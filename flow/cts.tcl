@@ -198,7 +198,7 @@ foreach entry $macro_clocks {
     fail "no leaf of [$net getName] for [[$iterm getInst] getName]"
   }
   set name "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]_leaf"
-  set buffer [odb::dbInst_create $block [$best getMaster] $name]
+  set buffer [odb::dbInst_create $block [$best getMaster] ${name}_buffer]
   set leaf_net [odb::dbNet_create $block $name]
   $leaf_net setSigType CLOCK
   [$buffer findITerm A] connect [[$best findITerm A] getNet]

@@ -5,6 +5,10 @@ open_stage 3_2_scan_stitch
 read_modes func
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Every port that switches meets a buffer of its own before any logic, so the
+# block's pins see one known load and drive.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

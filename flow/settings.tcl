@@ -13,6 +13,10 @@ set dont_use {
   ICG*
 }
 
+# The delay cells are barred with the other weak cells above, but hold repair
+# needs them: one stands for several buffers on a scan path.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 # M8 and M9 carry only the grid. The platform gives them no resistance, which
 # stops grid analysis, so they get the extraction rules' values.
 set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}

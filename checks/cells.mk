@@ -1,0 +1,23 @@
+# Threshold-voltage mix, outline and utilization of the final layout
+
+CELLS_DEF ?= $(FINAL_DEF)
+CELLS_NETLIST ?= $(CELLS_DEF:.def=.v)
+CELLS_DIR ?= $(BUILD)/checks/cells
+
+.PHONY: check-cells check-cells-case
+check-cells: | $(BUILD)
+	@mkdir -p $(CELLS_DIR)
+	@status=0; CELLS_DEF=$(CELLS_DEF) CELLS_NETLIST=$(CELLS_NETLIST) PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" \
+	  openroad -no_init -no_splash -exit checks/cells.tcl > $(CELLS_DIR)/cells.log 2>&1 || status=1; \
+	grep -vE '^\[(INFO|WARNING)' $(CELLS_DIR)/cells.log || true; exit $$status
+
+# One flop swapped to SLVT in a copy of the layout must fail the check, on that flop.
+CELLS_CASE_SOURCE ?= $(CELLS_DEF)
+check-cells-case: | $(BUILD)
+	@mkdir -p $(CELLS_DIR)/case
+	CASE_SOURCE=$(CELLS_CASE_SOURCE) CASE_DEF=$(CELLS_DIR)/case/slvt_flop.def PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" \
+	  openroad -no_init -no_splash -exit tests/cases/cells_slvt_flop.tcl > $(CELLS_DIR)/case/make.log 2>&1 \
+	  || { tail -5 $(CELLS_DIR)/case/make.log; exit 1; }
+	! $(MAKE) --no-print-directory check-cells CELLS_DEF=$(CELLS_DIR)/case/slvt_flop.def \
+	  CELLS_DIR=$(CELLS_DIR)/case > $(CELLS_DIR)/case/check.log 2>&1
+	grep "FAIL  1 SLVT flops, such as" $(CELLS_DIR)/case/check.log

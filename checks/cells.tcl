@@ -1,0 +1,181 @@
+# Threshold-voltage mix, outline and utilization of the final layout
+
+proc need {variable} {
+  if {![info exists ::env($variable)] || ![file readable $::env($variable)]} {
+    puts "FAIL  cannot read $variable"
+    exit 1
+  }
+  return $::env($variable)
+}
+
+set layout [need CELLS_DEF]
+set netlist [need CELLS_NETLIST]
+set kit_dir [need PLATFORM_DIR]
+
+# Targets
+set max_slvt 35.0
+set aspect_range {1.3 1.5}
+set clocks {lclk mclk0 mclk1 fclk}
+
+set faults 0
+proc verdict {ok text} {
+  if {$ok} {
+    puts "pass  $text"
+  } else {
+    puts "FAIL  $text"
+    incr ::faults
+  }
+}
+
+read_lef $kit_dir/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+  read_lef $kit_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach macro $::env(MACROS) {
+  read_lef $kit_dir/lef/$macro.lef
+}
+read_def $layout
+set block [ord::get_db_block]
+if {$block eq "NULL"} {
+  puts "FAIL  $layout holds no design"
+  exit 1
+}
+set unit [expr {double([$block getDbUnitsPerMicron])}]
+proc area {master} {
+  return [expr {[$master getWidth] * [$master getHeight] / $::unit / $::unit}]
+}
+
+# Standard cells
+# Fillers and decaps (class CORE SPACER) and taps (CORE WELLTAP) carry no logic
+# and are left out of the threshold-voltage mix.
+set cells {}
+set count {R 0 L 0 SL 0}
+set cell_area {R 0.0 L 0.0 SL 0.0}
+set skipped {CORE_SPACER 0 CORE_WELLTAP 0}
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set type [$master getType]
+  if {$type eq "BLOCK"} {
+    set macro_area [expr {$macro_area + [area $master]}]
+    continue
+  }
+  if {$type in {CORE_SPACER CORE_WELLTAP}} {
+    dict incr skipped $type
+    continue
+  }
+  if {![regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {
+    puts "FAIL  [$inst getName] is of unknown master [$master getName]"
+    exit 1
+  }
+  dict set cells [$inst getName] $flavour
+  dict incr count $flavour
+  dict set cell_area $flavour [expr {[dict get $cell_area $flavour] + [area $master]}]
+}
+set total [dict size $cells]
+set total_area [tcl::mathop::+ {*}[dict values $cell_area]]
+puts "$total standard cells, leaving out [dict get $skipped CORE_SPACER] fillers and decaps and [dict get $skipped CORE_WELLTAP] taps"
+foreach flavour {R L SL} {
+  puts [format "  %-2s %7d cells %5.1f%%, %9.1f um2 %5.1f%%" $flavour [dict get $count $flavour] \
+          [expr {100.0 * [dict get $count $flavour] / max($total, 1)}] [dict get $cell_area $flavour] \
+          [expr {100.0 * [dict get $cell_area $flavour] / max($total_area, 1e-9)}]]
+}
+set share [expr {100.0 * [dict get $count SL] / max($total, 1)}]
+verdict [expr {$total > 0 && $share <= $max_slvt}] [format "SLVT share %.1f%% of standard cells, target %.0f%% or less" $share $max_slvt]
+
+# The netlist must hold the same cells, so that both views are of one design.
+set listed 0
+foreach {line master} [regexp -all -inline -line {^\s*(\w+_ASAP7_75t_(?:R|L|SL))\s+\S+\s*\(} [read [open $netlist]]] {
+  if {![string match {TAPCELL*} $master] && ![string match {FILLER*} $master] && ![string match {DECAP*} $master]} {
+    incr listed
+  }
+}
+verdict [expr {$listed == $total}] "netlist [file tail $netlist] lists $listed standard cells, the layout $total"
+
+# Flops
+set flops {}
+foreach {name flavour} $cells {
+  set master [[[$block findInst $name] getMaster] getName]
+  if {[regexp {^(ASYNC_DFF|DFF|SDF|DHL|DLL)} $master] && $flavour eq "SL"} {
+    lappend flops $name
+  }
+}
+verdict [expr {[llength $flops] == 0}] "[llength $flops] SLVT flops[expr {[llength $flops] ? ", such as [lindex $flops 0]" : ""}]"
+
+# Clock tree cells, from the four clock pins down through repeaters and gates
+set tree {}
+foreach clock $clocks {
+  set term [$block findBTerm $clock]
+  if {$term eq "NULL"} {
+    verdict 0 "no clock pin $clock"
+    continue
+  }
+  set nets [list [$term getNet]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![$iterm isInputSignal] || [dict exists $tree [$inst getName]]} {
+          continue
+        }
+        if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+          set output [[$inst findITerm Y] getNet]
+        } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+          set output [[$inst findITerm GCLK] getNet]
+        } else {
+          continue
+        }
+        dict set tree [$inst getName] $master
+        if {$output ne "NULL"} {
+          lappend next $output
+        }
+      }
+    }
+    set nets $next
+  }
+}
+set slow_tree [lsearch -all -inline [dict values $tree] *_SL]
+verdict [expr {[dict size $tree] > 0 && [llength $slow_tree] == 0}] \
+  "[llength $slow_tree] SLVT cells among [dict size $tree] clock tree buffers and gates"
+
+# Outline
+set die [$block getDieArea]
+set core [$block getCoreArea]
+foreach {name box} [list die $die core $core] {
+  set width [expr {[$box dx] / $unit}]
+  set height [expr {[$box dy] / $unit}]
+  set ratio [expr {$width / $height}]
+  verdict [expr {$ratio >= [lindex $aspect_range 0] && $ratio <= [lindex $aspect_range 1]}] \
+    [format "%s %.2f x %.2f um, ratio %.3f, target %s to %s" $name $width $height $ratio {*}$aspect_range]
+}
+verdict [expr {[$die dy] < [$die dx]}] "the west edge is the short one"
+
+set links 0
+set astray {}
+foreach term [$block getBTerms] {
+  if {![string match link_* [$term getName]]} {
+    continue
+  }
+  incr links
+  set pins [$term getBPins]
+  if {[llength $pins] == 0 || [[[lindex $pins 0] getBBox] xMin] != [$die xMin]} {
+    lappend astray [$term getName]
+  }
+}
+verdict [expr {$links > 0 && [llength $astray] == 0}] \
+  "$links link_* pins, [llength $astray] off the west edge[expr {[llength $astray] ? ", such as [lindex $astray 0]" : ""}]"
+
+# Utilization, reported only
+set core_area [expr {[$core dx] * [$core dy] / $unit / $unit}]
+puts [format "utilization: standard cells %.0f um2 over %.0f um2 of core outside the register files, %.1f%%" \
+        $total_area [expr {$core_area - $macro_area}] [expr {100.0 * $total_area / ($core_area - $macro_area)}]]
+puts [format "utilization: cells and register files over the core, %.1f%%" \
+        [expr {100.0 * ($total_area + $macro_area) / $core_area}]]
+
+if {$faults} {
+  puts "$faults faults"
+  exit 1
+}
+puts "cell and outline targets met"

@@ -1,0 +1,53 @@
+# A copy of a layout with the fclk leaf buffer of the most flops moved 120 um
+# away from them. Its flops then arrive late, and checks/clocks.tcl must fail
+# on the fclk skew.
+set kit_dir $::env(PLATFORM_DIR)
+read_lef $kit_dir/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+  read_lef $kit_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach macro $::env(MACROS) {
+  read_lef $kit_dir/lef/$macro.lef
+}
+read_def $::env(CASE_SOURCE)
+set block [ord::get_db_block]
+
+# Leaf buffer of fclk
+set leaf ""
+set most 0
+set nets [list [[$block findBTerm fclk] getNet]]
+while {[llength $nets]} {
+  set next {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        lappend next $output
+        set flops [llength [lsearch -all [lmap pin [$output getITerms] {[$pin getMTerm] getName}] CLK]]
+        if {$flops > $most} {
+          set leaf $inst
+          set most $flops
+        }
+      }
+    }
+  }
+  set nets $next
+}
+if {$leaf eq ""} {
+  puts "Error: no fclk buffer"
+  exit 1
+}
+
+# Toward the farther side of the die
+lassign [$leaf getLocation] x y
+set die [$block getDieArea]
+set step [expr {120 * [$block getDbUnitsPerMicron]}]
+if {$x - [$die xMin] < [$die xMax] - $x} {
+  set moved [expr {$x + $step}]
+} else {
+  set moved [expr {$x - $step}]
+}
+$leaf setLocation $moved $y
+puts "[$leaf getName], driving $most flops, moved by [expr {$moved > $x ? 120 : -120}] um"
+write_def $::env(CASE_DEF)
