@@ -217,3 +217,19 @@ placement, after the reviews.
      - The ready input lands on one flop; the mux is timed against the
        500 ps output budget.
      - placed timing, run 006
+   * - M5
+     - At power-up the flush state of a queue side holds an arbitrary value.
+       A side that starts in a zeroed or hold state, or that sees a stray
+       acknowledge from an unreset synchronizer, leaves reset with its queue
+       pointers never zeroed: 12 of 40 random starts of ``test=idle`` failed
+       on the RTL and 13 of 40 on the synthesized netlist, with credits
+       beyond the grant and messages that were never sent.
+     - high
+     - During a reset, a zeroed or hold state without the other side's
+       acknowledge starts the flush again. In a completed flush the
+       acknowledge stays up until the request drops, so the rule acts only
+       on a power-up value or on a flush that the other side's reset cut
+       short. The message model starts from a defined state and does not
+       cover power-up values.
+     - random-start runs of the bench on the RTL and on the synthesized
+       netlist; the sign-off's gate-level check

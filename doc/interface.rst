@@ -44,6 +44,13 @@ with the clock running, because the queue flush handshake is proved only for
 resets that outlast a round trip through the synchronizers. The effect of
 each reset alone is given under Resets.
 
+Because the reset takes two edges to pass the synchronizer, the logic is in
+reset from the third rising edge of its clock after the reset pin falls. At
+power-up the flops hold arbitrary values, so until that edge the domain's
+outputs are undefined (a valid may be high) and nothing offered to it may
+be assumed taken. In mid-traffic the two edges before that still behave as
+in normal operation.
+
 West edge, lclk
 ---------------
 

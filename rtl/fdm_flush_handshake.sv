@@ -49,6 +49,7 @@ module fdm_flush_handshake (
   answer_state_t answer_next;
   logic          answer_flag;
   logic          own_zero;
+  logic          restart;
 
   // Answer to the other side's flush
   assign answer_start = !rst && (answer == ANSWER_IDLE) && peer_req_seen && !peer_zeroed_seen && !busy;
@@ -67,6 +68,12 @@ module fdm_flush_handshake (
   // Own flag changes wait for an edge on which the acknowledge is steady
   assign answer_flag = !rst && ((answer == ANSWER_ZERO_2) || ((answer == ANSWER_ACK) && !peer_req_seen));
 
+  // The other side acknowledges from the zeroing until this side's request
+  // drops, so a zeroed state without its acknowledge during a reset is either
+  // a power-up value or a flush that the other side's reset cut short. Either
+  // way the flush starts again, or the pointers could leave reset unzeroed.
+  assign restart = rst && !peer_ack_seen;
+
   // Flush started by this side's reset
   always_comb begin
     own_next = OWN_ARM_1;
@@ -75,9 +82,9 @@ module fdm_flush_handshake (
       OWN_ARM_1:  own_next = OWN_ARM_2;
       OWN_ARM_2:  own_next = (!peer_ack_seen && !answer_flag) ? OWN_REQ : OWN_ARM_2;
       OWN_REQ:    own_next = peer_ack_seen ? OWN_ZERO_1 : OWN_REQ;
-      OWN_ZERO_1: own_next = OWN_ZERO_2;
-      OWN_ZERO_2: own_next = answer_flag ? OWN_ZERO_2 : OWN_HOLD;
-      OWN_HOLD:   own_next = (!rst && !answer_flag) ? OWN_DONE : OWN_HOLD;
+      OWN_ZERO_1: own_next = restart ? OWN_ARM_1 : OWN_ZERO_2;
+      OWN_ZERO_2: own_next = restart ? OWN_ARM_1 : (answer_flag ? OWN_ZERO_2 : OWN_HOLD);
+      OWN_HOLD:   own_next = restart ? OWN_ARM_1 : ((!rst && !answer_flag) ? OWN_DONE : OWN_HOLD);
       OWN_DONE: begin
         if (rst) begin
           own_next = OWN_ARM_1;
