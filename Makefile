@@ -74,7 +74,7 @@ include tools/tools.mk
 -include flow/layout.mk
 include $(sort $(wildcard checks/*.mk))
 
-.PHONY: all synth floorplan place eq early early-synth bench mutants model signoff ci design-check
+.PHONY: all synth floorplan place eq early early-synth bench mutants function model signoff ci design-check views
 all: synth eq signoff
 
 synth: $(SYNTH_NETLIST)
@@ -94,6 +94,10 @@ bench: | $(BUILD)
 
 mutants: | $(BUILD)
 	$(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff_mutants
+
+# Everything the sign-off judges on the RTL alone, as CI runs it from RTL freeze
+function: | $(BUILD)
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_function
 
 early: $(PLACED_DEF)
 	$(SIGNOFF) --early $(PLACED_DEF) --out $(BUILD)/signoff_early

@@ -11,6 +11,13 @@ buffer_ports -inputs -outputs
 
 estimate_parasitics -placement
 repair_design
+
+# The scan enable is a constant in both modes, so the timer gives its net no
+# slew and later repairs leave it alone. Its tree is repaired here with the
+# constant lifted, and with a margin for the wires that routing adds.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $scan_enable_slew_margin
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 detailed_placement
 improve_placement

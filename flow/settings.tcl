@@ -112,6 +112,10 @@ set clock_estimate_layer M5
 # Repair after the clock tree
 set setup_margin 10
 set hold_margin 5
+set scan_enable_slew_margin 25
+# Hold on extracted wires read up to 8 ps better in the flow than at sign-off
+# (run 009, an input port at the fast corner), so the last repair aims higher.
+set eco_hold_margin 12
 
 # Routing
 set bottom_routing_layer M2
