@@ -31,6 +31,21 @@ partner offers its first beat and the controllers raise ``mcN_ready``. A
 release waits until the reset has been held for 16 cycles of its clock, the
 minimum that the specification allows.
 
+Power-up
+--------
+
+Every run starts with all four reset pins low from time 0. At power-up the
+flops, those of the reset synchronizers included, may hold any value, and
+the reset reaches the logic only on the third rising edge of its clock with
+the pin low (Pawpaw-FDM interface, Clocks and resets). Until then a valid
+may be high with any payload. The bench counts these edges for lclk, mclk0,
+mclk1 and fclk, and reads no output of a domain before its third edge, so
+nothing is checked there and no transfer is counted. From the first sample
+after that edge every check applies as it does in a reset in mid-traffic.
+The window exists only at power-up. A reset in mid-traffic starts from known
+state, and the transfers of the cycles before it reaches the logic are
+checked as normal operation.
+
 Link partner
 ------------
 
@@ -166,6 +181,9 @@ Checks in every run
      - Resets
    * - ``link_rx_ready`` rises within four lclk cycles of an lclk reset.
      - lclk reset
+   * - At power-up, no output of a domain is read before the third rising
+       edge of its clock with the reset pin low.
+     - Clocks and resets
    * - The first transfer of an M2S message comes within 9 lclk plus 6 mclk
        periods of the edge that takes its last beat, for every message that
        found its queue empty and its controller ready throughout, with no
@@ -338,8 +356,11 @@ Results
 =======
 
 Every run passes with seeds 1 to 20 in Verilator, 240 runs, on the RTL of
-commit ``902e2ce`` (unchanged since ``7a2563b``), and the four-state
-simulator gives the same verdicts with seeds 1 to 3 (both on 2026-12-20).
+commit ``bd7b35b``, which adds the flush restart described under Random
+starts, and the four-state simulator gives the same verdicts with seeds 1
+to 3 (both on 2026-12-20, with the power-up window). The 240 runs take 36 s
+on four threads after a build of 80 s. They had passed in the same way on
+the RTL of commit ``4ca50a6``, before the restart.
 The sign-off's bench check passes all twelve runs (``build/tb_bench``,
 2026-12-20) in 72 s, most of it the build, on a machine shared with other
 jobs. The runs take 7.2 s together there. The ``malformed`` run takes 3.5 s
@@ -381,6 +402,152 @@ The latency misses that earlier versions of this plan recorded behind a
 north stall are gone: the specification now promises the bound only without
 contention, with ``link_rx_ready`` high from the last beat on, and the model
 does not time a message that a stall of the flit input held back.
+
+Gate level
+----------
+
+The sign-off's gate-level check runs the twelve runs on the synthesized
+and the final netlist from three random starts and from all ones. Before the power-up
+window, the second random start and all ones failed every run in its first
+two lclk samples, on valids that the arbitrary flops raised before the reset
+reached the logic::
+
+   BENCH FAIL at 1.011 ns: cache_req: header a87c4e491c1b61b58a25d65f938c218d with none pending
+   BENCH FAIL at 2.011 ns: io: beat with no CXL.io flit pending (first 1 last 1, slot 0 ffff...)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - start
+     - before the window
+     - with the window
+   * - random, first and third
+     - 12 of 12 pass
+     - 12 of 12 pass
+   * - random, second
+     - 0 of 12
+     - 12 of 12 pass
+   * - all ones
+     - 0 of 12
+     - 12 of 12 pass
+
+The run with the window is ``build/tb_gatesim`` (2026-12-20, the netlist
+synthesized at 13:33, 347 s for the gate-level check). Its layout half could
+not run, because that final netlist declared
+``u_queue0.u_data_sram_0.u_macro_rclk_leaf`` both as a net and as a cell.
+On the RTL of ``bd7b35b``, ``build/tb_gatesim2`` (2026-12-20, the netlist
+synthesized at 15:14 and the final layout of 15:23, 671 s for the
+gate-level check on a shared machine) passes all twelve runs from all four
+starts on both netlists, 24 items of 24.
+
+Random starts
+-------------
+
+The sign-off tries only three random starts, so the bench is also run from
+many more to look for power-up states that the resets do not clear. Verilator
+draws each start from a seed of its own. The RTL is built with
+``--x-initial unique --x-assign unique`` and without its assertions (see
+below), and each run gets ``+verilator+rand+reset+2 +verilator+seed+N``. On
+the netlists the sign-off's own gate-level models run in the same way. The
+four-state simulator draws a two-state random start of ``pawpaw_fdm`` from
+its seed. The bench seed of a run is its start number N, except in ``idle``
+on the netlists, where it stays 1 as in the sign-off.
+
+In Verilator the start depends on N alone, and before the restart the same
+values of N failed in every run. Each run other than ``idle`` therefore takes
+start numbers of its own (1001 on for ``workload``, 2001 on for
+``reset_lclk``, and so on), so that every start in the table below is a
+different power-up state.
+
+Before the restart, about a third of the starts failed, each shortly after
+the release with credits beyond the grant or a channel offering a header
+that was never sent::
+
+   BENCH FAIL at 52.011 ns: M2S Req credits 42 exceed the grant of 40
+   BENCH FAIL at 52.790 ns: mc1: header e7d3e4f021aeaa3a886380d8e6712db2 is not pending (replayed, corrupt or misrouted)
+
+The queue pointers are cleared only by a flush, and the flush handshake has
+no reset of its own. A side that powered up in a zeroing or hold state went
+on to done without a flush, and its pointer kept the power-up value. A
+scratch probe counted the zero pulses of each side from the edge at which
+its reset reached the logic. In every one of the 63 failing ``idle`` starts
+of the RTL, some side of a queue had none (so had nine passing starts, in
+which the stale pointer did no harm within the run). The handshake now
+starts its flush again if, during its own reset, it finds itself zeroing or
+holding without the other side's acknowledge. That covers a power-up value
+as well as a flush that the other side's reset cut short. With the restart,
+every side of both queues zeroed its pointer in all 200 ``idle`` starts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 20 20
+
+   * - simulation
+     - starts
+     - before the restart
+     - with the restart
+   * - RTL, Verilator, ``idle``
+     - 200
+     - 63 fail
+     - all pass
+   * - RTL, Verilator, the other eleven runs
+     - 290, of which 40 each of ``workload`` and the lclk and mclk reset
+       runs, 10 of ``malformed`` and 20 of each other
+     - 87 fail
+     - all pass
+   * - RTL, four-state simulator, ``idle``
+     - 200
+     - 55 fail
+     - all pass
+   * - synthesized netlist, ``idle``
+     - 200
+     - 54 fail, 13 of the first 40
+     - all pass
+   * - synthesized netlist, the other eleven runs
+     - 230, of which 40 each of ``workload`` and the lclk and mclk reset
+       runs and 10 of each other
+     - 76 fail
+     - all pass
+   * - final netlist, ``idle``
+     - 200
+     - not run
+     - all pass
+   * - final netlist, ``workload`` and the lclk and mclk reset runs
+     - 40, 10 of each, with the start numbers of ``idle`` 1 to 10
+     - not run
+     - all pass
+
+Before the restart the runs used the RTL of ``4ca50a6`` and the netlist
+synthesized at 13:33 (``build/tb_gatesim``), and with it the RTL of
+``bd7b35b`` and both netlists of ``build/tb_gatesim2``. All of them are in
+``build/tb_randstart`` (2026-12-20). The 490 RTL starts take about 45 s on
+four threads after a build of 80 to 90 s, the 200 four-state starts 25 s,
+and the 200 ``idle`` starts 25 s on the synthesized netlist and 270 s on
+the final one. No final netlist of the RTL before the restart could be
+simulated, so that column is empty there.
+
+With the RTL's assertions built in, 249 of the 490 Verilator starts report
+failed assertions, and every run still ends in ``BENCH PASS``. Every failure
+comes at the first or second rising edge of its clock, before the
+synchronized reset is asserted, and none comes later. Their disable
+condition is the output of the reset synchronizer, which holds a power-up
+value until then. The assertions concerned are:
+
+* ``within_grant`` of all five credit units (``fdm_credit.sv``)
+* ``no_overflow`` and ``count_matches`` of the four header FIFOs
+* ``carry_range`` in the decode, ``line_room`` and ``last_quarter_open`` in
+  the egress, and ``line_available``, ``last_quarter_open`` and
+  ``line_open`` in the reassembly
+* ``no_overflow`` and ``held_taken`` of the output buffers
+* ``gray_single_step`` and the entry class check in ``fdm_queue_write.sv``,
+  and ``gray_single_step`` and ``offer_held`` in ``fdm_queue_read.sv``
+
+Verilator stops a run at its first failed assertion, which is why the
+random starts are built without them. In 200 ``idle`` starts of the RTL
+before the restart, no assertion fired after the reset either, although a
+queue's pointers were wrong. None of them bounds the distance between the
+two pointers of a queue.
 
 Checking the checks
 ===================
@@ -483,6 +650,13 @@ copies of the RTL, each with one term taken out of the memory path flag.
        110``. ``reset_mclk0``: ``QUEUE_STATUS with queue 0 full: QUEUE_STATUS
        00000006, expected 010 in the known bits 111``
 
+The power-up window was checked on a scratch copy of the RTL with a third
+synchronizer stage, so that the reset reaches the logic one edge late. From
+all ones, ``idle`` and ``registers`` then fail at the first sample after
+the third edge (``BENCH FAIL at 3.011 ns: cache_req: header ffff... with
+none pending``), where the unchanged RTL passes. The gate-level failures at
+1.011 and 2.011 ns show that the window can't be shorter.
+
 Mutants
 =======
 
@@ -538,11 +712,13 @@ read-only, an lclk reset only clears them, and the scan chains are not
 stitched in the RTL. Their upper bits can only be reached by counting for as
 long.
 
-With the present bench, the check (``build/tb_mutants``, 2026-12-20, 251 s
+With the present bench, the check (``build/tb_mutants2``, 2026-12-20, 350 s
 for the mutants alone) caught all 30 mutants of the first group and all 20
 of the control group. One more in the first group was replaced, proved to
 change no output (``u_queue1.u_write.u_flush.answer[0]`` stuck at 1 in the
-acknowledge state test).
+acknowledge state test). On the RTL of ``bd7b35b`` the check gives the same
+result (``build/tb_mutants3``, 2026-12-20, 365 s for the mutants alone),
+with the same mutant replaced.
 
 Coverage
 ========
@@ -566,9 +742,14 @@ are not counted.
      - 634 of 634
      - 250 of 254 (98.4%)
      - 4 branches
-   * - ``build/tb_coverage``, 2026-12-20, present bench
+   * - ``build/tb_coverage2``, 2026-12-20, present bench
      - 634 of 634
      - 254 of 254
+     - none
+   * - ``build/tb_coverage3``, 2026-12-20, present bench, RTL of
+       ``bd7b35b``
+     - 634 of 634
+     - 260 of 260
      - none
 
 The four branches first missed were the capped payment of the credit unit,
@@ -580,7 +761,9 @@ runs, written from the interface's sections on mclk and lclk resets, and
 with them every branch is reached. They are the flush of a queue that holds
 every M2S credit, an lclk reset counted from the start of an mclk reset, and
 an mclk reset counted from the start of an lclk reset. No exclusion is
-needed.
+needed. The flush restart adds six branches, both outcomes of the restart
+test in the two zeroing states and the hold state, and the bench reaches
+them all without a random start.
 
 Model counterexamples
 =====================
@@ -671,6 +854,12 @@ What is not covered
   write that follows the decode (9 edges without contention), so this is
   the bench's reading of it. The directed cases wait for the counter
   instead.
+* Power-up with the resets released at different times, or with a reset
+  that is not asserted at power-up. Every run asserts all four resets from
+  time 0 and releases them together, so the random starts try only that
+  order.
+* The RTL's assertions from a random start, where they fail before the
+  reset has acted (see Random starts). Those runs are made without them.
 * Framing errors on ``link_rx_first``, which the specification leaves out.
 * Clock periods other than the specified ones, and any timing or clock gate
   behaviour not visible at the ports.
