@@ -24,12 +24,11 @@ proc read_views {} {
 }
 
 proc read_timing_views {} {
-  global kit_dir dont_use hold_cells upper_layer_resistance
+  global kit_dir dont_use upper_layer_resistance
   foreach lib $::env(LAYOUT_LIBS) {
     read_liberty $lib
   }
   set_dont_use $dont_use
-  unset_dont_use $hold_cells
   source $kit_dir/setRC.tcl
   foreach {layer resistance} $upper_layer_resistance {
     set_layer_rc -layer $layer -resistance $resistance
@@ -283,6 +282,35 @@ proc read_corners {modes} {
     set_mode $mode
     set_propagated_clock [all_clocks]
   }
+}
+
+# Hold repair may use the delay cells, which stay barred for every other
+# repair: a delay cell buffering a long net gave the scan enable 576 ps slews.
+proc repair_hold {margin} {
+  global hold_cells
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $hold_cells
+}
+
+# Cells in the fan-out tree of a net, through buffers and inverters
+proc repeater_tree {net} {
+  set cells {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [is_repeater $inst]} {
+          lappend cells $inst
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $cells
 }
 
 # Worst and total negative setup slack of each path group: one group for each

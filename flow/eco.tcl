@@ -15,7 +15,7 @@ if {!$eco_done} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_hold $eco_hold_margin
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $layout_dir/5_3_eco.drc.rpt -bottom_routing_layer $bottom_routing_layer \

@@ -18,6 +18,11 @@ repair_design
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $scan_enable_slew_margin
 set_case_analysis 0 [get_ports scan_en]
+set scan_enable_tree [repeater_tree [[[ord::get_db_block] findBTerm scan_en] getNet]]
+foreach inst $scan_enable_tree {
+  $inst setDoNotTouch 1
+}
+puts "scan enable tree: [llength $scan_enable_tree] cells kept"
 repair_timing -setup
 detailed_placement
 improve_placement

@@ -70,10 +70,10 @@ set supply_nets {VDD VSS}
 set rail_width 0.018
 set straps {
   M5 {width 0.120 spacing 0.072 pitch 5.40 offset 0.300}
-  M6 {width 0.288 spacing 0.096 pitch 10.80 offset 0.513}
-  M7 {width 0.544 spacing 0.256 pitch 21.60 offset 2.000}
-  M8 {width 1.600 spacing 1.600 pitch 10.80 offset 2.000}
-  M9 {width 1.600 spacing 1.600 pitch 10.80 offset 2.000}
+  M6 {width 0.288 spacing 0.096 pitch 5.40 offset 0.513}
+  M7 {width 0.544 spacing 0.256 pitch 5.40 offset 2.000}
+  M8 {width 1.600 spacing 1.000 pitch 5.20 offset 2.000}
+  M9 {width 1.600 spacing 1.000 pitch 5.20 offset 2.000}
 }
 set macro_straps {
   M5 {width 0.120 spacing 0.072 pitch 2.16 offset 0.540}
