@@ -181,6 +181,12 @@ registers' polarity. The function was neither padded nor cut to reach the
 estimate. The line-buffer count is 2, the smallest that meets 4.0 lclk per
 flit on the workload (run 005).
 
+The frozen RTL synthesizes to 70,720 cells with the same 18,772 flops (run
+012). The layout adds port buffers, 931 clock tree cells, 1,049 cells in
+the scan enable tree and about 8,400 hold cells, mostly on scan paths, where
+a flop's output meets the next flop's scan input with no logic between. The routed
+block holds 89,039 standard cells, 1.9% of them SLVT.
+
 Pipeline
 ========
 
@@ -1383,6 +1389,13 @@ is placed. Each file gets M5 straps at 2.16 um over its M4 supply rails.
 A 10 um channel is crossed by about 270 M3, 200 M5 and 150 M7 tracks (less the
 straps), for the 420 signal pins of the two files that face it.
 
+The files' signal pins are 24 nm squares on M4, 144 nm apart along the pin
+edge. Left to itself the router dropped a via from M5 onto most of them, and
+the M5 stubs of neighbouring pins touched: 2,210 markers, all on the pin
+edges (run 008). The macro stage therefore blocks the V4 cut layer in a band
+of 60 nm on each side of every pin edge, so each pin is reached on M4 from
+outside the file, and the same routing closed with no marker.
+
 Pins
 ----
 
@@ -1415,10 +1428,10 @@ layer    use                         width      pitch
 =======  ==========================  =========  ========
 M1, M2   rails on the rows           0.018 um   0.54 um
 M5       straps                      0.120 um   5.40 um
-M6       straps                      0.288 um   10.80 um
-M7       straps                      0.544 um   21.60 um
-M8       mesh                        1.600 um   10.80 um
-M9       mesh, the block's pins      1.600 um   10.80 um
+M6       straps                      0.288 um   5.40 um
+M7       straps                      0.544 um   5.40 um
+M8       mesh                        1.600 um   5.20 um
+M9       mesh, the block's pins      1.600 um   5.20 um
 =======  ==========================  =========  ========
 
 Each pitch holds one VDD and one VSS strap. The vias between M6 and M7 stand
@@ -1432,6 +1445,16 @@ each such crossing is one source point. The power stage writes these points
 to ``build/layout/bumps.toml`` for the sign-off configuration. With about
 30 mW of register files and 30 mW of cells the limit is 3% of 0.7 V, or
 21 mV, at the typical corner.
+
+The sign-off counts each register file at its Liberty power plus the
+specification's 2.5 mW, 68 mW for the twelve, with 37 mW of cells (run 009),
+and the files draw it in the two rows along the north and south edges. With
+M6 at 10.8 um, M7 at 21.6 um and M8 and M9 at 10.8 um the drop was 7.8% on
+VDD and 8.9% on VSS, worst at the header files (run 009). The currents showed
+only three M6 to M7 connections and one M7 strap feeding each file's area,
+and milliamperes running along the thin M8 and M9. Halving the M6 and M7
+pitches brought it to 4.0% and 5.8% (run 010), and M8 and M9 at 6.4 um,
+which puts two or three straps of each net under every pad, follow.
 
 Taps
 ----
@@ -1458,6 +1481,27 @@ stage of a synchronizer starts on it instead. No chain needs a lockup latch.
 Both pins of a chain then move onto the south edge below its two ends. A chain
 holds at most 800 flops, which bounds the design to 12,800 flops in 16 chains.
 
+Clock trees
+-----------
+
+The clock tree stage finds the centre of the lclk flops (81.6, 70.8 um in
+run 009, a little north-west of the die's middle, since egress fills the
+north half) and builds the root cluster there. The five region gates stand
+side by side in one row, and between them a buffer (``lclk_ungated_root``)
+takes every pin that lclk reaches without a gate, so the ungated branch also
+starts behind one cell. The enable flops of each gate move into the rows
+just above and below it, which keeps the registered part of the enable
+short. The tree builder then builds the trees of all four clocks and
+balances the branches behind the gates against the ungated one. The nets
+from the lclk pin to the cluster, the trunk, are routed on M6 and M7 only.
+
+The register files' clock pins are taken off their nets before the tree is
+built, because the builder would give them a tree of their own, away from
+the flops that talk to them. Afterwards each pin gets a leaf buffer of its
+own beside it, driven from the net above the nearest leaf of its own branch
+(the queue's write gate for ``wclk``, the channel's mclk for ``rclk``), so
+it sits as deep in the tree as the flops around it.
+
 Stages
 ------
 
@@ -1478,8 +1522,29 @@ checkpoint            script                     work
 ``2_6_scan_swap``     ``flow/scan_swap.tcl``     scan flops in place of plain ones
 ``3_1_global_place``  ``flow/global_place.tcl``  timing-driven global placement
 ``3_2_scan_stitch``   ``flow/scan_stitch.tcl``   chains, legal placement, constraint checks
-``3_3_place``         ``flow/place.tcl``         repair at the slow corner, trial route
+``3_3_place``         ``flow/place.tcl``         port buffers, repair at SS, trial route
+``4_1_cts``           ``flow/cts.tcl``           lclk root cluster, clock trees, file clocks
+``4_2_cts_repair``    ``flow/cts_repair.tcl``    setup at SS and hold at FF, both modes
+``5_1_global_route``  ``flow/global_route.tcl``  global route, repair on its estimates
+``5_2_route``         ``flow/route.tcl``         detailed route on M2 to M7
+``5_3_eco``           ``flow/eco.tcl``           repair on extracted wires, routed again
+``6_final``           ``flow/finish.tcl``        fillers and decaps, supply checks
 ====================  =========================  ==========================================
+
+From the clock tree on, every stage times both modes, setup at the slow
+corner and hold at the fast one, with the constraints read again after
+``clock_tree_built`` is set, so that the port budgets count from the built
+tree. ``make build/layout/6_final.gds`` merges the cells' layouts into the
+final DEF with KLayout. The register files have no layout in the kit, so
+their cells stay empty in the GDS and the sign-off takes them as their LEF.
+``make views`` writes the hand-off views to ``build/views``: GDS, LEF
+abstract, netlist, the SDC of each mode, and for each corner (slow, fast,
+typical) a Liberty timing model and the SPEF, each corner in a session of its
+own and without the driving cell on the inputs, which a model would count
+into every arc. ``make region-map`` writes every lclk sink with its region.
+
+The block is one level, so no timing across a hierarchy is needed: the
+sign-off times the flat layout.
 
 The stitched and the repaired placements are also written as DEF and as a
 netlist without taps. ``flow/timing.tcl`` reports a stage's setup slack by path
@@ -1497,3 +1562,21 @@ last flops. A miss whose key (``floorplan_chain_length``, for example) stands
 in ``signoff/pending`` is printed as open and does not fail the check.
 ``make check-floorplan-case`` shows the check failing on
 ``tests/cases/floorplan_wrong_settings.tcl``, which routes signals on M8.
+
+The sign-off command judges function, logic, layout and timing. The targets
+that it does not measure have checks of their own, each with a case that
+must fail:
+
+=======================  ==========================================  ======================================
+target                   make target                                 failing case
+=======================  ==========================================  ======================================
+clock insertion, skew    ``check-clocks``: every corner, extracted   a leaf buffer moved 120 um
+SLVT share, outline      ``check-cells``                             one flop swapped to SLVT
+scan chains              ``check-scan``: shift through every chain   two chains' inputs swapped
+control outputs known    ``check-xprop``: four-state, from reset     ``link_rx_ready`` without its reset
+idle power               ``check-power``: idle over workload power   gate enables forced on
+=======================  ==========================================  ======================================
+
+Static IR drop is judged by the sign-off command itself, fed at the bump
+sites above. ``make signoff`` runs the command on the final layout, then
+these checks and the hand-off views.

@@ -6,3 +6,7 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,note
 005,2026-12-20,bench,,,,,,,,LINE_BUFFERS 2 against 3; workload 4.000 at both; 2 chosen
 006,2026-12-20,3_3_place,54.0,0.0,-11.2,0,,15912,62,reset pins with zero input delay; every group met in both modes
 007,2026-12-20,3_3_place,71.0,0.0,-11.2,0,,15913,62,queue flush with zeroed flags; every group met in both modes
+008,2026-12-20,6_final,22.0,0.0,6.4,0,0,16720,65,first route; 2210 markers at file pin edges cured by a V4 keep-out; netlist names and port buffers failed sign-off
+009,2026-12-20,6_final,38.7,0.0,-2.5,0,0,13385,64.9,whole sign-off: 24 passed; gatesim (power-up flush state) ir (8.9%) hold (-2.5 ps) scan_en slew failed
+010,2026-12-20,6_final,54.0,0.0,12.0,0,0,,,M6 5.4 um and M7 10.8 um; power and IR only: VDD 4.04% VSS 5.84%
+011,2026-12-20,6_final,21.0,0.0,12.1,0,0,13540,65.5,M8 and M9 6.4 um and flush restart; 26 passed; IR VSS 3.56% and scan enable slew failed
