@@ -8,49 +8,71 @@ memory controllers, each on its own clock, in twelve SRAM macros. Registers
 and counters sit behind a 32-bit AHB-Lite slave. The block is built in ASAP7 as
 one flat level, `pawpaw_fdm`.
 
-![Placement of run 007: cell density, with the two rows of register files in the east](doc/layout.png)
+![Final layout of run 012: cell density, with the two rows of register files in the east](doc/layout.png)
 
-*Placement density of run 007 (die 193.9 x 139.9 um). The link enters on the
-west edge, and each channel's six register files stand in a row against the
-north-east and south-east edges.*
+*Placement density of the routed layout of run 012 (die 193.9 x 139.9 um).
+The link enters on the west edge, and each channel's six register files stand
+in a row against the north-east and south-east edges.*
 
-**Status: not signed off.** The design has been synthesized and placed. Clock
-trees, routing, the GDS and the full sign-off have not been run yet, so the
-targets that need them are still open.
+**Status: not signed off.** The whole sign-off of run 012 passes every check
+but one: 68 pins of the scan enable tree exceed the 320 ps slew limit at
+SS, by up to 41 ps. Every other target below is met, and the own checks
+pass. The open items are listed in `signoff/pending`.
 
 ## Targets and results
 
-| target (specification) | measured | run |
-|---|---|---|
-| throughput, one flit per 4 lclk cycles | 4.000 lclk per flit, workload at seeds 1 to 5 | bench, run 005 |
-| lclk 1.0 GHz at SS, func mode | +71.0 ps WNS at placement, ideal clocks | run 007 |
-| mclk0, mclk1 800 MHz; fclk 400 MHz | +259.2, +242.3, +879.9 ps at placement | run 007 |
-| shift mode, every clock at 10 ns | +4,380 ps or more on every clock | run 007 |
-| crossings within 1.0 ns | +278.0 ps at placement | run 007 |
-| port budgets (west 400/450, north 500, east 550/500, south 1.0 ns) | met at placement with ideal clocks | run 007 |
-| lclk insertion 350 ps, skew 80 ps, per region | not measured: no clock tree yet | |
-| mclk0, mclk1, fclk insertion 350 ps, skew 80 ps | not measured: no clock tree yet | |
-| idle power at most 15% of full load | not measured: needs the final netlist | |
-| SLVT at most 35% of cells | 5.5% of synthesized cells | run 007 |
-| static IR drop at most 3% per rail | not measured: needs the routed database | |
-| outline about 1.4:1, 54% starting utilization | 1.39:1, 54.0% at the floorplan, 62% placed | run 007 |
-| signals on M1 to M7, power on M8 and M9 | set in the flow, held by the floorplan check | run 007 |
-| about 50,000 cells | 70,744 synthesized, 18,772 flops | run 007 |
+Figures are from run 012 (`runs/012-final.rst`): the whole sign-off
+command on the routed layout, and the project's own checks on the same
+database. Timing is the sign-off's, from extracted parasitics at SS (setup)
+and FF (hold) with 5% OCV, in both modes.
 
-The cell count is 40% over the estimate, mostly in egress and reassembly.
-Each H2D class holds its whole credit grant in flops (8 Req, 8 Rsp and 6 Data
-lines), so that a blocked class never stops the others, and each flop needs
-its own hold mux because ASAP7 has no enable flop. The same count makes every
-scan chain longer than the planned 800 flops. Both are listed in
-`signoff/pending`.
+| target (specification) | measured | met |
+|---|---|---|
+| lclk 1.0 GHz at SS, 30 ps setup and 10 ps hold uncertainty | setup +94.4 ps, hold +11.0 ps | yes |
+| mclk0, mclk1 800 MHz; fclk 400 MHz | setup +298, +302, +949 ps; hold +11.3, +12.4, +13.3 ps | yes |
+| crossings within 1.0 ns | +266 ps; every crossing has its scheme (sign-off `crossings`) | yes |
+| scan shift at 100 MHz on every clock | every check passes in shift mode; all 16 chains shift two patterns (`check-scan`) | yes |
+| port budgets: west 400/450 ps, north 500 ps, east 550/500 ps, south 1.0 ns | met at every corner; port registers within 37 ps of their clock's mean arrival | yes |
+| lclk insertion 350 ps or less, pin through the gates to every flop | 292.8 ps at SS (ingress branch), 169.9 at FF | yes |
+| lclk skew 80 ps or less across all regions | 42.9 ps at SS, 27.0 at FF, 32.5 at TT | yes |
+| mclk0, mclk1, fclk insertion 350 ps, skew 80 ps | 147.3 / 12.7, 155.2 / 8.2, 92.7 / 2.1 ps at SS | yes |
+| idle standard-cell power 15% of full load or less | 10.2%: 3.79 mW idle against 37.27 mW on the workload, at TT (`check-power`) | yes |
+| SLVT at most 35% of cells | 1.9% of 89,039 standard cells | yes |
+| static IR drop 3% per rail or less | 1.66% on VDD, 2.26% on VSS, with the register files at their Liberty power plus 2.5 mW each | yes |
+| outline about 1.4:1, link on the short west edge | die 193.9 x 139.9 um (1.39:1), all 530 `link_*` pins on the west edge | yes |
+| 54% starting utilization | 54.0% at the floorplan, 64.9% routed with cells and register files | yes |
+| M1 to M7 for signals, M8 and M9 for power | routed on M2 to M7 with no router marker; M8 and M9 carry the grid | yes |
+| slew, capacitance and fanout limits | 68 scan-enable pins over the 320 ps slew limit at SS, worst 361 ps | no |
+| throughput, one flit per 4 lclk cycles | 4.000 lclk per flit on the workload | yes |
+| memory request at its queue within 9 lclk cycles | worst 10.88 ns at the channel port, within the bench's 16.5 ns bound that adds the crossing | yes |
+| about 50,000 cells | 70,720 synthesized, 18,772 flops; 89,039 placed | over |
+| DRC and LVS | no DRC marker beyond those a stock block has; every pin on its net | yes |
+| coverage 90%, mutants | 100% of lines and branches; 30 of 30 and 20 of 20 mutants caught | yes |
+
+Open items stand in `signoff/pending` with their figures and causes. The
+cell count is 41% over the estimate, mostly in egress and reassembly: each
+H2D class holds its whole credit grant in flops, so that a blocked class
+never stops the others, and ASAP7 has no enable flop, so each stored bit
+costs a hold mux. The same count makes every lclk scan chain 1,307 or 1,308
+flops long against the planned 800.
+
+## RTL freeze
+
+The RTL is frozen at commit `bd7b35b`, the restart of a queue flush that a
+reset finds zeroed without its acknowledge. It synthesizes to 70,720
+standard cells, 18,772 flops and the 12 register files, 13,866 um2 of cell
+and register file area, which at the starting utilization of 54% gives a core
+of 189.6 x 135.5 um and a die of 193.9 x 139.9 um (run 012). From here on an
+RTL change needs a reason from a report, a review or a failing test, and CI
+runs coverage with the bench and mutants.
 
 ## Building
 
 The project needs the machine's `signoff` command, which is the sign-off:
 only a `SIGNOFF PASS` from it counts as signed off. It also needs the ASAP7
-platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Verilator, and
-the four tools that `tools/README.rst` names, with their versions and the step
-that each one runs.
+platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, KLayout,
+Verilator, and the four tools that `tools/README.rst` names, with their
+versions and the step that each one runs.
 
 Make `build` a link to a folder outside the work tree before the first run,
 for example `ln -s /var/cache/pawpaw_fdm/build build`. A stage is redone when
@@ -60,22 +82,44 @@ the content of its inputs changes.
 |---|---|
 | `make synth` | synthesis, with a cell report by unit in `build/synth/units.txt` |
 | `make place` | floorplan, macros, pins, power grid, taps, scan flops, global placement and chain stitching |
-| `make layout` | placement with timing repair at the slow corner, and timing reports for both modes |
+| `make build/layout/6_final.gds` | the rest of the layout: port buffers and repair, clock trees, repair after the tree, routing, the last repair on extracted wires, fillers and the GDS merge |
+| `make views` | hand-off views in `build/views`: GDS, LEF, netlist, SDC of each mode, Liberty and SPEF of each corner |
+| `make region-map` | every lclk sink with its region, `build/views/pawpaw_fdm.lclk_regions.csv` |
 | `make eq` | equivalence of the stitched netlist with the RTL |
-| `make bench`, `make mutants` | the testbench on the RTL, and the mutant check, through the sign-off command |
+| `make function` | the testbench on the RTL, mutants and coverage, through the sign-off command |
 | `make early` | the sign-off command's early check of the placed design |
 | `make check-floorplan` | the floorplan and scan targets on the placed design |
+| `make check-clocks`, `check-cells`, `check-scan`, `check-power`, `check-xprop` | the project's own checks (below), each with a `-case` target that must fail |
+| `make signoff` | the whole sign-off on the final layout, then the own checks and the views |
 | `make model` | the protocol models (outside CI; needs Debian's `rumur`) |
 
 The test command, which `.ci/run` runs after checking the tools, is
-`make mutants place eq early check-floorplan check-floorplan-case`.
+`make function check-xprop check-xprop-case place eq early check-floorplan check-floorplan-case`.
+
+## Own checks
+
+The sign-off command does not measure every target, so the project has
+checks of its own for the rest. Each was seen to fail on its bad input.
+
+| check | what it measures | failing case |
+|---|---|---|
+| `check-clocks` | insertion and skew at SS, FF and TT from the extracted final layout, lclk by region and over all regions, mclk0, mclk1, fclk | a leaf buffer moved 120 um |
+| `check-cells` | SLVT share, no SLVT flop or clock cell, outline ratio, link pins on the short west edge, utilization | one flop swapped to SLVT |
+| `check-scan` | a shift of two patterns through all 16 chains of the routed netlist | two chains' inputs swapped |
+| `check-xprop` | four-state run from unknown inputs: no control output unknown after each reset | `link_rx_ready` without its reset |
+| `check-power` | idle over full-load standard-cell power, from the bench's idle and workload activity on the final netlist | clock-gate enables forced on |
+
+Static IR drop is the sign-off command's own check, fed at the bump sites
+that the power-grid stage derives (`doc/plan.rst`, Power grid).
 
 ## Documents
 
 - `doc/plan.rst`: the specification, with the pipeline, queues, registers,
-  floorplan, clocking and budgets
+  floorplan, clocking, power grid and budgets
 - `doc/interface.rst`: ports, flit and message formats, order, credits,
   registers and resets, as seen from outside
 - `doc/design_review.rst`: the review cases and what covers each
-- `doc/verification.rst`: the testbench's runs and what each checks
-- `runs/`: the run table and a record of each run that decided something
+- `doc/verification.rst`: the testbench's runs, coverage, mutants, random starts
+- `runs/`: the run table, a record of each run that decided something, and
+  excerpts of the last sign-off's reports
+- `tools/README.rst`: the tools, their versions and the step each one runs
