@@ -32,7 +32,7 @@ and FF (hold) with 5% OCV, in both modes.
 | mclk0, mclk1 800 MHz; fclk 400 MHz | setup +298, +302, +949 ps; hold +11.3, +12.4, +13.3 ps | yes |
 | crossings within 1.0 ns | +266 ps; every crossing has its scheme (sign-off `crossings`) | yes |
 | scan shift at 100 MHz on every clock | every check passes in shift mode; all 16 chains shift two patterns (`check-scan`) | yes |
-| port budgets: west 400/450 ps, north 500 ps, east 550/500 ps, south 1.0 ns | met at every corner; port registers within 37 ps of their clock's mean arrival | yes |
+| port budgets: west 400/450 ps, north 500 ps, east 550/500 ps, south 1.0 ns | met at every corner; port registers within 32 ps of their clock's mean arrival | yes |
 | lclk insertion 350 ps or less, pin through the gates to every flop | 292.8 ps at SS (ingress branch), 169.9 at FF | yes |
 | lclk skew 80 ps or less across all regions | 42.9 ps at SS, 27.0 at FF, 32.5 at TT | yes |
 | mclk0, mclk1, fclk insertion 350 ps, skew 80 ps | 147.3 / 12.7, 155.2 / 8.2, 92.7 / 2.1 ps at SS | yes |
