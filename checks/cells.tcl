@@ -10,7 +10,7 @@ proc need {variable} {
 
 set layout [need CELLS_DEF]
 set netlist [need CELLS_NETLIST]
-set kit_dir [need PLATFORM_DIR]
+need PLATFORM_DIR
 
 # Targets
 set max_slvt 35.0
@@ -27,14 +27,8 @@ proc verdict {ok text} {
   }
 }
 
-read_lef $kit_dir/lef/asap7_tech_1x_201209.lef
-foreach flavour {R L SL} {
-  read_lef $kit_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
-foreach macro $::env(MACROS) {
-  read_lef $kit_dir/lef/$macro.lef
-}
-read_def $layout
+source [file join [file dirname [file normalize [info script]]] ../flow/read_layout.tcl]
+read_layout $layout
 set block [ord::get_db_block]
 if {$block eq "NULL"} {
   puts "FAIL  $layout holds no design"

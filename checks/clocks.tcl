@@ -29,14 +29,9 @@ set regions {decode reasm qw0 qw1 egress}
 set clocks {lclk mclk0 mclk1 fclk}
 
 # Design
-read_lef $kit_dir/lef/asap7_tech_1x_201209.lef
-foreach flavour {R L SL} {
-  read_lef $kit_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
-foreach macro [need MACROS] {
-  read_lef $kit_dir/lef/$macro.lef
-}
-read_def $layout
+need MACROS
+source [file join [file dirname [file normalize [info script]]] ../flow/read_layout.tcl]
+read_layout $layout
 set block [ord::get_db_block]
 if {$block eq "NULL"} {
   puts "FAIL  $layout holds no design"

@@ -35,7 +35,7 @@ proc need_file {variable} {
 set settings [need_file LAYOUT_SETTINGS]
 set placed [need_file LAYOUT_DEF]
 set netlist [need_file LAYOUT_NETLIST]
-set kit_dir [need_file PLATFORM_DIR]
+need_file PLATFORM_DIR
 source $settings
 if {![file readable $scan_ports]} {
   puts "FAIL  cannot read $scan_ports"
@@ -43,14 +43,8 @@ if {![file readable $scan_ports]} {
 }
 source $scan_ports
 
-read_lef $kit_dir/lef/asap7_tech_1x_201209.lef
-foreach flavour {R L SL} {
-  read_lef $kit_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
-foreach macro $::env(MACROS) {
-  read_lef $kit_dir/lef/$macro.lef
-}
-read_def $placed
+source [file join [file dirname [file normalize [info script]]] ../flow/read_layout.tcl]
+read_layout $placed
 set db [ord::get_db]
 set block [ord::get_db_block]
 if {$block eq "NULL"} {

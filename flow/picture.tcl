@@ -1,13 +1,6 @@
-# Picture of the placed design for the README
-set kit_dir $::env(PLATFORM_DIR)
-read_lef $kit_dir/lef/asap7_tech_1x_201209.lef
-foreach flavour {R L SL} {
-  read_lef $kit_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
-foreach macro $::env(MACROS) {
-  read_lef $kit_dir/lef/$macro.lef
-}
-read_def $::env(LAYOUT_DEF)
+# Picture of the final layout for the README
+source [file join [file dirname [file normalize [info script]]] read_layout.tcl]
+read_layout $::env(LAYOUT_DEF)
 
 # Placement density in 4 um bins, with the macros. Single cells are under a
 # pixel at a width that suits the README. The view exists only inside the GUI,

@@ -1,15 +1,8 @@
 # A copy of a layout with the fclk leaf buffer of the most flops moved 120 um
 # away from them. Its flops then arrive late, and checks/clocks.tcl must fail
 # on the fclk skew.
-set kit_dir $::env(PLATFORM_DIR)
-read_lef $kit_dir/lef/asap7_tech_1x_201209.lef
-foreach flavour {R L SL} {
-  read_lef $kit_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
-foreach macro $::env(MACROS) {
-  read_lef $kit_dir/lef/$macro.lef
-}
-read_def $::env(CASE_SOURCE)
+source [file join [file dirname [file normalize [info script]]] ../../flow/read_layout.tcl]
+read_layout $::env(CASE_SOURCE)
 set block [ord::get_db_block]
 
 # Leaf buffer of fclk
