@@ -118,7 +118,11 @@ foreach inst $cluster {
   incr x [dbu [expr {4 * $site_width}]]
 }
 detailed_placement
+
+# The tree builder moves a gate towards its sinks unless it is held, and that
+# would spread the cluster over the die.
 foreach inst $cluster {
+  $inst setPlacementStatus FIRM
   lassign [$inst getLocation] x y
   puts [format "%-28s at (%.2f, %.2f) um" [$inst getName] [microns $x] [microns $y]]
 }
