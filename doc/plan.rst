@@ -1484,15 +1484,18 @@ holds at most 800 flops, which bounds the design to 12,800 flops in 16 chains.
 Clock trees
 -----------
 
-The clock tree stage finds the centre of the lclk flops (81.6, 70.8 um in
-run 009, a little north-west of the die's middle, since egress fills the
-north half) and builds the root cluster there. The five region gates stand
+The clock tree stage finds the centre of the lclk flops (81.2, 70.4 um in
+run 013, 16 um west of the die's middle, since the register files take
+much of the east) and builds the root cluster there. The five region gates stand
 side by side in one row, and between them a buffer (``lclk_ungated_root``)
 takes every pin that lclk reaches without a gate, so the ungated branch also
 starts behind one cell. The enable flops of each gate move into the rows
 just above and below it, which keeps the registered part of the enable
-short. The tree builder then builds the trees of all four clocks and
-balances the branches behind the gates against the ungated one. The nets
+short. The cluster is then held in place, since the tree builder otherwise
+moves each gate towards its sinks (run 012 found the decode gate 40 um from
+the root and the queue write gates 50 um east of it). The tree builder then
+builds the trees of all four clocks and balances the branches behind the
+gates against the ungated one. The nets
 from the lclk pin to the cluster, the trunk, are routed on M6 and M7 only.
 
 The register files' clock pins are taken off their nets before the tree is

@@ -8,45 +8,45 @@ memory controllers, each on its own clock, in twelve SRAM macros. Registers
 and counters sit behind a 32-bit AHB-Lite slave. The block is built in ASAP7 as
 one flat level, `pawpaw_fdm`.
 
-![Final layout of run 012: cell density, with the two rows of register files in the east](doc/layout.png)
+![Final layout of run 013: cell density, with the two rows of register files in the east](doc/layout.png)
 
-*Placement density of the routed layout of run 012 (die 193.9 x 139.9 um).
+*Placement density of the routed layout of run 013 (die 193.9 x 139.9 um).
 The link enters on the west edge, and each channel's six register files stand
 in a row against the north-east and south-east edges.*
 
-**Status: not signed off.** The whole sign-off of run 012 passes every check
-but one: 68 pins of the scan enable tree exceed the 320 ps slew limit at
-SS, by up to 41 ps. Every other target below is met, and the own checks
-pass. The open items are listed in `signoff/pending`.
+**Status: not signed off.** The whole sign-off of run 013 passes every check
+it has reported but one: 70 pins of the scan enable tree exceed the 320 ps
+slew limit at SS, by up to 26 ps. Every other target below is met, and the
+own checks pass. The open items are listed in `signoff/pending`.
 
 ## Targets and results
 
-Figures are from run 012 (`runs/012-final.rst`): the whole sign-off
-command on the routed layout, and the project's own checks on the same
-database. Timing is the sign-off's, from extracted parasitics at SS (setup)
-and FF (hold) with 5% OCV, in both modes.
+Figures are from run 013 (`runs/013-held-cluster.rst`): the whole sign-off
+command on the routed layout that the committed flow builds, and the
+project's own checks on the same database. Timing is the sign-off's, from
+extracted parasitics at SS (setup) and FF (hold) with 5% OCV, in both modes.
 
 | target (specification) | measured | met |
 |---|---|---|
-| lclk 1.0 GHz at SS, 30 ps setup and 10 ps hold uncertainty | setup +94.4 ps, hold +11.0 ps | yes |
-| mclk0, mclk1 800 MHz; fclk 400 MHz | setup +298, +302, +949 ps; hold +11.3, +12.4, +13.3 ps | yes |
-| crossings within 1.0 ns | +266 ps; every crossing has its scheme (sign-off `crossings`) | yes |
-| scan shift at 100 MHz on every clock | every check passes in shift mode; all 16 chains shift two patterns (`check-scan`) | yes |
-| port budgets: west 400/450 ps, north 500 ps, east 550/500 ps, south 1.0 ns | met at every corner; port registers within 32 ps of their clock's mean arrival | yes |
-| lclk insertion 350 ps or less, pin through the gates to every flop | 292.8 ps at SS (ingress branch), 169.9 at FF | yes |
-| lclk skew 80 ps or less across all regions | 42.9 ps at SS, 27.0 at FF, 32.5 at TT | yes |
-| mclk0, mclk1, fclk insertion 350 ps, skew 80 ps | 147.3 / 12.7, 155.2 / 8.2, 92.7 / 2.1 ps at SS | yes |
-| idle standard-cell power 15% of full load or less | 10.2%: 3.79 mW idle against 37.27 mW on the workload, at TT (`check-power`) | yes |
-| SLVT at most 35% of cells | 1.9% of 89,039 standard cells | yes |
+| lclk 1.0 GHz at SS, 30 ps setup and 10 ps hold uncertainty | setup +42.4 ps, hold +11.5 ps | yes |
+| mclk0, mclk1 800 MHz; fclk 400 MHz | setup +318, +326, +970 ps; hold +12.9, +11.9, +14.6 ps | yes |
+| crossings within 1.0 ns | +271 ps; every crossing has its scheme (sign-off `crossings`) | yes |
+| scan shift at 100 MHz on every clock | every timing check passes in shift mode; all 16 chains shift two patterns (`check-scan`) | yes |
+| port budgets: west 400/450 ps, north 500 ps, east 550/500 ps, south 1.0 ns | met at every corner in the sign-off's slack check, with the specification's budgets (its `sdc` check, run 012) | yes |
+| lclk insertion 350 ps or less, pin through the gates to every flop | 300.9 ps at SS (ingress branch), 179.1 at FF, 223.1 at TT | yes |
+| lclk skew 80 ps or less across all regions | 48.7 ps at SS, 36.3 at FF, 40.4 at TT | yes |
+| mclk0, mclk1, fclk insertion 350 ps, skew 80 ps | 174.6 / 14.9, 184.3 / 21.6, 97.3 / 3.9 ps at SS | yes |
+| idle standard-cell power 15% of full load or less | 10.1%: 3.76 mW idle against 37.11 mW on the workload, at TT (`check-power`) | yes |
+| SLVT at most 35% of cells | 1.1% of 89,666 standard cells | yes |
 | static IR drop 3% per rail or less | 1.66% on VDD, 2.26% on VSS, with the register files at their Liberty power plus 2.5 mW each | yes |
 | outline about 1.4:1, link on the short west edge | die 193.9 x 139.9 um (1.39:1), all 530 `link_*` pins on the west edge | yes |
-| 54% starting utilization | 54.0% at the floorplan, 64.9% routed with cells and register files | yes |
+| 54% starting utilization | 54.0% at the floorplan, 65.1% routed with cells and register files | yes |
 | M1 to M7 for signals, M8 and M9 for power | routed on M2 to M7 with no router marker; M8 and M9 carry the grid | yes |
-| slew, capacitance and fanout limits | 68 scan-enable pins over the 320 ps slew limit at SS, worst 361 ps | no |
+| slew, capacitance and fanout limits | 70 scan-enable pins over the 320 ps slew limit at SS, worst 346 ps | no |
 | throughput, one flit per 4 lclk cycles | 4.000 lclk per flit on the workload | yes |
 | memory request at its queue within 9 lclk cycles | worst 10.88 ns at the channel port, within the bench's 16.5 ns bound that adds the crossing | yes |
-| about 50,000 cells | 70,720 synthesized, 18,772 flops; 89,039 placed | over |
-| DRC and LVS | no DRC marker beyond those a stock block has; every pin on its net | yes |
+| about 50,000 cells | 70,720 synthesized, 18,772 flops; 89,666 placed | over |
+| DRC and LVS | no DRC marker beyond the rules that stock blocks break too; every pin on its net | yes |
 | coverage 90%, mutants | 100% of lines and branches; 30 of 30 and 20 of 20 mutants caught | yes |
 
 Open items stand in `signoff/pending` with their figures and causes. The
@@ -62,7 +62,7 @@ The RTL is frozen at commit `bd7b35b`, the restart of a queue flush that a
 reset finds zeroed without its acknowledge. It synthesizes to 70,720
 standard cells, 18,772 flops and the 12 register files, 13,866 um2 of cell
 and register file area, which at the starting utilization of 54% gives a core
-of 189.6 x 135.5 um and a die of 193.9 x 139.9 um (run 012). From here on an
+of 189.6 x 135.5 um and a die of 193.9 x 139.9 um (runs 012 and 013). From here on an
 RTL change needs a reason from a report, a review or a failing test, and CI
 runs coverage with the bench and mutants.
 
