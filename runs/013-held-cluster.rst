@@ -48,9 +48,18 @@ Sign-off
    PASS  routing      6 of 6 items passed, 2247 s
    PASS  mutants      2 of 2 items passed, 2306 s
 
-The audits of the constraints at SS (``clocks``, ``constrained``,
-``exceptions``, ``sdc``) were still running when this record was written;
-run 012 passed all four with the same constraints.
+::
+
+   PASS  exceptions   3 of 3 items passed, 3102 s
+   PASS  clocks       28 of 28 items passed, 3103 s
+   PASS  constrained  19 of 19 items passed, 3103 s
+   PASS  sdc          25 of 25 items passed, 3106 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF OPEN pawpaw_fdm (not signed off): 26 passed; open: electrical;
+   not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The registers on port paths sit within 31 ps of their clock's mean arrival.
+The run wrote ``runs/signoff.csv`` (``--record``).
 
 =========================  ===============  ===============
 item                       run 012          run 013

@@ -11,4 +11,4 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,note
 010,2026-12-20,6_final,54.0,0.0,12.0,0,0,,,M6 5.4 um and M7 10.8 um; power and IR only: VDD 4.04% VSS 5.84%
 011,2026-12-20,6_final,21.0,0.0,12.1,0,0,13540,65.5,M8 and M9 6.4 um and flush restart; 26 passed; IR VSS 3.56% and scan enable slew failed
 012,2026-12-20,6_final,94.4,0.0,11.0,0,0,13500,65.4,M7 5.4 um and M8 M9 5.2 um; scan enable tree kept; 27 passed; IR 1.66/2.26%; scan enable slew 361 ps open
-013,2026-12-20,6_final,42.4,0.0,11.5,0,0,13539,65.1,root cluster held FIRM through the tree; IR 1.66/2.26%; scan enable slew 346 ps open; audits still running at landing
+013,2026-12-20,6_final,42.4,0.0,11.5,0,0,13539,65.1,root cluster held FIRM through the tree; SIGNOFF OPEN 26 passed; IR 1.66/2.26%; scan enable slew 346 ps open

@@ -14,10 +14,11 @@ one flat level, `pawpaw_fdm`.
 The link enters on the west edge, and each channel's six register files stand
 in a row against the north-east and south-east edges.*
 
-**Status: not signed off.** The whole sign-off of run 013 passes every check
-it has reported but one: 70 pins of the scan enable tree exceed the 320 ps
-slew limit at SS, by up to 26 ps. Every other target below is met, and the
-own checks pass. The open items are listed in `signoff/pending`.
+**Status: not signed off.** The whole sign-off of run 013 ends `SIGNOFF
+OPEN`: 26 checks pass, and one is open, since 70 pins of the scan enable tree
+exceed the 320 ps slew limit at SS by up to 26 ps. Every other target below
+is met, and the own checks pass. The open items are listed in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -32,7 +33,7 @@ extracted parasitics at SS (setup) and FF (hold) with 5% OCV, in both modes.
 | mclk0, mclk1 800 MHz; fclk 400 MHz | setup +318, +326, +970 ps; hold +12.9, +11.9, +14.6 ps | yes |
 | crossings within 1.0 ns | +271 ps; every crossing has its scheme (sign-off `crossings`) | yes |
 | scan shift at 100 MHz on every clock | every timing check passes in shift mode; all 16 chains shift two patterns (`check-scan`) | yes |
-| port budgets: west 400/450 ps, north 500 ps, east 550/500 ps, south 1.0 ns | met at every corner in the sign-off's slack check, with the specification's budgets (its `sdc` check, run 012) | yes |
+| port budgets: west 400/450 ps, north 500 ps, east 550/500 ps, south 1.0 ns | met at every corner with the specification's budgets; port registers within 31 ps of their clock's mean arrival | yes |
 | lclk insertion 350 ps or less, pin through the gates to every flop | 300.9 ps at SS (ingress branch), 179.1 at FF, 223.1 at TT | yes |
 | lclk skew 80 ps or less across all regions | 48.7 ps at SS, 36.3 at FF, 40.4 at TT | yes |
 | mclk0, mclk1, fclk insertion 350 ps, skew 80 ps | 174.6 / 14.9, 184.3 / 21.6, 97.3 / 3.9 ps at SS | yes |
