@@ -21,7 +21,7 @@ Sign-off
 
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         no lock folder beside this work tree, nothing compared
    N/A   antenna      the kit has no antenna rules
    PASS  placement    4 of 4 items passed, 108 s
    PASS  design       14 of 14 items passed, 119 s
