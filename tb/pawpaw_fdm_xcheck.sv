@@ -272,17 +272,66 @@ module pawpaw_fdm_xcheck;
     end
   end
 
-  // The scan outputs have no functional clock of their own, so they are
-  // checked with the other south-edge outputs.
+  // scan_out is left out. Once the chains are stitched it shows the last flop
+  // of each chain, often a data register without reset, and it means nothing
+  // in functional mode.
   always @(posedge fclk) begin
     #(FCLK_PERIOD * 3 / 4);
     if (fclk_checked) begin
       fclk_cycles++;
       check("ahb_hreadyout", ahb_hreadyout, "fclk", fclk_cycles);
       check("ahb_hresp", ahb_hresp, "fclk", fclk_cycles);
-      check("scan_out", scan_out, "fclk", fclk_cycles);
     end
   end
+
+`ifdef XCHECK_NETLIST
+  // Flush handshake state on the netlist
+  // The state register of each flush handshake has no reset. During a reset,
+  // with the other side's acknowledge low, it reaches its request within
+  // three edges from any value, but in a four-state netlist every gate of
+  // that step keeps the unknown, and the queue pointers are never zeroed.
+  // The state flops therefore get a known value halfway through the second
+  // half of their domain's reset, once the reset and the other side's flags
+  // are known. Every other flop starts unknown. Start N (0 to 63) gives the
+  // state N % 8 to the write side of queue 0 and the read side of queue 1,
+  // and N / 8 to the other two, so the 64 starts try every pair of states in
+  // each queue.
+  int handshake_start = -1;
+  int seeded_flops;
+
+  initial begin
+    if (!$value$plusargs("handshake_start=%d", handshake_start) || handshake_start < 0 || handshake_start > 63) begin
+      $error("XCHECK FAIL: a netlist run needs +handshake_start=N with N from 0 to 63");
+      $finish;
+    end
+    $display("XCHECK: handshake start %0d: queue 0 write %0d read %0d, queue 1 write %0d read %0d",
+             handshake_start, handshake_state(0, 0), handshake_state(0, 1), handshake_state(1, 0), handshake_state(1, 1));
+  end
+
+  function automatic int handshake_state(int queue, int side);
+    return (queue == side) ? handshake_start % 8 : handshake_start / 8;
+  endfunction
+
+  function automatic logic handshake_bit(int queue, int side, int position);
+    return handshake_state(queue, side) >> position & 1;
+  endfunction
+
+  // The kit's scan flop model stores int_fwire_d, the complement of the
+  // register's value, on the rising clock edge. The force is held over
+  // exactly one edge of the flop's own clock.
+  `define HANDSHAKE_FLOP(FLOP, QUEUE, SIDE, BIT) \
+    initial begin \
+      repeat (UNKNOWN_CYCLES + RESET_CYCLES * 3 / 2) @(posedge dut.FLOP .CLK); \
+      #0.1; \
+      force dut.FLOP .int_fwire_d = !handshake_bit(QUEUE, SIDE, BIT); \
+      @(posedge dut.FLOP .CLK); \
+      #0.1; \
+      release dut.FLOP .int_fwire_d; \
+      seeded_flops++; \
+    end
+
+  `include "handshake_flops.svh"
+`endif
 
   // Traffic
   task automatic give_up(string text);
@@ -373,6 +422,13 @@ module pawpaw_fdm_xcheck;
       failures++;
     end
     repeat (20) @(posedge fclk);
+
+`ifdef XCHECK_NETLIST
+    if (seeded_flops != HANDSHAKE_FLOPS) begin
+      $error("XCHECK: %0d of %0d handshake state flops were given their start", seeded_flops, HANDSHAKE_FLOPS);
+      failures++;
+    end
+`endif
 
     if (failures > 0) begin
       foreach (unknown_samples[name]) begin

@@ -1,0 +1,10 @@
+# Applied to a layout netlist: the flop behind link_rx_ready takes its own
+# output as its data, so it toggles from power-up on and no reset reaches it.
+# The netlist's unknown-value check must fail on link_rx_ready.
+/^ *SDFH[A-Za-z0-9_]* \\u_ingress\.stall_link\$_DFF_P_ /{
+n
+h
+n
+G
+s/\.D([^)]*)\(.*\)\n *\.QN(\([^)]*\)),*$/.D(\2)\1/
+}
