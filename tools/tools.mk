@@ -44,6 +44,10 @@ LAYOUT_HOOKS := tools/hooks
 
 # Simulation
 SIM = poppy sim
+SIM_LIBRARY = -v
+
+# Bench runs of checks/bench_cases.mk, with the queue write probe built in
+BENCH_SIM = $(SIM) -top $(BENCH_TOP) --timescale 1ns/1ps +define+FDM_QUEUE_PROBE
 
 # Equivalence of the last netlist of the flow with the RTL
 # The checker refuses paths through links and inputs in its working folder, so it
