@@ -46,15 +46,15 @@
       "+test=workload",
       "+test=idle",
       "+test=reset_lclk",
-      "+test=reset_mclk0",
-      "+test=reset_mclk1",
+      "+test=reset_mclk",
       "+test=reset_fclk",
       "+test=straddle",
       "+test=collide",
       "+test=backpressure",
       "+test=registers",
       "+test=malformed",
-      "+test=latency"
+      "+test=latency",
+      "+test=powerup_order"
     ]
   },
   "spec": "doc/plan.rst",

@@ -44,6 +44,13 @@ with the clock running, because the queue flush handshake is proved only for
 resets that outlast a round trip through the synchronizers. The effect of
 each reset alone is given under Resets.
 
+The four resets are independent, and they may be released in any order and
+at any distance from each other, at power-up as later. Each domain runs
+normally from its own release. What it needs from a domain still in reset
+waits or is refused: a message for a channel whose mclk is in reset waits
+for the flush, and an access to an lclk register while lclk is in reset gets
+ERROR.
+
 Because the reset takes two edges to pass the synchronizer, the logic is in
 reset from the third rising edge of its clock after the reset pin falls. At
 power-up the flops hold arbitrary values, so until that edge the domain's
@@ -54,19 +61,19 @@ in normal operation.
 West edge, lclk
 ---------------
 
-======================  ===  =====================================================
-port                    dir  description
-======================  ===  =====================================================
-``link_rx_valid``       in   a beat is offered
-``link_rx_first``       in   the beat is beat 0 of a flit
-``link_rx_data[511:0]`` in   the beat
-``link_rx_ready``       out  the block takes the beat on this edge if valid
-``link_crd_h2d_req``    out  H2D Req credits returned in this cycle (0 to 7)
-``link_crd_h2d_rsp``    out  H2D Rsp credits returned in this cycle
-``link_crd_h2d_data``   out  H2D Data credits returned in this cycle
-``link_crd_m2s_req``    out  M2S Req credits returned in this cycle
-``link_crd_m2s_rwd``    out  M2S RwD credits returned in this cycle
-======================  ===  =====================================================
+=======================  ===  =====================================================
+port                     dir  description
+=======================  ===  =====================================================
+``link_rx_valid``        in   a beat is offered
+``link_rx_first``        in   the beat is beat 0 of a flit
+``link_rx_data[511:0]``  in   the beat
+``link_rx_ready``        out  the block takes the beat on this edge if valid
+``link_crd_h2d_req``     out  H2D Req credits returned in this cycle (0 to 7)
+``link_crd_h2d_rsp``     out  H2D Rsp credits returned in this cycle
+``link_crd_h2d_data``    out  H2D Data credits returned in this cycle
+``link_crd_m2s_req``     out  M2S Req credits returned in this cycle
+``link_crd_m2s_rwd``     out  M2S RwD credits returned in this cycle
+=======================  ===  =====================================================
 
 The credit fields are three bits wide and come from registers. A value of N
 in a cycle returns N credits of that class. They are 0 during an lclk reset.
@@ -125,20 +132,20 @@ M2S RwD is two transfers, the first with ``mcN_first`` and the second with
 South edge, fclk
 ----------------
 
-==================  ===  ========================================================
-port                dir  description
-==================  ===  ========================================================
-``ahb_hsel``        in   slave select
-``ahb_haddr[11:0]`` in   byte address
-``ahb_htrans[1:0]`` in   transfer type; NONSEQ and SEQ start a transfer
-``ahb_hwrite``      in   write
-``ahb_hsize[2:0]``  in   size; only 2 (32 bits) is legal
-``ahb_hwdata[31:0]`` in  write data, in the data phase
-``ahb_hready``      in   the bus is ready; an address phase is taken with it high
-``ahb_hrdata[31:0]`` out read data
-``ahb_hreadyout``   out  this slave ends its data phase
-``ahb_hresp``       out  0 OKAY, 1 ERROR
-==================  ===  ========================================================
+====================  ===  ========================================================
+port                  dir  description
+====================  ===  ========================================================
+``ahb_hsel``          in   slave select
+``ahb_haddr[11:0]``   in   byte address
+``ahb_htrans[1:0]``   in   transfer type; NONSEQ and SEQ start a transfer
+``ahb_hwrite``        in   write
+``ahb_hsize[2:0]``    in   size; only 2 (32 bits) is legal
+``ahb_hwdata[31:0]``  in   write data, in the data phase
+``ahb_hready``        in   the bus is ready; an address phase is taken with it high
+``ahb_hrdata[31:0]``  out  read data
+``ahb_hreadyout``     out  this slave ends its data phase
+``ahb_hresp``         out  0 OKAY, 1 ERROR
+====================  ===  ========================================================
 
 Test
 ----
@@ -231,15 +238,15 @@ The link partner may send a message only while it holds a credit of the
 message's class, and each message costs one credit, charged at its header. The
 block returns a credit when the message leaves it:
 
-==========  ============  ======================================================
-class       initial grant returned when
-==========  ============  ======================================================
-H2D Req     8             its transfer on ``cache_req_`` happens
-H2D Rsp     8             its transfer on ``cache_rsp_`` happens
-H2D Data    6             the transfer with ``cache_data_last`` happens
-M2S Req     40            its memory controller takes it
-M2S RwD     24            its memory controller takes the ``mcN_last`` beat
-==========  ============  ======================================================
+==========  =============  ======================================================
+class       initial grant  returned when
+==========  =============  ======================================================
+H2D Req     8              its transfer on ``cache_req_`` happens
+H2D Rsp     8              its transfer on ``cache_rsp_`` happens
+H2D Data    6              the transfer with ``cache_data_last`` happens
+M2S Req     40             its memory controller takes it
+M2S RwD     24             its memory controller takes the ``mcN_last`` beat
+==========  =============  ======================================================
 
 A credit is also returned for each message that a queue flush drops (see
 Resets). The grant of each class is what the block can hold of that class
@@ -395,6 +402,73 @@ counters and ``INTERLEAVE`` are not affected. ``ahb_hreadyout`` is high in
 reset, except for an ERROR response: a transfer whose address phase is taken
 while the fclk domain is in reset, or whose data phase is cut off by the
 reset, is answered ERROR, so a write is never lost with OKAY.
+
+Collisions and races
+====================
+
+Two requests can meet on one address, one resource or in one cycle. The
+table gives the outcome of each such case, or says that the order is free.
+Where a section above already fixes the rule, the table names it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - case
+     - outcome
+   * - M2S messages to one line
+     - A line is 64 bytes and the interleave bit is bit 6 or above, so every
+       address in a line maps to one channel. Messages to one line reach that
+       controller in the order of their headers on the flit input, whatever
+       their classes, so an RwD followed by a Req to its line arrives write
+       first. Nothing merges or drops them (Order).
+   * - two messages in one beat
+     - Messages of one stream leave in slot order, two M2S messages to one
+       address included (Order). Messages of different streams are
+       independent. For example an H2D Req in slot 5 and an H2D Rsp in slot
+       6 of one beat can leave in either order, while two H2D Reqs of one
+       beat leave in slot order.
+   * - ``INTERLEAVE`` write against M2S messages in flight
+     - Fixed under Interleave change. The select never changes while a
+       memory message is in the block, so the messages to one address never
+       split between the channels.
+   * - lclk reset against a beat on the flit input
+     - No beat is taken from the edge at which the reset reaches the logic,
+       and a beat taken on the two edges before is dropped with the
+       pipeline. A flit cut short by the reset is lost, and the link partner,
+       which is reset with the block, starts again with beat 0 of a flit.
+   * - lclk reset against a north transfer
+     - The transfer can still happen on the two edges before the reset
+       reaches the logic. From then on valid is low, and the message is
+       dropped with the rest of the lclk pipeline.
+   * - lclk reset against a transfer on ``mcN_``
+     - A transfer offered before the reset stays offered, unchanged, until
+       the controller takes it, because the mclk domain is not reset. Beat 1
+       of an RwD follows its beat 0. Then the port is idle until the flush
+       ends, and no other entry of the queue is offered (lclk reset).
+   * - lclk reset against an access to an lclk register
+     - An access in progress ends in ERROR, or in OKAY with the value from
+       before the reset if lclk served it first. One that ends in ERROR has
+       no effect. While ``RESET_STATUS`` shows the reset, an access gets ERROR
+       at once (Accesses while lclk is unavailable).
+   * - mclk reset against a transfer on ``mcN_``
+     - ``mcN_valid`` falls once the reset reaches the logic. A transfer that
+       has not been taken by then is dropped with the queue, and so is beat 1
+       of an RwD whose beat 0 was taken (mclk reset).
+   * - mclk reset against the other ports
+     - The flit input keeps running, with a stall while a message for
+       channel N waits for the flush. The other channel and the north
+       streams go on unchanged (mclk reset).
+   * - fclk reset against an AHB access
+     - An access whose data phase the reset cuts off, or whose address
+       phase is taken in reset, ends in ERROR (fclk reset). An lclk register
+       write cut off once its request has gone to lclk may still be applied,
+       so software must read the register back, as after a timeout.
+   * - fclk reset against the other ports
+     - Traffic on every stream goes on unchanged.
+   * - ``RESET_STATUS`` read as a reset starts or ends
+     - Each flag follows its pin through two edges of its own clock and two
+       of fclk, so a read in between can show either value.
 
 Malformed content
 =================

@@ -6,9 +6,10 @@ The block is verified by one self-checking top-level testbench,
 ``pawpaw_fdm_tb`` (``tb/pawpaw_fdm_tb.sv``), and its scoreboard, the reference
 model ``fdm_ref_model`` (``tb/fdm_ref_model.sv``). Both were written from the
 interface specification (Pawpaw-FDM interface) and the top's port list, without
-reference to the RTL below the top. The bench drives every port, watches every
-output and never looks inside ``dut``. Each run is selected by plusargs and
-ends with ``BENCH PASS`` or ``BENCH FAIL``.
+reference to the RTL below the top. The bench drives every port and watches
+every output. Only the queue write probe (Queue writes, below) looks inside
+``dut``, and the sign-off builds the bench without it. Each run is selected by
+plusargs and ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
 How the bench works
 ===================
@@ -146,6 +147,43 @@ line), or fix it high with no memory event in between. The bench writes
 write of 0 to 2 must then be refused if the bit is low and applied if it is
 high, and every write is read back.
 
+Queue writes
+------------
+
+The interface bounds the write of an M2S message into its channel queue, and
+not only its first transfer. Counting from the edge that takes its last beat
+(edge 0), a message without contention is written by the ninth lclk edge.
+The channel port shows the write only after the read side's synchronizer
+and output register, and its own bound of 9 lclk plus 6 mclk periods would
+let the write come several lclk cycles late. The bench therefore has a probe
+of both queues' write sides, built in when ``FDM_QUEUE_PROBE`` is defined, as
+the make targets of ``checks/bench_cases.mk`` do. The sign-off builds the
+bench without it, because its bench may not reach inside the design and also
+runs on the netlists, where these names are gone.
+
+At every lclk sample the probe reads each queue's Gray write pointer
+(``u_queueN.write_gray``), the flush's zeroing flag and the header row that
+the next edge writes. A step of one that no flush made is the write of the
+entry whose header row the pointer held. The model looks that header up
+among the channel's messages not yet written, and a header that was never
+sent, a write ahead of an older message that no flush may drop, or a pointer
+that moves by more than one fails the run.
+
+A message is timed at its queue write when it meets no contention, which
+the bench takes to mean all of the following:
+
+* ``link_rx_ready`` is high at every lclk edge from edge 0 up to the write.
+* The message before it on its channel was written at or before edge 0.
+* Edge 0 comes more than 60 lclk cycles after the last release of an lclk,
+  mclk0 or mclk1 reset, and none of them is asserted before the write, so
+  that no flush can be in progress.
+
+A timed write must come at most 9 lclk cycles after edge 0. Every run with
+the probe prints how many writes it saw and timed. The ``workload`` and
+``latency`` runs print the worst as ``FIGURE m2s_queue_lclk_worst``, and fail
+if they timed fewer than 100 or 70 writes, so that a probe that stopped
+seeing writes can't pass.
+
 Checks in every run
 ===================
 
@@ -189,6 +227,11 @@ Checks in every run
        found its queue empty and its controller ready throughout, with no
        reset in the 60 lclk cycles before.
      - Throughput and latency
+   * - With the probe built in, every M2S message written into its queue
+       without contention (Queue writes) is written within 9 lclk cycles of
+       the edge that takes its last beat. Writes come in channel order, each
+       with the header of a message that was sent.
+     - Throughput and latency, Order
    * - ``hreadyout`` is high with OKAY when there is no transfer, ERROR always
        takes two cycles, and read data is 0 with ERROR and known with OKAY.
      - South edge, Registers
@@ -208,11 +251,11 @@ Checks in every run
 Runs
 ====
 
-Every run starts with all four resets asserted from time 0 for 17 fclk
-cycles (16 once fclk runs), ends by draining the block with every ready
-high, and then makes the final checks above. ``+seed=N`` picks the random
-stream of a run (1 when it is left out), and the sign-off adds
-``+period_ns``.
+Every run but ``powerup_order`` starts with all four resets asserted from
+time 0 for 17 fclk cycles (16 once fclk runs). Every run ends by draining
+the block with every ready high, and then makes the final checks above.
+``+seed=N`` picks the random stream of a run (1 when it is left out), and
+the sign-off adds ``+period_ns``.
 
 .. list-table::
    :header-rows: 1
@@ -227,7 +270,8 @@ stream of a run (1 when it is left out), and the sign-off adds
        and every ready high. It prints ``FIGURE lclk_per_flit`` (cycles from
        the first to the last beat taken, plus one, divided by flits), the
        window as ``FIGURE workload_from_ns`` and ``workload_to_ns``, and the
-       load of each path.
+       load of each path. With the probe it also prints ``FIGURE
+       m2s_queue_lclk_worst``.
      - Throughput and latency, R3, R4
    * - ``+test=idle``
      - 40 mixed flits, then 3000 lclk cycles of all-zero idle flits in which
@@ -344,13 +388,44 @@ stream of a run (1 when it is left out), and the sign-off adds
        them straddling. Then a lone Req in each slot of each channel between
        idle flits, which must be delivered with its credit back within 100
        cycles of idle flits. At least 68 latency checks are required, and it
-       prints ``FIGURE m2s_latency_worst_ns``.
+       prints ``FIGURE m2s_latency_worst_ns``, and with the probe ``FIGURE
+       m2s_queue_lclk_worst``.
      - Throughput and latency
+   * - ``+test=reset_mclk``
+     - ``reset_mclk0`` and then ``reset_mclk1`` in one run, with a drain
+       between.
+     - mclk reset, R6, S1
+   * - ``+test=powerup_order``
+     - Six releases of all four resets. The first is the power-up itself, with
+       every pin low from time 0, and before each of the others all four resets
+       are asserted on a drained block. Rounds 0 to 3 release each domain first
+       once, in orders drawn from the seed, and round 5 in any order. Their
+       gaps are 1 to 3 fclk cycles or 24 to 48, alternating from round to
+       round. Round 4 releases all four in one fclk cycle. Traffic of every
+       class to both channels starts as soon as lclk is out, and while lclk is
+       in reset the link partner offers random beats. In each long gap, 8 fclk
+       cycles after a release, ``RESET_STATUS`` must show exactly the domains
+       still in reset and ``SCRATCH`` must read 0. An access in fclk reset must
+       end in ERROR. An ``INTERLEAVE`` read must get ERROR at once while lclk
+       is in reset and read 0 with OKAY once it is out. After the last release
+       come 60 flits, a ``SCRATCH`` write read back, a drain with its credit
+       check, and the counters. An ``INTERLEAVE`` write before each assertion
+       must be undone by the lclk reset, and a ``FLITS`` read in its data phase
+       as lclk enters reset must end in ERROR or in OKAY with the count from
+       before the reset.
+     - Clocks and resets, Resets, Accesses while lclk is unavailable,
+       Collisions and races
    * - ``+verbose`` with any test
      - prints each reset, test step and channel transfer with its time.
      - (debug)
 
 ``+flits=N`` changes the workload length and ``+watchdog_ns=T`` the watchdog.
+
+``make bench-test BENCH_TEST=name BENCH_SEED=N`` runs one test with the
+probe in the simulator and keeps its log in ``build/tb_bench_work``.
+``make bench-latency`` and ``make bench-powerup`` run ``latency`` and
+``powerup_order`` in the same way, and the first also fails if the run
+prints no ``FIGURE m2s_queue_lclk_worst``.
 
 Results
 =======
@@ -402,6 +477,56 @@ The latency misses that earlier versions of this plan recorded behind a
 north stall are gone: the specification now promises the bound only without
 contention, with ``link_rx_ready`` high from the last beat on, and the model
 does not time a message that a stall of the flit input held back.
+
+Queue writes and release orders
+-------------------------------
+
+With the probe built in, all fourteen test names (the twelve runs,
+``reset_mclk`` and ``powerup_order``) pass with seeds 1 to 20 in Verilator,
+280 runs in 49 s on four threads after a build of 192 s
+(``build/tb_bench_work/vl``, 2026-12-20). The build without the probe, as
+the sign-off makes it, passes the same 280 runs. The four-state simulator
+gives the same verdicts through ``make bench-test`` with seeds 1 to 3. The
+sign-off's bench check passes its twelve runs with this bench
+(``build/tb_bench_work/signoff_bench``, 2026-12-20, 116 s), and its mutant
+check still catches all 30 mutants of the first group and all 20 of the
+control group (``build/tb_bench_work/signoff_mutants``, 353 s for the
+mutants).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - run
+     - timed queue writes
+     - worst, lclk cycles after the last beat
+   * - ``workload``
+     - 165 to 200
+     - 6
+   * - ``latency``
+     - 73
+     - 6
+   * - ``reset_mclk``
+     - 550 to 615
+     - 6
+   * - ``powerup_order``
+     - 226 to 264
+     - 6
+
+Every timed write in every run comes 6 lclk cycles after its last beat, three
+inside the bound. A write that comes one to three cycles late therefore
+still meets it and passes, and the check fails from four cycles late. The
+first three messages of ``latency`` come within 60 cycles of the power-up
+release and are not timed.
+
+Over the 20 seeds ``powerup_order`` made 270 checks with some domains still
+in reset, and every one passed. Every order and gap it tried, with lclk or
+fclk released last, mclk released long before lclk and all four in one
+cycle, ended with the scoreboard matched, the grants back, no transfer
+taken by a port in reset and the AHB answers that the interface gives. The
+``FLITS`` read across an lclk reset ended 51 times in OKAY with the count
+from before the reset and 49 times in ERROR. The run found no fault in the
+RTL.
 
 Gate level
 ----------
@@ -650,6 +775,30 @@ copies of the RTL, each with one term taken out of the memory path flag.
        110``. ``reset_mclk0``: ``QUEUE_STATUS with queue 0 full: QUEUE_STATUS
        00000006, expected 010 in the known bits 111``
 
+The queue write check and the checks of ``powerup_order`` each have a case
+kept in ``tests/cases``. Its sed script changes a copy of one RTL file in
+``build/tb_bench_work``, and its make target passes only if the run on that
+copy fails and its first failure is the expected one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - target
+     - RTL change
+     - first failure reported
+   * - ``bench-latency-case``
+     - ``bench_queue_write_late.sed``: the Gray write pointer reaches the
+       read side four lclk edges after the write of the entry's last row
+     - ``queue 1: M2S Req 9366... written 10 lclk cycles after its last
+       beat at 110.261 ns, bound 9``, while the port bound still holds
+       (worst 14.883 ns against 16.5 ns)
+   * - ``bench-powerup-case``
+     - ``bench_lclk_access_in_reset.sed``: the fclk side no longer refuses
+       an lclk register access while lclk is in reset
+     - ``power-up 1, fclk out: INTERLEAVE read in lclk reset: error 1 after
+       5 waits``
+
 The power-up window was checked on a scratch copy of the RTL with a third
 synchronizer stage, so that the reset reaches the logic one edge late. From
 all ones, ``idle`` and ``registers`` then fail at the first sample after
@@ -854,10 +1003,14 @@ What is not covered
   write that follows the decode (9 edges without contention), so this is
   the bench's reading of it. The directed cases wait for the counter
   instead.
-* Power-up with the resets released at different times, or with a reset
-  that is not asserted at power-up. Every run asserts all four resets from
-  time 0 and releases them together, so the random starts try only that
-  order.
+* Power-up with a reset that is not asserted at power-up. The
+  ``powerup_order`` run releases the resets in six orders per run, but it
+  is not among the runs that ``design.json`` lists for the sign-off, so the
+  random starts and the netlists try only the release of all four together.
+* The queue write bound on the netlists and in the sign-off's runs, which
+  are built without the probe and check only the port bound of 9 lclk plus
+  6 mclk periods. Writes that meet contention are not timed, because the
+  interface gives no bound for them.
 * The RTL's assertions from a random start, where they fail before the
   reset has acted (see Random starts). Those runs are made without them.
 * Framing errors on ``link_rx_first``, which the specification leaves out.

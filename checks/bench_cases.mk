@@ -1,0 +1,64 @@
+# Bench runs on the RTL with the queue write probe, and their failing cases
+
+BENCH_DIR := $(BUILD)/tb_bench_work
+BENCH_TOP := $(call read_design,[design["bench"]["top"]])
+BENCH_FILES := $(call read_design,design["bench"]["files"])
+BENCH_MACRO_MODELS := $(call read_design,macro["model"] for macro in design["macros"])
+BENCH_PERIOD := $(call read_design,[str(clock["period_ns"]) for clock in design["clocks"] if clock["port"] == "lclk"])
+BENCH_TEST ?= workload
+BENCH_SEED ?= 1
+
+# The RTL's clock gates are the kit's cell, run from its own model.
+BENCH_GATE_MODEL = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# The simulator's command for these runs, BENCH_SIM, stands in tools/tools.mk.
+# It builds in the probe of the queue write pointers, which reaches inside
+# dut, so the sign-off's bench is built without it.
+
+# $(call bench_run,LOG,RTL,TEST) runs one test and keeps its log. It passes
+# only with exit 0, no failure and BENCH PASS as the last line, so a compile
+# error or a crash fails as well.
+bench_run = mkdir -p $(dir $(1)); echo "$(3), seed $(BENCH_SEED), log in $(1)"; \
+  status=0; $(BENCH_SIM) $(2) $(BENCH_MACRO_MODELS) $(SIM_LIBRARY) $(BENCH_GATE_MODEL) $(BENCH_FILES) \
+    +test=$(3) +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) > $(1) 2>&1 || status=$$?; \
+  grep -E '^FIGURE|^BENCH|error' $(1) | grep -v '^BENCH note' | head -20 || true; \
+  [[ $$status == 0 ]] && ! grep -q 'BENCH FAIL' $(1) && [[ "$$(tail -1 $(1))" == "BENCH PASS" ]]
+
+# $(call bench_case,SED,SOURCE,TEST,MESSAGE) runs a test on a copy of the
+# RTL with one file changed by a sed script. It passes only if the run fails
+# and its first failure matches MESSAGE.
+bench_case = mkdir -p $(BENCH_DIR)/$(3)_case; \
+  sed -f $(1) $(2) > $(BENCH_DIR)/$(3)_case/$(notdir $(2)); \
+  ! cmp -s $(2) $(BENCH_DIR)/$(3)_case/$(notdir $(2)) || { echo "$(1) no longer changes $(2)"; exit 1; }; \
+  ! { $(call bench_run,$(BENCH_DIR)/$(3)_case/$(3).log,$(patsubst $(2),$(BENCH_DIR)/$(3)_case/$(notdir $(2)),$(RTL_FILES)),$(3)); } > /dev/null; \
+  grep -m1 'BENCH FAIL at' $(BENCH_DIR)/$(3)_case/$(3).log | grep -E '$(4)' \
+    || { echo "the $(3) run did not fail first on $(4), see $(BENCH_DIR)/$(3)_case/$(3).log"; exit 1; }
+
+.PHONY: bench-test bench-latency bench-latency-case bench-powerup bench-powerup-case
+
+bench-test: | $(BUILD)
+	@$(call bench_run,$(BENCH_DIR)/$(BENCH_TEST).$(BENCH_SEED).log,$(RTL_FILES),$(BENCH_TEST))
+
+bench-latency: | $(BUILD)
+	@$(call bench_run,$(BENCH_DIR)/latency.$(BENCH_SEED).log,$(RTL_FILES),latency)
+	@grep -q '^FIGURE m2s_queue_lclk_worst' $(BENCH_DIR)/latency.$(BENCH_SEED).log \
+	  || { echo "no queue write figure in $(BENCH_DIR)/latency.$(BENCH_SEED).log"; exit 1; }
+
+bench-powerup: | $(BUILD)
+	@$(call bench_run,$(BENCH_DIR)/powerup_order.$(BENCH_SEED).log,$(RTL_FILES),powerup_order)
+
+# The Gray write pointer reaches the read side four lclk edges late, which
+# the channel port's bound hides.
+BENCH_LATENCY_CASE := tests/cases/bench_queue_write_late.sed
+BENCH_LATENCY_FAILURE := queue [01]: M2S (Req|RwD) [0-9a-f]+ written [0-9]+ lclk cycles after its last beat .* bound 9
+
+bench-latency-case: | $(BUILD)
+	@$(call bench_case,$(BENCH_LATENCY_CASE),rtl/fdm_queue_write.sv,latency,$(BENCH_LATENCY_FAILURE))
+
+# An lclk register access in lclk reset is passed to lclk instead of being
+# answered at once.
+BENCH_POWERUP_CASE := tests/cases/bench_lclk_access_in_reset.sed
+BENCH_POWERUP_FAILURE := INTERLEAVE read in lclk reset: error 1 after [0-9]+ waits
+
+bench-powerup-case: | $(BUILD)
+	@$(call bench_case,$(BENCH_POWERUP_CASE),rtl/fdm_regs.sv,powerup_order,$(BENCH_POWERUP_FAILURE))
