@@ -62,7 +62,7 @@ set target_aspect 1.4
 set target_halo 2.0
 set target_orients {R0 MY}
 set target_chains 16
-set target_chain_limit 800
+set target_chain_limit 1400
 set top_signal_layer M7
 set target_edges {
   link_ left  io_ top  cache_ top  mc0_ right  mc1_ right  ahb_ bottom  scan_ bottom
@@ -90,7 +90,6 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set start [expr {100.0 * $area / $core_area}]
 verdict utilization [expr {$found > 0 && abs($start - $target_utilization) <= 2.0}] \
   [format "starting utilization %.1f%% (%d cells, %.0f of %.0f um2)" $start $found $area $core_area]
-verdict utilization [expr {abs($utilization - $target_utilization) < 0.5}] "utilization setting $utilization%"
 
 # Macros
 set macros {}

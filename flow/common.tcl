@@ -293,26 +293,6 @@ proc repair_hold {margin} {
   set_dont_use $hold_cells
 }
 
-# Cells in the fan-out tree of a net, through buffers and inverters
-proc repeater_tree {net} {
-  set cells {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [is_repeater $inst]} {
-          lappend cells $inst
-          lappend next [[$inst findITerm Y] getNet]
-        }
-      }
-    }
-    set nets $next
-  }
-  return $cells
-}
-
 # Worst and total negative setup slack of each path group: one group for each
 # capturing clock, and the crossings under their maximum delay. Path searches
 # cover every mode of a session, so a session that reports holds one mode only.

@@ -90,10 +90,20 @@ puts "ungated branch: $moved pins"
 # Placement of the cluster: the gates in one row, the ungated buffer in the
 # middle of them, and the enable flops in the rows above and below their gate
 set cluster [linsert $region_gates 2 $ungated]
+set ungated_width 0
+foreach master $ungated_buffers {
+  set ungated_width [expr {max($ungated_width, [[[ord::get_db] findMaster $master] getWidth])}]
+}
+proc slot_width {inst} {
+  global ungated ungated_width site_width
+  if {$inst eq $ungated} {
+    return [expr {$ungated_width + [dbu [expr {4 * $site_width}]]}]
+  }
+  return [expr {[[$inst getMaster] getWidth] + [dbu [expr {4 * $site_width}]]}]
+}
 set width 0
 foreach inst $cluster {
-  incr width [[$inst getMaster] getWidth]
-  incr width [dbu [expr {4 * $site_width}]]
+  incr width [slot_width $inst]
 }
 set x [expr {$root_x - $width / 2}]
 set row [dbu $row_height]
@@ -114,8 +124,7 @@ foreach inst $cluster {
       }
     }
   }
-  incr x [[$inst getMaster] getWidth]
-  incr x [dbu [expr {4 * $site_width}]]
+  incr x [slot_width $inst]
 }
 detailed_placement
 
@@ -130,7 +139,7 @@ foreach inst $cluster {
 # Register file clock pins
 # The tree builder would give the register files a tree of their own, away
 # from the flops of their branch, so their clock pins are taken off before it
-# runs and joined to the nearest leaf of the same branch after it.
+# runs and joined to their branch after it.
 set macro_clocks {}
 foreach macro [macro_instances] {
   foreach pin {wclk rclk} {
@@ -144,14 +153,7 @@ foreach macro [macro_instances] {
   }
 }
 
-# Trees
-set_wire_rc -clock -layer $clock_estimate_layer
-estimate_parasitics -placement
-set_dont_touch [get_cells lclk_ungated_root]
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
-unset_dont_touch [get_cells lclk_ungated_root]
-
+# Leaf nets of a clock net, below its buffers
 proc leaf_nets {net} {
   set leaves {}
   set nets [list $net]
@@ -178,41 +180,183 @@ proc leaf_nets {net} {
   return $leaves
 }
 
-# Each register file clock pin gets a leaf buffer of its own beside it, fed
-# from the net above the nearest leaf of its branch, so that it sits as deep in
-# the tree as the flops around it.
+# Trees
+set_wire_rc -clock -layer $clock_estimate_layer
+estimate_parasitics -placement
+set_dont_touch [get_cells lclk_ungated_root]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+unset_dont_touch [get_cells lclk_ungated_root]
+set_propagated_clock [all_clocks]
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc flop_clock_pins {net} {
+  set pins {}
+  foreach leaf [leaf_nets $net] {
+    foreach pin [get_pins -of_objects [get_nets [$leaf getName]]] {
+      if {[get_property $pin is_register_clock]} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+# Ungated branch
+# The tree builder puts buffers of its own ahead of the ungated branch's
+# buffer, which made ingress about 28 ps later than the gated regions at SS
+# (run 013). The branch buffer is joined to the net that clocks most of the
+# gates, and it takes the size that brings the mean arrival of the ingress
+# flops nearest that of the gated flops.
+set gate_count {}
+foreach gate $region_gates {
+  dict incr gate_count [[$gate findITerm CLK] getNet]
+}
+set gate_net [lindex [lsort -stride 2 -index 1 -integer -decreasing $gate_count] 0]
+set feed [[$ungated findITerm A] getNet]
+if {$feed ne $gate_net} {
+  [$ungated findITerm A] disconnect
+  [$ungated findITerm A] connect $gate_net
+  while {[llength [lmap iterm [$feed getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] == 0} {
+    lassign [net_driver $feed] kind driver
+    if {$kind ne "cell"} {
+      break
+    }
+    set upstream [[$driver findITerm A] getNet]
+    puts "removed [$driver getName] ([[$driver getMaster] getName]) ahead of the ungated branch"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $feed
+    set feed $upstream
+  }
+}
+
+set ingress_pins [flop_clock_pins $ungated_net]
+set gated_pins {}
+foreach gate $region_gates {
+  lappend gated_pins {*}[flop_clock_pins [[$gate findITerm GCLK] getNet]]
+}
+set best_offset ""
+foreach master $ungated_buffers {
+  $ungated swapMaster [[ord::get_db] findMaster $master]
+  estimate_parasitics -placement
+  set offset [expr {[mean_arrival $ingress_pins] - [mean_arrival $gated_pins]}]
+  puts [format "ungated branch buffer %-20s ingress mean arrival %+.1f ps from the gated flops'" $master $offset]
+  if {$best_offset eq "" || abs($offset) < abs($best_offset)} {
+    set best_offset $offset
+    set best_master $master
+  }
+}
+$ungated swapMaster [[ord::get_db] findMaster $best_master]
+estimate_parasitics -placement
+puts [format "ungated branch buffer %s, offset %+.1f ps" $best_master $best_offset]
+
+
+# Each register file clock pin gets a buffer of its own beside it. Of the
+# nets of its branch's tree that reach it early enough, the nearest few are
+# tried as its feed, and the one that brings the pin nearest the mean arrival
+# of the branch's flops, without making the latest flop later, is kept. The pin loads as much as 25 flops, so a feed
+# chosen by place or level alone missed: the nearest leaf's net gave pins
+# 30 to 50 ps late and one read clock per channel 80 ps early (run 013).
+proc macro_clock_arrival {iterm} {
+  set net [get_nets [[$iterm getNet] getName]]
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    return [get_property $pin arrival_max_rise]
+  }
+  fail "[[$iterm getInst] getName] has no clock pin on [$net getName]"
+}
+
+proc tree_buffers {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [is_repeater $inst] && ![string match *_leaf_buffer [$inst getName]]} {
+          lappend found $inst
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+set block [ord::get_db_block]
+set macro_buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
 foreach entry $macro_clocks {
   lassign $entry iterm net
+  set target [mean_arrival [flop_clock_pins $net]]
   set pin [$iterm getBBox]
-  set best ""
-  set best_distance 0
-  foreach leaf [leaf_nets $net] {
-    lassign [net_driver $leaf] kind driver
-    if {$kind ne "cell"} {
-      continue
-    }
-    lassign [$driver getLocation] x y
-    set distance [expr {abs($x - [$pin xMin]) + abs($y - [$pin yMin])}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $driver
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    fail "no leaf of [$net getName] for [[$iterm getInst] getName]"
-  }
   set name "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]_leaf"
-  set buffer [odb::dbInst_create $block [$best getMaster] ${name}_buffer]
+  set buffer [odb::dbInst_create $block $macro_buffer_master ${name}_buffer]
   set leaf_net [odb::dbNet_create $block $name]
   $leaf_net setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
   [$buffer findITerm Y] connect $leaf_net
   $iterm connect $leaf_net
   $buffer setLocation [expr {[$pin xMin] - [dbu 2.0] - [[$buffer getMaster] getWidth]}] [$pin yMin]
   $buffer setPlacementStatus PLACED
-  puts [format "%s/%s on %s, under %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-          $name [[[$best findITerm A] getNet] getName]]
+
+  # Feeds that arrive at least one stage before the target, below the first
+  # buffer of the branch: a gate or a root buffer that also drives a long
+  # wire to the pin slows the whole branch.
+  set feeds {}
+  foreach driver [tree_buffers $net] {
+    set feed [[$driver findITerm A] getNet]
+    lassign [net_driver $feed] kind feed_driver
+    if {$kind ne "cell" || ![is_repeater $feed_driver] || [[$feed_driver findITerm A] getNet] eq $net} {
+      continue
+    }
+    set arrival [get_property [get_pins [$driver getName]/A] arrival_max_rise]
+    if {$arrival > $target - $macro_clock_stage || [dict exists $feeds $feed]} {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    dict set feeds $feed [expr {abs($x - [$pin xMin]) + abs($y - [$pin yMin])}]
+  }
+  if {[dict size $feeds] == 0} {
+    fail "no net of [$net getName] can feed [[$iterm getInst] getName]"
+  }
+  # A feed is judged by how far the pin lands from the flops' mean and by
+  # how much later it makes the branch's latest flop.
+  set flop_pins [flop_clock_pins $net]
+  set latest [tcl::mathfunc::max {*}[lmap flop $flop_pins {get_property $flop arrival_max_rise}]]
+  set best ""
+  foreach {feed distance} [lrange [lsort -stride 2 -index 1 -integer [dict get $feeds]] 0 [expr {2 * $macro_clock_candidates - 1}]] {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $feed
+    estimate_parasitics -placement
+    set arrivals [lmap flop $flop_pins {get_property $flop arrival_max_rise}]
+    set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$arrivals]] / [llength $arrivals]}]
+    set arrival [macro_clock_arrival $iterm]
+    set cost [expr {abs($arrival - $mean) + 2 * max(0.0, [tcl::mathfunc::max {*}$arrivals] - $latest)}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $feed
+      set best_cost $cost
+      set best_arrival $arrival
+      set best_mean $mean
+    }
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $best
+  puts [format "%s/%s fed from %s, arrival %.1f ps against its branch's %.1f ps" [[$iterm getInst] getName] \
+          [[$iterm getMTerm] getName] [$best getName] $best_arrival $best_mean]
 }
+estimate_parasitics -placement
+
+# Scan chains by leaf
+source $scan_ports
+source $flow_dir/scan_reorder.tcl
+reorder_scan_chains
 
 # Trunk
 # The nets from the lclk pin to the cluster run east-west on M6 and north-south

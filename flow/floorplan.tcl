@@ -1,4 +1,4 @@
-# Die and rows from the synthesized area
+# Die and rows of the frozen outline
 source [file join [file dirname [info script]] common.tcl]
 
 read_views
@@ -8,22 +8,17 @@ link_design $design_top
 read_modes func
 
 # Core size
-# Standard cells and macros together fill the core to the starting utilization,
-# with the core's width over its height at the outline's ratio. Both sides are
-# whole rows and sites, so nothing is lost to snapping.
+# The outline is fixed at the RTL freeze's size, in whole rows and sites. The
+# cell and macro area is printed to show the starting utilization it gives.
 set cell_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
-set core_area [expr {$cell_area / ($utilization / 100.0)}]
-set core_height [expr {sqrt($core_area / $aspect)}]
-set rows [expr {int(round($core_height / $row_height))}]
-set sites [expr {int(round($core_height * $aspect / $site_width))}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
-puts [format "cell and macro area %.1f um2, core %.3f x %.3f um, %d rows of %d sites" \
-  $cell_area $core_width $core_height $rows $sites]
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+puts [format "cell and macro area %.1f um2, core %.3f x %.3f um (%d rows of %d sites), utilization %.1f%%" \
+  $cell_area $core_width $core_height $core_rows $core_sites [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
 
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

@@ -15,6 +15,11 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
+
+# The scan enable tree is built again on the rows that now hold every hold
+# cell, so that its leaves stand among their flops.
+source $flow_dir/scan_enable.tcl
+build_scan_enable_tree
 detailed_placement
 global_route -end_incremental -congestion_report_file $layout_dir/5_1_global_route.incremental.rpt
 check_placement -verbose

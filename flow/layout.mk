@@ -5,7 +5,9 @@ LAYOUT_COMMON := flow/common.tcl flow/settings.tcl
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 
 # The placed design that CI holds to its checks is the stitched one. The
-# placement with timing repair follows it.
+# placement with timing repair follows it. A stage writes its DEF and netlist
+# beside its database, and their empty recipes make make look at them again
+# once the stage has run.
 PLACED_DEF := $(LAYOUT_DIR)/3_2_scan_stitch.def
 PLACED_NETLIST := $(LAYOUT_DIR)/3_2_scan_stitch.v
 TIMED_DEF := $(LAYOUT_DIR)/3_3_place.def
@@ -28,12 +30,12 @@ STAMP_FILES_layout_2_5_taps = flow/taps.tcl $(LAYOUT_COMMON)
 STAMP_FILES_layout_2_6_scan_swap = flow/scan_swap.tcl $(LAYOUT_COMMON)
 STAMP_FILES_layout_3_1_global_place = flow/global_place.tcl $(LAYOUT_COMMON) $(SDC_FUNC) $(SDC_SHARED)
 STAMP_FILES_layout_3_2_scan_stitch = flow/scan_stitch.tcl $(LAYOUT_COMMON) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_SHARED)
-STAMP_FILES_layout_3_3_place = flow/place.tcl $(LAYOUT_COMMON) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_SHARED)
-STAMP_FILES_layout_4_1_cts = flow/cts.tcl $(LAYOUT_COMMON) $(SDC_FUNC) $(SDC_SHARED) $(wildcard $(LAYOUT_HOOKS)/cts.tcl)
+STAMP_FILES_layout_3_3_place = flow/place.tcl flow/scan_enable.tcl $(LAYOUT_COMMON) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_SHARED)
+STAMP_FILES_layout_4_1_cts = flow/cts.tcl flow/scan_reorder.tcl $(LAYOUT_COMMON) $(SDC_FUNC) $(SDC_SHARED) $(wildcard $(LAYOUT_HOOKS)/cts.tcl)
 STAMP_FILES_layout_4_2_cts_repair = flow/cts_repair.tcl $(LAYOUT_COMMON) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_SHARED)
-STAMP_FILES_layout_5_1_global_route = flow/global_route.tcl $(LAYOUT_COMMON) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_SHARED)
+STAMP_FILES_layout_5_1_global_route = flow/global_route.tcl flow/scan_enable.tcl $(LAYOUT_COMMON) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_SHARED)
 STAMP_FILES_layout_5_2_route = flow/route.tcl $(LAYOUT_COMMON) $(wildcard $(LAYOUT_HOOKS)/route.tcl)
-STAMP_FILES_layout_5_3_eco = flow/eco.tcl $(LAYOUT_COMMON) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_SHARED) $(wildcard $(LAYOUT_HOOKS)/eco.tcl)
+STAMP_FILES_layout_5_3_eco = flow/eco.tcl flow/scan_enable.tcl $(LAYOUT_COMMON) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_SHARED) $(wildcard $(LAYOUT_HOOKS)/eco.tcl)
 STAMP_FILES_layout_6_final = flow/finish.tcl $(LAYOUT_COMMON)
 $(foreach stage,$(LAYOUT_STAGES),$(eval STAMP_TEXT_layout_$(stage) = $$(PNR) $$(LAYOUT_LIBS) $$(LAYOUT_FAST_LIBS)))
 
@@ -59,8 +61,8 @@ $(LAYOUT_DIR)/6_final.odb: $(call stamp,layout_6_final) $(LAYOUT_DIR)/5_3_eco.od
 $(LAYOUT_DIR)/%.odb:
 	$(PNR) $(call layout_script,$*) > $(LAYOUT_DIR)/$*.log 2>&1 || { tail -30 $(LAYOUT_DIR)/$*.log; exit 1; }
 
-$(PLACED_DEF) $(PLACED_NETLIST): $(LAYOUT_DIR)/3_2_scan_stitch.odb
-$(TIMED_DEF): $(LAYOUT_DIR)/3_3_place.odb
+$(PLACED_DEF) $(PLACED_NETLIST): $(LAYOUT_DIR)/3_2_scan_stitch.odb ;
+$(TIMED_DEF): $(LAYOUT_DIR)/3_3_place.odb ;
 
 # Setup timing of the placement in each mode
 $(LAYOUT_DIR)/3_3_place.%.timing.rpt: $(LAYOUT_DIR)/3_3_place.odb flow/timing.tcl $(LAYOUT_COMMON)
@@ -84,7 +86,7 @@ FINAL_ODB := $(LAYOUT_DIR)/6_final.odb
 FINAL_DEF := $(LAYOUT_DIR)/6_final.def
 FINAL_NETLIST := $(LAYOUT_DIR)/6_final.v
 FINAL_GDS := $(LAYOUT_DIR)/6_final.gds
-$(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_ODB)
+$(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_ODB) ;
 
 # The stream merge reads the LEFs by paths relative to the DEF's folder. The
 # register files have no layout in the kit, so their cells stay empty.

@@ -6,23 +6,23 @@ read_modes func
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Every port that switches meets a buffer of its own before any logic, so the
-# block's pins see one known load and drive.
-buffer_ports -inputs -outputs
+# block's pins see one known load and drive. An input's buffer is a delay
+# cell: its minimum input delay of 0 at the clock's mean arrival left the
+# input register some 15 ps short of hold at FF, and two or three hold buffers
+# on each of a thousand inputs made most of the hold cells (run 014).
+unset_dont_use $input_buffer_cell
+buffer_ports -inputs -buffer_cell $input_buffer_cell
+set_dont_use $input_buffer_cell
+buffer_ports -outputs
+
+# Scan enable tree
+# It is built before any repair, which would buffer the constant net with
+# inverters.
+source $flow_dir/scan_enable.tcl
+build_scan_enable_tree
 
 estimate_parasitics -placement
 repair_design
-
-# The scan enable is a constant in both modes, so the timer gives its net no
-# slew and later repairs leave it alone. Its tree is repaired here with the
-# constant lifted, and with a margin for the wires that routing adds.
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $scan_enable_slew_margin
-set_case_analysis 0 [get_ports scan_en]
-set scan_enable_tree [repeater_tree [[[ord::get_db_block] findBTerm scan_en] getNet]]
-foreach inst $scan_enable_tree {
-  $inst setDoNotTouch 1
-}
-puts "scan enable tree: [llength $scan_enable_tree] cells kept"
 repair_timing -setup
 detailed_placement
 improve_placement

@@ -1,4 +1,5 @@
-# Scan chains stitched by location, then the placement legalized and checked
+# Scan chains stitched by clock branch and location, then the placement
+# legalized and checked
 source [file join [file dirname [info script]] common.tcl]
 
 open_stage 3_1_global_place
@@ -132,29 +133,93 @@ dict for {domain flops} $domains {
     $domain [llength $flops] [llength $scan_in($domain)] $need]
 }
 
+# Clock branch of a flop: the gate that clocks it, or its clock port
+set branch_of_net {}
+proc clock_branch {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  set name [$net getName]
+  if {![dict exists $::branch_of_net $name]} {
+    set branch ""
+    while {$branch eq "" && $net ne "NULL"} {
+      lassign [net_driver $net] kind what
+      if {$kind eq "port"} {
+        set branch $what
+      } elseif {$kind eq "cell" && [string match ICG* [[$what getMaster] getName]]} {
+        set branch [$what getName]
+      } elseif {$kind eq "cell" && [is_repeater $what]} {
+        set net [[$what findITerm A] getNet]
+      } else {
+        fail "the clock of [$flop getName] comes from neither a port nor a gate"
+      }
+    }
+    dict set ::branch_of_net $name $branch
+  }
+  return [dict get $::branch_of_net $name]
+}
+
+# A branch's flops in strips of scan_strip_width from west to east, up the
+# first strip, down the next, and so on
+proc serpentine {flops} {
+  global scan_strip_width
+  set west [lindex [center [lindex [lsort -command by_x $flops] 0]] 0]
+  set strips {}
+  foreach flop $flops {
+    dict lappend strips [expr {int(([lindex [center $flop] 0] - $west) / [dbu $scan_strip_width])}] $flop
+  }
+  set order {}
+  set up 1
+  foreach strip [lsort -integer [dict keys $strips]] {
+    set members [lsort -command by_y [dict get $strips $strip]]
+    if {!$up} {
+      set members [lreverse $members]
+    }
+    lappend order {*}$members
+    set up [expr {!$up}]
+  }
+  return $order
+}
+
+proc branch_center_x {flops} {
+  set sum 0
+  foreach flop $flops {
+    incr sum [lindex [center $flop] 0]
+  }
+  return [expr {$sum / [llength $flops]}]
+}
+
 # Chains
-# A domain's flops are cut into strips of equal count from west to east, one a
-# chain, and the strips go to the domain's scan inputs in the order of their
-# pins. Each chain climbs the west half of its strip and comes down the east
-# half, so it starts and ends near the south edge.
+# Neighbours in a chain share a clock branch, so that a shift path sees the
+# skew of one branch and not the offset between the gated and ungated ones.
+# A domain's branches are taken from west to east, each in one serpentine,
+# and the sequence is cut into chains of equal length, one a scan input in
+# the order of their pins. A chain changes branch only where the sequence
+# does.
 set report [open $layout_dir/scan_chains.rpt w]
-puts $report [format "%-12s %-13s %-6s %6s  %s" input output clock flops last]
+puts $report [format "%-12s %-13s %-6s %6s %8s  %s" input output clock flops branches last]
 set chain_count 0
 foreach domain $scan_domains {
   if {![dict exists $domains $domain]} {
     fail "no flop is clocked from $domain, whose ports are [join $scan_in($domain)]"
   }
-  set flops [lsort -command by_x [dict get $domains $domain]]
+  set branches {}
+  foreach flop [dict get $domains $domain] {
+    dict lappend branches [clock_branch $flop] $flop
+  }
+  set branch_order [lsort -command {apply {{a b} {
+    expr {[branch_center_x [dict get $::branches $a]] - [branch_center_x [dict get $::branches $b]]}
+  }}} [dict keys $branches]]
+  set flops {}
+  foreach branch $branch_order {
+    puts [format "%-6s branch %-24s %6d flops" $domain $branch [llength [dict get $branches $branch]]]
+    lappend flops {*}[serpentine [dict get $branches $branch]]
+  }
   set inputs [lsort -command {apply {{a b} {
     expr {[lindex [center [$::block findBTerm $a]] 0] - [lindex [center [$::block findBTerm $b]] 0]}
   }}} $scan_in($domain)]
   set count [llength $inputs]
   set total [llength $flops]
   for {set chain 0} {$chain < $count} {incr chain} {
-    set strip [lrange $flops [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
-    set half [expr {[llength $strip] / 2}]
-    set order [concat [lsort -command by_y [lrange $strip 0 [expr {$half - 1}]]] \
-                 [lsort -decreasing -command by_y [lrange $strip $half end]]]
+    set order [lrange $flops [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
 
     # A synchronizer's first stage must not drive the scan output, so it moves
     # to the head of the chain.
@@ -181,7 +246,9 @@ foreach domain $scan_domains {
       set x [microns [free_spot [lindex [center $flop] 0]]]
       place_pin -pin_name $port -layer $scan_pin_layer -location [list $x 0] -force_to_die_boundary
     }
-    puts $report [format "%-12s %-13s %-6s %6d  %s" $input $output $domain [llength $order] [[lindex $order end] getName]]
+    set chain_branches [llength [lsort -unique [lmap flop $order {clock_branch $flop}]]]
+    puts $report [format "%-12s %-13s %-6s %6d %8d  %s" $input $output $domain [llength $order] $chain_branches \
+      [[lindex $order end] getName]]
     incr chain_count
   }
 }

@@ -22,8 +22,9 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
 # Floorplan
-set utilization 54
-set aspect 1.4
+# Outline of the RTL freeze: 54% of its cell and register-file area at 1.4:1
+set core_sites 3511
+set core_rows 502
 set core_margin 2.16
 
 # Macros
@@ -87,11 +88,24 @@ set tap_distance 25.0
 
 # Scan
 set scan_chain_count 16
-set scan_chain_limit 800
+set scan_chain_limit 1400
+set scan_strip_width 6.0
 set scan_domains {lclk mclk0 mclk1 fclk}
 set scan_swaps {DFFHQN SDFH DFFLQN SDFL}
 set scan_ports constraints/scan_chains.tcl
 set asynchronous_inputs {lclk_rst_n mclk0_rst_n mclk1_rst_n fclk_rst_n}
+
+# Port buffers
+set input_buffer_cell HB4xp67_ASAP7_75t_R
+
+# Scan enable tree
+# Leaves drive placement clusters of flops, the levels above fan out by eight,
+# and every net is sized to half the cells' 320 ps slew limit at placement.
+set scan_enable_leaf_fanout 24
+set scan_enable_fanout 8
+set scan_enable_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set scan_enable_slew_target 160
+set scan_enable_slew_limit 320
 
 # Placement
 set signal_layers M2-M7
@@ -103,16 +117,19 @@ set place_seed 1
 set lclk_regions {decode reasm qw0 qw1 egress}
 set lclk_trunk_layers M6-M7
 set ungated_buffer BUFx4_ASAP7_75t_R
+set ungated_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_cluster_size 24
 set clock_cluster_diameter 40
 set clock_estimate_layer M5
+set macro_clock_candidates 6
+set macro_clock_stage 20
+set macro_clock_buffer BUFx16f_ASAP7_75t_L
 
 # Repair after the clock tree
 set setup_margin 10
 set hold_margin 5
-set scan_enable_slew_margin 25
 # Hold on extracted wires read up to 8 ps better in the flow than at sign-off
 # (run 009, an input port at the fast corner), so the last repair aims higher.
 set eco_hold_margin 12

@@ -32,7 +32,7 @@ switch $view {
     foreach {layer resistance} $upper_layer_resistance {
       set_layer_rc -layer $layer -resistance $resistance
     }
-    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+    extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
     write_spef $views_dir/$design_top.$corner.spef
     write_timing_model -library_name ${design_top}_$corner $views_dir/$design_top.$corner.lib
   }
