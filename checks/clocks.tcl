@@ -94,16 +94,19 @@ foreach clock $clocks {
   dict set rise $clock [lindex [[lindex [get_clocks $clock] 0] waveform] 0]
 }
 
-# Clock source of a net: {port gate buffers}, through buffers and clock gates.
-# The gate is the one nearest the sink. An empty port means the trace stopped at
-# some other cell or at an undriven net.
+# Clock source of a net: {port gate buffers ungated}, through buffers and clock
+# gates. The gate is the one nearest the sink, and ungated tells whether the
+# trace passed the ungated branch buffer. An empty port means the trace
+# stopped at some other cell or at an undriven net.
+set ungated_root lclk_ungated_root
 proc trace {net} {
   set gate ""
   set buffers 0
+  set ungated 0
   while {$net ne "NULL"} {
     foreach term [$net getBTerms] {
       if {[$term getIoType] eq "INPUT"} {
-        return [list [$term getName] $gate $buffers]
+        return [list [$term getName] $gate $buffers $ungated]
       }
     }
     set driver ""
@@ -123,87 +126,127 @@ proc trace {net} {
       set net [[$driver findITerm CLK] getNet]
     } elseif {[string match BUF* $master]} {
       incr buffers
+      if {[$driver getName] eq $::ungated_root} {
+        set ungated 1
+      }
       set net [[$driver findITerm A] getNet]
     } else {
       break
     }
   }
-  return [list "" $gate $buffers]
+  return [list "" $gate $buffers $ungated]
+}
+
+# Timing models
+# A cell without one could hide a clock pin, so every master with signal pins
+# must have one.
+set unmodelled {}
+foreach master [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] getName}]] {
+  set signals [lsearch -all -inline -not -regexp [lmap term [[[ord::get_db] findMaster $master] getMTerms] {
+    $term getSigType}] {POWER|GROUND}]
+  if {[llength $signals] && [llength [get_lib_cells -quiet */$master]] == 0} {
+    lappend unmodelled $master
+  }
 }
 
 # Sinks
-# Register-file clock pins are reported apart and held to no target, as the targets bind flops.
-set traced {}
-set groups {}
-set untraced {}
-set unclocked {}
-set bare {}
-set stray {}
-set sinks [all_registers -clock_pins]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "BLOCK"} {
-    foreach name {wclk rclk} {
-      lappend sinks [get_pins [$inst getName]/$name]
-    }
+# Every clock pin in the Liberty models is a sink, the register files' wclk
+# and rclk as well as the flops' CLK. The clock gates' own pins are passed
+# through, not counted.
+set sinks {}
+set unplaced {}
+foreach pin [get_pins -hierarchical -filter "is_clock==1 && direction==input" *] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    lappend sinks $pin
+    set known([get_full_name $pin]) 1
   }
 }
-foreach pin [lsort -unique $sinks] {
+foreach pin [all_registers -clock_pins] {
+  if {![info exists known([get_full_name $pin])]} {
+    lappend unplaced "[get_full_name $pin] (not a clock pin in its model)"
+  }
+}
+
+# Groups
+# A group holds {insertion pin} pairs. The register files also count in a
+# group of their own, which is shown for information and held to no target.
+set traced {}
+set groups {}
+set files {}
+set bare {}
+foreach pin $sinks {
+  set name [get_full_name $pin]
   set iterm [sta::sta_to_db_pin $pin]
   set net [$iterm getNet]
   if {$net eq "NULL"} {
-    lappend untraced [get_full_name $pin]
+    lappend unplaced "$name (not connected)"
     continue
   }
   if {![dict exists $traced [$net getName]]} {
     dict set traced [$net getName] [trace $net]
   }
-  lassign [dict get $traced [$net getName]] port gate buffers
+  lassign [dict get $traced [$net getName]] port gate buffers ungated
   if {$port ni $clocks} {
-    lappend untraced [get_full_name $pin]
+    lappend unplaced "$name (reaches no clock pin)"
     continue
   }
   set arrival [get_property $pin arrival_max_rise]
   if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
-    lappend unclocked [get_full_name $pin]
+    lappend unplaced "$name (no clock arrival)"
     continue
   }
-  set insertion [expr {$arrival - [dict get $rise $port]}]
+  if {$port eq "lclk"} {
+    if {$gate eq "" && $ungated} {
+      set region ingress
+    } elseif {$gate eq ""} {
+      lappend unplaced "$name (on the lclk trunk, behind no gate)"
+      continue
+    } elseif {![regexp {^u_gate_(\w+)\.u_icg$} $gate -> region] || $region ni $regions} {
+      lappend unplaced "$name (behind $gate, which is no region gate)"
+      continue
+    }
+  }
+  set sample [list [expr {$arrival - [dict get $rise $port]}] $name]
+  dict lappend groups $port $sample
+  if {$port eq "lclk"} {
+    dict lappend groups "lclk $region" $sample
+  }
   if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
-    dict lappend groups "regfile $port" $insertion
-    continue
+    dict lappend groups "$port register files" $sample
+    if {$port eq "lclk"} {
+      dict incr files "lclk $region"
+    }
+    dict incr files $port
+    dict incr files "$port register files"
   }
   if {$buffers == 0} {
-    dict lappend bare $port [get_full_name $pin]
-  }
-  dict lappend groups $port $insertion
-  if {$port eq "lclk"} {
-    if {$gate eq ""} {
-      set region ingress
-    } elseif {![regexp {^u_gate_(\w+)\.u_icg$} $gate -> region] || $region ni $regions} {
-      dict set stray $gate 1
-      set region other
-    }
-    dict lappend groups "lclk $region" $insertion
+    dict lappend bare $port $name
   }
 }
 
 # Figures
 set lines {}
 lappend lines "$corner corner, [file tail $layout], parasitics: $parasitics"
-lappend lines [format "%-8s %-18s %6s %8s %8s %8s %8s" corner group sinks min mean max skew]
-set order [concat [lmap region [concat ingress $regions other] {string cat "lclk " $region}] $clocks \
-             {{regfile lclk} {regfile mclk0} {regfile mclk1}}]
+lappend lines "register-file clock pins count as sinks of their clock and region"
+lappend lines [format "%-8s %-28s %6s %6s %8s %8s %8s %8s" corner group sinks files min mean max skew]
+set order [concat [lmap region [concat ingress $regions] {string cat "lclk " $region}] $clocks \
+             [lmap clock $clocks {string cat $clock " register files"}]]
 foreach name $order {
   if {![dict exists $groups $name]} {
     continue
   }
-  set values [dict get $groups $name]
+  set values [lmap sample [dict get $groups $name] {lindex $sample 0}]
   set low [tcl::mathfunc::min {*}$values]
   set high [tcl::mathfunc::max {*}$values]
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   set label [expr {$name eq "lclk" ? "lclk all regions" : $name}]
-  lappend lines [format "%-8s %-18s %6d %8.1f %8.1f %8.1f %8.1f" \
-                   $corner $label [llength $values] $low $mean $high [expr {$high - $low}]]
+  if {[string match "* register files" $name]} {
+    append label " (info)"
+  }
+  set count [expr {[dict exists $files $name] ? [dict get $files $name] : 0}]
+  lappend lines [format "%-8s %-28s %6d %6d %8.1f %8.1f %8.1f %8.1f" \
+                   $corner $label [llength $values] $count $low $mean $high [expr {$high - $low}]]
 }
 
 # Targets
@@ -212,36 +255,35 @@ proc fault {text} {
 }
 foreach clock $clocks {
   if {![dict exists $groups $clock]} {
-    fault "$clock reaches no flop"
+    fault "$clock reaches no sink"
     continue
   }
-  set values [dict get $groups $clock]
-  set high [tcl::mathfunc::max {*}$values]
-  set skew [expr {$high - [tcl::mathfunc::min {*}$values]}]
+  set samples [lsort -real -index 0 [dict get $groups $clock]]
+  lassign [lindex $samples 0] low earliest
+  lassign [lindex $samples end] high latest
+  set skew [expr {$high - $low}]
   if {[dict exists $bare $clock]} {
-    fault "$clock has no clock tree: [llength [dict get $bare $clock]] of [llength $values] flops\
+    fault "$clock has no clock tree: [llength [dict get $bare $clock]] of [llength $samples] sinks\
       have no buffer between the pin and their clock pin"
   }
   if {$high > $max_insertion} {
-    fault [format "%s insertion %.1f ps, above %.0f ps" $clock $high $max_insertion]
+    fault [format "%s insertion %.1f ps, above %.0f ps, at %s" $clock $high $max_insertion $latest]
   }
   if {$skew > $max_skew} {
-    fault [format "%s skew %.1f ps, above %.0f ps" $clock $skew $max_skew]
+    fault [format "%s skew %.1f ps, above %.0f ps, from %s at %.1f to %s at %.1f" \
+             $clock $skew $max_skew $earliest $low $latest $high]
   }
 }
 foreach region [concat ingress $regions] {
   if {![dict exists $groups "lclk $region"]} {
-    fault "lclk region $region has no flops"
+    fault "lclk region $region has no sinks"
   }
 }
-if {[dict size $stray]} {
-  fault "lclk flops behind [join [dict keys $stray] {, }], which is no region gate"
+if {[llength $unmodelled]} {
+  fault "[llength $unmodelled] masters have no timing model, such as [lindex $unmodelled 0]"
 }
-if {[llength $untraced]} {
-  fault "[llength $untraced] register clock pins trace back to no clock pin, such as [lindex $untraced 0]"
-}
-if {[llength $unclocked]} {
-  fault "[llength $unclocked] register clock pins have no clock arrival, such as [lindex $unclocked 0]"
+if {[llength $unplaced]} {
+  fault "sinks that fit no group: [llength $unplaced], [join [lrange $unplaced 0 2] {, }]"
 }
 
 set channel [open $report w]

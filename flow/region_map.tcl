@@ -1,4 +1,4 @@
-# lclk sinks by region, for chip integration
+# lclk sinks by region and gate, for chip integration
 source [file join [file dirname [info script]] common.tcl]
 
 set layout $::env(REGION_MAP_DEF)
@@ -11,10 +11,40 @@ set block [ord::get_db_block]
 if {$block eq "NULL" || [$block findBTerm lclk] eq "NULL"} {
   fail "$layout holds no lclk pin"
 }
+foreach lib $::env(LAYOUT_LIBS) {
+  read_liberty $lib
+}
 
-# Walk down from the pin through repeaters and clock gates. The ungated branch
-# is the ingress region.
+# Clock pins of a master, from its Liberty cell
+set clock_pins_of {}
+proc clock_pins {master} {
+  global clock_pins_of
+  if {![dict exists $clock_pins_of $master]} {
+    set cell [lindex [get_lib_cells -quiet */$master] 0]
+    if {$cell eq ""} {
+      fail "$master has no timing model"
+    }
+    set names {}
+    foreach port [get_lib_pins -of_objects $cell] {
+      if {[get_property $port is_clock]} {
+        lappend names [get_property $port name]
+      }
+    }
+    dict set clock_pins_of $master $names
+  }
+  return [dict get $clock_pins_of $master]
+}
+
+# Walk down from the pin through repeaters and clock gates, keeping the gate
+# above each net. Sinks on the ungated branch have its buffer for a gate. The
+# region gates' own clock pins hang on the trunk above both, so they count in
+# the region that they gate, fed by lclk itself.
+set ungated_root lclk_ungated_root
+if {[$block findInst $ungated_root] eq "NULL"} {
+  fail "no ungated branch buffer $ungated_root"
+}
 set rows {}
+set faults {}
 set nets [list [[$block findBTerm lclk] getNet] {}]
 while {[llength $nets]} {
   set next {}
@@ -24,33 +54,60 @@ while {[llength $nets]} {
         continue
       }
       set inst [$iterm getInst]
+      set name [string map {\\ ""} [$inst getName]]
+      set master [[$inst getMaster] getName]
       set pin [[$iterm getMTerm] getName]
-      set below $gate
       if {[is_repeater $inst]} {
         set output [[$inst findITerm Y] getNet]
-      } elseif {[string match ICG* [[$inst getMaster] getName]] && $pin eq "CLK"} {
-        set output [[$inst findITerm GCLK] getNet]
-        set below [$inst getName]
-      } elseif {$gate eq ""} {
-        lappend rows [list [$inst getName] $pin ingress none]
+        if {$output ne "NULL"} {
+          lappend next $output [expr {$name eq $ungated_root ? $name : $gate}]
+        }
         continue
-      } elseif {[regexp {^u_gate_(\w+)\.u_icg$} $gate -> region] && $region in $lclk_regions} {
-        lappend rows [list [$inst getName] $pin $region $gate]
-        continue
-      } else {
-        fail "[$inst getName]/$pin is clocked through $gate, which is no region gate"
       }
-      if {$output ne "NULL"} {
-        lappend next $output $below
+      if {$pin ni [clock_pins $master]} {
+        lappend faults "$name/$pin is no clock pin"
+        continue
+      }
+      set gated [string match ICG* $master]
+      if {$gated && $gate eq ""} {
+        set feed lclk
+        set head $name
+      } else {
+        set feed $gate
+        set head $gate
+      }
+      if {$head eq $ungated_root} {
+        set region ingress
+      } elseif {![regexp {^u_gate_(\w+)\.u_icg$} $head -> region] || $region ni $lclk_regions} {
+        set where [expr {$head eq "" ? "on the lclk trunk, behind no gate" : "behind $head, which is no region gate"}]
+        lappend faults "$name/$pin is $where"
+        continue
+      }
+      if {$gated} {
+        set kind "clock gates"
+      } elseif {[[$inst getMaster] getType] eq "BLOCK"} {
+        set kind "register files"
+      } else {
+        set kind flops
+      }
+      lappend rows [list $name $pin $region $feed $kind]
+      if {$gated && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+        lappend next [[$inst findITerm GCLK] getNet] $name
       }
     }
   }
   set nets $next
 }
+if {[llength $faults]} {
+  fail "lclk sinks that cannot be assigned: [llength $faults], [join [lrange $faults 0 4] {; }]"
+}
 
 set regions {}
+set kinds {}
 foreach row $rows {
-  dict incr regions [lindex $row 2]
+  lassign $row name pin region feed kind
+  dict incr regions $region
+  dict incr kinds $kind
 }
 foreach region [concat ingress $lclk_regions] {
   if {![dict exists $regions $region]} {
@@ -58,11 +115,12 @@ foreach region [concat ingress $lclk_regions] {
   }
   puts [format "%-8s %6d sinks" $region [dict get $regions $region]]
 }
+puts [join [lmap {kind count} $kinds {string cat "$count $kind"}] {, }]
 
 set channel [open $::env(REGION_MAP) w]
 puts $channel "instance,pin,region,gate"
 foreach row [lsort -index 0 $rows] {
-  puts $channel [string map {\\ ""} [join $row ,]]
+  puts $channel [join [lrange $row 0 3] ,]
 }
 close $channel
 puts "[llength $rows] lclk sinks written to $::env(REGION_MAP)"
