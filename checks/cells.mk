@@ -21,3 +21,13 @@ check-cells-case: | $(BUILD)
 	! $(MAKE) --no-print-directory check-cells CELLS_DEF=$(CELLS_DIR)/case/slvt_flop.def \
 	  CELLS_DIR=$(CELLS_DIR)/case > $(CELLS_DIR)/case/check.log 2>&1
 	grep "FAIL  1 SLVT flops, such as" $(CELLS_DIR)/case/check.log
+
+# Hold cells by class, a report for the run records
+HOLD_CELLS_DEF ?= $(FINAL_DEF)
+.PHONY: report-hold-cells
+report-hold-cells: | $(BUILD)
+	@mkdir -p $(CELLS_DIR)
+	@HOLD_CELLS_DEF=$(HOLD_CELLS_DEF) PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" \
+	  openroad -no_init -no_splash -exit checks/hold_cells.tcl > $(CELLS_DIR)/hold_cells.log 2>&1 \
+	  || { tail -5 $(CELLS_DIR)/hold_cells.log; exit 1; }
+	@grep -vE '^\[(INFO|WARNING)' $(CELLS_DIR)/hold_cells.log
