@@ -63,6 +63,7 @@ $(LAYOUT_DIR)/%.odb:
 
 $(PLACED_DEF) $(PLACED_NETLIST): $(LAYOUT_DIR)/3_2_scan_stitch.odb ;
 $(TIMED_DEF): $(LAYOUT_DIR)/3_3_place.odb ;
+$(LAYOUT_DIR)/bumps.toml: $(LAYOUT_DIR)/2_4_power.odb ;
 
 # Setup timing of the placement in each mode
 $(LAYOUT_DIR)/3_3_place.%.timing.rpt: $(LAYOUT_DIR)/3_3_place.odb flow/timing.tcl $(LAYOUT_COMMON)
