@@ -182,10 +182,30 @@ estimate. The line-buffer count is 2, the smallest that meets 4.0 lclk per
 flit on the workload (run 005).
 
 The frozen RTL synthesizes to 70,720 cells with the same 18,772 flops (run
-012). The layout adds port buffers, 931 clock tree cells, 1,049 cells in
-the scan enable tree and about 8,400 hold cells, mostly on scan paths, where
-a flop's output meets the next flop's scan input with no logic between. The routed
-block holds 89,039 standard cells, 1.9% of them SLVT.
+012). The specification caps the sign-off's size check at 100,000 cells,
+twice the estimate, because synthesis settings alone move the count by about
+half, and the README reports the count against the 50,000 estimate.
+
+The layout adds port buffers, the clock trees, 897 cells in the scan enable
+tree and the hold cells. Hold cells are budgeted at about 10% of the flops,
+some 1,900. Run 013 had 8,396, of which 5,766 sat on scan shift paths: a
+flop's output meets the next flop's scan input with no logic between, so a
+shift path holds only where both flops share most of their clock path, and
+the chains, stitched by location alone, joined flops of different gated
+branches. The chains now keep to one branch and follow the leaves of the
+tree, the ungated branch is balanced against the gated ones, and each input
+port's buffer is a delay cell, which together brought the count to the
+figures below (``make report-hold-cells``).
+
+=============================================  ========  ========  ========
+hold cells                                     run 013   run 015   run 016
+=============================================  ========  ========  ========
+scan shift, to a scan input (shift mode)       5,766     84        56
+functional, to a data input (functional mode)  1,858     2,990     1,724
+register-file inputs (functional mode)         772       708       916
+all                                            8,396     3,782     2,696
+share of the 18,772 flops                      44.7%     20.1%     14.4%
+=============================================  ========  ========  ========
 
 Pipeline
 ========
@@ -1332,29 +1352,35 @@ object by query, so the numbers below follow from the netlist at each run.
 Outline
 -------
 
-The core is sized from the synthesized netlist, counting standard cells and
-register files, at a starting utilization of 54%:
+The outline was sized once, at the RTL freeze, from the frozen netlist's
+standard cells and register files at a starting utilization of 54%:
 
 .. math::
 
    A_\mathrm{core} = \frac{A_\mathrm{cells} + A_\mathrm{macros}}{0.54}, \qquad
    H = \sqrt{A_\mathrm{core} / 1.4}, \qquad W = 1.4\,H
 
-Both sides are then rounded to whole rows (0.270 um) and sites (0.054 um), and
+Both sides were rounded to whole rows (0.270 um) and sites (0.054 um), and
 the die adds a margin of 2.16 um (eight rows) on every side for the pins.
+From then on the core is fixed at 502 rows of 3,511 sites in
+``flow/settings.tcl`` and no longer follows each synthesis, so that layout
+runs compare on one outline. The floorplan stage prints the utilization that
+the netlist gives on it.
 
-=================================  ============  ==============
-quantity                           plan          run 001
-=================================  ============  ==============
-standard cell area                 7,500 um2     10,771 um2
-register file area                 3,183 um2     3,183 um2
-core area at 54%                   19,780 um2    25,829 um2
-core, width x height               166 x 119 um  190.2 x 135.8 um
-die, width x height                              194.5 x 140.1 um
-=================================  ============  ==============
+=================================  ============  ==============  ==============
+quantity                           plan          run 001         RTL freeze
+=================================  ============  ==============  ==============
+standard cell area                 7,500 um2     10,771 um2      10,683 um2
+register file area                 3,183 um2     3,183 um2       3,183 um2
+core area at 54%                   19,780 um2    25,829 um2      25,698 um2
+core, width x height               166 x 119 um  190.2 x 135.8   189.6 x 135.5
+die, width x height                              194.5 x 140.1   193.9 x 139.9
+die area                                         27,249 um2      27,121 um2
+=================================  ============  ==============  ==============
 
 The synthesized netlist of run 001 is larger than planned (72,352 cells and
-18,721 flops against 50,000 and 12,000), and the core grows with it.
+18,721 flops against 50,000 and 12,000), and the core grows with it. The
+specification's limits hold the frozen die to 27,200 um2 at most.
 
 The register files are eight ``fakeregfile_128x64`` of 8.36 x 33.60 um and four
 ``fakeregfile_64x64`` of 8.36 x 28.00 um.
@@ -1446,9 +1472,11 @@ to ``build/layout/bumps.toml`` for the sign-off configuration. With about
 30 mW of register files and 30 mW of cells the limit is 3% of 0.7 V, or
 21 mV, at the typical corner.
 
-The sign-off counts each register file at its Liberty power plus the
-specification's 2.5 mW, 68 mW for the twelve, with 37 mW of cells (run 009),
-and the files draw it in the two rows along the north and south edges. With
+Static IR drop is judged with each register file at its Liberty power plus
+the specification's 2.5 mW, 68 mW for the twelve. That bounds the
+specification's case of 2.5 mW a file, since the static drop at every node
+rises with every sink current. The cells drew 37 mW (run 009), and the
+files draw their share in the two rows along the north and south edges. With
 M6 at 10.8 um, M7 at 21.6 um and M8 and M9 at 10.8 um the drop was 7.8% on
 VDD and 8.9% on VSS, worst at the header files (run 009). The currents showed
 only three M6 to M7 connections and one M7 strap feeding each file's area,
@@ -1473,13 +1501,61 @@ After the floorplan every flop becomes the scan flop of the same drive
 A scan flop's ``QN`` is the inverse of its ``SI``, so each chain inverts at every
 stage. After the first global placement the flops are stitched into 16
 chains, each in one clock domain, in the split that the scan port assignment
-gives (13 for lclk and one each for mclk0, mclk1 and fclk). A domain's flops are
-cut into strips of equal count from west to east, and each chain climbs the
-west half of its strip and returns down the east half, so it starts and ends
-near the scan pins on the south edge. A chain that would end on the first
-stage of a synchronizer starts on it instead. No chain needs a lockup latch.
-Both pins of a chain then move onto the south edge below its two ends. A chain
-holds at most 800 flops, which bounds the design to 12,800 flops in 16 chains.
+gives (13 for lclk and one each for mclk0, mclk1 and fclk). A domain's flops
+are taken branch by branch, one branch being the flops behind one clock gate
+or the ungated rest, from west to east by the branches' centres. Within a
+branch they run in a serpentine over strips 6 um wide, up one strip and
+down the next, and the whole sequence is cut into chains of equal length.
+A chain therefore changes branch only where the sequence does, five times
+in all for lclk.
+
+Once the clock trees are built, each chain is put in the order of the
+trees' leaves: its flops are grouped by leaf buffer, the leaves follow the
+order of a walk down the tree, so that leaves under one buffer come
+together, and within a leaf the flops keep their serpentine order. The
+chain's first scan input net and its last flop stay, and so does its
+membership. A shift path, a flop's output straight into the next scan
+input, has almost no delay, so it meets hold only where both flops share
+most of their clock path. Before the new order the chains held 7,508 shift
+paths between two different leaves, and 1,132 after it (run 015).
+
+A chain that would end on the first stage of a synchronizer starts on it
+instead. No chain needs a lockup latch. Both pins of a chain move onto the
+south edge below its two ends. A chain holds at most 1,400 flops, which
+bounds the design to 22,400 flops in 16 chains; with 18,772 flops the lclk
+chains hold 1,307 or 1,308 flops, mclk0 and mclk1 839 each and fclk 101.
+
+Scan enable
+-----------
+
+``scan_en`` reaches 18,785 loads, the scan enable of every flop and the
+test enable of every clock gate. It is a constant in both modes, so the
+timer gives it no slew and the repairs leave it alone; its tree is designed
+instead. Its loads are split in two at the median of the longer side of
+their box, again and again, until each group holds at most 24, and each
+group gets a leaf buffer at its centre. The leaf buffers are grouped the
+same way by eight, and so on up, to one buffer that the pin drives:
+
+=======  =========  ==========================
+level    buffers    loads each
+=======  =========  ==========================
+0        783        at most 24 scan enables
+1        98         at most 8 leaf buffers
+2        13         at most 8
+3        2          at most 8
+4        1          2, driven by ``scan_en``
+=======  =========  ==========================
+
+A scan enable pin loads about 1.0 fF, so a leaf drives some 24 fF of pins
+and the wire of a cluster about 10 um across. Every buffer is sized, from
+``BUFx4`` up, until the worst slew at its loads is at most 160 ps at SS on
+the placement estimate, half the cells' 320 ps limit, which leaves the other
+half for the routed wires. The tree is built before the first repair at
+placement and built again on the rows of the global route stage, once the
+clock trees and hold cells stand, and the ECO stage measures it on the
+extracted wires and stops if any load is over 320 ps. Its buffers are kept
+from later repairs. In run 014 the worst load slew was 150 ps at placement
+and 163 ps on the extracted wires (346 ps in run 013).
 
 Clock trees
 -----------
@@ -1494,16 +1570,28 @@ just above and below it, which keeps the registered part of the enable
 short. The cluster is then held in place, since the tree builder otherwise
 moves each gate towards its sinks (run 012 found the decode gate 40 um from
 the root and the queue write gates 50 um east of it). The tree builder then
-builds the trees of all four clocks and balances the branches behind the
-gates against the ungated one. The nets
-from the lclk pin to the cluster, the trunk, are routed on M6 and M7 only.
+builds the trees of all four clocks. The nets from the lclk pin to the
+cluster, the trunk, are routed on M6 and M7 only.
+
+The builder balances the gated branches against the ungated one only
+coarsely: it put a buffer of its own ahead of ``lclk_ungated_root``, and
+ingress came out 28 ps later than the gated regions at SS (run 013), which
+every functional path between them paid in hold. The stage joins the
+branch buffer to the net that clocks the gates again, removes the builder's
+buffer, and tries the branch buffer in five sizes, keeping the one that
+brings the mean arrival of the ingress flops nearest that of the gated
+flops (``BUFx12f``, 0.0 ps apart at placement, run 014).
 
 The register files' clock pins are taken off their nets before the tree is
 built, because the builder would give them a tree of their own, away from
-the flops that talk to them. Afterwards each pin gets a leaf buffer of its
-own beside it, driven from the net above the nearest leaf of its own branch
-(the queue's write gate for ``wclk``, the channel's mclk for ``rclk``), so
-it sits as deep in the tree as the flops around it.
+the flops that talk to them. Afterwards each pin gets a buffer of its own
+beside it, and the stage tries the nets of its branch's tree (the queue's
+write gate for ``wclk``, the channel's mclk for ``rclk``) that arrive at
+least 20 ps before the branch's mean, nearest first, and keeps the one that
+brings the pin nearest the mean arrival of the branch's flops. A pin loads
+as much as 25 flops, so a feed chosen by place or level alone missed: the
+net above the nearest leaf gave pins 30 to 50 ps late, and one read clock
+per channel came 80 ps early (run 013).
 
 Stages
 ------
@@ -1573,12 +1661,23 @@ must fail:
 =======================  ==========================================  ======================================
 target                   make target                                 failing case
 =======================  ==========================================  ======================================
-clock insertion, skew    ``check-clocks``: every corner, extracted   a leaf buffer moved 120 um
+clock insertion, skew    ``check-clocks``: every corner, extracted,  a leaf buffer moved 120 um, a register
+                         flops and register-file clock pins          file's leaf buffer moved, a flop on the
+                                                                     trunk
+lclk region map          ``region-map``: every lclk sink, its gate   a flop on the trunk
 SLVT share, outline      ``check-cells``                             one flop swapped to SLVT
 scan chains              ``check-scan``: shift through every chain   two chains' inputs swapped
-control outputs known    ``check-xprop``: four-state, from reset     ``link_rx_ready`` without its reset
+control outputs known    ``check-xprop``: four-state, from reset,    ``link_rx_ready`` without its reset
+                         on the RTL
+control outputs known    ``check-xprop-netlist``: the same on the    the stall flop toggling
+                         final netlist, 64 flush-state starts
 idle power               ``check-power``: idle over workload power   gate enables forced on
+queue write latency      ``bench-latency``: 9 lclk at the queue      write pointer four edges late
+resets in any order      ``bench-powerup``                           an lclk access answered in reset
 =======================  ==========================================  ======================================
+
+``make report-hold-cells`` counts the hold cells of the final layout by
+class, for the run records; it is a report and judges nothing.
 
 Static IR drop is judged by the sign-off command itself, fed at the bump
 sites above. ``make signoff`` runs the command on the final layout, then

@@ -12,3 +12,6 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,note
 011,2026-12-20,6_final,21.0,0.0,12.1,0,0,13540,65.5,M8 and M9 6.4 um and flush restart; 26 passed; IR VSS 3.56% and scan enable slew failed
 012,2026-12-20,6_final,94.4,0.0,11.0,0,0,13500,65.4,M7 5.4 um and M8 M9 5.2 um; scan enable tree kept; 27 passed; IR 1.66/2.26%; scan enable slew 361 ps open
 013,2026-12-20,6_final,42.4,0.0,11.5,0,0,13539,65.1,root cluster held FIRM through the tree; SIGNOFF OPEN 26 passed; IR 1.66/2.26%; scan enable slew 346 ps open
+014,2026-12-20,6_final,47.8,0.0,5.7,0,0,13370,64,scan enable tree built twice and checked extracted (163 ps); chains by clock branch; slack and electrical pass; 4775 hold cells
+015,2026-12-20,6_final,,,,0,0,,,chains put in leaf order after the tree (7508 to 1132 leaf changes); 3782 hold cells; layout replaced before sign-off
+016,2026-12-20,6_final,61.9,0.0,14.1,0,0,13316,64,delay cells at the inputs; file clock feeds kept off gate and root nets; slack and electrical pass; 2696 hold cells
