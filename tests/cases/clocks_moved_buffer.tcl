@@ -33,14 +33,6 @@ if {$leaf eq ""} {
 }
 
 # Toward the farther side of the die
-lassign [$leaf getLocation] x y
-set die [$block getDieArea]
-set step [expr {120 * [$block getDbUnitsPerMicron]}]
-if {$x - [$die xMin] < [$die xMax] - $x} {
-  set moved [expr {$x + $step}]
-} else {
-  set moved [expr {$x - $step}]
-}
-$leaf setLocation $moved $y
-puts "[$leaf getName], driving $most flops, moved by [expr {$moved > $x ? 120 : -120}] um"
+source [file join [file dirname [file normalize [info script]]] clocks_move_far.tcl]
+puts "[$leaf getName], driving $most flops, moved by [move_far $leaf] um"
 write_def $::env(CASE_DEF)

@@ -62,17 +62,9 @@ if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]] || [llength 
 }
 
 # Toward the farther side of the die
-lassign [$leaf getLocation] x y
-set die [$block getDieArea]
-set step [expr {120 * [$block getDbUnitsPerMicron]}]
-if {$x - [$die xMin] < [$die xMax] - $x} {
-  set moved [expr {$x + $step}]
-} else {
-  set moved [expr {$x - $step}]
-}
-$leaf setLocation $moved $y
+source [file join [file dirname [file normalize [info script]]] clocks_move_far.tcl]
 set name "[[$pin getInst] getName]/rclk"
-puts "[$leaf getName], the leaf buffer of $name, moved by [expr {$moved > $x ? 120 : -120}] um"
+puts "[$leaf getName], the leaf buffer of $name, moved by [move_far $leaf] um"
 write_def $::env(CASE_DEF)
 set channel [open $::env(CASE_PIN) w]
 puts $channel $name
