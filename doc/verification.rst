@@ -566,6 +566,35 @@ synthesized at 15:14 and the final layout of 15:23, 671 s for the
 gate-level check on a shared machine) passes all twelve runs from all four
 starts on both netlists, 24 items of 24.
 
+Four-state check on the final netlist
+-------------------------------------
+
+``make check-xprop-netlist`` runs the four-state bench
+(``tb/pawpaw_fdm_xcheck.sv``) on the final netlist with the kit's cell
+models, every flop starting unknown. The twelve state flops of the flush
+handshakes (``u_queue*.u_write.u_flush.own`` and ``u_read.u_flush.own``)
+have no reset by design: from any state they reach a request within three
+edges while the other side's acknowledge is low, which the RTL's case
+statement shows through its default branch, but which a four-state gate model
+never resolves, since an unknown state steps to an unknown one. Left
+unknown, they kept the flush, the queue pointers, the credit fields of the
+memory classes and ``mc0_valid`` and ``mc1_valid`` unknown after reset.
+
+The netlist run therefore gives those twelve flops a known value in the
+second half of the reset, each of 64 starts in turn (queue 0's write side
+and queue 1's read side take the start modulo 8, the other two its eighth),
+so that every pair of states within each queue is tried, while every other
+flop stays unknown. All 64 starts pass on run 014's final netlist, in about
+four minutes. The check leaves the scan outputs unchecked, since they show
+the chains' last flops, which hold data without reset. Its case
+(``check-xprop-netlist-case``) ties the input of the stall flop to its own
+output in a copy of the netlist and must fail on ``link_rx_ready``.
+
+What it does not show: that the handshake converges on its own, which rests
+on the protocol model and the random starts below; the two queues' states
+change together across the starts, not in all 4,096 combinations; and only
+the bench's reset timing is tried, with every reset released close together.
+
 Random starts
 -------------
 
