@@ -15,3 +15,4 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,note
 014,2026-12-20,6_final,47.8,0.0,5.7,0,0,13370,64,scan enable tree built twice and checked extracted (163 ps); chains by clock branch; slack and electrical pass; 4775 hold cells
 015,2026-12-20,6_final,,,,0,0,,,chains put in leaf order after the tree (7508 to 1132 leaf changes); 3782 hold cells; layout replaced before sign-off
 016,2026-12-20,6_final,61.9,0.0,14.1,0,0,13316,64,delay cells at the inputs; file clock feeds kept off gate and root nets; slack and electrical pass; 2696 hold cells
+017,2026-12-20,6_final,61.9,0.0,14.1,0,0,13202,63.8,release: make signoff from a fresh clone then --release on its build; SIGNOFF PASS 29 passed; IR 1.66/2.26%; 2696 hold cells

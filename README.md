@@ -8,54 +8,61 @@ memory controllers, each on its own clock, in twelve SRAM macros. Registers
 and counters sit behind a 32-bit AHB-Lite slave. The block is built in ASAP7 as
 one flat level, `pawpaw_fdm`.
 
-![Final layout of run 013: cell density, with the two rows of register files in the east](doc/layout.png)
+![Final layout of run 017: cell density, with the two rows of register files in the east](doc/layout.png)
 
-*Placement density of the routed layout of run 013 (die 193.9 x 139.9 um).
+*Placement density of the routed layout of run 017 (die 193.9 x 139.9 um).
 The link enters on the west edge, and each channel's six register files stand
 in a row against the north-east and south-east edges.*
 
-**Status: not signed off.** The whole sign-off of run 013 ends `SIGNOFF
-OPEN`: 26 checks pass, and one is open, since 70 pins of the scan enable tree
-exceed the 320 ps slew limit at SS by up to 26 ps. Every other target below
-is met, and the own checks pass. The open items are listed in
-`signoff/pending`.
+**Status: signed off.** The release run of the sign-off command (run 017)
+gives `SIGNOFF PASS` with 29 checks passed and none open, on the build that
+one `make signoff` made from a fresh clone, and every own check passes.
+`signoff/pending` is empty.
 
 ## Targets and results
 
-Figures are from run 013 (`runs/013-held-cluster.rst`): the whole sign-off
-command on the routed layout that the committed flow builds, and the
-project's own checks on the same database. Timing is the sign-off's, from
-extracted parasitics at SS (setup) and FF (hold) with 5% OCV, in both modes.
+Figures are from run 017 (`runs/017-release.rst`): `make signoff` from a
+fresh clone of commit `1acbf3a` into an empty build folder, that is
+synthesis, layout, the whole sign-off command, the project's own checks and
+the hand-off views in one command, and then the sign-off command with its
+release bars on the same build. Timing is the sign-off's, from extracted
+parasitics at SS (setup) and FF (hold) with 5% OCV, in both modes.
 
-| target (specification) | measured | met |
+| target (specification) | measured (run 017) | met |
 |---|---|---|
-| lclk 1.0 GHz at SS, 30 ps setup and 10 ps hold uncertainty | setup +42.4 ps, hold +11.5 ps | yes |
-| mclk0, mclk1 800 MHz; fclk 400 MHz | setup +318, +326, +970 ps; hold +12.9, +11.9, +14.6 ps | yes |
-| crossings within 1.0 ns | +271 ps; every crossing has its scheme (sign-off `crossings`) | yes |
+| lclk 1.0 GHz at SS, 30 ps setup and 10 ps hold uncertainty | setup +61.9 ps, hold +14.1 ps | yes |
+| mclk0, mclk1 800 MHz; fclk 400 MHz | setup +318.9, +318.3, +940.3 ps; hold +15.8, +15.1, +19.3 ps | yes |
+| crossings within 1.0 ns | +290.2 ps; every crossing has its scheme (sign-off `crossings`) | yes |
 | scan shift at 100 MHz on every clock | every timing check passes in shift mode; all 16 chains shift two patterns (`check-scan`) | yes |
-| port budgets: west 400/450 ps, north 500 ps, east 550/500 ps, south 1.0 ns | met at every corner with the specification's budgets; port registers within 31 ps of their clock's mean arrival | yes |
-| lclk insertion 350 ps or less, pin through the gates to every flop | 300.9 ps at SS (ingress branch), 179.1 at FF, 223.1 at TT | yes |
-| lclk skew 80 ps or less across all regions | 48.7 ps at SS, 36.3 at FF, 40.4 at TT | yes |
-| mclk0, mclk1, fclk insertion 350 ps, skew 80 ps | 174.6 / 14.9, 184.3 / 21.6, 97.3 / 3.9 ps at SS | yes |
-| idle standard-cell power 15% of full load or less | 10.1%: 3.76 mW idle against 37.11 mW on the workload, at TT (`check-power`) | yes |
-| SLVT at most 35% of cells | 1.1% of 89,666 standard cells | yes |
+| port budgets: west 400/450 ps, north 500 ps, east 550/500 ps, south 1.0 ns | met at every corner; port registers within 25 ps of their clock's mean arrival | yes |
+| lclk insertion 350 ps or less, pin through the gates to every flop | 306.4 ps at SS, 180.9 at FF, 225.4 at TT, register files included (`check-clocks`) | yes |
+| lclk skew 80 ps or less across all regions | 39.6 ps at SS, 31.5 at FF, 34.0 at TT, register files included | yes |
+| mclk0, mclk1, fclk insertion 350 ps, skew 80 ps | 190.5 / 38.2, 178.2 / 27.6, 95.5 / 0.8 ps at SS, register files included | yes |
+| idle standard-cell power 15% of full load or less | 10.5%: 3.88 mW idle against 37.01 mW on the workload, at TT (`check-power`) | yes |
+| SLVT at most 35% of cells | 2.3% of 83,768 standard cells | yes |
 | static IR drop 3% per rail or less | 1.66% on VDD, 2.26% on VSS, with the register files at their Liberty power plus 2.5 mW each | yes |
-| outline about 1.4:1, link on the short west edge | die 193.9 x 139.9 um (1.39:1), all 530 `link_*` pins on the west edge | yes |
-| 54% starting utilization | 54.0% at the floorplan, 65.1% routed with cells and register files | yes |
+| outline about 1.4:1, link on the short west edge | die 193.9 x 139.9 um (1.39:1, 27,121 um2), all 530 `link_*` pins on the west edge | yes |
+| 54% starting utilization | 54.0% at the freeze's floorplan, 63.8% routed with cells and register files | yes |
 | M1 to M7 for signals, M8 and M9 for power | routed on M2 to M7 with no router marker; M8 and M9 carry the grid | yes |
-| slew, capacitance and fanout limits | 70 scan-enable pins over the 320 ps slew limit at SS, worst 346 ps | no |
+| slew, capacitance and fanout limits | every pin within its limit at every corner; scan enable worst 158 ps on extracted wires against 320 ps | yes |
 | throughput, one flit per 4 lclk cycles | 4.000 lclk per flit on the workload | yes |
-| memory request at its queue within 9 lclk cycles | worst 10.88 ns at the channel port, within the bench's 16.5 ns bound that adds the crossing | yes |
-| about 50,000 cells | 70,720 synthesized, 18,772 flops; 89,666 placed | over |
+| memory request at its queue within 9 lclk cycles | worst 6 lclk cycles from the last beat to the queue write (`make bench-latency`) | yes |
+| about 50,000 cells | 70,720 synthesized, 18,772 flops; 83,768 placed, 2,696 of them hold cells | over |
 | DRC and LVS | no DRC marker beyond the rules that stock blocks break too; every pin on its net | yes |
 | coverage 90%, mutants | 100% of lines and branches; 30 of 30 and 20 of 20 mutants caught | yes |
 
-Open items stand in `signoff/pending` with their figures and causes. The
-cell count is 41% over the estimate, mostly in egress and reassembly: each
-H2D class holds its whole credit grant in flops, so that a blocked class
+The lclk insertion and skew of each region (ingress, slot decode,
+reassembly, both queue writes, egress) at SS, FF and TT, and the idle and
+workload power, stand in `runs/017-release.rst` as `check-clocks` and
+`check-power` printed them on the final database.
+
+The cell count is 41% over the estimate, mostly in egress and reassembly:
+each H2D class holds its whole credit grant in flops, so that a blocked class
 never stops the others, and ASAP7 has no enable flop, so each stored bit
-costs a hold mux. The same count makes every lclk scan chain 1,307 or 1,308
-flops long against the planned 800.
+costs a hold mux. The specification's size check caps the count at 100,000
+cells (`doc/plan.rst`, Cells and threshold voltages). Hold cells are 14.4%
+of the flops against the plan's budget of about 10%; the plan gives the
+classes and causes.
 
 ## RTL freeze
 
@@ -63,9 +70,11 @@ The RTL is frozen at commit `bd7b35b`, the restart of a queue flush that a
 reset finds zeroed without its acknowledge. It synthesizes to 70,720
 standard cells, 18,772 flops and the 12 register files, 13,866 um2 of cell
 and register file area, which at the starting utilization of 54% gives a core
-of 189.6 x 135.5 um and a die of 193.9 x 139.9 um (runs 012 and 013). From here on an
-RTL change needs a reason from a report, a review or a failing test, and CI
-runs coverage with the bench and mutants.
+of 189.6 x 135.5 um and a die of 193.9 x 139.9 um (runs 012 and 013). The
+outline is fixed at that size in the flow's settings, and the specification's
+limits hold the die to 27,200 um2. From here on an RTL change needs a reason
+from a report, a review or a failing test, and CI runs coverage with the
+bench and mutants.
 
 ## Building
 
@@ -90,12 +99,14 @@ the content of its inputs changes.
 | `make function` | the testbench on the RTL, mutants and coverage, through the sign-off command |
 | `make early` | the sign-off command's early check of the placed design |
 | `make check-floorplan` | the floorplan and scan targets on the placed design |
-| `make check-clocks`, `check-cells`, `check-scan`, `check-power`, `check-xprop` | the project's own checks (below), each with a `-case` target that must fail |
-| `make signoff` | the whole sign-off on the final layout, then the own checks and the views |
+| `make check-clocks`, `check-cells`, `check-scan`, `check-power`, `check-xprop`, `check-xprop-netlist` | the project's own checks (below), each with a `-case` target that must fail |
+| `make bench-latency`, `bench-powerup` | bench runs with the queue write probe and with the resets released in several orders, each with a `-case` target |
+| `make report-hold-cells` | hold cells of the final layout by class |
+| `make signoff` | the whole sign-off on the final layout, then the own checks, the views, the region map and the hold cell report |
 | `make model` | the protocol models (outside CI; needs Debian's `rumur`) |
 
 The test command, which `.ci/run` runs after checking the tools, is
-`make function check-xprop check-xprop-case place eq early check-floorplan check-floorplan-case`.
+`make function check-xprop check-xprop-case bench-latency bench-latency-case bench-powerup bench-powerup-case place eq early check-floorplan check-floorplan-case`.
 
 ## Own checks
 
@@ -104,10 +115,13 @@ checks of its own for the rest. Each was seen to fail on its bad input.
 
 | check | what it measures | failing case |
 |---|---|---|
-| `check-clocks` | insertion and skew at SS, FF and TT from the extracted final layout, lclk by region and over all regions, mclk0, mclk1, fclk | a leaf buffer moved 120 um |
+| `check-clocks` | insertion and skew at SS, FF and TT from the extracted final layout, lclk by region and over all regions, mclk0, mclk1, fclk, with the register files' clock pins as sinks | a leaf buffer moved 120 um, a register file's leaf buffer moved, a flop on the trunk |
 | `check-cells` | SLVT share, no SLVT flop or clock cell, outline ratio, link pins on the short west edge, utilization | one flop swapped to SLVT |
 | `check-scan` | a shift of two patterns through all 16 chains of the routed netlist | two chains' inputs swapped |
 | `check-xprop` | four-state run from unknown inputs: no control output unknown after each reset | `link_rx_ready` without its reset |
+| `check-xprop-netlist` | the same on the final netlist, from 64 starts of the flush handshakes' unreset state flops | the stall flop toggling |
+| `bench-latency` | every memory request without contention written into its queue within 9 lclk cycles of its last beat | write pointer four edges late |
+| `bench-powerup` | the four resets released in several orders and at different times | an lclk access answered in lclk reset |
 | `check-power` | idle over full-load standard-cell power, from the bench's idle and workload activity on the final netlist | clock-gate enables forced on |
 
 Static IR drop is the sign-off command's own check, fed at the bump sites
@@ -119,6 +133,7 @@ that the power-grid stage derives (`doc/plan.rst`, Power grid).
   floorplan, clocking, power grid and budgets
 - `doc/interface.rst`: ports, flit and message formats, order, credits,
   registers and resets, as seen from outside
+- `doc/integration.rst`: the hand-off views and how the chip uses them
 - `doc/design_review.rst`: the review cases and what covers each
 - `doc/verification.rst`: the testbench's runs, coverage, mutants, random starts
 - `runs/`: the run table, a record of each run that decided something, and
