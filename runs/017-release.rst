@@ -54,8 +54,10 @@ Every design check passed. The record check failed because
 less cell area (fewer hold cells) and 2.1% more wire. The placement and
 routing checks then ran again with ``--record`` on the same build (11
 minutes), which renewed those four figures, and the file was committed
-(``a2f85d5``). The release run of the sign-off command followed on the same
-build with the renewed record:
+(``a2f85d5``). The clone was brought to that commit, whose other changes
+since ``1acbf3a`` touch only documents, the clock check's test cases and
+``tools/README.rst``, none an input of the build, and the release run of the
+sign-off command followed on the same build:
 
 ::
 
