@@ -143,10 +143,11 @@ $(VIEWS_DIR)/$(DESIGN_TOP).%.lib: $(FINAL_ODB) flow/views.tcl $(SDC_FUNC) $(SDC_
 .PHONY: views
 views: $(VIEW_FILES)
 
-doc/layout.png: $(FINAL_DEF) flow/picture.tcl
-	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+doc/layout.png: $(FINAL_DEF) flow/picture.tcl flow/picture.py flow/region_map.tcl $(LAYOUT_COMMON)
+	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_CELLS=$(LAYOUT_DIR)/picture.txt \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
 	  || { tail -30 $(LAYOUT_DIR)/picture.log; exit 1; }
+	$(PYTHON_EXE) flow/picture.py $(LAYOUT_DIR)/picture.txt $@
 
 .PHONY: layout-ci layout check-floorplan check-floorplan-case layout-picture
 layout-ci: $(PLACED_DEF) check-floorplan

@@ -8,16 +8,40 @@ memory controllers, each on its own clock, in twelve SRAM macros. Registers
 and counters sit behind a 32-bit AHB-Lite slave. The block is built in ASAP7 as
 one flat level, `pawpaw_fdm`.
 
-![Final layout of run 017: cell density, with the two rows of register files in the east](doc/layout.png)
+![Routed layout of run 017, release 1.0: standard cells coloured by clock region, with the register files and the lclk root cluster](doc/layout.png)
 
-*Placement density of the routed layout of run 017 (die 193.9 x 139.9 um).
-The link enters on the west edge, and each channel's six register files stand
-in a row against the north-east and south-east edges.*
+*Routed layout of run 017, release 1.0 (die 193.9 x 139.9 um). Each
+standard cell has the colour of its clock region: a flop that of the region
+gate above it in the clock tree (ingress on the ungated branch, the queue
+reads and registers on mclk0, mclk1 and fclk), a logic cell that of its unit,
+and a cell that synthesis or layout added that of the nearest cell it drives.
+Only the register files' tie cells are grey. The ring marks the lclk root
+cluster (five region gates, the ingress branch buffer and the root buffers),
+which the trunk reaches on M6 from the west pin. Pins stand outside the die in
+one colour per edge. `make layout-picture` draws it.*
 
 **Status: signed off.** The release run of the sign-off command (run 017)
 gives `SIGNOFF PASS` with 29 checks passed and none open, on the build that
 one `make signoff` made from a fresh clone, and every own check passes.
 `signoff/pending` is empty.
+
+## Releases
+
+| release | commit | release run | verdict | headline figures |
+|---|---|---|---|---|
+| 1.0 | `e894d34` | run 017 (`runs/017-release.rst`) | `SIGNOFF PASS`, 29 checks passed, none open | lclk insertion 306.4 ps and skew 39.6 ps at SS, idle power 10.48% of full load, SLVT 2.3% of 83,768 cells, 2,696 hold cells |
+
+Release 1.0 is the build of run 017, and the figures in this README come from
+that run. It is rebuilt from its commit into an empty build folder:
+
+```
+git checkout e894d34
+make signoff
+```
+
+`make signoff` from a fresh clone of `e894d34` into an empty build exits 0
+after about 105 minutes with `SIGNOFF PASS` and 28 checks passed, because the
+lock check does not apply outside the work tree.
 
 ## Targets and results
 
