@@ -20,9 +20,11 @@ foreach macro $::env(MACROS) {
 # Cells kept out
 # The platform bars the smallest drives, scan flops and clock gates. DFFHQx4 is the
 # only flop with Q, and it has no scan twin. Flops and latches stay RVT to keep them
-# off SLVT and in one flavour for the scan swap after the floorplan.
+# off SLVT and in one flavour for the scan swap after the floorplan. Register clock
+# gates are inferred as ICGx1, and layout sizes them up where their fanout needs it.
 set_dont_use {
-  *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+  *x1p*_ASAP7* *xp*_ASAP7* SDF*
+  ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL
   DFFHQx4_ASAP7_75t_*
   DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL
   DHL*_ASAP7_75t_L DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_L DLL*_ASAP7_75t_SL
@@ -52,8 +54,31 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
+# Register clock gates
+# Registers that load under one enable, 16 bits or more, get a gate below their
+# region gate. Ingress, the reset synchronizers, the crossings' synchronizers,
+# Gray pointers and flush handshakes stay on their free or region clock, and so
+# do the registers whose enable had too little slack for a gate in release 1.0.
+set keep_muxes {}
+set keep_file [open $::env(HOLD_MUX_KEEP)]
+foreach line [split [read $keep_file] \n] {
+  if {[string match "#*" $line] || [string match "register\t*" $line] || [string trim $line] eq ""} {
+    continue
+  }
+  lappend keep_muxes [lindex [split $line \t] 0]
+}
+close $keep_file
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 16 -except [concat {
+    u_ingress u_lclk_reset u_mclk0_reset u_mclk1_reset u_fclk_reset
+    u_queue*.u_write.write_gray u_queue*.u_read.read_gray
+    u_queue*.u_write.u_read_sync u_queue*.u_write.u_flush_sync u_queue*.u_write.u_flush
+    u_queue*.u_read.u_write_sync u_queue*.u_read.u_flush_sync u_queue*.u_read.u_flush
+    u_reg_bank.u_req_sync u_regs.u_reset_flags u_regs.u_ack_sync
+  } $keep_muxes]
+
 synthesize -stages $out_dir/stages
 write_netlist $out_dir/$top.v
+write_hints $out_dir/hints
 
 # Reports
 report_results > $out_dir/results.txt
@@ -106,6 +131,21 @@ foreach unit $::env(UNITS) {
     dict set owner [get_full_name $cell] $unit
   }
 }
+
+# Inferred clock gates belong to the unit of the registers they clock, and
+# those registers have lost their hold muxes.
+set gated [dict create]
+foreach gate [get_cells -quiet -filter "ref_name =~ ICG*" clockgate*] {
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]] -filter "direction == input"]
+  foreach pin $loads {
+    set name [get_full_name [$pin instance]]
+    dict set gated $name 1
+    if {![dict exists $owner [get_full_name $gate]] && [dict exists $owner $name]} {
+      dict set owner [get_full_name $gate] [dict get $owner $name]
+    }
+  }
+}
+
 foreach unit $::env(UNITS) {
   set inputs [get_pins -quiet -of_objects [get_cells -quiet $unit.*] -filter "direction == input && is_clock == 0"]
   if {[llength $inputs]} {
@@ -119,6 +159,11 @@ foreach unit $::env(UNITS) {
   }
 }
 
+proc count_of {key {default 0}} {
+  global counts
+  return [expr {[dict exists $counts $key] ? [dict get $counts $key] : $default}]
+}
+
 set counts [dict create]
 foreach cell [get_cells *] {
   set name [get_full_name $cell]
@@ -126,11 +171,18 @@ foreach cell [get_cells *] {
   set master [get_property $cell ref_name]
   foreach group [list $unit total] {
     dict incr counts $group,cells
+    dict set counts $group,area [expr {[count_of $group,area 0.0] + [get_property [lindex [get_lib_cells */$master] 0] area]}]
     if {[string match *_SL $master]} {
       dict incr counts $group,slvt
     }
     if {[string match {[DS][FD]F*} $master]} {
       dict incr counts $group,flops
+    }
+    if {[string match ICG* $master] && [string match clockgate* $name]} {
+      dict incr counts $group,gates
+    }
+    if {[dict exists $gated $name]} {
+      dict incr counts $group,gated
     }
     if {[dict exists $free_running $name]} {
       dict incr counts $group,free
@@ -139,15 +191,15 @@ foreach cell [get_cells *] {
 }
 
 set report [open $out_dir/units.txt w]
-puts $report [format "%-12s %8s %8s %10s %8s" unit cells flops lclk_free slvt]
+puts $report [format "%-12s %8s %8s %10s %8s %8s %8s %10s" unit cells flops lclk_free slvt gates gated area_um2]
 foreach unit [concat $::env(UNITS) none total] {
   set row {}
-  foreach field {cells flops free slvt} {
-    lappend row [expr {[dict exists $counts $unit,$field] ? [dict get $counts $unit,$field] : 0}]
+  foreach field {cells flops free slvt gates gated} {
+    lappend row [count_of $unit,$field]
   }
-  puts $report [format "%-12s %8d %8d %10d %8d" $unit {*}$row]
+  puts $report [format "%-12s %8d %8d %10d %8d %8d %8d %10.1f" $unit {*}$row [count_of $unit,area 0.0]]
 }
 set cells [dict get $counts total,cells]
-set slvt [expr {[dict exists $counts total,slvt] ? [dict get $counts total,slvt] : 0}]
+set slvt [count_of total,slvt]
 puts $report [format "SLVT share %.1f%%" [expr {100.0 * $slvt / max($cells, 1)}]]
 close $report

@@ -25,15 +25,16 @@ TOOL_VERSIONS = $(shell gatesyn --version 2>&1 | head -1; laypnr --version 2>&1 
 # Synthesis
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_SCRIPT := tools/synth.tcl
-SYNTH_ENV = DESIGN_TOP=$(DESIGN_TOP) SYNTH_DIR=$(SYNTH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+HOLD_MUX_KEEP := flow/hold_mux_keep.tsv
+SYNTH_ENV = DESIGN_TOP=$(DESIGN_TOP) SYNTH_DIR=$(SYNTH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) HOLD_MUX_KEEP=$(HOLD_MUX_KEEP) \
   THREADS=$(THREADS) MACROS="$(MACROS)" RTL_FILES="$(RTL_FILES)" SDC_FUNC=$(SDC_FUNC) UNITS="$(UNITS)"
 SYNTH = $(SYNTH_ENV) gatesyn --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT)
 
-STAMP_FILES_synth = $(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FUNC) $(SDC_SHARED) $(SLOW_LIBS) $(MACRO_LIBS)
+STAMP_FILES_synth = $(RTL_FILES) $(SYNTH_SCRIPT) $(HOLD_MUX_KEEP) $(SDC_FUNC) $(SDC_SHARED) $(SLOW_LIBS) $(MACRO_LIBS)
 STAMP_TEXT_synth = $(SYNTH) $(TOOL_VERSIONS)
 
 $(SYNTH_NETLIST): $(call stamp,synth)
-	rm -rf $(SYNTH_DIR)/stages
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 
@@ -69,7 +70,7 @@ $(BUILD)/eq/pass: $$(call stamp,eq) | $$(EQ_NETLIST)
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(EQ_REF) > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
 	python3 tools/drop_ports.py scan_out < $(EQ_NETLIST) > $(EQ_DIR)/in/net.v
-	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	cp -r $(SYNTH_DIR)/hints $(EQ_DIR)/in/hints
 	x=free; grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/ref.findings && x=dont_care; \
 	sed -e 's|@TOP@|$(DESIGN_TOP)|g' -e 's|@THREADS@|$(THREADS)|g' -e "s|@GOLDEN_X@|$$x|" \
 	  -e 's|@LIBS@|$(subst $(space),$(comma) ,$(SLOW_LIBS) $(MACRO_LIBS))|' $(EQ_JOB) > $(EQ_DIR)/job.yaml
