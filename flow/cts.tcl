@@ -153,7 +153,7 @@ foreach macro [macro_instances] {
   }
 }
 
-# Leaf nets of a clock net, below its buffers
+# Leaf nets of a clock net, below its buffers and register clock gates
 proc leaf_nets {net} {
   set leaves {}
   set nets [list $net]
@@ -169,6 +169,8 @@ proc leaf_nets {net} {
         if {[is_repeater $inst]} {
           lappend next [[$inst findITerm Y] getNet]
           set leaf 0
+        } elseif {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+          lappend next [[$inst findITerm GCLK] getNet]
         }
       }
       if {$leaf} {
@@ -242,21 +244,65 @@ set gated_pins {}
 foreach gate $region_gates {
   lappend gated_pins {*}[flop_clock_pins [[$gate findITerm GCLK] getNet]]
 }
-set best_offset ""
-foreach master $ungated_buffers {
-  $ungated swapMaster [[ord::get_db] findMaster $master]
-  estimate_parasitics -placement
-  set offset [expr {[mean_arrival $ingress_pins] - [mean_arrival $gated_pins]}]
-  puts [format "ungated branch buffer %-20s ingress mean arrival %+.1f ps from the gated flops'" $master $offset]
-  if {$best_offset eq "" || abs($offset) < abs($best_offset)} {
-    set best_offset $offset
-    set best_master $master
+
+# With register clock gates below the region gates, a gated flop sits one
+# gate and a leaf tree deeper, and the branch buffer alone left ingress 40 ps
+# early. Up to ungated_delay_stages buffers of ungated_delay_buffer ahead of
+# it are tried as well.
+set feed [[$ungated findITerm A] getNet]
+set delay_master [[ord::get_db] findMaster $ungated_delay_buffer]
+lassign [$ungated getLocation] ungated_x ungated_y
+set delays {}
+set delay_nets {}
+for {set stage 0} {$stage < $ungated_delay_stages} {incr stage} {
+  set delay [odb::dbInst_create $block $delay_master lclk_ungated_delay_$stage]
+  set net [odb::dbNet_create $block lclk_ungated_delay_$stage]
+  $net setSigType CLOCK
+  [$delay findITerm Y] connect $net
+  $delay setLocation $ungated_x [expr {$ungated_y + ($stage + 1) * [dbu $row_height]}]
+  $delay setPlacementStatus PLACED
+  lappend delays $delay
+  lappend delay_nets $net
+}
+
+proc chain_ungated {stages} {
+  global ungated feed delays delay_nets
+  foreach delay $delays {
+    [$delay findITerm A] disconnect
   }
+  [$ungated findITerm A] disconnect
+  set net $feed
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    [[lindex $delays $stage] findITerm A] connect $net
+    set net [lindex $delay_nets $stage]
+  }
+  [$ungated findITerm A] connect $net
+}
+
+set best_offset ""
+for {set stages 0} {$stages <= $ungated_delay_stages} {incr stages} {
+  chain_ungated $stages
+  foreach master $ungated_buffers {
+    $ungated swapMaster [[ord::get_db] findMaster $master]
+    estimate_parasitics -placement
+    set offset [expr {[mean_arrival $ingress_pins] - [mean_arrival $gated_pins]}]
+    puts [format "ungated branch: %d delay buffers, %-20s ingress mean arrival %+.1f ps from the gated flops'" \
+      $stages $master $offset]
+    if {$best_offset eq "" || abs($offset) < abs($best_offset)} {
+      set best_offset $offset
+      set best_master $master
+      set best_stages $stages
+    }
+  }
+}
+chain_ungated $best_stages
+foreach delay [lrange $delays $best_stages end] net [lrange $delay_nets $best_stages end] {
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $net
 }
 $ungated swapMaster [[ord::get_db] findMaster $best_master]
 estimate_parasitics -placement
-puts [format "ungated branch buffer %s, offset %+.1f ps" $best_master $best_offset]
-
+puts [format "ungated branch: %d delay buffers, branch buffer %s, offset %+.1f ps" $best_stages $best_master $best_offset]
 
 # Each register file clock pin gets a buffer of its own beside it. Of the
 # nets of its branch's tree that reach it early enough, the nearest few are
@@ -369,7 +415,7 @@ while {[llength $nets]} {
     lappend trunk_nets [$net getName]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [is_repeater $inst] && $inst ne $ungated} {
+      if {[$iterm isInputSignal] && [is_repeater $inst] && ![string match lclk_ungated_* [$inst getName]]} {
         lappend next [[$inst findITerm Y] getNet]
       }
     }

@@ -1,5 +1,5 @@
-# Scan chains stitched by clock branch and location, then the placement
-# legalized and checked
+# Register clock gates cut by placement cluster, scan chains stitched by clock
+# branch and location, then the placement legalized and checked
 source [file join [file dirname [info script]] common.tcl]
 
 open_stage 3_1_global_place
@@ -7,6 +7,9 @@ read_modes {func shift}
 
 set block [ord::get_db_block]
 source $scan_ports
+
+source $flow_dir/leaf_gates.tcl
+split_leaf_gates
 
 proc center {object} {
   set box [$object getBBox]
@@ -179,6 +182,68 @@ proc serpentine {flops} {
   return $order
 }
 
+# Region of a branch: the region gate or port above its leaf gate
+proc region_branch {branch} {
+  global block
+  set gate [$block findInst $branch]
+  while {$gate ne "NULL" && ![string match *u_icg [$gate getName]]} {
+    set net [[$gate findITerm [expr {[string match ICG* [[$gate getMaster] getName]] ? "CLK" : "A"}]] getNet]
+    lassign [net_driver $net] kind what
+    if {$kind eq "port"} {
+      return $what
+    }
+    set gate $what
+  }
+  return [expr {$gate eq "NULL" ? $branch : [$gate getName]}]
+}
+
+proc region_flops {region} {
+  set flops {}
+  foreach branch [dict get $::regions $region] {
+    lappend flops {*}[dict get $::branches $branch]
+  }
+  return $flops
+}
+
+proc branch_center {flops} {
+  set sum_x 0
+  set sum_y 0
+  foreach flop $flops {
+    lassign [center $flop] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]]
+}
+
+# Branches from the westmost, each followed by the nearest one left
+proc nearest_walk {branches} {
+  set centers {}
+  foreach branch $branches {
+    dict set centers $branch [branch_center [dict get $::branches $branch]]
+  }
+  set keyed [lmap branch [lsort [dict keys $centers]] {list [lindex [dict get $centers $branch] 0] $branch}]
+  set left [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+  set order [list [lindex $left 0]]
+  set left [lrange $left 1 end]
+  while {[llength $left]} {
+    lassign [dict get $centers [lindex $order end]] x y
+    set best 0
+    set best_distance ""
+    for {set i 0} {$i < [llength $left]} {incr i} {
+      lassign [dict get $centers [lindex $left $i]] u v
+      set distance [expr {abs($u - $x) + abs($v - $y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $i
+        set best_distance $distance
+      }
+    }
+    lappend order [lindex $left $best]
+    set left [lreplace $left $best $best]
+  }
+  return $order
+}
+
 proc branch_center_x {flops} {
   set sum 0
   foreach flop $flops {
@@ -205,13 +270,25 @@ foreach domain $scan_domains {
   foreach flop [dict get $domains $domain] {
     dict lappend branches [clock_branch $flop] $flop
   }
-  set branch_order [lsort -command {apply {{a b} {
-    expr {[branch_center_x [dict get $::branches $a]] - [branch_center_x [dict get $::branches $b]]}
-  }}} [dict keys $branches]]
+
+  # Regions from west to east, and in each the flops of one leaf gate in a row
+  # before those of the nearest next gate, so that a shift path mostly stays
+  # below one gate
+  set regions {}
+  foreach branch [dict keys $branches] {
+    dict lappend regions [region_branch $branch] $branch
+  }
+  set region_order [lsort -command {apply {{a b} {
+    expr {[branch_center_x [region_flops $a]] - [branch_center_x [region_flops $b]]}
+  }}} [dict keys $regions]]
   set flops {}
-  foreach branch $branch_order {
-    puts [format "%-6s branch %-24s %6d flops" $domain $branch [llength [dict get $branches $branch]]]
-    lappend flops {*}[serpentine [dict get $branches $branch]]
+  foreach region $region_order {
+    set members [dict get $regions $region]
+    puts [format "%-6s branch %-24s %6d flops below %4d gates" $domain $region [llength [region_flops $region]] \
+      [expr {[llength $members] - ([lsearch -exact $members $region] >= 0)}]]
+    foreach branch [nearest_walk $members] {
+      lappend flops {*}[serpentine [dict get $branches $branch]]
+    }
   }
   set inputs [lsort -command {apply {{a b} {
     expr {[lindex [center [$::block findBTerm $a]] 0] - [lindex [center [$::block findBTerm $b]] 0]}

@@ -47,6 +47,47 @@ if {[llength $left]} {
   fail "flops without a scan twin: [lrange $left 0 9]"
 }
 puts "$swapped flops now scan flops"
+
+# Register clock gates
+# Synthesis ties the test enable of the gates it infers low. In shift mode
+# every gate must pass the clock, so each test enable moves to scan_en, and
+# tie cells left without a load go.
+set moved 0
+set ties {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net eq $scan_enable} {
+    continue
+  }
+  if {$net ne "NULL"} {
+    lassign [net_driver $net] kind driver
+    if {$kind eq "cell"} {
+      lappend ties $driver
+    }
+    $test_enable disconnect
+  }
+  $test_enable connect $scan_enable
+  incr moved
+}
+foreach tie [lsort -unique $ties] {
+  set net [[lindex [$tie getITerms] 0] getNet]
+  foreach iterm [$tie getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
+  if {$net eq "NULL" || [llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy $tie
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+puts "$moved clock gates now take scan_en as test enable"
 global_connect
 
 save_stage 2_6_scan_swap

@@ -10,7 +10,7 @@ set dont_use {
   DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
   DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_L SDF*_ASAP7_75t_SL
   DHL*_ASAP7_75t_L DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_L DLL*_ASAP7_75t_SL
-  ICG*
+  ICG*DC_ASAP7* ICG*_ASAP7_75t_L ICG*_ASAP7_75t_SL
 }
 
 # The delay cells are barred with the other weak cells above, but hold repair
@@ -22,9 +22,9 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
 # Floorplan
-# Outline of the RTL freeze: 54% of its cell and register-file area at 1.4:1
-set core_sites 3511
-set core_rows 502
+# Outline of release 1.1: 54% of its cell and register-file area at 1.4:1
+set core_sites 3274
+set core_rows 468
 set core_margin 2.16
 
 # Macros
@@ -86,6 +86,12 @@ set bump_pad 16.0
 # Taps
 set tap_distance 25.0
 
+# Register clock gates
+# Cut by placement cluster after the first global placement, so that a gate
+# with its leaf tree stays within about 80 ps of its flops.
+set leaf_gate_fanout 16
+set leaf_gate_span 35.0
+
 # Scan
 set scan_chain_count 16
 set scan_chain_limit 1400
@@ -118,6 +124,8 @@ set lclk_regions {decode reasm qw0 qw1 egress}
 set lclk_trunk_layers M6-M7
 set ungated_buffer BUFx4_ASAP7_75t_R
 set ungated_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set ungated_delay_buffer BUFx4_ASAP7_75t_R
+set ungated_delay_stages 2
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_cluster_size 24
