@@ -31,3 +31,15 @@ report-hold-cells: | $(BUILD)
 	  openroad -no_init -no_splash -exit checks/hold_cells.tcl > $(CELLS_DIR)/hold_cells.log 2>&1 \
 	  || { tail -5 $(CELLS_DIR)/hold_cells.log; exit 1; }
 	@grep -vE '^\[(INFO|WARNING)' $(CELLS_DIR)/hold_cells.log
+
+# Enable slack of the region gates and of the register clock gates by region,
+# a report for the run records
+GATE_ENABLES_DEF ?= $(FINAL_DEF)
+.PHONY: report-gate-enables
+report-gate-enables: | $(BUILD)
+	@mkdir -p $(CELLS_DIR)
+	@GATE_ENABLES_DEF=$(GATE_ENABLES_DEF) GATE_ENABLES_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" SDC_FUNC=$(SDC_FUNC) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" \
+	  openroad -no_init -no_splash -exit checks/gate_enables.tcl > $(CELLS_DIR)/gate_enables.log 2>&1 \
+	  || { tail -5 $(CELLS_DIR)/gate_enables.log; exit 1; }
+	@grep -vE '^\[(INFO|WARNING)' $(CELLS_DIR)/gate_enables.log

@@ -15,7 +15,8 @@ set spef [need CLOCKS_SPEF]
 set report [need CLOCKS_REPORT]
 set sdc [need SDC_FUNC]
 set kit_dir [need PLATFORM_DIR]
-foreach file [concat $layout $libs $sdc] {
+set netlist [need CLOCKS_NETLIST]
+foreach file [concat $layout $libs $sdc $netlist] {
   if {![file readable $file]} {
     puts "FAIL  cannot read $file"
     exit 1
@@ -94,19 +95,19 @@ foreach clock $clocks {
   dict set rise $clock [lindex [[lindex [get_clocks $clock] 0] waveform] 0]
 }
 
-# Clock source of a net: {port gate buffers ungated}, through buffers and clock
-# gates. The gate is the one nearest the sink, and ungated tells whether the
-# trace passed the ungated branch buffer. An empty port means the trace
+# Clock source of a net: {port gates buffers ungated}, through buffers and
+# clock gates. The gates are listed from the sink up, and ungated tells whether
+# the trace passed the ungated branch buffer. An empty port means the trace
 # stopped at some other cell or at an undriven net.
 set ungated_root lclk_ungated_root
 proc trace {net} {
-  set gate ""
+  set gates {}
   set buffers 0
   set ungated 0
   while {$net ne "NULL"} {
     foreach term [$net getBTerms] {
       if {[$term getIoType] eq "INPUT"} {
-        return [list [$term getName] $gate $buffers $ungated]
+        return [list [$term getName] $gates $buffers $ungated]
       }
     }
     set driver ""
@@ -120,9 +121,7 @@ proc trace {net} {
     }
     set master [[$driver getMaster] getName]
     if {[string match ICG* $master]} {
-      if {$gate eq ""} {
-        set gate [$driver getName]
-      }
+      lappend gates [$driver getName]
       set net [[$driver findITerm CLK] getNet]
     } elseif {[string match BUF* $master]} {
       incr buffers
@@ -134,7 +133,65 @@ proc trace {net} {
       break
     }
   }
-  return [list "" $gate $buffers $ungated]
+  return [list "" $gates $buffers $ungated]
+}
+
+# Gates written in the RTL end in u_icg (the lclk region gates and the mclk
+# read gates). Every other clock gate comes from synthesis or its split in
+# the layout, a leaf gate.
+proc is_leaf_gate {name} {
+  return [expr {![string match *.u_icg $name]}]
+}
+
+# Clock of every sink as synthesized
+# The layout keeps the netlist's instance names, and its trees may move a pin
+# to any net, so the region that a flop belongs to is taken from the
+# synthesized netlist, where each clock pin is wired to its gate or port.
+set sink_net {}
+set gate_clock {}
+set gate_of_net {}
+set channel [open $netlist]
+set instance ""
+set gated 0
+while {[gets $channel line] >= 0} {
+  if {[string match {  [A-Za-z]*(} $line] && [regexp {^  (\w+) (.+?)\s*\($} $line -> master name]} {
+    set instance [string map {\\ ""} $name]
+    set gated [string match ICG* $master]
+  } elseif {[string match -nocase {*clk(*} $line] && [regexp {^\s+\.(\w+)\(([^\{].*?)\s*\),?$} $line -> pin net]} {
+    set net [string map {\\ ""} $net]
+    if {$gated && $pin eq "GCLK"} {
+      dict set gate_of_net $net $instance
+    } elseif {$gated && $pin eq "CLK"} {
+      dict set gate_clock $instance $net
+    } elseif {[string match -nocase *clk $pin] && $instance ne ""} {
+      dict set sink_net $instance/$pin $net
+    }
+  }
+}
+close $channel
+if {[dict size $sink_net] == 0} {
+  puts "FAIL  $corner [file tail $netlist] holds no clock pins"
+  exit 1
+}
+
+# Region gate above a net of the netlist: {port gate}, ingress for lclk
+# pins behind no region gate
+proc synthesized_region {net} {
+  set region ingress
+  while {[dict exists $::gate_of_net $net]} {
+    set gate [dict get $::gate_of_net $net]
+    if {[regexp {^u_gate_(\w+)\.u_icg$} $gate -> name] && $name in $::regions} {
+      set region $name
+    }
+    if {![dict exists $::gate_clock $gate]} {
+      return {"" ""}
+    }
+    set net [dict get $::gate_clock $gate]
+  }
+  if {$net ni $::clocks} {
+    return {"" ""}
+  }
+  return [list $net $region]
 }
 
 # Timing models
@@ -175,6 +232,11 @@ set traced {}
 set groups {}
 set files {}
 set bare {}
+set leaves {}
+set leaf_start {}
+set gated_ingress {}
+set strays {}
+set stacked {}
 foreach pin $sinks {
   set name [get_full_name $pin]
   set iterm [sta::sta_to_db_pin $pin]
@@ -186,7 +248,7 @@ foreach pin $sinks {
   if {![dict exists $traced [$net getName]]} {
     dict set traced [$net getName] [trace $net]
   }
-  lassign [dict get $traced [$net getName]] port gate buffers ungated
+  lassign [dict get $traced [$net getName]] port gates buffers ungated
   if {$port ni $clocks} {
     lappend unplaced "$name (reaches no clock pin)"
     continue
@@ -196,17 +258,66 @@ foreach pin $sinks {
     lappend unplaced "$name (no clock arrival)"
     continue
   }
+  set leaf ""
+  if {[llength $gates] && [is_leaf_gate [lindex $gates 0]]} {
+    set leaf [lindex $gates 0]
+  }
+
+  # lclk regions, checked against the netlist
   if {$port eq "lclk"} {
-    if {$gate eq "" && $ungated} {
-      set region ingress
-    } elseif {$gate eq ""} {
+    set key [string map {\\ ""} $name]
+    if {![dict exists $sink_net $key]} {
+      lappend unplaced "$name (not in [file tail $netlist])"
+      continue
+    }
+    lassign [synthesized_region [dict get $sink_net $key]] home_port home
+    if {$home_port ne "lclk"} {
+      lappend unplaced "$name (not clocked by lclk in [file tail $netlist])"
+      continue
+    }
+    set top [lindex $gates end]
+    if {$home eq "ingress" && [llength $gates]} {
+      lappend gated_ingress "$name (behind [join [lreverse $gates] {, }])"
+      continue
+    } elseif {![llength $gates] && !$ungated} {
       lappend unplaced "$name (on the lclk trunk, behind no gate)"
       continue
-    } elseif {![regexp {^u_gate_(\w+)\.u_icg$} $gate -> region] || $region ni $regions} {
-      lappend unplaced "$name (behind $gate, which is no region gate)"
+    } elseif {![llength $gates]} {
+      if {$home ne "ingress"} {
+        lappend strays "$name of $home (on the ungated branch)"
+        continue
+      }
+      set region ingress
+    } elseif {![regexp {^u_gate_(\w+)\.u_icg$} $top -> region] || $region ni $regions} {
+      lappend unplaced "$name (behind $top, which is no region gate)"
+      continue
+    } elseif {$region ne $home} {
+      lappend strays "$name of $home (behind $top)"
+      continue
+    } elseif {[llength $gates] > 2 || ([llength $gates] == 2 && $leaf eq "")} {
+      lappend stacked "$name (behind [join [lreverse $gates] {, }])"
       continue
     }
   }
+
+  # Leaf subtrees, from the leaf gate's clock pin to the sink
+  if {$leaf ne ""} {
+    if {![dict exists $leaf_start $leaf]} {
+      set start [get_property -quiet [get_pins -quiet $leaf/CLK] arrival_max_rise]
+      dict set leaf_start $leaf $start
+    }
+    set start [dict get $leaf_start $leaf]
+    if {![string is double -strict $start] || abs($start) > 1e6} {
+      lappend unplaced "$name (no clock arrival at its leaf gate $leaf)"
+      continue
+    }
+    set depth [list [expr {$arrival - $start}] $leaf]
+    dict lappend leaves $port $depth
+    if {$port eq "lclk"} {
+      dict lappend leaves "lclk $region" $depth
+    }
+  }
+
   set sample [list [expr {$arrival - [dict get $rise $port]}] $name]
   dict lappend groups $port $sample
   if {$port eq "lclk"} {
@@ -249,6 +360,27 @@ foreach name $order {
                    $corner $label [llength $values] $count $low $mean $high [expr {$high - $low}]]
 }
 
+# Leaf subtrees
+# The depth of a leaf subtree is the sink's arrival less that of its leaf
+# gate's clock pin. It is shown for information and held to no target.
+if {[dict size $leaves]} {
+  lappend lines [format "%-8s %-28s %6s %6s %8s %8s  %s" corner "leaf subtrees (info)" gates sinks mean deepest "at gate"]
+} else {
+  lappend lines "no leaf gates, every gated sink hangs on an RTL gate"
+}
+foreach name [lrange $order 0 [expr {[llength $regions] + [llength $clocks]}]] {
+  if {![dict exists $leaves $name]} {
+    continue
+  }
+  set depths [dict get $leaves $name]
+  set gates [lsort -unique [lmap depth $depths {lindex $depth 1}]]
+  lassign [lindex [lsort -real -index 0 $depths] end] deepest gate
+  set mean [expr {[tcl::mathop::+ {*}[lmap depth $depths {lindex $depth 0}]] / [llength $depths]}]
+  set label [expr {$name eq "lclk" ? "lclk all regions" : $name}]
+  lappend lines [format "%-8s %-28s %6d %6d %8.1f %8.1f  %s" \
+                   $corner $label [llength $gates] [llength $depths] $mean $deepest $gate]
+}
+
 # Targets
 proc fault {text} {
   lappend ::lines "FAIL  $::corner $text"
@@ -281,6 +413,16 @@ foreach region [concat ingress $regions] {
 }
 if {[llength $unmodelled]} {
   fault "[llength $unmodelled] masters have no timing model, such as [lindex $unmodelled 0]"
+}
+if {[llength $gated_ingress]} {
+  fault "ingress sinks behind a clock gate: [llength $gated_ingress], [join [lrange $gated_ingress 0 2] {, }]"
+}
+if {[llength $strays]} {
+  fault "lclk sinks away from their region gate: [llength $strays], [join [lrange $strays 0 2] {, }]"
+}
+if {[llength $stacked]} {
+  fault "lclk sinks behind more than a region gate and one leaf gate: [llength $stacked],\
+    [join [lrange $stacked 0 2] {, }]"
 }
 if {[llength $unplaced]} {
   fault "sinks that fit no group: [llength $unplaced], [join [lrange $unplaced 0 2] {, }]"

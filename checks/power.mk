@@ -6,6 +6,7 @@ POWER_LAYOUT ?= $(or $(LAYOUT_DIR),$(BUILD)/layout)
 POWER_NETLIST ?= $(POWER_LAYOUT)/$(POWER_STAGE).v
 POWER_DEF ?= $(POWER_LAYOUT)/$(POWER_STAGE).def
 POWER_LIMIT := 15
+POWER_FULL_LIMIT := 31.5
 POWER_SEED := 1
 POWER_JOBS := 4
 POWER_PERIOD := $(call read_design,[str(clock["period_ns"]) for clock in design["clocks"] if clock["port"] == "lclk"])
@@ -33,7 +34,7 @@ POWER_ENV = PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" POWER_LIBS="$(TYPICA
   POWER_SCOPE=$(POWER_SCOPE)
 POWER_OPENROAD := openroad -no_init -no_splash -exit -threads $(POWER_JOBS)
 
-.PHONY: check-power check-power-case
+.PHONY: check-power check-power-case check-power-full-case
 .SECONDARY: $(addprefix $(POWER_DIR)/,rtl_workload.log rtl_idle.log gates/obj/sim case/obj/sim \
   gates/workload.saif gates/idle.saif case/idle.saif)
 
@@ -139,7 +140,7 @@ $(POWER_DIR)/gates/power.log: $(POWER_DIR)/gates/workload.saif
 
 check-power: $(POWER_DIR)/gates/power.log
 	python3 checks/power/ratio.py $(POWER_DIR)/gates/power.log:idle $(POWER_DIR)/gates/power.log:workload \
-	  --limit $(POWER_LIMIT) --report $(POWER_DIR)/power.rpt \
+	  --limit $(POWER_LIMIT) --full-limit $(POWER_FULL_LIMIT) --report $(POWER_DIR)/power.rpt \
 	  --note "netlist: $$(sed -n 1p $(POWER_DIR)/stage.txt)" --note "layout: $$(sed -n 2p $(POWER_DIR)/stage.txt)" \
 	  --note "$$(grep -h '^POWER parasitics' $(POWER_DIR)/extract.log | cut -c7-)" \
 	  --note "windows (ns): $$(paste -sd ' ' $(POWER_DIR)/windows.txt), seed $(POWER_SEED)" \
@@ -155,3 +156,16 @@ check-power-case: $(POWER_DIR)/case/power.log $(POWER_DIR)/gates/power.log
 	  echo "check-power-case: the ratio did not fail on idle activity with every clock gate open"; exit 1; \
 	fi
 	@echo "check-power-case: failed as expected"
+
+# Release 1.0's workload power must fail the full-load limit of release 1.1.
+POWER_FULL_CASE := tests/cases/power_full_load_release_1_0.log
+check-power-full-case: $(POWER_DIR)/gates/power.log
+	status=0; \
+	python3 checks/power/ratio.py $(POWER_DIR)/gates/power.log:idle $(POWER_FULL_CASE):workload \
+	  --limit 100 --full-limit $(POWER_FULL_LIMIT) > $(POWER_DIR)/full_case.txt || status=$$?; \
+	cat $(POWER_DIR)/full_case.txt; \
+	if [[ $$status -ne 1 ]] || ! grep -q '^POWER FAIL: full-load standard-cell power is' $(POWER_DIR)/full_case.txt; then \
+	  echo "check-power-full-case: release 1.0's workload power did not fail the full-load limit"; exit 1; \
+	fi
+	@echo "check-power-full-case: failed as expected"
+

@@ -2,6 +2,11 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set layout $::env(REGION_MAP_DEF)
+foreach variable {REGION_MAP REGION_MAP_LEAF_GATES} {
+  if {![info exists ::env($variable)]} {
+    fail "$variable is not set"
+  }
+}
 if {![file readable $layout]} {
   fail "cannot read $layout"
 }
@@ -38,17 +43,20 @@ proc clock_pins {master} {
 # Walk down from the pin through repeaters and clock gates, keeping the gate
 # above each net. Sinks on the ungated branch have its buffer for a gate. The
 # region gates' own clock pins hang on the trunk above both, so they count in
-# the region that they gate, fed by lclk itself.
+# the region that they gate, fed by lclk itself. A leaf gate below a region
+# gate is a sink of that region, and the sinks below it keep both gates.
 set ungated_root lclk_ungated_root
 if {[$block findInst $ungated_root] eq "NULL"} {
   fail "no ungated branch buffer $ungated_root"
 }
 set rows {}
 set faults {}
-set nets [list [[$block findBTerm lclk] getNet] {}]
+set leaf_gates {}
+set leaf_sinks {}
+set nets [list [[$block findBTerm lclk] getNet] {} {}]
 while {[llength $nets]} {
   set next {}
-  foreach {net gate} $nets {
+  foreach {net gate leaf} $nets {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
@@ -60,7 +68,7 @@ while {[llength $nets]} {
       if {[is_repeater $inst]} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
-          lappend next $output [expr {$name eq $ungated_root ? $name : $gate}]
+          lappend next $output [expr {$name eq $ungated_root ? $name : $gate}] $leaf
         }
         continue
       }
@@ -78,21 +86,39 @@ while {[llength $nets]} {
       }
       if {$head eq $ungated_root} {
         set region ingress
+        if {$gated} {
+          lappend faults "$name/$pin is a clock gate on the ungated branch"
+          continue
+        }
       } elseif {![regexp {^u_gate_(\w+)\.u_icg$} $head -> region] || $region ni $lclk_regions} {
         set where [expr {$head eq "" ? "on the lclk trunk, behind no gate" : "behind $head, which is no region gate"}]
         lappend faults "$name/$pin is $where"
         continue
       }
-      if {$gated} {
-        set kind "clock gates"
+      if {$gated && $leaf ne ""} {
+        lappend faults "$name/$pin is a clock gate behind the leaf gate $leaf"
+        continue
+      }
+      if {$gated && $gate ne ""} {
+        set kind "leaf gates"
+      } elseif {$gated} {
+        set kind "region gates"
       } elseif {[[$inst getMaster] getType] eq "BLOCK"} {
         set kind "register files"
       } else {
         set kind flops
       }
-      lappend rows [list $name $pin $region $feed $kind]
+      lappend rows [list $name $pin $region $feed $leaf $kind]
+      if {$leaf ne ""} {
+        dict incr leaf_sinks $leaf
+      }
       if {$gated && [[$inst findITerm GCLK] getNet] ne "NULL"} {
-        lappend next [[$inst findITerm GCLK] getNet] $name
+        if {$gate eq ""} {
+          lappend next [[$inst findITerm GCLK] getNet] $name {}
+        } else {
+          lappend next [[$inst findITerm GCLK] getNet] $gate $name
+          dict set leaf_gates $name [list $region $gate $inst]
+        }
       }
     }
   }
@@ -105,7 +131,7 @@ if {[llength $faults]} {
 set regions {}
 set kinds {}
 foreach row $rows {
-  lassign $row name pin region feed kind
+  lassign $row name pin region feed leaf kind
   dict incr regions $region
   dict incr kinds $kind
 }
@@ -118,9 +144,23 @@ foreach region [concat ingress $lclk_regions] {
 puts [join [lmap {kind count} $kinds {string cat "$count $kind"}] {, }]
 
 set channel [open $::env(REGION_MAP) w]
-puts $channel "instance,pin,region,gate"
+puts $channel "instance,pin,region,gate,leaf_gate"
 foreach row [lsort -index 0 $rows] {
-  puts $channel [join [lrange $row 0 3] ,]
+  puts $channel [join [lrange $row 0 4] ,]
 }
 close $channel
 puts "[llength $rows] lclk sinks written to $::env(REGION_MAP)"
+
+# Leaf gates, each with its region gate and the centre of its cell in um
+set microns [$block getDbUnitsPerMicron]
+set channel [open $::env(REGION_MAP_LEAF_GATES) w]
+puts $channel "leaf_gate,region,gate,sinks,x,y"
+foreach name [lsort -dictionary [dict keys $leaf_gates]] {
+  lassign [dict get $leaf_gates $name] region gate inst
+  set box [$inst getBBox]
+  set sinks [expr {[dict exists $leaf_sinks $name] ? [dict get $leaf_sinks $name] : 0}]
+  puts $channel [format "%s,%s,%s,%d,%.3f,%.3f" $name $region $gate $sinks \
+                   [expr {([$box xMin] + [$box xMax]) / 2.0 / $microns}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $microns}]]
+}
+close $channel
+puts "[dict size $leaf_gates] leaf gates written to $::env(REGION_MAP_LEAF_GATES)"

@@ -75,6 +75,7 @@ def main():
     parser.add_argument("idle", help="power log and run, as LOG:NAME")
     parser.add_argument("workload", help="power log and run, as LOG:NAME")
     parser.add_argument("--limit", type=float, required=True, help="highest ratio in percent")
+    parser.add_argument("--full-limit", type=float, help="highest full-load standard-cell power in mW")
     parser.add_argument("--report", help="file to write the summary to")
     parser.add_argument("--note", action="append", default=[], help="line to add to the report")
     args = parser.parse_args()
@@ -99,15 +100,22 @@ def main():
         share = 100 * power["groups"]["Clock"]["total"] / power["cells"]["total"]
         lines.append(f"clock tree share of {name} standard-cell power: {share:.1f}%")
     lines.append(f"idle / full-load standard-cell power: {ratio:.2f}% (limit {args.limit:g}%)")
-    verdict = "POWER PASS" if ratio <= args.limit else f"POWER FAIL: idle power is {ratio:.2f}% of full load, above {args.limit:g}%"
-    lines.append(verdict)
+    failures = []
+    if ratio > args.limit:
+        failures.append(f"POWER FAIL: idle power is {ratio:.2f}% of full load, above {args.limit:g}%")
+    if args.full_limit is not None:
+        full = 1e3 * workload["cells"]["total"]
+        lines.append(f"full-load standard-cell power: {full:.2f} mW (limit {args.full_limit:g} mW)")
+        if full > args.full_limit:
+            failures.append(f"POWER FAIL: full-load standard-cell power is {full:.2f} mW, above {args.full_limit:g} mW")
+    lines.extend(failures or ["POWER PASS"])
 
     text = "\n".join(notes + [""] + lines) + "\n"
     print(text, end="")
     if args.report:
         with open(args.report, "w") as file:
             file.write(text)
-    sys.exit(0 if ratio <= args.limit else 1)
+    sys.exit(1 if failures else 0)
 
 
 if __name__ == "__main__":
