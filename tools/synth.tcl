@@ -58,16 +58,19 @@ if {[llength $gates]} {
 # Registers that load under one enable, 16 bits or more, get a gate below their
 # region gate. Ingress, the reset synchronizers, the crossings' synchronizers,
 # Gray pointers and flush handshakes stay on their free or region clock, and so
-# do the registers whose enable had too little slack for a gate in release 1.0.
+# do the registers whose enable had too little slack for a gate in release 1.0
+# and those that hold the idle power ratio.
 set keep_muxes {}
-set keep_file [open $::env(HOLD_MUX_KEEP)]
-foreach line [split [read $keep_file] \n] {
-  if {[string match "#*" $line] || [string match "register\t*" $line] || [string trim $line] eq ""} {
-    continue
+foreach file [list $::env(HOLD_MUX_KEEP) $::env(GATING_EXCEPTIONS)] {
+  set channel [open $file]
+  foreach line [split [read $channel] \n] {
+    if {[string match "#*" $line] || [string match "register\t*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    lappend keep_muxes [lindex [split $line \t] 0]
   }
-  lappend keep_muxes [lindex [split $line \t] 0]
+  close $channel
 }
-close $keep_file
 set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 16 -except [concat {
     u_ingress u_lclk_reset u_mclk0_reset u_mclk1_reset u_fclk_reset
     u_queue*.u_write.write_gray u_queue*.u_read.read_gray
