@@ -23,8 +23,8 @@ set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
 # Floorplan
 # Outline of release 1.1: 54% of its cell and register-file area at 1.4:1
-set core_sites 3274
-set core_rows 468
+set core_sites 3341
+set core_rows 477
 set core_margin 2.16
 
 # Macros

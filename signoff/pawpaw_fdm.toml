@@ -12,14 +12,14 @@ gds = "$layout/6_final.gds"
 
 # Goals of release 1.1 beside the specification's: synthesis with register
 # clock gates, and the outline at 54% of its own cell and register-file area
-# (176.8 x 126.4 um core, 181.1 x 130.7 um die)
+# (180.4 x 128.8 um core, 184.7 x 133.1 um die)
 [[goal]]
 figure = "synth_cells"
 max = 60000
 
 [[goal]]
 figure = "die_area_um2"
-max = 23700
+max = 24600
 
 # Power from the workload run's measured window
 [power]
