@@ -6,30 +6,7 @@ source [file join [file dirname [file normalize [info script]]] ../../flow/read_
 read_layout $::env(CASE_SOURCE)
 set block [ord::get_db_block]
 set kind $::env(CASE_KIND)
-
-# Flops below a net, through buffers only
-proc flops_below {net} {
-  set flops {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        if {[string match BUF* [[$inst getMaster] getName]]} {
-          lappend next [[$inst findITerm Y] getNet]
-        } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[$inst getMaster] getName]]} {
-          dict set flops [$inst getName] $iterm
-        }
-      }
-    }
-    set nets $next
-  }
-  return $flops
-}
+source [file join [file dirname [file normalize [info script]]] clock_cases.tcl]
 
 # Leaf gates below a region gate, with their flops
 set root [$block findInst lclk_ungated_root]
@@ -107,11 +84,4 @@ switch $kind {
   }
 }
 
-set label "[string map {\\ ""} $name]/CLK"
-$pin disconnect
-$pin connect $target
-puts "$label moved onto [$target getName]"
-write_def $::env(CASE_DEF)
-set channel [open $::env(CASE_PIN) w]
-puts $channel $label
-close $channel
+write_case $name $pin $target
