@@ -256,7 +256,7 @@ set delays {}
 set delay_nets {}
 for {set stage 0} {$stage < $ungated_delay_stages} {incr stage} {
   set delay [odb::dbInst_create $block $delay_master lclk_ungated_delay_$stage]
-  set net [odb::dbNet_create $block lclk_ungated_delay_$stage]
+  set net [odb::dbNet_create $block lclk_ungated_feed_$stage]
   $net setSigType CLOCK
   [$delay findITerm Y] connect $net
   $delay setLocation $ungated_x [expr {$ungated_y + ($stage + 1) * [dbu $row_height]}]
