@@ -233,3 +233,76 @@ placement, after the reviews.
        cover power-up values.
      - random-start runs of the bench on the RTL and on the synthesized
        netlist; the sign-off's gate-level check
+
+Release 1.1 review
+==================
+
+The release 1.1 section of the plan (register clock gates and a smaller
+outline) was read against the requirements and the whole plan by a reviewer
+with no part in it, working cases by hand. Each row is a case that held for
+the plan as first written, the change the release carries, and what covers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - A header FIFO entry loads a whole beat's headers under an enable from
+       the carried data count. Through a leaf gate clocked one 80 ps leaf
+       tree ahead of its flops, with the launching flop at 350 ps of
+       insertion, the enable keeps about 590 ps of logic, against about
+       660 ps less a mux in release 1.0, so an enable with less than about
+       70 ps of slack in 1.0 fails setup. A 512-bit stage register under one
+       gate would get a tree across its region and lose close to 200 ps.
+     - medium
+     - Enable budget of 590 ps. Each gate's flops are cut by placement
+       cluster (16 flops within 35 um, ``flow/leaf_gates.tcl``), so the
+       deepest leaf tree is 77.8 ps at placement and 72.7 ps extracted at
+       SS (runs 019 and 020). Registers with under 70 ps of enable slack
+       in 1.0 keep their mux: none, since the worst of 15,224 hold-mux bits
+       had 103.6 ps (``flow/hold_mux_keep.tsv``). The region-gate enables
+       are timed again at 1.1's insertion.
+     - the sign-off's clock gating check at SS in both modes (``slack``);
+       ``make report-gate-enables``: region gates 480 to 601 ps, leaf gates
+       345 ps or more (run 020); leaf trees in ``check-clocks``
+   * - V2
+     - The plan gave the 1.1 outline as 24,500 um2 without saying core or
+       die. Read as the core, 12,566 um2 of cells and files start at 51%,
+       not 54%.
+     - low
+     - The core is sized at 54% of 1.1's own synthesized area: 12,552 um2
+       give 477 rows of 3,341 sites (180.4 x 128.8 um) and a die of
+       184.7 x 133.1 um (24,590 um2) with 1.0's margins; the sign-off
+       configuration holds the die to 24,600 um2 as a goal.
+     - the floorplan stage's printed utilization (54.0%); ``make
+       check-floorplan`` at 54%; the sign-off's ``goals``
+   * - V3
+     - The clock section said no other gate is placed on lclk, and
+       requirement 5 places each gate near the root, so about 1,700 leaf
+       gates would contradict the plan as written.
+     - low
+     - Requirement 5 is read as the trunk's five region gates, which stay in
+       the root cluster. Leaf gates sit below them and never on the ungated
+       branch; ``doc/plan.rst`` (Register clock gates) states the reading
+       and its reason.
+     - ``region-map`` (every sink with its region gate and leaf gate);
+       ``check-clocks``: no gate above an ingress flop, every gated flop
+       below its region gate, at most one leaf gate, each with a failing
+       case
+   * - V4
+     - Chains stitched by location change leaf gate at nearly every hop in
+       the H2D class buffers, where the read mux gathers one bit of every
+       entry, and each such shift hop sees two leaf trees' skew with only a
+       clock-to-output of delay, so hold cells multiply.
+     - low
+     - Chains are stitched by region, then by leaf gate in a row before the
+       nearest next gate, and reordered after the tree by a walk that
+       passes through the leaf gates, then by leaf.
+     - ``make report-hold-cells`` (scan shift row): 56 in 1.0, 136 in run
+       020; the sign-off's shift-mode hold at FF

@@ -3,7 +3,7 @@ Pawpaw-FDM integration notes
 ============================
 
 The chip places ``pawpaw_fdm`` four times, once per CXL port, as a hardened
-block. It is one flat level in ASAP7, 193.914 by 139.860 um, with the link on
+block. It is one flat level in ASAP7, 184.734 by 133.110 um, with the link on
 the west edge, the two memory channels on the east edge, the north streams
 along the north edge and the AHB-Lite and scan ports on the south edge. The
 twelve register files stand in two rows against the north-east and
@@ -12,9 +12,16 @@ so the top brings each clock to its pin and we take it from there.
 
 The ports and their protocols are defined in the Pawpaw-FDM interface, and
 the budgets and the floorplan in the Pawpaw-FDM plan. These notes add what
-the top needs to use the block's views. Figures are those of run 017
-(``runs/017-release.rst``), the release run, whose ``make signoff`` wrote
-every view from one clean build.
+the top needs to use the block's views. They describe release 1.1, and the
+figures are those of run 020, the final layout of release 1.1, from which
+every view below was written.
+
+Release 1.1 changes two things that the top sees. Most registers are now
+clocked through clock gates of their own below the region gates (Register
+clock gates), and the outline shrank from 193.9 x 139.9 um to
+184.7 x 133.1 um, which moved every pin, the supply straps and the clock
+latencies. The ports, their edges, the budgets, the constraints and the
+resets are those of release 1.0.
 
 Views
 =====
@@ -25,32 +32,34 @@ them all, and each file is a make target of its own, so that
 ``make build/views/pawpaw_fdm.slow.lib`` rewrites one model. ``make signoff``
 also writes the views and the region map after its checks.
 
-==================================  ==============  ====================================
-file                                make target     contents
-==================================  ==============  ====================================
-``pawpaw_fdm.gds``                  ``views``       layout with the standard cells
-                                                    merged in, the register files as
-                                                    empty cells
-``pawpaw_fdm.lef``                  ``views``       abstract: outline, signal pins on
-                                                    M4 to M7, supply pins on M9, and
-                                                    every layer up to M9 blocked over
-                                                    the whole die
-``pawpaw_fdm.v``                    ``views``       flat netlist of the routed block,
-                                                    with fillers and decaps, without
-                                                    taps and supply connections
-``pawpaw_fdm.func.sdc``             ``views``       functional constraints, clocks
-                                                    propagated
-``pawpaw_fdm.shift.sdc``            ``views``       scan shift constraints, clocks
-                                                    propagated
-``pawpaw_fdm.slow.lib``             ``views``       timing model at SS, functional mode
-``pawpaw_fdm.fast.lib``             ``views``       timing model at FF, functional mode
-``pawpaw_fdm.typical.lib``          ``views``       timing model at TT, functional mode
-``pawpaw_fdm.slow.spef``,           ``views``       parasitics of the routed wires,
-``pawpaw_fdm.fast.spef``,                           written with the model of the same
-``pawpaw_fdm.typical.spef``                         corner
-``pawpaw_fdm.lclk_regions.csv``     ``region-map``  every lclk sink with its region
-                                                    and gate
-==================================  ==============  ====================================
+======================================  ==============  ====================================
+file                                    make target     contents
+======================================  ==============  ====================================
+``pawpaw_fdm.gds``                      ``views``       layout with the standard cells
+                                                        merged in, the register files as
+                                                        empty cells
+``pawpaw_fdm.lef``                      ``views``       abstract: outline, signal pins on
+                                                        M4 to M7, supply pins on M9, and
+                                                        every layer up to M9 blocked over
+                                                        the whole die
+``pawpaw_fdm.v``                        ``views``       flat netlist of the routed block,
+                                                        with fillers and decaps, without
+                                                        taps and supply connections
+``pawpaw_fdm.func.sdc``                 ``views``       functional constraints, clocks
+                                                        propagated
+``pawpaw_fdm.shift.sdc``                ``views``       scan shift constraints, clocks
+                                                        propagated
+``pawpaw_fdm.slow.lib``                 ``views``       timing model at SS, functional mode
+``pawpaw_fdm.fast.lib``                 ``views``       timing model at FF, functional mode
+``pawpaw_fdm.typical.lib``              ``views``       timing model at TT, functional mode
+``pawpaw_fdm.slow.spef``,               ``views``       parasitics of the routed wires,
+``pawpaw_fdm.fast.spef``,                               written with the model of the same
+``pawpaw_fdm.typical.spef``                             corner
+``pawpaw_fdm.lclk_regions.csv``         ``region-map``  every lclk sink with its region,
+                                                        region gate and leaf gate
+``pawpaw_fdm.lclk_leaf_gates.csv``      ``region-map``  every lclk leaf gate with its
+                                                        region, sink count and position
+======================================  ==============  ====================================
 
 =========  =============  ============  ===========
 corner     cell library   supply        temperature
@@ -74,25 +83,70 @@ SPEF, with the block's exceptions taken from the SDC of each mode. The
 netlist simulates with the kit's cell models (``verilog/stdcell`` of the
 platform) and the register file models in ``rtl/macros``.
 
-The region map has one line per lclk sink (``instance,pin,region,gate``):
-every lclk flop, the write clock of each register file and the clock pin of
-each region gate, 17,010 in all (run 017). The sinks fall in the ungated
-``ingress`` region, whose gate column names the branch buffer
-``lclk_ungated_root``, and the five gated regions ``decode``, ``reasm``,
-``qw0``, ``qw1`` and ``egress``, whose gate is ``u_gate_<region>.u_icg``. A
-region gate's own clock pin is listed under the region it gates, with the
-gate ``lclk``, since the trunk feeds it ungated. A power analysis at the top
-can use the map to give each sink the activity of its gate.
+The region map has one line per lclk sink, with the columns
+``instance,pin,region,gate,leaf_gate``. Its sinks are every lclk flop, the
+write clock of each register file, the clock pin of each region gate and the
+clock pin of each leaf gate. The sinks fall in the ungated ``ingress``
+region, whose gate column names the branch buffer ``lclk_ungated_root``, and
+the five gated regions ``decode``, ``reasm``, ``qw0``, ``qw1`` and
+``egress``, whose gate is ``u_gate_<region>.u_icg``. A region gate's own
+clock pin is listed under the region it gates, with the gate ``lclk``, since
+the trunk feeds it ungated. The ``leaf_gate`` column names the leaf gate
+above a flop, and it is empty where no leaf gate stands between the flop and
+its region gate, and on every other kind of sink.
+
+========  =======================  ======  ===========  ===========
+region    gate                     sinks   below a      leaf gates
+                                           leaf gate
+========  =======================  ======  ===========  ===========
+ingress   ``lclk_ungated_root``    1,706   0            0
+decode    ``u_gate_decode.u_icg``  682     637          40
+reasm     ``u_gate_reasm.u_icg``   4,813   4,386        389
+qw0       ``u_gate_qw0.u_icg``     728     0            0
+qw1       ``u_gate_qw1.u_icg``     728     0            0
+egress    ``u_gate_egress.u_icg``  9,184   5,386        402
+all                                17,841  10,409       831
+========  =======================  ======  ===========  ===========
+
+The sinks of run 020 are 16,993 flops, 12 register files, 5 region gates and
+831 leaf gates. The second file has one line per lclk leaf gate, with the
+columns ``leaf_gate,region,gate,sinks,x,y``: its region and region gate, the
+number of flops that it clocks (1 to 16) and the centre of its cell in um
+from the block's origin. A power analysis at the top can use the two files
+to give each sink the activity of the gates above it.
 
 Pins
 ====
 
-The core sits 2.16 um inside the die on every side, and the pins stand on
-the die edge. Pins on the west and east edges use M4 and M6, those on the
-north and south edges M5 and M7, and a bus uses both layers of its edge. Pins
-are at least four tracks apart and 3 um clear of the corners. The west edge
-carries 532 pins, the north edge 1,164, the east edge 780 and the south edge
-121, with the two supplies on M9 besides.
+The core sits 2.16 um inside the die on every side (180.414 by 128.790 um,
+477 rows of 3,341 sites), and the pins stand on the die edge. Pins on the
+west and east edges use M4 and M6, those on the north and south edges M5 and
+M7, and a bus uses both layers of its edge. Pins are at least four tracks
+of their layer apart (0.192 um on M4 and M5, 0.256 um on M6 and M7) and 3 um
+clear of the corners. The four clock pins are placed after the buses, at the
+points given below, and may stand closer to a bus pin of the same layer. In
+run 020 ``lclk`` and ``mclk1`` stand one M6 track (0.064 um) from their
+nearest bus pin and ``mclk0`` two tracks. The two supplies have their pins
+on M9 besides (Power).
+
+The table gives the pin centres of run 020's LEF, along the edge from its
+south or west end. The 532 pins of the west edge fill 92.6 um of it, one
+every 0.174 um on average over both layers, and most neighbours of one layer
+stand at the four-track pitch.
+
+======  =====  ===============  ===========  ===========  ==========================
+edge    pins   layers           first (um)   last (um)    ports
+======  =====  ===============  ===========  ===========  ==========================
+west    532    320 M4, 212 M6   y = 29.724   y = 122.320  ``link_*``, ``lclk``,
+                                                          ``lclk_rst_n``
+north   1,164  666 M5, 498 M7   x = 3.024    x = 153.296  ``io_*``, ``cache_*``
+east    780    446 M4, 334 M6   y = 3.024    y = 121.692  ``mc1_*`` from 3.024 to
+                                                          45.468, ``mc0_*`` from
+                                                          79.260 to 121.692, their
+                                                          clocks and resets
+south   121    82 M5, 39 M7     x = 3.024    x = 181.884  ``ahb_*``, ``scan_*``,
+                                                          ``fclk``, ``fclk_rst_n``
+======  =====  ===============  ===========  ===========  ==========================
 
 The budget is the delay outside the block that the functional constraints
 allow, from the specification's port targets (Pawpaw-FDM plan, Budgets). It
@@ -123,24 +177,27 @@ other ``mc1_*``                          out   east, south   M4, M6  mclk1    55
 ``scan_in[15:0]``, ``scan_out[15:0]``    both  south, below  M5      its      half the
                                                each chain's          chain's  period
                                                ends                  clock
-``scan_en``                              in    south         M5      none     constant
+``scan_en``                              in    south         M7      none     constant
 =======================================  ====  ============  ======  =======  ==========
 
 The clock and reset pins stand at fixed points. The positions below are
-those of run 017's LEF, which is the reference.
+those of run 020's LEF, which is the reference. Two single pins changed
+layer from release 1.0, ``mclk0_rst_n`` (M6 before) and ``scan_en`` (M5
+before).
 
-===============  =====  =====  ========================================
+===============  =====  =====  ==========================================
 pin              edge   layer  position
-===============  =====  =====  ========================================
-``lclk``         west   M6     middle of the edge, y = 69.9 um
-``mclk0``        east   M6     middle of the ``mc0_*`` pins, y = 108.1 um
-``mclk1``        east   M6     middle of the ``mc1_*`` pins, y = 24.2 um
-``fclk``         south  M5     middle of the edge, x = 97.0 um
-``lclk_rst_n``   west   M4     y = 26.8 um
-``mclk0_rst_n``  east   M6     y = 80.8 um
-``mclk1_rst_n``  east   M4     y = 45.5 um
-``fclk_rst_n``   south  M5     x = 36.3 um
-===============  =====  =====  ========================================
+===============  =====  =====  ==========================================
+``lclk``         west   M6     middle of the edge, y = 66.576 um
+``mclk0``        east   M6     middle of the ``mc0_*`` pins, y = 100.432 um
+``mclk1``        east   M6     middle of the ``mc1_*`` pins, y = 24.208 um
+``fclk``         south  M5     middle of the edge, x = 92.364 um
+``lclk_rst_n``   west   M4     y = 29.724 um
+``mclk0_rst_n``  east   M4     y = 76.572 um
+``mclk1_rst_n``  east   M4     y = 45.660 um
+``fclk_rst_n``   south  M5     x = 40.860 um
+``scan_en``      south  M7     x = 147.408 um
+===============  =====  =====  ==========================================
 
 Clocks and insertion delay
 ==========================
@@ -148,40 +205,104 @@ Clocks and insertion delay
 Each clock runs from its pin through the block's own tree to every flop.
 lclk passes a root cluster near the middle of its logic, where the ungated
 ingress branch leaves through a buffer and the five region gates feed their
-branches. The top's clock tree takes the insertion delay below as the delay
+branches. Below a region gate most flops hang on a leaf gate (Register clock
+gates). The top's clock tree takes the insertion delay below as the delay
 behind each of the block's clock pins. Because the port budgets count from the
 mean arrival, the top balances its own flops on port paths against the mean
 of the corner that it builds for.
 
-The figures are from ``make check-clocks`` on run 017's extracted final
-layout. Each is the late arrival of the rising edge at a clock pin, without
-the on-chip variation derates, in picoseconds from the block's clock pin.
-The register files' clock pins count with the flops. When a later run
-replaces the layout, this table is refreshed from that run's report.
+The figures are from ``make check-clocks`` on run 020's final layout
+(``build/layout/6_final.def``) with its extracted wires. Each is the late
+arrival of the rising edge at a clock pin, without the on-chip variation
+derates, in picoseconds from the block's clock pin. The register files'
+clock pins count with the flops. When a later run replaces the layout, these
+tables are refreshed from that run's report.
 
 =======  =======  =====  =====  =====  =====
 clock    corner   min    mean   max    skew
 =======  =======  =====  =====  =====  =====
-lclk     slow     266.7  272.8  306.4  39.6
-lclk     typical  191.4  198.1  225.4  34.0
-lclk     fast     149.5  156.7  180.9  31.5
-mclk0    slow     152.3  157.7  190.5  38.2
-mclk0    typical  109.7  112.1  137.1  27.4
-mclk0    fast      84.8   87.2  107.2  22.4
-mclk1    slow     150.7  154.5  178.2  27.6
-mclk1    typical  105.7  109.2  129.7  24.0
-mclk1    fast      81.3   84.6  103.1  21.9
-fclk     slow      94.7   95.1   95.5   0.8
-fclk     typical   69.2   69.7   71.9   2.6
-fclk     fast      55.4   56.0   59.1   3.7
+lclk     slow     273.4  288.4  305.9   32.5
+lclk     typical  191.9  205.3  220.2   28.2
+lclk     fast     146.8  159.5  174.8   28.1
+mclk0    slow     115.5  128.3  161.8   46.4
+mclk0    typical   84.3   92.3  120.4   36.1
+mclk0    fast      67.1   72.7   97.7   30.6
+mclk1    slow     140.2  149.0  197.0   56.8
+mclk1    typical  100.8  107.7  142.1   41.3
+mclk1    fast      78.6   85.1  112.2   33.6
+fclk     slow     104.3  108.3  112.4    8.1
+fclk     typical   75.1   77.6   80.1    5.0
+fclk     fast      59.2   61.0   64.1    4.9
 =======  =======  =====  =====  =====  =====
 
+lclk splits into its six regions as below, with the mean and latest arrival
+and the skew of each region (run 020).
+
+=========  =======  ====================  ====================  ====================
+region     flops,   slow                  typical               fast
+           files    mean / max / skew     mean / max / skew     mean / max / skew
+=========  =======  ====================  ====================  ====================
+ingress    1,706    287.4 / 300.8 / 19.5  206.7 / 220.2 / 18.6  161.6 / 174.8 / 18.8
+decode     641      285.1 / 292.0 / 17.4  201.5 / 207.5 / 13.1  155.3 / 160.7 / 10.6
+reasm      4,423    288.8 / 301.9 / 28.2  205.6 / 216.2 / 22.1  159.9 / 168.5 / 18.2
+qw0        727      296.7 / 305.9 / 24.1  211.6 / 219.7 / 19.0  164.5 / 173.3 / 19.1
+qw1        727      291.3 / 297.5 / 14.3  208.1 / 213.2 / 10.8  162.1 / 166.7 / 9.2
+egress     8,781    287.6 / 300.8 / 27.4  204.4 / 214.4 / 22.4  158.5 / 166.6 / 19.9
+all        17,005   288.4 / 305.9 / 32.5  205.3 / 220.2 / 28.2  159.5 / 174.8 / 28.1
+=========  =======  ====================  ====================  ====================
+
 The specification's limits are 350 ps of insertion and 80 ps of skew for
-every clock, lclk across all its regions. The ungated ingress branch, which
-holds the west edge's port registers, is balanced against the gated regions
-(273.0 ps mean at SS against 272.8 ps over all regions), and the latest lclk
-sinks are the register files of queue write 0 (306.4 ps). Every register on
-a port path sits within 25 ps of its clock's mean arrival.
+every clock, lclk across all its regions, and every clock meets them at every
+corner. The ungated ingress branch, which holds the west edge's port
+registers, is delayed to the mean of the gated regions, leaf-gated flops
+included (287.4 ps mean at SS against 288.4 ps over all regions). The latest
+lclk sink is a flop of queue write 0 at SS (305.9 ps) and an ingress flop at
+TT and FF. The latest mclk0 and mclk1 sinks are register file read clocks
+(161.8 ps and 197.0 ps at SS). The sign-off
+holds every register on a port path within 25 ps of its clock's mean
+arrival.
+
+In release 1.0 (run 017) lclk arrived at 272.8 ps on the mean and 306.4 ps at
+the latest at SS, with 39.6 ps of skew. A leaf-gated flop now sits one gate
+and its tree deeper, and ingress is delayed to match, so the mean is 15.6 ps
+later while the latest sink stays where it was.
+
+Register clock gates
+--------------------
+
+Release 1.0 held every stored bit through a hold mux. From release 1.1 most
+registers that load under an enable are clocked through a clock gate of
+their own, a leaf gate, below their region gate. Run 020 has 835 leaf gates,
+``ICGx1`` to ``ICGx5`` cells (104, 193, 95, 191 and 252 of each size) named
+``clockgate$_N``, or ``clockgate$_N_splitM`` where layout cut one gate's
+flops into placement clusters. Each clocks 1 to 16 flops within about 35 um.
+
+===============  ==========  =====  =====  ===================  ===================
+below            region      leaf   flops  leaf tree at SS,     leaf tree at FF,
+                             gates         mean / deepest       mean / deepest
+===============  ==========  =====  =====  ===================  ===================
+lclk             decode      40     637    50.4 / 57.7 ps       25.7 / 31.2 ps
+lclk             reasm       389    4,386  47.4 / 70.6 ps       24.4 / 36.2 ps
+lclk             egress      402    5,386  52.2 / 72.7 ps       26.7 / 37.4 ps
+fclk             registers   4      64     47.3 / 61.6 ps       24.9 / 34.3 ps
+===============  ==========  =====  =====  ===================  ===================
+
+The leaf tree is the delay from a leaf gate's clock pin to its flops
+(``make check-clocks``, run 020). No leaf gate stands on the ungated branch,
+so ingress and ``u_reg_bank`` stay on the free-running clock, and the queue
+writes, the mclk domains, the reset synchronizers and the crossings have
+none either. An lclk flop therefore passes at most two gates from the pin,
+its region gate and one leaf gate. The four fclk leaf gates stand by the
+south edge in the register block (``clockgate$_1`` to ``clockgate$_4``) and
+are not in the region map, which covers lclk only.
+
+Every leaf gate takes ``scan_en`` on its ``SE`` pin, through the scan enable
+tree, so that shift mode clocks every flop. The leaf gates are internal
+cells, and the top sees them only inside the block. No port reaches them,
+the block's own clock gating checks time their enables, and their delay is
+part of the insertion delay above and of the Liberty models' port arcs. At
+the top they matter for power analysis and for a flat run of the netlist,
+where they appear as ordinary cells.
 
 Constraints
 ===========
@@ -261,19 +382,20 @@ M9       mesh, the supply pins    1.600 um   5.20 um
 =======  =======================  =========  ========
 
 The supply pins are the M9 straps, which run north to south over the whole
-core height. VSS and VDD straps alternate 2.6 um apart (1.0 um of space
-between them), so each net repeats every 5.2 um, with 36 VDD and 37 VSS
-straps from x = 3.4 to 192.2 um. The LEF blocks every metal layer over the
-whole die, so the top routes nothing across the block and connects its
-supply to the M9 straps only.
+core height (y = 2.151 to 130.959 um). VSS and VDD straps alternate 2.6 um
+apart (1.0 um of space between them), so each net repeats every 5.2 um, with
+34 VDD straps from x = 6.76 to 178.36 um and 35 VSS straps from x = 4.16 to
+180.96 um (run 020's LEF). The LEF blocks every metal layer over the whole
+die, so the top routes nothing across the block and connects its supply to
+the M9 straps only.
 
-The block's static IR drop was judged with ideal sources at bump sites on
+The block's static IR drop is judged with ideal sources at bump sites on
 the M9 straps, one bump per rail every 50 um in both directions. The VDD
 bumps stand at x = 25, 75, 125 and 175 um and the VSS bumps 25 um east of
 them, each at y = 25, 75 and 125 um, so the block has 12 VDD and 9 VSS bumps.
 A bump feeds every strap of its net under a 16 um pad, which gives 39 VDD
-and 27 VSS source points. The power-grid stage writes them to
-``build/layout/bumps.toml``.
+and 27 VSS source points on run 020's outline, as on release 1.0's. The
+power-grid stage writes them to ``build/layout/bumps.toml``.
 
 The specification allows a static drop of 3% of the supply on each rail,
 21 mV at 0.70 V. The drops of the block and of the levels above add up, so
@@ -282,16 +404,23 @@ measured drop and what it leaves for the bumps, the package and any grid of
 the top that feeds the M9 straps.
 
 =====  ======================  ============  ==================
-rail   block, run 017          limit         left for the top
+rail   block, run 017 (1.0)    limit         left for the top
 =====  ======================  ============  ==================
 VDD    11.6 mV (1.66%)         21 mV (3%)    9.4 mV (1.34%)
 VSS    15.8 mV (2.26%)         21 mV (3%)    5.2 mV (0.74%)
 =====  ======================  ============  ==================
 
+The drop has not been measured on release 1.1's layout, so the table keeps
+release 1.0's figures. Release 1.1 keeps the grid's layers, widths and
+pitches, the bump lattice and the register files' places against the east
+edge, and its cells draw less on the workload (26.85 mW against 37.01 mW at
+TT, ``make check-power`` on runs 020 and 017). Until the IR check has run on
+release 1.1, the top should treat the share left to it as an estimate.
+
 The analysis counted each register file at its Liberty power plus 2.5 mW,
 more than the specification's 2.5 mW at full load, so the block's share
-errs on the safe side. The sign-off put the whole block at 105.3 mW on
-the workload at TT (run 017). A chip bump map that is coarser than 50 um per rail
+errs on the safe side. The sign-off put the whole block at 105.3 mW on the
+workload at TT (run 017). A chip bump map that is coarser than 50 um per rail
 over the block, or that misses the sites above, raises the block's own drop,
 most at the register files in the east corners, and the block's IR check
 must then be run again with the chip's sites.
@@ -318,18 +447,20 @@ chains                 clock    flops  polarity
 15                     fclk     101    inverted
 =====================  =======  =====  ==========
 
-The lengths are those of run 017, and ``build/layout/scan_chains.rpt``
+The lengths are those of run 020, and ``build/layout/scan_chains.rpt``
 gives the table of any layout, with each chain's last flop. A chain holds
 at most 1,400 flops (Pawpaw-FDM plan, Scan). Within a chain the flops follow
-the leaves of the clock tree, so the order changes with each layout.
+the leaf gates and the leaves of the clock tree, so the order changes with
+each layout.
 
 ``scan_en`` drives the scan enable of every scan flop and the test enable of
-every clock gate, the five lclk region gates and the output bank gates on
-each mclk, through a buffer tree of its own (Pawpaw-FDM plan, Scan enable), whose
-worst load slew is 158 ps at SS on extracted wires against the 320 ps limit
-(run 017). ``make check-scan`` shifts two patterns through all 16 chains of
-the routed netlist, with ``scan_en`` at 1, every clock at 10 ns and the
-resets held inactive, and all chains pass.
+every clock gate (the five lclk region gates, the 835 leaf gates and the
+output bank gates on each mclk), 19,620 loads in all, through a buffer tree
+of its own (Pawpaw-FDM plan, Scan enable). Its worst load slew is 158.6 ps at
+SS on extracted wires against the 320 ps limit (run 020). ``make
+check-scan`` shifts two patterns through all 16 chains of the routed
+netlist, with ``scan_en`` at 1, every clock at 10 ns and the resets held
+inactive, and all 16 chains pass (run 020).
 
 Resets
 ======
@@ -383,15 +514,17 @@ out, and the top should allow for them.
   count the driver into every arc, and the top counts its own drivers. The
   SDC views still carry ``BUFx4_ASAP7_75t_R`` on every input.
 - The session that writes a model extracts the routed wires, times with
-  that extraction and writes it as the SPEF of the corner. Models written
-  before run 017 held no routed wire delay (run 012's slow model gave the
-  lclk tree 193 to 231 ps against 262 ps on extracted wires).
+  that extraction and writes it as the SPEF of the corner.
 - Path exceptions that name an end point (``-to``) are left out of the
   models. The reset pins therefore carry setup and hold arcs against their
   clock as if they were synchronous, where the block only bounds them to
   their synchronizer. The top should time the reset pins as asynchronous.
 - Only the functional mode has models. ``scan_en`` has no arcs in them, and
   shift timing at the top needs the netlist, the SPEF and the shift SDC.
+- The models carry no reconvergence credit. A top's flop on a port path
+  shares no clock buffer with the block, so none is due, and flat timing of
+  the block with the credit reads better than the top will see (Read-back of
+  the timing views).
 - The kit gives one set of extraction rules, so the three SPEF files are the
   same extraction and differ only in rounding. There is no RC corner.
 - The models hold no power, neither leakage nor internal power, and their
@@ -399,3 +532,44 @@ out, and the top should allow for them.
 - Each output has a late and an early clock-to-output arc, the early one
   marked with an ``sdf_cond``. A timer that keeps the worst arrival for
   setup and the best for hold reads them as meant.
+
+Read-back of the timing views
+=============================
+
+``make check-views-top`` reads each corner's Liberty model into a wrapper
+that holds one instance of the block and nothing else, and compares every
+port's setup and hold slack there with flat timing of the final layout
+(``build/layout/6_final.odb`` with its extracted wires). Both sides read the
+block's functional constraints, and every clock is propagated in the wrapper
+as well as flat. Slack is counted from each clock's mean arrival at the block's
+registers, as the budgets are, and the two sides must agree within 5 ps at
+every port. The four reset pins are left out, because the models time them
+as synchronous. The flat side takes no reconvergence credit, as the models
+take none. With the credit, flat timing reads outputs up to 28 ps better at
+SS (14 ps at FF) than a top sees through the models, so the block's own
+timing reports overstate the output slack that a top will see.
+
+On run 020 the check passes at all three corners
+(``build/views_top/views_top.rpt``). Each row gives the worst slack on each
+side over the 2,587 ports that both time, and the largest difference between
+the two at any port (model less flat). Besides the clocks and resets, ``scan_en`` (a constant)
+and ``ahb_htrans[0]`` (which the block does not read) have no timed path.
+
+=======  =====  ===========  ===========  ==========  ======================
+corner   check  model (ps)   flat (ps)    largest     at port
+                                          (ps)
+=======  =====  ===========  ===========  ==========  ======================
+slow     setup  -1.7         0.4          -2.7        ``cache_data[161]``
+slow     hold   51.2         51.5         -1.9        ``link_rx_data[82]``
+typical  setup  133.6        135.6        -2.6        ``cache_rsp_hdr[70]``
+typical  hold   31.2         31.4         -2.0        ``link_rx_data[82]``
+fast     setup  194.8        197.1        -2.7        ``cache_req_hdr[42]``
+fast     hold   19.5         19.7         -2.1        ``link_rx_data[334]``
+=======  =====  ===========  ===========  ==========  ======================
+
+The models read setup at the outputs 0.2 to 2.7 ps worse than flat timing,
+and hold at the inputs up to 2.1 ps worse. Note the worst setup slack at SS.
+It is ``io_valid``, which keeps 0.4 ps of its 500 ps output budget in flat
+timing and misses it by 1.7 ps through the slow model. A top that times the
+block through the models sees that miss, and should leave ``io_valid`` 1.7 ps
+less than its budget for the wire and the capturing flop.

@@ -109,6 +109,128 @@ below the gates, about 200 ps, and keeps about 550 ps for one flop, the wire
 to the root cluster and one OR gate. The sign-off's clock gating check times
 it.
 
+Register clock gates
+====================
+
+Release 1.0 held every stored bit through a hold mux, because ASAP7 has no
+flop with an enable, and clocked it on every edge that its region was awake.
+From release 1.1, synthesis clocks each register that loads under one enable
+through a clock gate of its own (a leaf gate, ``ICGx1`` sized up by layout as
+its fanout needs) and takes its muxes out. Neither the RTL nor the testbench
+changed.
+
+We read requirement 5 as describing the trunk. Its five gates near the root
+are the region gates on which idle power rests, and they stay in the root
+cluster, one per gated region. Leaf gates gate load enables, as any wide
+register is gated, and sit below a region gate, so an lclk flop sees at most
+two gates on its path (pin, root cluster, region gate, region tree, leaf gate,
+leaf tree, flop). No leaf gate sits on the ungated branch, so ingress, the
+stall copies, the enable flops and ``u_reg_bank`` stay on the free-running
+clock. Synthesis also leaves the reset synchronizers, the crossings'
+synchronizers, the Gray pointers and the flush handshakes without a gate,
+since none of them holds a value under an enable. Every leaf gate takes
+``scan_en`` as its test enable, so that shift mode clocks every flop.
+
+Group width
+-----------
+
+A leaf gate replaces the muxes of every bit that shares its enable. An
+``ICGx1`` (0.262 um2) costs about as much as two ``AO32x1`` muxes, so a gate
+pays for itself in area from three bits, but every gate is also a sink of its
+region's tree with a small tree of its own. We set the smallest group to 16
+bits after trial syntheses of the whole design at several widths (synthesis
+cuts a wider set into groups of about that width):
+
+============  ========  ===========  ======
+least bits    cells     area (um2)   gates
+============  ========  ===========  ======
+4             50,921    12,341.7     2,358
+8             50,154    12,200.3     1,745
+12            50,488    12,088.7     1,178
+16            50,146    11,993.4       883
+24            49,173    11,914.5       632
+32            49,341    11,885.8       453
+============  ========  ===========  ======
+
+The cell count hardly moves with the width, since the muxes go at any width.
+Sixteen bits halve the gates against eight for 200 um2 less, and a gate can
+still drive its 16 flops with one level of buffers below it at most. Wider
+groups save under 1% more area but need a buffer level under every gate,
+which deepens the leaf tree that the enable timing pays for.
+
+Synthesis cuts a register into groups by bit order, so the flops of one gate
+can lie across a region. After the first global placement the flow pools the
+gates of one clock and enable and cuts their flops again by recursive
+bisection into clusters of at most 16 flops within 35 um (half perimeter),
+with one gate at the centre of each (``flow/leaf_gates.tcl``). At 45 um the
+deepest leaf tree was 90.4 ps at SS; at 35 um it is 72.7 ps (runs 018 and
+019).
+
+Enable timing
+-------------
+
+A leaf gate samples its enable at its own clock pin, one leaf tree ahead of
+its flops, and the enable can launch from the latest flop of the region. With
+350 ps of insertion (367 ps late-derated) and 144 ps of clock-to-output
+against a gate clocked at 190 ps (181 ps early-derated), 30 ps of uncertainty
+and about 30 ps of gate setup, an enable keeps about 590 ps of logic and
+wire, against about 660 ps less a mux for the same logic into a hold mux.
+Each gate's group is therefore capped so that its leaf tree stays within
+about 80 ps, and a register whose enable had less than about 70 ps of slack
+in release 1.0 keeps its hold mux. ``flow/enable_slack.tcl`` timed every hold
+mux of release 1.0's layout (run 017): none of the 15,224 bits had less than
+100 ps, so none keeps its mux for this reason (``flow/hold_mux_keep.tsv`` is
+empty). The sign-off's clock gating check times every gate in both modes,
+and ``make report-gate-enables`` prints the worst enable slack of each region
+gate and of the leaf gates below it (run 020: region gates 480 to 601 ps, leaf
+gates 345 ps or more at SS).
+
+Idle power
+----------
+
+Gating takes power out of full load, since a region is awake while it works,
+but not out of idle, when the regions already sleep and the power is that of
+the ungated branch, the mclk and fclk trees and their flops. With every
+register gated, the first layout of release 1.1 drew 21.87 mW at full load
+and 3.74 mW idle, 17.1% against the 15% target (run 018). Idle was 1.32 mW
+in the ingress flops, 0.60 mW in ``u_reg_bank``, 0.97 mW in the ungated tree
+and 0.41 mW in the two mclk trees, all of which the clock plan keeps running.
+The gating plan is therefore held to the ratio: the registers whose gates were
+open least on the workload keep their hold muxes, which brings the ratio under
+the target with the fewest bits (``flow/gating_exceptions.txt``). They are the
+H2D request and response FIFOs of egress, its line headers and its request
+and response output entries, 3,328 bits in all. Note that this spends about
+4 mW at full load only to hold a ratio whose idle term did not change.
+
+Cells
+-----
+
+================  =======  =======  ======  ======  =====  =========  =========
+unit              cells    cells    flops   gated   gates  area 1.0   area 1.1
+                  1.0      1.1              flops          (um2)      (um2)
+================  =======  =======  ======  ======  =====  =========  =========
+ingress           3,631    3,626    1,084   0       0      532.0      533.8
+slot decode       2,195    1,032    641     637     40     321.9      231.0
+reassembly        20,634   14,264   4,423   4,386   290    2,963.8    2,394.2
+queue 0           3,503    3,834    1,621   0       0      2,221.5    2,236.2
+queue 1           3,521    3,852    1,621   0       0      2,222.6    2,237.0
+egress            34,711   24,799   8,781   5,386   341    5,180.3    4,503.0
+registers (fclk)  416      321      99      64      4      54.3       48.4
+registers (lclk)  2,093    2,026    494     0       0      301.5      300.1
+ports and ties    28       28       8       0       0      3.7        3.7
+total             70,732   53,782   18,772  10,473  675    13,801.5   12,487.4
+================  =======  =======  ======  ======  =====  =========  =========
+
+Synthesis counts the 12 register files as cells, and the areas include them.
+Every gated flop has lost its hold mux, so 10,473 muxes went for 675 gates.
+The queue writes load every edge they are awake, and their one enabled
+register (a class bit per entry) has a separate enable for each bit, so they
+get no gate. The queue read sides already gate their output registers through
+the gates of the RTL, and what remains there has no enable. ``u_reg_bank``
+sits on the ungated branch and stays ungated with it. A cell that feeds
+several units is counted once, in the first in pipeline order, so the queue
+rows moved slightly with the logic around them.
+
 Resets
 ======
 
@@ -197,15 +319,28 @@ tree, the ungated branch is balanced against the gated ones, and each input
 port's buffer is a delay cell, which together brought the count to the
 figures below (``make report-hold-cells``).
 
-=============================================  ========  ========  ========
-hold cells                                     run 013   run 015   run 016
-=============================================  ========  ========  ========
-scan shift, to a scan input (shift mode)       5,766     84        56
-functional, to a data input (functional mode)  1,858     2,990     1,724
-register-file inputs (functional mode)         772       708       916
-all                                            8,396     3,782     2,696
-share of the 18,772 flops                      44.7%     20.1%     14.4%
-=============================================  ========  ========  ========
+=============================================  ========  ========  ========  ========  ========
+hold cells                                     run 013   run 015   run 016   run 019   run 020
+=============================================  ========  ========  ========  ========  ========
+scan shift, to a scan input (shift mode)       5,766     84        56        140       136
+functional, to a data input (functional mode)  1,858     2,990     1,724     1,991     2,889
+register-file inputs (functional mode)         772       708       916       571       804
+all                                            8,396     3,782     2,696     2,702     3,829
+share of the 18,772 flops                      44.7%     20.1%     14.4%     14.4%     20.4%
+=============================================  ========  ========  ========  ========  ========
+
+Release 1.0 (run 016, equal to run 017) and release 1.1 (runs 019 and 020)
+miss the budget. In run 020 the functional cells sit mostly before three
+groups of flops: the west input flops of ingress (1,101, where an input's
+minimum delay of 0 at the lclk mean meets a flop clocked near that mean), the
+queue write stage registers (867 and 582, fed without logic from
+reassembly's entry registers, which hang one leaf gate deeper on their own
+region's tree), and the output entries of CXL.io egress (151). The scan
+shift cells rose from 56 to 136 because a chain now also crosses between
+leaf gates. Moving ingress 30 ps earlier than the gated mean took the input
+cells to 483 but added cells on the paths out of ingress (3,619 in all), so
+the branch stays matched to the gated mean. Run 019, with every register
+gated, had 2,702.
 
 Pipeline
 ========
@@ -1352,35 +1487,41 @@ object by query, so the numbers below follow from the netlist at each run.
 Outline
 -------
 
-The outline was sized once, at the RTL freeze, from the frozen netlist's
-standard cells and register files at a starting utilization of 54%:
+The outline is sized from the synthesized netlist's standard cells and
+register files at a starting utilization of 54%:
 
 .. math::
 
    A_\mathrm{core} = \frac{A_\mathrm{cells} + A_\mathrm{macros}}{0.54}, \qquad
    H = \sqrt{A_\mathrm{core} / 1.4}, \qquad W = 1.4\,H
 
-Both sides were rounded to whole rows (0.270 um) and sites (0.054 um), and
-the die adds a margin of 2.16 um (eight rows) on every side for the pins.
-From then on the core is fixed at 502 rows of 3,511 sites in
-``flow/settings.tcl`` and no longer follows each synthesis, so that layout
-runs compare on one outline. The floorplan stage prints the utilization that
-the netlist gives on it.
+Both sides are rounded to whole rows (0.270 um) and sites (0.054 um), and
+the die adds a margin of 2.16 um (eight rows) on every side for the pins. The
+core is then fixed in rows and sites in ``flow/settings.tcl`` and does not
+follow each synthesis, so that layout runs compare on one outline. The
+floorplan stage prints the utilization that the netlist gives on it. It was
+sized at the RTL freeze for release 1.0 and again for release 1.1, whose
+register clock gates took 1,314 um2 of hold muxes out.
 
-=================================  ============  ==============  ==============
-quantity                           plan          run 001         RTL freeze
-=================================  ============  ==============  ==============
-standard cell area                 7,500 um2     10,771 um2      10,683 um2
-register file area                 3,183 um2     3,183 um2       3,183 um2
-core area at 54%                   19,780 um2    25,829 um2      25,698 um2
-core, width x height               166 x 119 um  190.2 x 135.8   189.6 x 135.5
-die, width x height                              194.5 x 140.1   193.9 x 139.9
-die area                                         27,249 um2      27,121 um2
-=================================  ============  ==============  ==============
+=================================  ============  ==============  ==============  ==============
+quantity                           plan          run 001         RTL freeze      release 1.1
+=================================  ============  ==============  ==============  ==============
+standard cell area                 7,500 um2     10,771 um2      10,683 um2      9,369 um2
+register file area                 3,183 um2     3,183 um2       3,183 um2       3,183 um2
+core area at 54%                   19,780 um2    25,829 um2      25,698 um2      23,244 um2
+rows x sites                                                     502 x 3,511     477 x 3,341
+core, width x height               166 x 119 um  190.2 x 135.8   189.6 x 135.5   180.4 x 128.8
+die, width x height                              194.5 x 140.1   193.9 x 139.9   184.7 x 133.1
+die area                                         27,249 um2      27,121 um2      24,590 um2
+=================================  ============  ==============  ==============  ==============
 
 The synthesized netlist of run 001 is larger than planned (72,352 cells and
 18,721 flops against 50,000 and 12,000), and the core grows with it. The
-specification's limits hold the frozen die to 27,200 um2 at most.
+specification's limits hold the die to 27,200 um2 at most, and the sign-off
+configuration adds release 1.1's own die of 24,600 um2 at most as a goal.
+The channels between the register files, the west pin pitch and the grid
+pitch follow from the outline in the scripts below, and were checked again
+on release 1.1's (Register files, Pins, Power grid).
 
 The register files are eight ``fakeregfile_128x64`` of 8.36 x 33.60 um and four
 ``fakeregfile_64x64`` of 8.36 x 28.00 um.
@@ -1400,8 +1541,9 @@ west.
 
 A row is 3 x 16.72 + 2 x 10 = 70.2 um long, plus the 10 um gap at the east
 edge, and 33.6 um tall. The band between the two rows is the core height less
-67.2 um (68.6 um in run 001), and it holds both channels' write staging and
-read logic. The output registers of each channel sit in the east gap and the
+67.2 um (68.6 um in run 001, 61.6 um on release 1.1's core), and it holds
+both channels' write staging and read logic. On release 1.1 the rows span
+102.4 to 172.6 um of the 184.7 um die, with 10.0 um channels (run 020). The output registers of each channel sit in the east gap and the
 band beside it, next to their pins. The placer is free to spread a queue over
 the band: an inclusive region for each queue kept all other logic out of the
 east and overflowed global routing (run 002).
@@ -1444,7 +1586,9 @@ Horizontal pins use M4 and M6, vertical ones M5 and M7, at least four tracks
 apart and 3 um clear of the corners, which spreads each bus along its edge
 rather than packing it against its logic. The north edge carries the most
 pins, 1,164 on 194 um in run 001, against about 4,000 M5 and 3,000 M7
-tracks.
+tracks. On release 1.1's shorter west edge (133.1 um) the 530 ``link_*``
+pins keep the pitch of release 1.0, 0.192 um on M4 (319 pins) and 0.256 um
+on M6 (211 pins), and fill 31.5 to 122.3 um of it (run 020).
 
 Power grid
 ----------
@@ -1467,7 +1611,9 @@ keep to M1 to M7.
 
 For static IR drop the supply enters at bump sites on the M9 straps, 50 um
 apart for each rail, with the VSS lattice shifted 25 um east of the VDD one. A bump feeds every M9 strap of its net under a 16 um pad, and
-each such crossing is one source point. The power stage writes these points
+each such crossing is one source point. The strap pitches do not depend on
+the outline, and release 1.1's smaller die still takes 39 VDD and 27 VSS
+source points, as 1.0's did. The power stage writes these points
 to ``build/layout/bumps.toml`` for the sign-off configuration. With about
 30 mW of register files and 30 mW of cells the limit is 3% of 0.7 V, or
 21 mV, at the typical corner.
@@ -1502,12 +1648,13 @@ A scan flop's ``QN`` is the inverse of its ``SI``, so each chain inverts at ever
 stage. After the first global placement the flops are stitched into 16
 chains, each in one clock domain, in the split that the scan port assignment
 gives (13 for lclk and one each for mclk0, mclk1 and fclk). A domain's flops
-are taken branch by branch, one branch being the flops behind one clock gate
-or the ungated rest, from west to east by the branches' centres. Within a
-branch they run in a serpentine over strips 6 um wide, up one strip and
-down the next, and the whole sequence is cut into chains of equal length.
-A chain therefore changes branch only where the sequence does, five times
-in all for lclk.
+are taken region by region, one region being the flops behind one region
+gate or the ungated rest, from west to east by the regions' centres. Within
+a region the flops of one leaf gate come in a row, in a serpentine over
+strips 6 um wide (up one strip and down the next), and the next gate is the
+nearest one left, so that a shift path mostly joins two flops below one
+gate. The whole sequence is cut into chains of equal length. With leaf gates
+a chain still passes some 50 to 110 of them (863 in all on run 020).
 
 Once the clock trees are built, each chain is put in the order of the
 trees' leaves: its flops are grouped by leaf buffer, the leaves follow the
@@ -1517,7 +1664,10 @@ chain's first scan input net and its last flop stay, and so does its
 membership. A shift path, a flop's output straight into the next scan
 input, has almost no delay, so it meets hold only where both flops share
 most of their clock path. Before the new order the chains held 7,508 shift
-paths between two different leaves, and 1,132 after it (run 015).
+paths between two different leaves, and 1,132 after it (run 015). The walk
+passes through the leaf gates, so the order is by leaf gate first and then
+by leaf: with release 1.1's gates, 3,831 shift paths joined two leaves
+before the new order and 1,364 after it (run 020).
 
 A chain that would end on the first stage of a synchronizer starts on it
 instead. No chain needs a lockup latch. Both pins of a chain move onto the
@@ -1581,6 +1731,15 @@ branch buffer to the net that clocks the gates again, removes the builder's
 buffer, and tries the branch buffer in five sizes, keeping the one that
 brings the mean arrival of the ingress flops nearest that of the gated
 flops (``BUFx12f``, 0.0 ps apart at placement, run 014).
+
+With release 1.1's leaf gates a gated flop sits one gate and a leaf tree
+deeper, and the builder balances the leaf gates' clock pins against the other
+sinks of their region tree, so the gated flops came out about 40 ps after
+ingress even with the slowest branch buffer (run 018). The stage now counts
+every flop below a region gate, leaf-gated or not, in the gated mean, and
+tries the branch buffer behind none, one or two ``BUFx4`` delay buffers: two
+and a ``BUFx6f`` put ingress 0.6 ps from the gated mean at placement (run
+020). The leaf gates' own trees are the builder's, below each gate.
 
 The register files' clock pins are taken off their nets before the tree is
 built, because the builder would give them a tree of their own, away from
@@ -1664,7 +1823,11 @@ target                   make target                                 failing cas
 clock insertion, skew    ``check-clocks``: every corner, extracted,  a leaf buffer moved 120 um, a register
                          flops and register-file clock pins          file's leaf buffer moved, a flop on the
                                                                      trunk
-lclk region map          ``region-map``: every lclk sink, its gate   a flop on the trunk
+clock structure          ``check-clocks``: no gate above ingress,    an ingress flop behind a leaf gate, a
+                         every gated flop below its region gate,     decode flop on the ungated branch, a
+                         at most one leaf gate                       flop behind two leaf gates
+lclk region map          ``region-map``: every lclk sink, its        a flop on the trunk
+                         region gate and leaf gate
 SLVT share, outline      ``check-cells``                             one flop swapped to SLVT
 scan chains              ``check-scan``: shift through every chain   two chains' inputs swapped
 control outputs known    ``check-xprop``: four-state, from reset,    ``link_rx_ready`` without its reset
@@ -1672,12 +1835,18 @@ control outputs known    ``check-xprop``: four-state, from reset,    ``link_rx_r
 control outputs known    ``check-xprop-netlist``: the same on the    the stall flop toggling
                          final netlist, 64 flush-state starts
 idle power               ``check-power``: idle over workload power   gate enables forced on
+full-load power          ``check-power``: 31.5 mW at most            release 1.0's workload report
 queue write latency      ``bench-latency``: 9 lclk at the queue      write pointer four edges late
 resets in any order      ``bench-powerup``                           an lclk access answered in reset
+timing views             ``check-views-top``: each corner's model    ``link_rx_ready`` 100 ps late in the
+                         in a one-instance top against flat timing   slow model
+                         of every port, within 5 ps
 =======================  ==========================================  ======================================
 
 ``make report-hold-cells`` counts the hold cells of the final layout by
-class, for the run records; it is a report and judges nothing.
+class, and ``make report-gate-enables`` gives the enable slack of every
+region gate and the worst of the leaf gates below each region, for the run
+records; they are reports and judge nothing.
 
 Static IR drop is judged by the sign-off command itself, fed at the bump
 sites above. ``make signoff`` runs the command on the final layout, then

@@ -118,15 +118,16 @@ the content of its inputs changes.
 | `make place` | floorplan, macros, pins, power grid, taps, scan flops, global placement and chain stitching |
 | `make build/layout/6_final.gds` | the rest of the layout: port buffers and repair, clock trees, repair after the tree, routing, the last repair on extracted wires, fillers and the GDS merge |
 | `make views` | hand-off views in `build/views`: GDS, LEF, netlist, SDC of each mode, Liberty and SPEF of each corner |
-| `make region-map` | every lclk sink with its region, `build/views/pawpaw_fdm.lclk_regions.csv` |
+| `make region-map` | every lclk sink with its region gate and leaf gate, `build/views/pawpaw_fdm.lclk_regions.csv`, and every leaf gate with its region, `pawpaw_fdm.lclk_leaf_gates.csv` |
 | `make eq` | equivalence of the stitched netlist with the RTL |
 | `make function` | the testbench on the RTL, mutants and coverage, through the sign-off command |
 | `make early` | the sign-off command's early check of the placed design |
 | `make check-floorplan` | the floorplan and scan targets on the placed design |
-| `make check-clocks`, `check-cells`, `check-scan`, `check-power`, `check-xprop`, `check-xprop-netlist` | the project's own checks (below), each with a `-case` target that must fail |
+| `make check-clocks`, `check-cells`, `check-scan`, `check-power`, `check-xprop`, `check-xprop-netlist`, `check-views-top` | the project's own checks (below), each with a `-case` target that must fail |
 | `make bench-latency`, `bench-powerup` | bench runs with the queue write probe and with the resets released in several orders, each with a `-case` target |
 | `make report-hold-cells` | hold cells of the final layout by class |
-| `make signoff` | the whole sign-off on the final layout, then the own checks, the views, the region map and the hold cell report |
+| `make report-gate-enables` | enable slack of each region gate and of the leaf gates below each region |
+| `make signoff` | the whole sign-off on the final layout, then the own checks, the views and their read-back, the region map and the two reports |
 | `make model` | the protocol models (outside CI; needs Debian's `rumur`) |
 
 The test command, which `.ci/run` runs after checking the tools, is
@@ -139,14 +140,15 @@ checks of its own for the rest. Each was seen to fail on its bad input.
 
 | check | what it measures | failing case |
 |---|---|---|
-| `check-clocks` | insertion and skew at SS, FF and TT from the extracted final layout, lclk by region and over all regions, mclk0, mclk1, fclk, with the register files' clock pins as sinks | a leaf buffer moved 120 um, a register file's leaf buffer moved, a flop on the trunk |
+| `check-clocks` | insertion and skew at SS, FF and TT from the extracted final layout, lclk by region and over all regions, mclk0, mclk1, fclk, with the register files' clock pins as sinks; no gate above an ingress flop, every gated flop below its region gate and at most one leaf gate; the deepest leaf tree | a leaf buffer moved 120 um, a register file's leaf buffer moved, a flop on the trunk, an ingress flop behind a leaf gate, a decode flop on the ungated branch, a flop behind two leaf gates |
 | `check-cells` | SLVT share, no SLVT flop or clock cell, outline ratio, link pins on the short west edge, utilization | one flop swapped to SLVT |
 | `check-scan` | a shift of two patterns through all 16 chains of the routed netlist | two chains' inputs swapped |
 | `check-xprop` | four-state run from unknown inputs: no control output unknown after each reset | `link_rx_ready` without its reset |
 | `check-xprop-netlist` | the same on the final netlist, from 64 starts of the flush handshakes' unreset state flops | the stall flop toggling |
 | `bench-latency` | every memory request without contention written into its queue within 9 lclk cycles of its last beat | write pointer four edges late |
 | `bench-powerup` | the four resets released in several orders and at different times | an lclk access answered in lclk reset |
-| `check-power` | idle over full-load standard-cell power, from the bench's idle and workload activity on the final netlist | clock-gate enables forced on |
+| `check-power` | idle over full-load standard-cell power (15% at most) and full-load standard-cell power (31.5 mW at most), from the bench's idle and workload activity on the final netlist | clock-gate enables forced on; release 1.0's workload power (`check-power-full-case`) |
+| `check-views-top` | each corner's Liberty model read back in a one-instance top and timed with the block's port budgets, against flat timing of every port of the final layout (5 ps) | `link_rx_ready` 100 ps late in the slow model |
 
 Static IR drop is the sign-off command's own check, fed at the bump sites
 that the power-grid stage derives (`doc/plan.rst`, Power grid).
