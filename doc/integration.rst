@@ -404,23 +404,22 @@ measured drop and what it leaves for the bumps, the package and any grid of
 the top that feeds the M9 straps.
 
 =====  ======================  ============  ==================
-rail   block, run 017 (1.0)    limit         left for the top
+rail   block, run 020 (1.1)    limit         left for the top
 =====  ======================  ============  ==================
-VDD    11.6 mV (1.66%)         21 mV (3%)    9.4 mV (1.34%)
-VSS    15.8 mV (2.26%)         21 mV (3%)    5.2 mV (0.74%)
+VDD    12.0 mV (1.71%)         21 mV (3%)    9.0 mV (1.29%)
+VSS    12.7 mV (1.82%)         21 mV (3%)    8.3 mV (1.18%)
 =====  ======================  ============  ==================
 
-The drop has not been measured on release 1.1's layout, so the table keeps
-release 1.0's figures. Release 1.1 keeps the grid's layers, widths and
-pitches, the bump lattice and the register files' places against the east
-edge, and its cells draw less on the workload (26.85 mW against 37.01 mW at
-TT, ``make check-power`` on runs 020 and 017). Until the IR check has run on
-release 1.1, the top should treat the share left to it as an estimate.
+The worst points are at a header register file in each row
+(``u_queue1.u_hdr_sram_0`` for VDD, ``u_queue0.u_hdr_sram_1`` for VSS).
+Release 1.0 dropped 1.66% and 2.26% (run 017): the smaller die holds the
+same bump lattice, and its cells draw less on the workload (26.85 mW against
+37.01 mW at TT, ``make check-power`` on runs 020 and 017).
 
 The analysis counted each register file at its Liberty power plus 2.5 mW,
 more than the specification's 2.5 mW at full load, so the block's share
-errs on the safe side. The sign-off put the whole block at 105.3 mW on the
-workload at TT (run 017). A chip bump map that is coarser than 50 um per rail
+errs on the safe side. The sign-off put the whole block at 95.1 mW on the
+workload at TT (run 020). A chip bump map that is coarser than 50 um per rail
 over the block, or that misses the sites above, raises the block's own drop,
 most at the register files in the east corners, and the block's IR check
 must then be run again with the chip's sites.
@@ -570,6 +569,8 @@ fast     hold   19.5         19.7         -2.1        ``link_rx_data[334]``
 The models read setup at the outputs 0.2 to 2.7 ps worse than flat timing,
 and hold at the inputs up to 2.1 ps worse. Note the worst setup slack at SS.
 It is ``io_valid``, which keeps 0.4 ps of its 500 ps output budget in flat
-timing and misses it by 1.7 ps through the slow model. A top that times the
+timing without reconvergence credit and misses it by 1.7 ps through the slow
+model. The sign-off, which credits the clock path that the launching flop
+shares with the reference, gives it +52.0 ps. A top that times the
 block through the models sees that miss, and should leave ``io_valid`` 1.7 ps
 less than its budget for the wire and the capturing flop.

@@ -16,3 +16,7 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,note
 015,2026-12-20,6_final,,,,0,0,,,chains put in leaf order after the tree (7508 to 1132 leaf changes); 3782 hold cells; layout replaced before sign-off
 016,2026-12-20,6_final,61.9,0.0,14.1,0,0,13316,64,delay cells at the inputs; file clock feeds kept off gate and root nets; slack and electrical pass; 2696 hold cells
 017,2026-12-20,6_final,61.9,0.0,14.1,0,0,13202,63.8,release: make signoff from a fresh clone then --release on its build; SIGNOFF PASS 29 passed; IR 1.66/2.26%; 2696 hold cells
+018,2026-12-21,6_final,88.4,0.0,16.0,,,,,release 1.1 first layout: every enabled register of 16 bits or more behind a leaf gate; gates cut at 45 um; idle 17.12% of full load (21.87 mW); decided the gating exceptions
+019,2026-12-21,6_final,44.6,0.0,14.8,,,,,leaf gates cut at 35 um (deepest leaf tree 90.4 -> 72.7 ps); up to two delay buffers ahead of the ungated branch; 2702 hold cells
+020,2026-12-21,6_final,51.8,0.0,14.9,0,0,11852,65.2,five egress registers keep their muxes for the idle ratio (13.85%; 26.85 mW); outline 184.7 x 133.1 um; whole sign-off PASS with --record; 3829 hold cells
+021,2026-12-21,6_final,51.8,0.0,14.9,0,0,11852,65.2,release 1.1: make signoff from a fresh clone of 525d653 (exit 0; 111 min) then --release on its build; SIGNOFF PASS 29 passed; layout identical to run 020; IR 1.71/1.82%; 3829 hold cells
