@@ -56,21 +56,19 @@ if {[llength $gates]} {
 
 # Register clock gates
 # Registers that load under one enable, 16 bits or more, get a gate below their
-# region gate. Ingress, the reset synchronizers, the crossings' synchronizers,
-# Gray pointers and flush handshakes stay on their free or region clock, and so
-# do the registers whose enable had too little slack for a gate in release 1.0
-# and those that hold the idle power ratio.
+# region gate, and the register bank's below the ungated branch. Ingress, the
+# reset synchronizers, the crossings' synchronizers, Gray pointers and flush
+# handshakes stay on their free or region clock, and so do the registers whose
+# enable had too little slack for a gate in the last release's layout.
 set keep_muxes {}
-foreach file [list $::env(HOLD_MUX_KEEP) $::env(GATING_EXCEPTIONS)] {
-  set channel [open $file]
-  foreach line [split [read $channel] \n] {
-    if {[string match "#*" $line] || [string match "register\t*" $line] || [string trim $line] eq ""} {
-      continue
-    }
-    lappend keep_muxes [lindex [split $line \t] 0]
+set channel [open $::env(HOLD_MUX_KEEP)]
+foreach line [split [read $channel] \n] {
+  if {[string match "#*" $line] || [string match "register\t*" $line] || [string trim $line] eq ""} {
+    continue
   }
-  close $channel
+  lappend keep_muxes [lindex [split $line \t] 0]
 }
+close $channel
 set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 16 -except [concat {
     u_ingress u_lclk_reset u_mclk0_reset u_mclk1_reset u_fclk_reset
     u_queue*.u_write.write_gray u_queue*.u_read.read_gray
