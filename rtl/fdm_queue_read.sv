@@ -79,6 +79,28 @@ module fdm_queue_read (
 
   assign clear = mclk_rst || zero;
 
+  // Read-side root gate
+  logic read_enable;
+  logic read_clk;
+
+  // The gate is open while the read pointer trails the write pointer seen here,
+  // that is from the cycle in which an entry reads as committed up to the edge
+  // after its last transfer, on which read_gray moves and its bank is freed.
+  // Clear opens it for the edges on which a reset or a flush's zero empties the
+  // banks and zeroes the fetch pointer, which an idle queue needs as well, since
+  // its head and fetch pointer need not be zero. With both terms low nothing is
+  // held and nothing can be fetched, so every gated flop keeps its value, except
+  // that ready_seen goes stale while shown is low and is reloaded with it on the
+  // next open edge.
+  assign read_enable = (read_gray != write_gray_seen) || clear;
+
+  fdm_clock_gate u_read_gate (
+    .clk         (mclk),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
   // Output banks and the registered ready
   logic         ready_seen;
   logic         shown;
@@ -106,7 +128,7 @@ module fdm_queue_read (
   logic [255:0] bank0_data;
   logic [255:0] bank1_data;
 
-  always_ff @(posedge mclk) begin
+  always_ff @(posedge read_clk) begin
     ready_seen <= mc_ready;
     shown <= mc_valid;
   end
@@ -157,7 +179,7 @@ module fdm_queue_read (
   assign data_ren = read_first || read_second;
   assign data_raddr = read_second ? {row_entry, 1'b1} : {fetch_ptr[5:0], 1'b0};
 
-  always_ff @(posedge mclk) begin
+  always_ff @(posedge read_clk) begin
     if (clear) begin
       row_valid <= 1'b0;
     end else begin
@@ -165,7 +187,7 @@ module fdm_queue_read (
     end
   end
 
-  always_ff @(posedge mclk) begin
+  always_ff @(posedge read_clk) begin
     if (read_first || read_second) begin
       row_second <= read_second;
     end
@@ -174,7 +196,7 @@ module fdm_queue_read (
     end
   end
 
-  always_ff @(posedge mclk) begin
+  always_ff @(posedge read_clk) begin
     if (zero) begin
       fetch_ptr <= '0;
     end else begin
@@ -183,7 +205,7 @@ module fdm_queue_read (
   end
 
   // Bank control
-  always_ff @(posedge mclk) begin
+  always_ff @(posedge read_clk) begin
     if (clear) begin
       bank_valid <= '0;
       head <= 1'b0;
@@ -205,28 +227,28 @@ module fdm_queue_read (
   assign data_load = hdr_load & {2{row_rwd}};
 
   fdm_clock_gate u_hdr_gate_0 (
-    .clk         (mclk),
+    .clk         (read_clk),
     .enable      (hdr_load[0]),
     .test_enable (scan_en),
     .gated_clk   (hdr_clk[0])
   );
 
   fdm_clock_gate u_hdr_gate_1 (
-    .clk         (mclk),
+    .clk         (read_clk),
     .enable      (hdr_load[1]),
     .test_enable (scan_en),
     .gated_clk   (hdr_clk[1])
   );
 
   fdm_clock_gate u_data_gate_0 (
-    .clk         (mclk),
+    .clk         (read_clk),
     .enable      (data_load[0]),
     .test_enable (scan_en),
     .gated_clk   (data_clk[0])
   );
 
   fdm_clock_gate u_data_gate_1 (
-    .clk         (mclk),
+    .clk         (read_clk),
     .enable      (data_load[1]),
     .test_enable (scan_en),
     .gated_clk   (data_clk[1])
@@ -285,7 +307,14 @@ module fdm_queue_read (
       mc_valid && !mc_ready |=> mc_valid && $stable(mc_hdr) && $stable(mc_first) && $stable(mc_last);
   endproperty
 
+  // A shut root gate must find nothing held and nothing to fetch
+  property idle_when_shut;
+    @(posedge mclk)
+      !read_enable |-> !row_valid && (bank_valid == 2'b00) && !mid_rwd && !shown && !read_first;
+  endproperty
+
   assert property (gray_single_step);
   assert property (offer_held);
+  assert property (idle_when_shut);
 
 endmodule

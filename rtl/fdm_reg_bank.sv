@@ -123,6 +123,8 @@ module fdm_reg_bank (
   logic [31:0] flush_dropped;
   logic [31:0] stall_cycles;
 
+  // A counter loads only on reset or on its own event, which lets synthesis
+  // clock it through a gate of its own.
   always_ff @(posedge lclk) begin
     if (lclk_rst) begin
       flits <= '0;
@@ -139,19 +141,45 @@ module fdm_reg_bank (
       flush_dropped <= '0;
       stall_cycles <= '0;
     end else begin
-      flits <= flits + {31'd0, flit_event};
-      idle_flits <= idle_flits + {31'd0, idle_event};
-      io_flits <= io_flits + {31'd0, io_event};
-      cm_flits <= cm_flits + {31'd0, cm_event};
-      h2d_req <= h2d_req + {29'd0, h2d_req_events};
-      h2d_rsp <= h2d_rsp + {29'd0, h2d_rsp_events};
-      h2d_data <= h2d_data + {29'd0, h2d_data_events};
-      m2s_req <= m2s_req + {29'd0, m2s_req_events};
-      m2s_rwd <= m2s_rwd + {29'd0, m2s_rwd_events};
-      malformed <= malformed + {29'd0, malformed_events};
-      bad_flits <= bad_flits + {31'd0, bad_event};
-      flush_dropped <= flush_dropped + {24'd0, drop0_events} + {24'd0, drop1_events};
-      stall_cycles <= stall_cycles + {31'd0, stall_event};
+      if (flit_event) begin
+        flits <= flits + 32'd1;
+      end
+      if (idle_event) begin
+        idle_flits <= idle_flits + 32'd1;
+      end
+      if (io_event) begin
+        io_flits <= io_flits + 32'd1;
+      end
+      if (cm_event) begin
+        cm_flits <= cm_flits + 32'd1;
+      end
+      if (|h2d_req_events) begin
+        h2d_req <= h2d_req + {29'd0, h2d_req_events};
+      end
+      if (|h2d_rsp_events) begin
+        h2d_rsp <= h2d_rsp + {29'd0, h2d_rsp_events};
+      end
+      if (|h2d_data_events) begin
+        h2d_data <= h2d_data + {29'd0, h2d_data_events};
+      end
+      if (|m2s_req_events) begin
+        m2s_req <= m2s_req + {29'd0, m2s_req_events};
+      end
+      if (|m2s_rwd_events) begin
+        m2s_rwd <= m2s_rwd + {29'd0, m2s_rwd_events};
+      end
+      if (|malformed_events) begin
+        malformed <= malformed + {29'd0, malformed_events};
+      end
+      if (bad_event) begin
+        bad_flits <= bad_flits + 32'd1;
+      end
+      if (|drop0_events || |drop1_events) begin
+        flush_dropped <= flush_dropped + {24'd0, drop0_events} + {24'd0, drop1_events};
+      end
+      if (stall_event) begin
+        stall_cycles <= stall_cycles + 32'd1;
+      end
     end
   end
 
