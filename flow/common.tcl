@@ -254,6 +254,7 @@ proc scan_flops {} {
 
 # Each mode gets a scene of its own at the slow corner, so both are timed.
 proc read_modes {modes} {
+  set ::port_margin $::repair_port_margin
   foreach mode $modes {
     read_constraints $mode $::env([string toupper "SDC_$mode"])
   }
@@ -268,6 +269,7 @@ proc read_modes {modes} {
 # setup and at the fast corner for hold, with propagated clocks.
 proc read_corners {modes} {
   set ::clock_tree_built 1
+  set ::port_margin $::repair_port_margin
   foreach lib $::env(LAYOUT_FAST_LIBS) {
     if {[lsearch -exact $::env(LAYOUT_LIBS) $lib] < 0} {
       read_liberty $lib

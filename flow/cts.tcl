@@ -153,8 +153,9 @@ foreach macro [macro_instances] {
   }
 }
 
-# Leaf nets of a clock net, below its buffers and register clock gates
-proc leaf_nets {net} {
+# Leaf nets of a clock net, below its buffers and, unless told otherwise, its
+# register clock gates
+proc leaf_nets {net {through_gates 1}} {
   set leaves {}
   set nets [list $net]
   while {[llength $nets]} {
@@ -169,7 +170,7 @@ proc leaf_nets {net} {
         if {[is_repeater $inst]} {
           lappend next [[$inst findITerm Y] getNet]
           set leaf 0
-        } elseif {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        } elseif {$through_gates && [string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
           lappend next [[$inst findITerm GCLK] getNet]
         }
       }
@@ -199,9 +200,9 @@ proc mean_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
-proc flop_clock_pins {net} {
+proc flop_clock_pins {net {through_gates 1}} {
   set pins {}
-  foreach leaf [leaf_nets $net] {
+  foreach leaf [leaf_nets $net $through_gates] {
     foreach pin [get_pins -of_objects [get_nets [$leaf getName]]] {
       if {[get_property $pin is_register_clock]} {
         lappend pins $pin
@@ -239,7 +240,9 @@ if {$feed ne $gate_net} {
   }
 }
 
-set ingress_pins [flop_clock_pins $ungated_net]
+# The register bank's flops sit behind register gates on this branch and
+# arrive with the gated regions, so only the flops straight on it are ingress.
+set ingress_pins [flop_clock_pins $ungated_net 0]
 set gated_pins {}
 foreach gate $region_gates {
   lappend gated_pins {*}[flop_clock_pins [[$gate findITerm GCLK] getNet]]
@@ -247,10 +250,13 @@ foreach gate $region_gates {
 
 # With register clock gates below the region gates, a gated flop sits one
 # gate and a leaf tree deeper, and the branch buffer alone left ingress 40 ps
-# early. Up to ungated_delay_stages buffers of ungated_delay_buffer ahead of
-# it are tried as well.
+# early. Up to ungated_delay_stages buffers of one of ungated_delay_buffers ahead of
+# it are tried as well, and the one that brings ingress nearest ungated_offset
+# from the gated mean is kept. Ingress runs early on purpose: the input flops
+# and the header stage then meet hold on the west inputs, whose minimum delay
+# is 0 ps at the mean, and the first hop with logic takes up the offset.
 set feed [[$ungated findITerm A] getNet]
-set delay_master [[ord::get_db] findMaster $ungated_delay_buffer]
+set delay_master [[ord::get_db] findMaster [lindex $ungated_delay_buffers 0]]
 lassign [$ungated getLocation] ungated_x ungated_y
 set delays {}
 set delay_nets {}
@@ -282,27 +288,101 @@ proc chain_ungated {stages} {
 set best_offset ""
 for {set stages 0} {$stages <= $ungated_delay_stages} {incr stages} {
   chain_ungated $stages
-  foreach master $ungated_buffers {
-    $ungated swapMaster [[ord::get_db] findMaster $master]
-    estimate_parasitics -placement
-    set offset [expr {[mean_arrival $ingress_pins] - [mean_arrival $gated_pins]}]
-    puts [format "ungated branch: %d delay buffers, %-20s ingress mean arrival %+.1f ps from the gated flops'" \
-      $stages $master $offset]
-    if {$best_offset eq "" || abs($offset) < abs($best_offset)} {
-      set best_offset $offset
-      set best_master $master
-      set best_stages $stages
+  foreach delay_name [expr {$stages ? $ungated_delay_buffers : [lindex $ungated_delay_buffers 0]}] {
+    foreach delay $delays {
+      $delay swapMaster [[ord::get_db] findMaster $delay_name]
+    }
+    foreach master $ungated_buffers {
+      $ungated swapMaster [[ord::get_db] findMaster $master]
+      estimate_parasitics -placement
+      set offset [expr {[mean_arrival $ingress_pins] - [mean_arrival $gated_pins]}]
+      puts [format "ungated branch: %d delay buffers %-20s %-20s ingress mean arrival %+.1f ps from the gated flops'" \
+        $stages $delay_name $master $offset]
+      if {$best_offset eq "" || abs($offset - $ungated_offset) < abs($best_offset - $ungated_offset)} {
+        set best_offset $offset
+        set best_master $master
+        set best_delay $delay_name
+        set best_stages $stages
+      }
     }
   }
 }
 chain_ungated $best_stages
+foreach delay $delays {
+  $delay swapMaster [[ord::get_db] findMaster $best_delay]
+}
 foreach delay [lrange $delays $best_stages end] net [lrange $delay_nets $best_stages end] {
   odb::dbInst_destroy $delay
   odb::dbNet_destroy $net
 }
 $ungated swapMaster [[ord::get_db] findMaster $best_master]
 estimate_parasitics -placement
-puts [format "ungated branch: %d delay buffers, branch buffer %s, offset %+.1f ps" $best_stages $best_master $best_offset]
+puts [format "ungated branch: %d delay buffers %s, branch buffer %s, offset %+.1f ps" $best_stages $best_delay $best_master $best_offset]
+
+# Early regions
+# Each queue write region is clocked early together with its register files,
+# so that the hop from reassembly's entry registers meets hold without delay
+# cells and the file inputs keep their margin. Its gate moves to the trunk net
+# ahead of its own feed, and then single-load buffers below the gate's first
+# one are taken out, until the region's flops are early_region_shift earlier
+# than the other gated flops.
+proc single_load {net} {
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] == 1 && [is_repeater [[lindex $loads 0] getInst]]} {
+    return [[lindex $loads 0] getInst]
+  }
+  return ""
+}
+
+proc region_offset {gate others} {
+  estimate_parasitics -placement
+  return [expr {[mean_arrival [flop_clock_pins [[$gate findITerm GCLK] getNet]]] - [mean_arrival $others]}]
+}
+
+foreach region $early_regions {
+  set gate [$block findInst "u_gate_$region.u_icg"]
+  set others {}
+  foreach other $region_gates {
+    if {[lsearch -exact $early_regions [string range [$other getName] 7 end-6]] < 0} {
+      lappend others {*}[flop_clock_pins [[$other findITerm GCLK] getNet]]
+    }
+  }
+  set start [region_offset $gate $others]
+  set offset $start
+  lassign [net_driver [[$gate findITerm CLK] getNet]] kind driver
+  if {$kind eq "cell" && [is_repeater $driver]} {
+    set feed [[$gate findITerm CLK] getNet]
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect [[$driver findITerm A] getNet]
+    if {[llength [$feed getITerms]] == 1} {
+      puts "removed [$driver getName] ([[$driver getMaster] getName]) ahead of u_gate_$region"
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $feed
+    }
+    set offset [region_offset $gate $others]
+  }
+  set first [single_load [[$gate findITerm GCLK] getNet]]
+  while {$first ne "" && $offset > -$early_region_shift} {
+    set net [[$first findITerm Y] getNet]
+    set second [single_load $net]
+    if {$second eq ""} {
+      break
+    }
+    set below [[$second findITerm Y] getNet]
+    foreach iterm [$below getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin $iterm
+        $pin disconnect
+        $pin connect $net
+      }
+    }
+    puts "removed [$second getName] ([[$second getMaster] getName]) below u_gate_$region"
+    odb::dbInst_destroy $second
+    odb::dbNet_destroy $below
+    set offset [region_offset $gate $others]
+  }
+  puts [format "early region %s: flops %+.1f ps from the other gated flops, was %+.1f ps" $region $offset $start]
+}
 
 # Each register file clock pin gets a buffer of its own beside it. Of the
 # nets of its branch's tree that reach it early enough, the nearest few are

@@ -22,9 +22,9 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
 # Floorplan
-# Outline of release 1.1: 54% of its cell and register-file area at 1.4:1
-set core_sites 3341
-set core_rows 477
+# Outline of release 1.2: 54% of its cell and register-file area at 1.4:1
+set core_sites 3275
+set core_rows 468
 set core_margin 2.16
 
 # Macros
@@ -124,8 +124,11 @@ set lclk_regions {decode reasm qw0 qw1 egress}
 set lclk_trunk_layers M6-M7
 set ungated_buffer BUFx4_ASAP7_75t_R
 set ungated_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set ungated_delay_buffer BUFx4_ASAP7_75t_R
+set ungated_delay_buffers {BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L}
 set ungated_delay_stages 2
+set ungated_offset -15
+set early_regions {decode qw0 qw1}
+set early_region_shift 30
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_cluster_size 24
@@ -136,6 +139,10 @@ set macro_clock_stage 20
 set macro_clock_buffer BUFx16f_ASAP7_75t_L
 
 # Repair after the clock tree
+# Every stage that reads the modes times the ports against their budgets less
+# this margin, which stands for the reconvergence credit that the timing
+# models lack (the constraints' port margin).
+set repair_port_margin 20
 set setup_margin 10
 set hold_margin 5
 # Hold on extracted wires read up to 8 ps better in the flow than at sign-off
