@@ -1,4 +1,4 @@
-# Threshold-voltage mix, outline and utilization of the final layout
+# Threshold-voltage mix, outline, utilization and spare cells of the final layout
 
 proc need {variable} {
   if {![info exists ::env($variable)] || ![file readable $::env($variable)]} {
@@ -16,6 +16,7 @@ need PLATFORM_DIR
 set max_slvt 35.0
 set aspect_range {1.3 1.5}
 set clocks {lclk mclk0 mclk1 fclk}
+set spare_reach 25.0
 
 set faults 0
 proc verdict {ok text} {
@@ -41,8 +42,11 @@ proc area {master} {
 
 # Standard cells
 # Fillers and decaps (class CORE SPACER) and taps (CORE WELLTAP) carry no logic
-# and are left out of the threshold-voltage mix.
+# and are left out of the threshold-voltage mix. Spare cells (spare_*) are
+# counted apart, so that the limits below hold for the function alone.
 set cells {}
+set spares {}
+set spare_area 0.0
 set count {R 0 L 0 SL 0}
 set cell_area {R 0.0 L 0.0 SL 0.0}
 set skipped {CORE_SPACER 0 CORE_WELLTAP 0}
@@ -62,13 +66,19 @@ foreach inst [$block getInsts] {
     puts "FAIL  [$inst getName] is of unknown master [$master getName]"
     exit 1
   }
+  if {[string match spare_* [$inst getName]]} {
+    dict set spares [$inst getName] $inst
+    set spare_area [expr {$spare_area + [area $master]}]
+    continue
+  }
   dict set cells [$inst getName] $flavour
   dict incr count $flavour
   dict set cell_area $flavour [expr {[dict get $cell_area $flavour] + [area $master]}]
 }
 set total [dict size $cells]
 set total_area [tcl::mathop::+ {*}[dict values $cell_area]]
-puts "$total standard cells, leaving out [dict get $skipped CORE_SPACER] fillers and decaps and [dict get $skipped CORE_WELLTAP] taps"
+puts "$total standard cells of the function, leaving out [dict size $spares] spare cells,\
+  [dict get $skipped CORE_SPACER] fillers and decaps and [dict get $skipped CORE_WELLTAP] taps"
 foreach flavour {R L SL} {
   puts [format "  %-2s %7d cells %5.1f%%, %9.1f um2 %5.1f%%" $flavour [dict get $count $flavour] \
           [expr {100.0 * [dict get $count $flavour] / max($total, 1)}] [dict get $cell_area $flavour] \
@@ -84,7 +94,8 @@ foreach {line master} [regexp -all -inline -line {^\s*(\w+_ASAP7_75t_(?:R|L|SL))
     incr listed
   }
 }
-verdict [expr {$listed == $total}] "netlist [file tail $netlist] lists $listed standard cells, the layout $total"
+set placed [expr {$total + [dict size $spares]}]
+verdict [expr {$listed == $placed}] "netlist [file tail $netlist] lists $listed standard cells, the layout $placed"
 
 # Flops
 set flops {}
@@ -98,6 +109,7 @@ verdict [expr {[llength $flops] == 0}] "[llength $flops] SLVT flops[expr {[lleng
 
 # Clock tree cells, from the four clock pins down through repeaters and gates
 set tree {}
+set clock_nets {}
 foreach clock $clocks {
   set term [$block findBTerm $clock]
   if {$term eq "NULL"} {
@@ -108,6 +120,7 @@ foreach clock $clocks {
   while {[llength $nets]} {
     set next {}
     foreach net $nets {
+      dict set clock_nets [$net getName] 1
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
@@ -133,6 +146,96 @@ foreach clock $clocks {
 set slow_tree [lsearch -all -inline [dict values $tree] *_SL]
 verdict [expr {[dict size $tree] > 0 && [llength $slow_tree] == 0}] \
   "[llength $slow_tree] SLVT cells among [dict size $tree] clock tree buffers and gates"
+
+# Spare cells
+# Groups are named spare_<column>_<row>_<role>. Every input must hang on a tie
+# cell, and a spare flop's clock on no net of a clock tree, so that it is no
+# clock sink.
+set groups {}
+set untied {}
+set clocked {}
+dict for {name inst} $spares {
+  if {![regexp {^spare_(\d+)_(\d+)_\w+$} $name -> column row]} {
+    verdict 0 "spare cell $name is not named spare_<column>_<row>_<role>"
+    continue
+  }
+  dict lappend groups spare_${column}_$row $inst
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin "$name/[[$iterm getMTerm] getName]"
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      lappend untied "$pin (unconnected)"
+      continue
+    }
+    set tied 0
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getType] in {CORE_TIELOW CORE_TIEHIGH}} {
+        set tied 1
+      }
+    }
+    if {!$tied || [$net getBTermCount]} {
+      lappend untied "$pin (on [$net getName])"
+    }
+  }
+  if {[regexp {^(ASYNC_DFF|DFF|SDF|DHL|DLL)} [[$inst getMaster] getName]]} {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL"} {
+      verdict 0 "spare flop $name has no CLK pin"
+    } elseif {[$clock getNet] ne "NULL" && ([dict exists $clock_nets [[$clock getNet] getName]] \
+                || [[$clock getNet] getSigType] eq "CLOCK")} {
+      lappend clocked "$name (on [[$clock getNet] getName])"
+    }
+  }
+}
+proc example {items} {
+  return [expr {[llength $items] ? ", such as [lindex $items 0]" : ""}]
+}
+puts [format "spare cells: %d groups, %d cells, %.2f%% of %d placed standard cells" [dict size $groups] \
+  [dict size $spares] [expr {100.0 * [dict size $spares] / max($placed, 1)}] $placed]
+verdict [expr {[dict size $groups] > 0}] "[dict size $groups] spare groups (spare_*)"
+verdict [expr {[llength $untied] == 0}] "[llength $untied] spare inputs not tied[example $untied]"
+verdict [expr {[llength $clocked] == 0}] "[llength $clocked] spare flops clocked from a clock net[example $clocked]"
+
+# Reach: every point of the rows on a 1 um lattice, to the centre of the
+# nearest group's cells
+set centres {}
+dict for {group members} $groups {
+  set boxes [lmap inst $members {$inst getBBox}]
+  set low_x [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+  set low_y [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+  set high_x [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+  set high_y [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+  lappend centres [expr {($low_x + $high_x) / 2.0 / $unit}] [expr {($low_y + $high_y) / 2.0 / $unit}]
+}
+set points 0
+set reach 0.0
+set worst {0 0}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  for {set y [expr {ceil([$box yMin] / $unit)}]} {$y < [$box yMax] / $unit} {set y [expr {$y + 1}]} {
+    for {set x [expr {ceil([$box xMin] / $unit)}]} {$x <= [$box xMax] / $unit} {set x [expr {$x + 1}]} {
+      incr points
+      set nearest Inf
+      foreach {group_x group_y} $centres {
+        set nearest [expr {min($nearest, abs($x - $group_x) + abs($y - $group_y))}]
+      }
+      if {$nearest > $reach} {
+        set reach $nearest
+        set worst [list $x $y]
+      }
+    }
+  }
+}
+if {[llength $centres] == 0 || $points == 0} {
+  verdict 0 "spare reach not measured: $points points of the rows, [dict size $groups] spare groups"
+} else {
+  verdict [expr {$reach <= $spare_reach}] [format \
+    "spare reach %.2f um at (%.0f, %.0f) um over %d points of the rows, target %.0f um or less" \
+    $reach {*}$worst $points $spare_reach]
+}
 
 # Outline
 set die [$block getDieArea]
@@ -163,10 +266,12 @@ verdict [expr {$links > 0 && [llength $astray] == 0}] \
 
 # Utilization, reported only
 set core_area [expr {[$core dx] * [$core dy] / $unit / $unit}]
-puts [format "utilization: standard cells %.0f um2 over %.0f um2 of core outside the register files, %.1f%%" \
-        $total_area [expr {$core_area - $macro_area}] [expr {100.0 * $total_area / ($core_area - $macro_area)}]]
+set placed_area [expr {$total_area + $spare_area}]
+set free_area [expr {$core_area - $macro_area}]
+puts [format "utilization: standard cells %.0f um2 (%.0f um2 of spares) over %.0f um2 of core outside the register files, %.1f%%" \
+        $placed_area $spare_area $free_area [expr {100.0 * $placed_area / $free_area}]]
 puts [format "utilization: cells and register files over the core, %.1f%%" \
-        [expr {100.0 * ($total_area + $macro_area) / $core_area}]]
+        [expr {100.0 * ($placed_area + $macro_area) / $core_area}]]
 
 if {$faults} {
   puts "$faults faults"

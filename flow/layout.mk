@@ -30,7 +30,7 @@ STAMP_FILES_layout_2_5_taps = flow/taps.tcl $(LAYOUT_COMMON)
 STAMP_FILES_layout_2_6_scan_swap = flow/scan_swap.tcl $(LAYOUT_COMMON)
 STAMP_FILES_layout_3_1_global_place = flow/global_place.tcl $(LAYOUT_COMMON) $(SDC_FUNC) $(SDC_SHARED)
 STAMP_FILES_layout_3_2_scan_stitch = flow/scan_stitch.tcl $(LAYOUT_COMMON) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_SHARED)
-STAMP_FILES_layout_3_3_place = flow/place.tcl flow/scan_enable.tcl $(LAYOUT_COMMON) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_SHARED)
+STAMP_FILES_layout_3_3_place = flow/place.tcl flow/scan_enable.tcl flow/spares.tcl $(LAYOUT_COMMON) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_SHARED)
 STAMP_FILES_layout_4_1_cts = flow/cts.tcl flow/scan_reorder.tcl $(LAYOUT_COMMON) $(SDC_FUNC) $(SDC_SHARED) $(wildcard $(LAYOUT_HOOKS)/cts.tcl)
 STAMP_FILES_layout_4_2_cts_repair = flow/cts_repair.tcl $(LAYOUT_COMMON) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_SHARED)
 STAMP_FILES_layout_5_1_global_route = flow/global_route.tcl flow/scan_enable.tcl $(LAYOUT_COMMON) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_SHARED)
@@ -115,7 +115,7 @@ VIEW_MODES := func shift
 VIEW_LIBS_slow = $(SLOW_LIBS) $(MACRO_LIBS)
 VIEW_LIBS_fast = $(FAST_LIBS) $(MACRO_LIBS)
 VIEW_LIBS_typical = $(TYPICAL_LIBS) $(MACRO_LIBS)
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.gds .lef .v \
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.gds .lef .v .spares.csv \
   $(foreach corner,$(VIEW_CORNERS),.$(corner).lib .$(corner).spef) $(foreach mode,$(VIEW_MODES),.$(mode).sdc))
 export VIEWS_DIR
 

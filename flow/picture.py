@@ -20,8 +20,10 @@ CLASSES = [
     ("qr0", "queue read 0 (mclk0)", "#edc948"),
     ("qr1", "queue read 1 (mclk1)", "#ff9da7"),
     ("egress", "egress", "#b07aa1"),
+    ("regbank", "register block (lclk)", "#d4a6c8"),
     ("regs", "registers (fclk)", "#9c755f"),
     ("other", "tie cells", "#bab0ac"),
+    ("spares", "spare cells (enlarged)", "#00e5ff"),
     ("files", "register files", "#4d4d4d"),
     ("cluster", "lclk root cluster (ringed)", "#000000"),
     ("wire", "lclk trunk", "#000000"),
@@ -35,6 +37,7 @@ PIN_LENGTH = 3.0
 WIRE_WIDTH = 0.9
 CLUSTER_HEIGHT = 1.4
 CLUSTER_REACH = 20.0
+SPARE_SIZE = 2.0
 
 
 def read_table(path):
@@ -93,6 +96,8 @@ def main():
         for corners in shapes[name]:
             if name == "cluster":
                 corners = grown(corners, 0, CLUSTER_HEIGHT)
+            elif name == "spares":
+                corners = grown(corners, SPARE_SIZE, SPARE_SIZE)
             elif name == "wire":
                 corners = grown(corners, WIRE_WIDTH, WIRE_WIDTH)
             elif name == "west":

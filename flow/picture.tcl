@@ -32,12 +32,14 @@ proc output_nets {inst} {
   return $nets
 }
 
-# Register files, whatever clocks they take
+# Register files, whatever clocks they take, and spare cells with their ties
 set drawn {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] eq "BLOCK"} {
     claim $inst files
+  } elseif {[string match spare_* [$inst getName]]} {
+    claim $inst spares
   }
   if {[$master getType] in {BLOCK CORE CORE_TIEHIGH CORE_TIELOW}} {
     lappend drawn $inst
@@ -129,11 +131,11 @@ foreach inst $drawn {
 }
 
 # Cells without a unit take the region of the nearest cell that they drive,
-# and failing that of the cell that drives them. Register files and the
-# cluster pass on no region.
+# and failing that of the cell that drives them. Register files, the cluster
+# and the spare cells pass on no region.
 set queue {}
 dict for {inst class} $class_of {
-  if {$class ni {files cluster}} {
+  if {$class ni {files cluster spares}} {
     lappend queue $inst
   }
 }
@@ -172,7 +174,7 @@ while {[llength $queue]} {
 }
 set queue {}
 dict for {inst class} $class_of {
-  if {$class ni {files cluster}} {
+  if {$class ni {files cluster spares}} {
     lappend queue $inst
   }
 }
@@ -264,7 +266,7 @@ dict for {class count} $counts {
 if {$segments == 0} {
   fail "the lclk trunk has no routed wire"
 }
-foreach class [list cluster files qr0 qr1 regs {*}[concat ingress $lclk_regions]] {
+foreach class [list cluster files qr0 qr1 regs regbank {*}[concat ingress $lclk_regions]] {
   if {![dict exists $counts $class]} {
     fail "no cell falls in $class"
   }

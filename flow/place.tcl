@@ -24,6 +24,7 @@ build_scan_enable_tree
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+source $flow_dir/spares.tcl
 detailed_placement
 improve_placement
 

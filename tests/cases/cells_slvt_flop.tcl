@@ -6,7 +6,7 @@ read_layout $::env(CASE_SOURCE)
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[regexp {^(SDF\w+)_ASAP7_75t_R$} $master -> base]} {
+  if {[regexp {^(SDF\w+)_ASAP7_75t_R$} $master -> base] && ![string match spare_* [$inst getName]]} {
     $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
     puts "[$inst getName] is now ${base}_ASAP7_75t_SL"
     break
