@@ -4,6 +4,14 @@ CLOCKS_DEF ?= $(FINAL_DEF)
 CLOCKS_NETLIST ?= $(SYNTH_NETLIST)
 CLOCKS_DIR ?= $(BUILD)/checks/clocks
 CLOCK_CORNERS ?= slow fast typical
+
+# Release 1.2 puts a gate at the root of each queue's read side and register
+# gates on the register bank. Set these to 1 once the layout has them, so that
+# a missing gate fails check-clocks and the region map. At 0 a missing one is
+# reported as absent.
+export MCLK_READ_GATES ?= 1
+export REG_BANK_GATES ?= 1
+
 clock_libs_slow = $(SLOW_LIBS)
 clock_libs_fast = $(FAST_LIBS)
 clock_libs_typical = $(TYPICAL_LIBS)
@@ -16,7 +24,8 @@ clock_corner = CLOCKS_CORNER=$(1) CLOCKS_LIBS="$(clock_libs_$(1)) $(MACRO_LIBS)"
 
 .PHONY: check-clocks check-clocks-case check-clocks-buffer-case check-clocks-file-case check-clocks-sink-case
 .PHONY: check-clocks-ingress-case check-clocks-region-case check-clocks-stacked-case
-.PHONY: region-map region-map-case
+.PHONY: check-clocks-regbank-case check-clocks-absent-gates-case check-clocks-read-side-case
+.PHONY: region-map region-map-case region-map-trunk-case region-map-regbank-case region-map-absent-gates-case
 check-clocks: | $(BUILD)
 	@rm -rf $(CLOCKS_DIR) && mkdir -p $(CLOCKS_DIR)
 	@export CLOCKS_DEF=$(CLOCKS_DEF) CLOCKS_NETLIST=$(CLOCKS_NETLIST) CLOCKS_SPEF=$(CLOCKS_DIR)/layout.spef SDC_FUNC=$(SDC_FUNC) \
@@ -34,11 +43,12 @@ region-map: | $(BUILD)
 	REGION_MAP_DEF=$(REGION_MAP_DEF) REGION_MAP=$(REGION_MAP) REGION_MAP_LEAF_GATES=$(REGION_MAP_LEAF_GATES) \
 	  openroad -no_init -no_splash -exit flow/region_map.tcl \
 	  > $(REGION_MAP:.csv=.log) 2>&1 || { tail -5 $(REGION_MAP:.csv=.log); exit 1; }
-	@tail -9 $(REGION_MAP:.csv=.log)
+	@sed -n '/^ingress /,$$p' $(REGION_MAP:.csv=.log)
 
 # Every clock case must fail, each for its own reason.
 check-clocks-case: check-clocks-buffer-case check-clocks-file-case check-clocks-sink-case \
-  check-clocks-ingress-case check-clocks-region-case check-clocks-stacked-case
+  check-clocks-ingress-case check-clocks-region-case check-clocks-stacked-case \
+  check-clocks-regbank-case check-clocks-absent-gates-case check-clocks-read-side-case
 
 # A copy of the clock-tree stage with one fclk leaf buffer moved far from its
 # flops must fail on the fclk skew, which the real tree meets by a wide margin.
@@ -106,10 +116,65 @@ check-clocks-ingress-case check-clocks-region-case check-clocks-stacked-case: ch
 	grep -F "FAIL  slow $(clocks_leaf_fault_$*): 1, $$(cat $(CLOCKS_LEAF_CASE_DIR)/$*/pin.txt) " \
 	  $(CLOCKS_LEAF_CASE_DIR)/$*/check.log
 
+# A copy of the clock-tree stage with a register gate on the ungated branch
+# that clocks a u_reg_bank flop and a u_ingress flop must fail on the ingress
+# flop alone. The register bank's flop must count in the regbank row behind
+# that gate, and no other structural fault may appear.
+CLOCKS_REGBANK_CASE_DIR ?= $(BUILD)/checks/clocks_regbank_case
+clocks_regbank_case_gate = clockgate_regbank_case
+clocks_structure_faults = FAIL  slow (lclk sinks away|lclk sinks behind more|sinks that fit no group|lclk region|mclk sinks away|.*read gate)
+check-clocks-regbank-case: | $(BUILD)
+	@mkdir -p $(CLOCKS_REGBANK_CASE_DIR)
+	CASE_SOURCE=$(CLOCKS_CASE_SOURCE) CASE_DEF=$(CLOCKS_REGBANK_CASE_DIR)/case.def \
+	  CASE_PIN=$(CLOCKS_REGBANK_CASE_DIR)/pin.txt \
+	  PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" openroad -no_init -no_splash -exit tests/cases/clocks_regbank_gate.tcl \
+	  > $(CLOCKS_REGBANK_CASE_DIR)/make.log 2>&1 || { tail -5 $(CLOCKS_REGBANK_CASE_DIR)/make.log; exit 1; }
+	@tail -2 $(CLOCKS_REGBANK_CASE_DIR)/make.log
+	! $(MAKE) --no-print-directory check-clocks CLOCKS_DEF=$(CLOCKS_REGBANK_CASE_DIR)/case.def MCLK_READ_GATES=0 REG_BANK_GATES=0 \
+	  CLOCKS_DIR=$(CLOCKS_REGBANK_CASE_DIR)/check CLOCK_CORNERS=slow > $(CLOCKS_REGBANK_CASE_DIR)/check.log 2>&1
+	grep -F "FAIL  slow ingress sinks behind a clock gate: 1, $$(cat $(CLOCKS_REGBANK_CASE_DIR)/pin.txt) (behind $(clocks_regbank_case_gate)" \
+	  $(CLOCKS_REGBANK_CASE_DIR)/check.log
+	grep -E "^slow +lclk regbank +1 +1 .* $(clocks_regbank_case_gate)$$" $(CLOCKS_REGBANK_CASE_DIR)/check.log
+	! grep -E "$(clocks_structure_faults)" $(CLOCKS_REGBANK_CASE_DIR)/check.log
+
+# A copy of the clock-tree stage without the read gate of mclk0 and without
+# register gates on the ungated branch must fail on both with the gates
+# required.
+CLOCKS_ABSENT_CASE_DIR ?= $(BUILD)/checks/clocks_absent_gates_case
+check-clocks-absent-gates-case: | $(BUILD)
+	@mkdir -p $(CLOCKS_ABSENT_CASE_DIR)
+	CASE_SOURCE=$(CLOCKS_CASE_SOURCE) CASE_DEF=$(CLOCKS_ABSENT_CASE_DIR)/case.def PLATFORM_DIR=$(PLATFORM_DIR) \
+	  MACROS="$(MACROS)" openroad -no_init -no_splash -exit tests/cases/clocks_no_gates.tcl \
+	  > $(CLOCKS_ABSENT_CASE_DIR)/make.log 2>&1 || { tail -5 $(CLOCKS_ABSENT_CASE_DIR)/make.log; exit 1; }
+	@tail -2 $(CLOCKS_ABSENT_CASE_DIR)/make.log
+	! $(MAKE) --no-print-directory check-clocks CLOCKS_DEF=$(CLOCKS_ABSENT_CASE_DIR)/case.def MCLK_READ_GATES=1 REG_BANK_GATES=1 \
+	  CLOCKS_DIR=$(CLOCKS_ABSENT_CASE_DIR)/check CLOCK_CORNERS=slow > $(CLOCKS_ABSENT_CASE_DIR)/check.log 2>&1
+	grep -F "FAIL  slow mclk0 has no read gate u_queue0.u_read.u_read_gate.u_icg" $(CLOCKS_ABSENT_CASE_DIR)/check.log
+	grep -F "FAIL  slow lclk regbank has no register gates" $(CLOCKS_ABSENT_CASE_DIR)/check.log
+
+# A copy of the clock-tree stage with one flop of the ungated mclk0 branch
+# behind the read gate at the root of mclk0, made there where the layout has
+# none, must fail on that flop, which the netlist has on the ungated branch.
+CLOCKS_READ_SIDE_CASE_DIR ?= $(BUILD)/checks/clocks_read_side_case
+check-clocks-read-side-case: | $(BUILD)
+	@mkdir -p $(CLOCKS_READ_SIDE_CASE_DIR)
+	CASE_SOURCE=$(CLOCKS_CASE_SOURCE) CASE_DEF=$(CLOCKS_READ_SIDE_CASE_DIR)/case.def \
+	  CASE_PIN=$(CLOCKS_READ_SIDE_CASE_DIR)/pin.txt PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" \
+	  openroad -no_init -no_splash -exit tests/cases/clocks_read_side.tcl \
+	  > $(CLOCKS_READ_SIDE_CASE_DIR)/make.log 2>&1 || { tail -5 $(CLOCKS_READ_SIDE_CASE_DIR)/make.log; exit 1; }
+	@tail -1 $(CLOCKS_READ_SIDE_CASE_DIR)/make.log
+	! $(MAKE) --no-print-directory check-clocks CLOCKS_DEF=$(CLOCKS_READ_SIDE_CASE_DIR)/case.def MCLK_READ_GATES=0 REG_BANK_GATES=0 \
+	  CLOCKS_DIR=$(CLOCKS_READ_SIDE_CASE_DIR)/check CLOCK_CORNERS=slow > $(CLOCKS_READ_SIDE_CASE_DIR)/check.log 2>&1
+	grep -F "FAIL  slow mclk sinks away from their read gate: 1, $$(cat $(CLOCKS_READ_SIDE_CASE_DIR)/pin.txt) (on the gated read side, " \
+	  $(CLOCKS_READ_SIDE_CASE_DIR)/check.log
+
+# Every region map case must fail, each for its own reason.
+region-map-case: region-map-trunk-case region-map-regbank-case region-map-absent-gates-case
+
 # The same flop on the trunk of the final layout must fail the region map.
 REGION_MAP_CASE_SOURCE ?= $(REGION_MAP_DEF)
 REGION_MAP_CASE_DIR ?= $(BUILD)/checks/region_map_case
-region-map-case: | $(BUILD)
+region-map-trunk-case: | $(BUILD)
 	@mkdir -p $(REGION_MAP_CASE_DIR)
 	CASE_SOURCE=$(REGION_MAP_CASE_SOURCE) CASE_DEF=$(REGION_MAP_CASE_DIR)/trunk_flop.def \
 	  CASE_PIN=$(REGION_MAP_CASE_DIR)/pin.txt PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" \
@@ -120,3 +185,36 @@ region-map-case: | $(BUILD)
 	  REGION_MAP=$(REGION_MAP_CASE_DIR)/map.csv > $(REGION_MAP_CASE_DIR)/check.log 2>&1
 	grep -F "lclk sinks that cannot be assigned: 1, $$(cat $(REGION_MAP_CASE_DIR)/pin.txt) is on the lclk trunk, behind no gate" \
 	  $(REGION_MAP_CASE_DIR)/check.log
+
+# The register gate case on the final layout must fail the region map on the
+# ingress flop alone.
+REGION_MAP_REGBANK_CASE_DIR ?= $(BUILD)/checks/region_map_regbank_case
+region-map-regbank-case: | $(BUILD)
+	@mkdir -p $(REGION_MAP_REGBANK_CASE_DIR)
+	CASE_SOURCE=$(REGION_MAP_CASE_SOURCE) CASE_DEF=$(REGION_MAP_REGBANK_CASE_DIR)/case.def \
+	  CASE_PIN=$(REGION_MAP_REGBANK_CASE_DIR)/pin.txt \
+	  PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" openroad -no_init -no_splash -exit tests/cases/clocks_regbank_gate.tcl \
+	  > $(REGION_MAP_REGBANK_CASE_DIR)/make.log 2>&1 || { tail -5 $(REGION_MAP_REGBANK_CASE_DIR)/make.log; exit 1; }
+	@tail -2 $(REGION_MAP_REGBANK_CASE_DIR)/make.log
+	! $(MAKE) --no-print-directory region-map REGION_MAP_DEF=$(REGION_MAP_REGBANK_CASE_DIR)/case.def \
+	  REGION_MAP=$(REGION_MAP_REGBANK_CASE_DIR)/map.csv > $(REGION_MAP_REGBANK_CASE_DIR)/check.log 2>&1
+	grep -F "lclk sinks that cannot be assigned: 1, $$(cat $(REGION_MAP_REGBANK_CASE_DIR)/pin.txt) is behind the register gate $(clocks_regbank_case_gate) on the ungated branch" \
+	  $(REGION_MAP_REGBANK_CASE_DIR)/check.log
+
+# The same copy of the final layout must fail the region map on either gate
+# when it is required. The map stops at its first fault, so it runs once for
+# each.
+REGION_MAP_ABSENT_CASE_DIR ?= $(BUILD)/checks/region_map_absent_gates_case
+region-map-absent-gates-case: | $(BUILD)
+	@mkdir -p $(REGION_MAP_ABSENT_CASE_DIR)
+	CASE_SOURCE=$(REGION_MAP_CASE_SOURCE) CASE_DEF=$(REGION_MAP_ABSENT_CASE_DIR)/case.def PLATFORM_DIR=$(PLATFORM_DIR) \
+	  MACROS="$(MACROS)" openroad -no_init -no_splash -exit tests/cases/clocks_no_gates.tcl \
+	  > $(REGION_MAP_ABSENT_CASE_DIR)/make.log 2>&1 || { tail -5 $(REGION_MAP_ABSENT_CASE_DIR)/make.log; exit 1; }
+	@tail -2 $(REGION_MAP_ABSENT_CASE_DIR)/make.log
+	! $(MAKE) --no-print-directory region-map REGION_MAP_DEF=$(REGION_MAP_ABSENT_CASE_DIR)/case.def MCLK_READ_GATES=1 REG_BANK_GATES=0 \
+	  REGION_MAP=$(REGION_MAP_ABSENT_CASE_DIR)/read/map.csv > $(REGION_MAP_ABSENT_CASE_DIR)/read.log 2>&1
+	grep -E "mclk sinks that cannot be assigned: [0-9]+, mclk0 has no read gate u_queue0\.u_read\.u_read_gate\.u_icg" \
+	  $(REGION_MAP_ABSENT_CASE_DIR)/read.log
+	! $(MAKE) --no-print-directory region-map REGION_MAP_DEF=$(REGION_MAP_ABSENT_CASE_DIR)/case.def MCLK_READ_GATES=0 REG_BANK_GATES=1 \
+	  REGION_MAP=$(REGION_MAP_ABSENT_CASE_DIR)/bank/map.csv > $(REGION_MAP_ABSENT_CASE_DIR)/bank.log 2>&1
+	grep -F "Error: the register bank has no register gates" $(REGION_MAP_ABSENT_CASE_DIR)/bank.log

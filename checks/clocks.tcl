@@ -16,6 +16,14 @@ set report [need CLOCKS_REPORT]
 set sdc [need SDC_FUNC]
 set kit_dir [need PLATFORM_DIR]
 set netlist [need CLOCKS_NETLIST]
+set need_read_gates [need MCLK_READ_GATES]
+set need_bank_gates [need REG_BANK_GATES]
+foreach {variable value} [list MCLK_READ_GATES $need_read_gates REG_BANK_GATES $need_bank_gates] {
+  if {$value ni {0 1}} {
+    puts "FAIL  $variable is $value, not 0 or 1"
+    exit 1
+  }
+}
 foreach file [concat $layout $libs $sdc $netlist] {
   if {![file readable $file]} {
     puts "FAIL  cannot read $file"
@@ -28,6 +36,7 @@ set max_insertion 350.0
 set max_skew 80.0
 set regions {decode reasm qw0 qw1 egress}
 set clocks {lclk mclk0 mclk1 fclk}
+set read_gates {mclk0 u_queue0.u_read.u_read_gate.u_icg mclk1 u_queue1.u_read.u_read_gate.u_icg}
 
 # Design
 need MACROS
@@ -174,24 +183,37 @@ if {[dict size $sink_net] == 0} {
   exit 1
 }
 
-# Region gate above a net of the netlist: {port gate}, ingress for lclk
-# pins behind no region gate
-proc synthesized_region {net} {
-  set region ingress
+# Clock port above a net of the netlist, with the gates between them from the
+# net up: {port gates}, or an empty port where the chain breaks
+proc synthesized_clock {net} {
+  set gates {}
   while {[dict exists $::gate_of_net $net]} {
     set gate [dict get $::gate_of_net $net]
-    if {[regexp {^u_gate_(\w+)\.u_icg$} $gate -> name] && $name in $::regions} {
-      set region $name
-    }
+    lappend gates $gate
     if {![dict exists $::gate_clock $gate]} {
-      return {"" ""}
+      return {"" {}}
     }
     set net [dict get $::gate_clock $gate]
   }
   if {$net ni $::clocks} {
-    return {"" ""}
+    return {"" {}}
   }
-  return [list $net $region]
+  return [list $net $gates]
+}
+
+# lclk region of a flop in the netlist. Behind no region gate it is ingress,
+# or regbank for the register bank's own flops.
+proc synthesized_region {name gates} {
+  set region ingress
+  foreach gate $gates {
+    if {[regexp {^u_gate_(\w+)\.u_icg$} $gate -> found] && $found in $::regions} {
+      set region $found
+    }
+  }
+  if {$region eq "ingress" && [string match u_reg_bank.* $name]} {
+    set region regbank
+  }
+  return $region
 }
 
 # Timing models
@@ -225,6 +247,89 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 
+# Enable flops
+# A flop that reaches a region gate's enable through at most three logic
+# cells is an enable flop, as the clock tree stage finds them, and stays on
+# the ungated branch whatever its unit. Hold buffers added after that stage
+# are not counted as cells.
+proc enable_flops {gate} {
+  set found {}
+  set seen {}
+  set work [list [[$gate findITerm ENA] getNet] 0]
+  while {[llength $work]} {
+    set work [lassign $work net level]
+    if {$net eq "NULL" || [dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^(SDF|DFF)} $master]} {
+      lappend found [$driver getName]
+      continue
+    }
+    set step [expr {[regexp {^(BUF|HB)} $master] ? 0 : 1}]
+    if {$level + $step > 3} {
+      continue
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend work [$iterm getNet] [expr {$level + $step}]
+      }
+    }
+  }
+  return $found
+}
+
+set enable_of {}
+set enable_faults {}
+foreach region $regions {
+  set gate [$block findInst u_gate_$region.u_icg]
+  if {$gate eq "NULL"} {
+    puts "FAIL  $corner no region gate u_gate_$region.u_icg in [file tail $layout]"
+    exit 1
+  }
+  set found [enable_flops $gate]
+  if {[llength $found] == 0} {
+    lappend enable_faults "u_gate_$region.u_icg has no enable flop within three cells of its enable"
+  }
+  foreach flop $found {
+    dict set enable_of $flop [$gate getName]
+  }
+}
+
+# mclk read gates
+# From release 1.2 each queue's read side hangs on a gate at the root of its
+# mclk, and the register bank has register gates of its own. MCLK_READ_GATES=0
+# and REG_BANK_GATES=0 let a layout without them pass, and their sinks then
+# count on the ungated branches.
+set read_notes {}
+set read_faults {}
+dict for {clock gate} $read_gates {
+  set inst [$block findInst $gate]
+  if {$inst eq "NULL"} {
+    if {$need_read_gates} {
+      lappend read_faults "$clock has no read gate $gate"
+    } else {
+      lappend read_notes "$clock read gate $gate absent, every $clock sink counts on the ungated branch"
+    }
+    continue
+  }
+  lassign [trace [[$inst findITerm CLK] getNet]] port above
+  if {$port ne $clock || [llength $above]} {
+    lappend read_faults "$gate is not at the root of $clock\
+      ([expr {$port eq "" ? "reaches no clock pin" : "behind [join [lreverse $above] {, }] from $port"}])"
+  }
+}
+
 # Groups
 # A group holds {insertion pin} pairs. The register files also count in a
 # group of their own, which is shown for information and held to no target.
@@ -237,6 +342,7 @@ set leaf_start {}
 set gated_ingress {}
 set strays {}
 set stacked {}
+set read_strays {}
 foreach pin $sinks {
   set name [get_full_name $pin]
   set iterm [sta::sta_to_db_pin $pin]
@@ -262,42 +368,81 @@ foreach pin $sinks {
   if {[llength $gates] && [is_leaf_gate [lindex $gates 0]]} {
     set leaf [lindex $gates 0]
   }
-
-  # lclk regions, checked against the netlist
-  if {$port eq "lclk"} {
-    set key [string map {\\ ""} $name]
+  set key [string map {\\ ""} $name]
+  if {$port in {lclk mclk0 mclk1}} {
     if {![dict exists $sink_net $key]} {
       lappend unplaced "$name (not in [file tail $netlist])"
       continue
     }
-    lassign [synthesized_region [dict get $sink_net $key]] home_port home
-    if {$home_port ne "lclk"} {
-      lappend unplaced "$name (not clocked by lclk in [file tail $netlist])"
+    lassign [synthesized_clock [dict get $sink_net $key]] home_port home_gates
+    if {$home_port ne $port} {
+      lappend unplaced "$name (not clocked by $port in [file tail $netlist])"
       continue
+    }
+  }
+
+  # lclk regions, checked against the netlist
+  # The register bank's flops may sit behind one register gate of their own on
+  # the ungated branch. Every other flop of the branch, ingress and the enable
+  # flops among them, must sit behind no gate at all.
+  set group ""
+  if {$port eq "lclk"} {
+    set owner [[$iterm getInst] getName]
+    set home [synthesized_region [string map {\\ ""} $owner] $home_gates]
+    set enable ""
+    if {[dict exists $enable_of $owner]} {
+      set enable ", enable flop of [dict get $enable_of $owner]"
+      if {$home eq "regbank"} {
+        set home ingress
+      }
     }
     set top [lindex $gates end]
     if {$home eq "ingress" && [llength $gates]} {
-      lappend gated_ingress "$name (behind [join [lreverse $gates] {, }])"
+      lappend gated_ingress "$name (behind [join [lreverse $gates] {, }]$enable)"
       continue
     } elseif {![llength $gates] && !$ungated} {
       lappend unplaced "$name (on the lclk trunk, behind no gate)"
       continue
     } elseif {![llength $gates]} {
-      if {$home ne "ingress"} {
+      if {$home ni {ingress regbank}} {
         lappend strays "$name of $home (on the ungated branch)"
         continue
       }
-      set region ingress
-    } elseif {![regexp {^u_gate_(\w+)\.u_icg$} $top -> region] || $region ni $regions} {
+      set region $home
+    } elseif {[regexp {^u_gate_(\w+)\.u_icg$} $top -> region] && $region in $regions} {
+      if {$region ne $home} {
+        lappend strays "$name of $home (behind $top)"
+        continue
+      } elseif {[llength $gates] > 2 || ([llength $gates] == 2 && $leaf eq "")} {
+        lappend stacked "$name (behind [join [lreverse $gates] {, }])"
+        continue
+      }
+    } elseif {$ungated && [is_leaf_gate $top]} {
+      if {$home ne "regbank"} {
+        lappend strays "$name of $home (behind $top on the ungated branch)"
+        continue
+      } elseif {[llength $gates] > 1} {
+        lappend stacked "$name (behind [join [lreverse $gates] {, }] on the ungated branch)"
+        continue
+      }
+      set region regbank
+    } else {
       lappend unplaced "$name (behind $top, which is no region gate)"
       continue
-    } elseif {$region ne $home} {
-      lappend strays "$name of $home (behind $top)"
-      continue
-    } elseif {[llength $gates] > 2 || ([llength $gates] == 2 && $leaf eq "")} {
-      lappend stacked "$name (behind [join [lreverse $gates] {, }])"
+    }
+    set group "lclk $region"
+  }
+
+  # mclk read side, checked against the netlist
+  if {[dict exists $read_gates $port]} {
+    set read_gate [dict get $read_gates $port]
+    set home [expr {$read_gate in $home_gates ? "gated read side" : "ungated branch"}]
+    set side [expr {$read_gate in $gates ? "gated read side" : "ungated branch"}]
+    if {$side ne $home} {
+      lappend read_strays "$name (on the $side, on the $home in [file tail $netlist])"
       continue
     }
+    set group "$port $side"
   }
 
   # Leaf subtrees, from the leaf gate's clock pin to the sink
@@ -313,20 +458,20 @@ foreach pin $sinks {
     }
     set depth [list [expr {$arrival - $start}] $leaf]
     dict lappend leaves $port $depth
-    if {$port eq "lclk"} {
-      dict lappend leaves "lclk $region" $depth
+    if {$group ne ""} {
+      dict lappend leaves $group $depth
     }
   }
 
   set sample [list [expr {$arrival - [dict get $rise $port]}] $name]
   dict lappend groups $port $sample
-  if {$port eq "lclk"} {
-    dict lappend groups "lclk $region" $sample
+  if {$group ne ""} {
+    dict lappend groups $group $sample
   }
   if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
     dict lappend groups "$port register files" $sample
-    if {$port eq "lclk"} {
-      dict incr files "lclk $region"
+    if {$group ne ""} {
+      dict incr files $group
     }
     dict incr files $port
     dict incr files "$port register files"
@@ -340,9 +485,18 @@ foreach pin $sinks {
 set lines {}
 lappend lines "$corner corner, [file tail $layout], parasitics: $parasitics"
 lappend lines "register-file clock pins count as sinks of their clock and region"
+lappend lines "[dict size $enable_of] enable flops of the region gates, which no gate may clock"
 lappend lines [format "%-8s %-28s %6s %6s %8s %8s %8s %8s" corner group sinks files min mean max skew]
-set order [concat [lmap region [concat ingress $regions] {string cat "lclk " $region}] $clocks \
-             [lmap clock $clocks {string cat $clock " register files"}]]
+set order [lmap region [concat ingress regbank $regions] {string cat "lclk " $region}]
+lappend order lclk
+foreach clock [lrange $clocks 1 end] {
+  if {[dict exists $read_gates $clock]} {
+    lappend order "$clock gated read side" "$clock ungated branch"
+  }
+  lappend order $clock
+}
+set tree_order $order
+lappend order {*}[lmap clock $clocks {string cat $clock " register files"}]
 foreach name $order {
   if {![dict exists $groups $name]} {
     continue
@@ -368,7 +522,7 @@ if {[dict size $leaves]} {
 } else {
   lappend lines "no leaf gates, every gated sink hangs on an RTL gate"
 }
-foreach name [lrange $order 0 [expr {[llength $regions] + [llength $clocks]}]] {
+foreach name $tree_order {
   if {![dict exists $leaves $name]} {
     continue
   }
@@ -379,6 +533,14 @@ foreach name [lrange $order 0 [expr {[llength $regions] + [llength $clocks]}]] {
   set label [expr {$name eq "lclk" ? "lclk all regions" : $name}]
   lappend lines [format "%-8s %-28s %6d %6d %8.1f %8.1f  %s" \
                    $corner $label [llength $gates] [llength $depths] $mean $deepest $gate]
+}
+set bank_gates_absent [expr {[dict exists $groups "lclk regbank"] && ![dict exists $leaves "lclk regbank"]}]
+if {$bank_gates_absent && !$need_bank_gates} {
+  lappend lines [format "%-8s %-28s register gates absent, all %d sinks on the ungated branch" \
+                   $corner "lclk regbank" [llength [dict get $groups "lclk regbank"]]]
+}
+foreach note $read_notes {
+  lappend lines [format "%-8s %s" $corner $note]
 }
 
 # Targets
@@ -406,10 +568,27 @@ foreach clock $clocks {
              $clock $skew $max_skew $earliest $low $latest $high]
   }
 }
-foreach region [concat ingress $regions] {
+foreach region [concat ingress regbank $regions] {
   if {![dict exists $groups "lclk $region"]} {
     fault "lclk region $region has no sinks"
   }
+}
+dict for {clock gate} $read_gates {
+  if {![dict exists $groups "$clock ungated branch"]} {
+    fault "$clock has no sinks on its ungated branch"
+  }
+  if {[$block findInst $gate] ne "NULL" && ![dict exists $groups "$clock gated read side"]} {
+    fault "$clock read gate $gate clocks no sink"
+  }
+}
+if {$bank_gates_absent && $need_bank_gates} {
+  fault "lclk regbank has no register gates"
+}
+foreach text [concat $enable_faults $read_faults] {
+  fault $text
+}
+if {[llength $read_strays]} {
+  fault "mclk sinks away from their read gate: [llength $read_strays], [join [lrange $read_strays 0 2] {, }]"
 }
 if {[llength $unmodelled]} {
   fault "[llength $unmodelled] masters have no timing model, such as [lindex $unmodelled 0]"

@@ -1,5 +1,5 @@
-# Procedures shared by the clock check's cases, which copy a layout with one
-# clock pin moved
+# Procedures shared by the clock check's cases, which copy a layout with
+# clock pins moved
 
 # Flops below a net, through buffers only
 proc flops_below {net} {
@@ -25,13 +25,19 @@ proc flops_below {net} {
   return $flops
 }
 
-# The copy with the pin moved onto the target net, and the pin's name for the
-# case's grep
-proc write_case {name pin target} {
+# One clock pin moved onto the target net, returning the pin's name
+proc move_pin {name pin target} {
   set label "[string map {\\ ""} $name]/CLK"
   $pin disconnect
   $pin connect $target
   puts "$label moved onto [$target getName]"
+  return $label
+}
+
+# The copy with the pin moved onto the target net, and the pin's name for the
+# case's grep
+proc write_case {name pin target} {
+  set label [move_pin $name $pin $target]
   write_def $::env(CASE_DEF)
   set channel [open $::env(CASE_PIN) w]
   puts $channel $label
