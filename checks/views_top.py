@@ -14,7 +14,12 @@ import sys
 # cannot hide inside it.
 TOLERANCE = 5.0
 
+# Ports under this much model slack are listed with their register, ps
+NEAR = 10.0
+
 ASYNCHRONOUS = re.compile(r"^\w+_rst_n$")
+
+EDGES = ("west", "east", "north", "south")
 
 PORT_LINE = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;")
 
@@ -58,8 +63,57 @@ def write_wrapper(arguments):
     print(f"{arguments.output}: {arguments.top} with {len(ports)} ports on one {arguments.block}")
 
 
+def read_edges(path, block):
+    """Edge of the die that each pin of the block's abstract stands on."""
+    try:
+        with open(path) as text:
+            lines = text.read().splitlines()
+    except OSError:
+        raise SystemExit(f"FAIL  cannot read the abstract {path}")
+    size = None
+    boxes = {}
+    inside = False
+    pin = None
+    for line in lines:
+        words = line.replace(";", " ").split()
+        if not words:
+            continue
+        if words[:2] == ["MACRO", block]:
+            inside = True
+        elif not inside:
+            continue
+        elif words[:2] == ["END", block]:
+            break
+        elif words[0] == "SIZE" and len(words) >= 4:
+            size = (float(words[1]), float(words[3]))
+        elif words[0] == "PIN" and len(words) == 2:
+            pin = words[1]
+        elif words[0] == "END" and len(words) == 2 and words[1] == pin:
+            pin = None
+        elif words[0] == "RECT" and pin is not None:
+            x1, y1, x2, y2 = map(float, words[-4:])
+            box = boxes.get(pin, (x1, y1, x2, y2))
+            boxes[pin] = (min(box[0], x1), min(box[1], y1), max(box[2], x2), max(box[3], y2))
+    if size is None or not boxes:
+        raise SystemExit(f"FAIL  {path} gives no size or no pins of {block}")
+    width, height = size
+    edges = {}
+    for pin, (x1, y1, x2, y2) in boxes.items():
+        gaps = {"west": x1, "east": width - x2, "south": y1, "north": height - y2}
+        edges[pin.replace("\\", "")] = min(gaps, key=gaps.get)
+    return edges
+
+
+def register(pin):
+    """Instance of a pin's full name, as flat timing reports it."""
+    return pin.rpartition("/")[0] or pin
+
+
 def read_slacks(path):
-    """Slacks {(check, port): (ps, clock)}, ports {port: direction} and reference arrivals {clock: (late, early)}."""
+    """Slacks {(check, port): (ps, clock, pin)}, ports {port: direction} and reference arrivals {clock: (late, early)}.
+
+    The pin is the path's register end inside the block: the capturing pin of
+    an input, the launching clock pin of an output."""
     slacks = {}
     ports = {}
     references = {}
@@ -76,8 +130,8 @@ def read_slacks(path):
                     ports[words[2]] = words[1]
                 elif words[0] == "slack" and len(words) == 4 and words[3] == "none":
                     pass
-                elif words[0] == "slack" and len(words) == 5:
-                    slacks[(words[1], words[2])] = (float(words[3]), words[4])
+                elif words[0] == "slack" and len(words) == 6:
+                    slacks[(words[1], words[2])] = (float(words[3]), words[4], words[5])
                 elif words[0] == "reference" and len(words) == 5:
                     references[words[1]] = (float(words[3]), float(words[4]))
                 else:
@@ -112,7 +166,10 @@ def compare(arguments):
     view, view_ports, _ = read_slacks(arguments.view)
     flat, flat_ports, references = read_slacks(arguments.flat)
     corner = arguments.corner
+    edges = read_edges(arguments.lef, arguments.block)
     faults = []
+    near = []
+    by_edge = {}
 
     if view_ports != flat_ports:
         only = sorted(set(view_ports.items()) ^ set(flat_ports.items()))
@@ -132,7 +189,7 @@ def compare(arguments):
             faults.append(f"{check} {port} is timed through the view ({view[(check, port)][0]:.1f} ps) but not flat")
         adjusted = {}
         for port in sorted(keys_view & keys_flat):
-            (slack, clock), (_, flat_clock) = view[(check, port)], flat[(check, port)]
+            (slack, clock, _), (_, flat_clock, _) = view[(check, port)], flat[(check, port)]
             if clock != flat_clock:
                 faults.append(f"{check} {port} is timed against {clock} through the view and {flat_clock} flat")
             elif clock not in references:
@@ -156,17 +213,57 @@ def compare(arguments):
         worst_flat = min(flat[(check, port)][0] for port in adjusted)
         rows.append((check, len(adjusted), worst_view, worst_flat, differences[largest], largest, len(over)))
 
+        # A top that times the block through its model sees the model's
+        # slack, so a negative one is a miss at the top whatever flat timing says.
+        negative = sorted((port for port in adjusted if adjusted[port] < 0), key=adjusted.get)
+        for port in negative[:arguments.show]:
+            faults.append(f"{check} {port} model slack {adjusted[port]:.1f} ps is negative: "
+                          f"flat {flat[(check, port)][0]:.1f} ps, {register(flat[(check, port)][2])}")
+        if len(negative) > arguments.show:
+            faults.append(f"{check} {len(negative) - arguments.show} more ports have negative model slack")
+        for port in sorted((port for port in adjusted if adjusted[port] < NEAR), key=adjusted.get):
+            near.append((check, port, adjusted[port], flat[(check, port)][0], register(flat[(check, port)][2])))
+        for edge in EDGES:
+            ports = [port for port in adjusted if edges.get(port) == edge]
+            if ports:
+                worst = min(ports, key=adjusted.get)
+                by_edge.setdefault(edge, {})[check] = (len(ports), adjusted[worst],
+                                                       min(flat[(check, port)][0] for port in ports), worst)
+        lost = sorted(port for port in adjusted if port not in edges)
+        if lost:
+            faults.append(f"{check} {len(lost)} ports stand on no edge of {arguments.lef}, such as {lost[0]}")
+
     print(f"{'corner':8} {'check':6} {'ports':>5} {'view WNS':>9} {'flat WNS':>9} {'largest':>8}  port")
     for check, count, worst_view, worst_flat, largest, port, over in rows:
         note = f"  ({over} over {TOLERANCE:g} ps)" if over else ""
         print(f"{corner:8} {check:6} {count:5d} {worst_view:9.1f} {worst_flat:9.1f} {largest:+8.1f}  {port}{note}")
+    checks = arguments.checks.split(",")
+    print(f"{'corner':8} {'edge':6} {'ports':>5}" + "".join(f" {check + ' model':>12} {'flat':>7}" for check in checks)
+          + "  worst port through the model, " + " and ".join(checks))
+    for edge in EDGES:
+        if edge not in by_edge:
+            continue
+        values = [by_edge[edge].get(check) for check in checks]
+        count = max(value[0] for value in values if value)
+        print(f"{corner:8} {edge:6} {count:5d}"
+              + "".join(f" {value[1]:12.1f} {value[2]:7.1f}" if value else f" {'-':>12} {'-':>7}" for value in values)
+              + "  " + ", ".join(value[3] if value else "-" for value in values))
+    for check, port, slack, flat_slack, name in near:
+        print(f"NEAR  {corner} {check} {port} ({edges.get(port, '?')}) model {slack:.1f} ps, flat {flat_slack:.1f} ps, {name}")
+    if not near:
+        print(f"NEAR  {corner} no port under {NEAR:g} ps through the model")
     if skipped:
         print(f"{corner:8} skipped {len(skipped)} asynchronous reset pins: {' '.join(skipped)}")
+        for port in skipped:
+            values = [f"{check} {view[(check, port)][0] + shift(check, flat_ports[port], references[view[(check, port)][1]]):.1f}"
+                      for check in arguments.checks.split(",")
+                      if (check, port) in view and view[(check, port)][1] in references]
+            print(f"{corner:8}   {port} through the model, timed as synchronous: {', '.join(values) or 'no arc'} ps")
     for fault in faults:
         print(f"FAIL  {corner} {fault}")
     if faults:
         sys.exit(1)
-    print(f"PASS  {corner} view and flat port slack agree within {TOLERANCE:g} ps")
+    print(f"PASS  {corner} view and flat port slack agree within {TOLERANCE:g} ps, and no model slack is negative")
 
 
 def main():
@@ -182,6 +279,8 @@ def main():
     check.add_argument("corner")
     check.add_argument("view")
     check.add_argument("flat")
+    check.add_argument("--lef", required=True, help="the block's abstract, for the edge of each port")
+    check.add_argument("--block", default="pawpaw_fdm")
     check.add_argument("--checks", default="setup,hold")
     check.add_argument("--show", type=int, default=5)
     arguments = parser.parse_args()

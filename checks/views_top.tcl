@@ -173,8 +173,10 @@ foreach port [lsort [lmap object [get_ports *] {get_full_name $object}]] {
       continue
     }
     set edge [expr {$direction eq "in" ? "startpoint" : "endpoint"}]
+    set inside [expr {$direction eq "in" ? "endpoint" : "startpoint"}]
     set clock [get_property [get_property $path ${edge}_clock] name]
-    puts $channel [format "slack %s %s %.3f %s" $check $port $slack $clock]
+    set pin [get_full_name [get_property $path $inside]]
+    puts $channel [format "slack %s %s %.3f %s %s" $check $port $slack $clock $pin]
   }
 }
 
