@@ -69,17 +69,19 @@ check-views-top-case: | $(BUILD)
 	grep -E "^FAIL  slow hold link_rx_ready differs by \+[0-9.]+ ps" $(VIEWS_TOP_CASE_DIR)/check.log
 	! grep -E "^FAIL  .* differs by " $(VIEWS_TOP_CASE_DIR)/check.log | grep -v " link_rx_ready differs by "
 
-# The slow model with io_valid's late clock-to-output arc 20 ps slower must
-# fail on io_valid's negative setup slack. Release 1.1 reads -1.7 ps there
-# through its own model, so the case asks for a miss of more than 15 ps, which
-# only the edit gives.
+# The slow model with io_valid's late clock-to-output arc made 20 ps slower
+# than its flat setup slack allows must fail on io_valid's negative setup
+# slack alone.
 VIEWS_TOP_SLACK_CASE_DIR ?= $(BUILD)/views_top_slack_case
 VIEWS_TOP_SLACK_CASE := tests/cases/views_top_slow_valid.py
-check-views-top-slack-case: | $(BUILD)
+check-views-top-slack-case: $(VIEWS_TOP_FLAT_DIR)/slow.flat.txt | $(BUILD)
 	@rm -rf $(VIEWS_TOP_SLACK_CASE_DIR) && mkdir -p $(VIEWS_TOP_SLACK_CASE_DIR)
-	python3 $(VIEWS_TOP_SLACK_CASE) $(VIEWS_TOP_MODEL_slow) $(VIEWS_TOP_SLACK_CASE_DIR)/$(DESIGN_TOP).slow.lib --pin io_valid --add 20
+	slack=$$(awk '$$1 == "slack" && $$2 == "setup" && $$3 == "io_valid" {print $$4}' $<); \
+	[[ -n $$slack ]] || { echo "no setup slack of io_valid in $<"; exit 1; }; \
+	python3 $(VIEWS_TOP_SLACK_CASE) $(VIEWS_TOP_MODEL_slow) $(VIEWS_TOP_SLACK_CASE_DIR)/$(DESIGN_TOP).slow.lib \
+	  --pin io_valid --add $$(python3 -c "print(max(0.0, $$slack) + 20)")
 	! $(MAKE) --no-print-directory check-views-top VIEWS_TOP_CORNERS=slow VIEWS_TOP_DIR=$(VIEWS_TOP_SLACK_CASE_DIR)/check \
 	  VIEWS_TOP_MODEL_slow=$(VIEWS_TOP_SLACK_CASE_DIR)/$(DESIGN_TOP).slow.lib > $(VIEWS_TOP_SLACK_CASE_DIR)/check.log 2>&1
-	grep -E "^FAIL  slow setup io_valid model slack -(1[5-9]|[2-9][0-9])\.[0-9] ps is negative" $(VIEWS_TOP_SLACK_CASE_DIR)/check.log
+	grep -E "^FAIL  slow setup io_valid model slack -(1[5-9]|[2-4][0-9])\.[0-9] ps is negative" $(VIEWS_TOP_SLACK_CASE_DIR)/check.log
 	! grep -E "^FAIL  slow hold io_valid " $(VIEWS_TOP_SLACK_CASE_DIR)/check.log
 	! grep -E "^FAIL  .* differs by " $(VIEWS_TOP_SLACK_CASE_DIR)/check.log | grep -v " setup io_valid differs by "
