@@ -233,14 +233,21 @@ foreach master [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] ge
 # and rclk as well as the flops' CLK. The clock gates' own pins are passed
 # through, not counted.
 set sinks {}
+# The spare flops' clocks are tied off, so they are no sinks; check-cells
+# fails on any spare flop that a clock reaches.
 set unplaced {}
+set spares 0
 foreach pin [get_pins -hierarchical -filter "is_clock==1 && direction==input" *] {
   set iterm [sta::sta_to_db_pin $pin]
-  if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+  if {[string match spare_* [[$iterm getInst] getName]]} {
+    incr spares
+    set known([get_full_name $pin]) 1
+  } elseif {![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
     lappend sinks $pin
     set known([get_full_name $pin]) 1
   }
 }
+puts "spare flops left out of the sinks: $spares"
 foreach pin [all_registers -clock_pins] {
   if {![info exists known([get_full_name $pin])]} {
     lappend unplaced "[get_full_name $pin] (not a clock pin in its model)"
