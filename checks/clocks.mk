@@ -5,10 +5,10 @@ CLOCKS_NETLIST ?= $(SYNTH_NETLIST)
 CLOCKS_DIR ?= $(BUILD)/checks/clocks
 CLOCK_CORNERS ?= slow fast typical
 
-# Release 1.2 puts a gate at the root of each queue's read side and register
-# gates on the register bank. Set these to 1 once the layout has them, so that
-# a missing gate fails check-clocks and the region map. At 0 a missing one is
-# reported as absent.
+# From release 1.2 each queue's read side has a gate at the root of its mclk,
+# and the register bank has register gates. A missing one fails check-clocks
+# and the region map. Set these to 0 for an older layout, which then passes
+# with the missing gates reported as absent.
 export MCLK_READ_GATES ?= 1
 export REG_BANK_GATES ?= 1
 
@@ -116,25 +116,29 @@ check-clocks-ingress-case check-clocks-region-case check-clocks-stacked-case: ch
 	grep -F "FAIL  slow $(clocks_leaf_fault_$*): 1, $$(cat $(CLOCKS_LEAF_CASE_DIR)/$*/pin.txt) " \
 	  $(CLOCKS_LEAF_CASE_DIR)/$*/check.log
 
-# A copy of the clock-tree stage with a register gate on the ungated branch
-# that clocks a u_reg_bank flop and a u_ingress flop must fail on the ingress
-# flop alone. The register bank's flop must count in the regbank row behind
-# that gate, and no other structural fault may appear.
+# Faults in the clock structure, which a case may show only for its own flop
+clocks_structure_faults = FAIL  slow (lclk sinks away|lclk sinks behind more|sinks that fit no group|lclk region|mclk sinks away|.*read gate)
+
+# A copy of the clock-tree stage with one more register gate on the ungated
+# branch, clocking a u_reg_bank flop and a u_ingress flop, must fail on the
+# ingress flop alone. The register bank's flop must count in the regbank row of
+# leaf subtrees, which then has the case's gate and flop on top of the
+# layout's own (row.txt), and no other structural fault may appear.
 CLOCKS_REGBANK_CASE_DIR ?= $(BUILD)/checks/clocks_regbank_case
 clocks_regbank_case_gate = clockgate_regbank_case
-clocks_structure_faults = FAIL  slow (lclk sinks away|lclk sinks behind more|sinks that fit no group|lclk region|mclk sinks away|.*read gate)
 check-clocks-regbank-case: | $(BUILD)
 	@mkdir -p $(CLOCKS_REGBANK_CASE_DIR)
 	CASE_SOURCE=$(CLOCKS_CASE_SOURCE) CASE_DEF=$(CLOCKS_REGBANK_CASE_DIR)/case.def \
-	  CASE_PIN=$(CLOCKS_REGBANK_CASE_DIR)/pin.txt \
+	  CASE_PIN=$(CLOCKS_REGBANK_CASE_DIR)/pin.txt CASE_ROW=$(CLOCKS_REGBANK_CASE_DIR)/row.txt \
 	  PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" openroad -no_init -no_splash -exit tests/cases/clocks_regbank_gate.tcl \
 	  > $(CLOCKS_REGBANK_CASE_DIR)/make.log 2>&1 || { tail -5 $(CLOCKS_REGBANK_CASE_DIR)/make.log; exit 1; }
-	@tail -2 $(CLOCKS_REGBANK_CASE_DIR)/make.log
-	! $(MAKE) --no-print-directory check-clocks CLOCKS_DEF=$(CLOCKS_REGBANK_CASE_DIR)/case.def MCLK_READ_GATES=0 REG_BANK_GATES=0 \
+	@tail -3 $(CLOCKS_REGBANK_CASE_DIR)/make.log
+	! $(MAKE) --no-print-directory check-clocks CLOCKS_DEF=$(CLOCKS_REGBANK_CASE_DIR)/case.def \
 	  CLOCKS_DIR=$(CLOCKS_REGBANK_CASE_DIR)/check CLOCK_CORNERS=slow > $(CLOCKS_REGBANK_CASE_DIR)/check.log 2>&1
 	grep -F "FAIL  slow ingress sinks behind a clock gate: 1, $$(cat $(CLOCKS_REGBANK_CASE_DIR)/pin.txt) (behind $(clocks_regbank_case_gate)" \
 	  $(CLOCKS_REGBANK_CASE_DIR)/check.log
-	grep -E "^slow +lclk regbank +1 +1 .* $(clocks_regbank_case_gate)$$" $(CLOCKS_REGBANK_CASE_DIR)/check.log
+	read gates sinks < $(CLOCKS_REGBANK_CASE_DIR)/row.txt; \
+	  sed -n '/leaf subtrees/,$$p' $(CLOCKS_REGBANK_CASE_DIR)/check.log | grep -E "^slow +lclk regbank +$$gates +$$sinks "
 	! grep -E "$(clocks_structure_faults)" $(CLOCKS_REGBANK_CASE_DIR)/check.log
 
 # A copy of the clock-tree stage without the read gate of mclk0 and without
@@ -152,9 +156,10 @@ check-clocks-absent-gates-case: | $(BUILD)
 	grep -F "FAIL  slow mclk0 has no read gate u_queue0.u_read.u_read_gate.u_icg" $(CLOCKS_ABSENT_CASE_DIR)/check.log
 	grep -F "FAIL  slow lclk regbank has no register gates" $(CLOCKS_ABSENT_CASE_DIR)/check.log
 
-# A copy of the clock-tree stage with one flop of the ungated mclk0 branch
-# behind the read gate at the root of mclk0, made there where the layout has
-# none, must fail on that flop, which the netlist has on the ungated branch.
+# A copy of the clock-tree stage with one read pointer flop of the ungated
+# mclk0 branch moved behind the read gate of mclk0 must fail on that flop,
+# which the netlist has on the ungated branch, and on nothing else in the
+# structure.
 CLOCKS_READ_SIDE_CASE_DIR ?= $(BUILD)/checks/clocks_read_side_case
 check-clocks-read-side-case: | $(BUILD)
 	@mkdir -p $(CLOCKS_READ_SIDE_CASE_DIR)
@@ -163,10 +168,11 @@ check-clocks-read-side-case: | $(BUILD)
 	  openroad -no_init -no_splash -exit tests/cases/clocks_read_side.tcl \
 	  > $(CLOCKS_READ_SIDE_CASE_DIR)/make.log 2>&1 || { tail -5 $(CLOCKS_READ_SIDE_CASE_DIR)/make.log; exit 1; }
 	@tail -1 $(CLOCKS_READ_SIDE_CASE_DIR)/make.log
-	! $(MAKE) --no-print-directory check-clocks CLOCKS_DEF=$(CLOCKS_READ_SIDE_CASE_DIR)/case.def MCLK_READ_GATES=0 REG_BANK_GATES=0 \
+	! $(MAKE) --no-print-directory check-clocks CLOCKS_DEF=$(CLOCKS_READ_SIDE_CASE_DIR)/case.def \
 	  CLOCKS_DIR=$(CLOCKS_READ_SIDE_CASE_DIR)/check CLOCK_CORNERS=slow > $(CLOCKS_READ_SIDE_CASE_DIR)/check.log 2>&1
 	grep -F "FAIL  slow mclk sinks away from their read gate: 1, $$(cat $(CLOCKS_READ_SIDE_CASE_DIR)/pin.txt) (on the gated read side, " \
 	  $(CLOCKS_READ_SIDE_CASE_DIR)/check.log
+	! grep -E "$(clocks_structure_faults)" $(CLOCKS_READ_SIDE_CASE_DIR)/check.log | grep -vF "mclk sinks away from their read gate: 1, "
 
 # Every region map case must fail, each for its own reason.
 region-map-case: region-map-trunk-case region-map-regbank-case region-map-absent-gates-case
@@ -192,10 +198,10 @@ REGION_MAP_REGBANK_CASE_DIR ?= $(BUILD)/checks/region_map_regbank_case
 region-map-regbank-case: | $(BUILD)
 	@mkdir -p $(REGION_MAP_REGBANK_CASE_DIR)
 	CASE_SOURCE=$(REGION_MAP_CASE_SOURCE) CASE_DEF=$(REGION_MAP_REGBANK_CASE_DIR)/case.def \
-	  CASE_PIN=$(REGION_MAP_REGBANK_CASE_DIR)/pin.txt \
+	  CASE_PIN=$(REGION_MAP_REGBANK_CASE_DIR)/pin.txt CASE_ROW=$(REGION_MAP_REGBANK_CASE_DIR)/row.txt \
 	  PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" openroad -no_init -no_splash -exit tests/cases/clocks_regbank_gate.tcl \
 	  > $(REGION_MAP_REGBANK_CASE_DIR)/make.log 2>&1 || { tail -5 $(REGION_MAP_REGBANK_CASE_DIR)/make.log; exit 1; }
-	@tail -2 $(REGION_MAP_REGBANK_CASE_DIR)/make.log
+	@tail -3 $(REGION_MAP_REGBANK_CASE_DIR)/make.log
 	! $(MAKE) --no-print-directory region-map REGION_MAP_DEF=$(REGION_MAP_REGBANK_CASE_DIR)/case.def \
 	  REGION_MAP=$(REGION_MAP_REGBANK_CASE_DIR)/map.csv > $(REGION_MAP_REGBANK_CASE_DIR)/check.log 2>&1
 	grep -F "lclk sinks that cannot be assigned: 1, $$(cat $(REGION_MAP_REGBANK_CASE_DIR)/pin.txt) is behind the register gate $(clocks_regbank_case_gate) on the ungated branch" \

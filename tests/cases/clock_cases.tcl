@@ -25,6 +25,30 @@ proc flops_below {net} {
   return $flops
 }
 
+# Clock gates below a net, through buffers only
+proc gates_below {net} {
+  set gates {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm Y] getNet]
+        } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+          lappend gates $inst
+        }
+      }
+    }
+    set nets $next
+  }
+  return $gates
+}
+
 # One clock pin moved onto the target net, returning the pin's name
 proc move_pin {name pin target} {
   set label "[string map {\\ ""} $name]/CLK"

@@ -1,10 +1,11 @@
 # A copy of a layout without the read gate of mclk0 and without register gates
-# on the ungated lclk branch. Where the layout has such a gate, its sinks move
-# up onto its clock net and the gate goes. With the gates required,
-# checks/clocks.tcl and the region map must fail on it.
+# on the ungated lclk branch. Each gate goes, and whatever it clocked (flops,
+# buffers and gates below it) moves up onto its clock net. With the gates
+# required, checks/clocks.tcl and the region map must fail on it.
 source [file join [file dirname [file normalize [info script]]] ../../flow/read_layout.tcl]
 read_layout $::env(CASE_SOURCE)
 set block [ord::get_db_block]
+source [file join [file dirname [file normalize [info script]]] clock_cases.tcl]
 
 proc remove_gate {gate} {
   set name [$gate getName]
@@ -24,43 +25,41 @@ proc remove_gate {gate} {
   if {$below ne "NULL"} {
     odb::dbNet_destroy $below
   }
-  puts "$name removed, $moved pins moved onto [$above getName]"
+  return $moved
 }
 
 # Read gate of mclk0
-set read_gate [$block findInst u_queue0.u_read.u_read_gate.u_icg]
+set name u_queue0.u_read.u_read_gate.u_icg
+set read_gate [$block findInst $name]
 if {$read_gate eq "NULL"} {
-  puts "u_queue0.u_read.u_read_gate.u_icg is absent already"
+  puts "$name is absent already"
 } else {
-  remove_gate $read_gate
+  set flops [dict size [flops_below [[$read_gate findITerm GCLK] getNet]]]
+  set above [[[$read_gate findITerm CLK] getNet] getName]
+  set moved [remove_gate $read_gate]
+  puts "$name removed, $moved pins moved onto $above, $flops flops on them through buffers"
 }
 
-# Gates on the ungated branch, below its buffers
+# Register gates on the ungated branch
 set root [$block findInst lclk_ungated_root]
 if {$root eq "NULL"} {
   puts "Error: no lclk_ungated_root"
   exit 1
 }
-set gates {}
-set nets [list [[$root findITerm Y] getNet]]
-while {[llength $nets]} {
-  set next {}
-  foreach net $nets {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal]} {
-        continue
-      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
-        lappend next [[$inst findITerm Y] getNet]
-      } elseif {[string match ICG* [[$inst getMaster] getName]]} {
-        lappend gates $inst
-      }
-    }
-  }
-  set nets $next
-}
-puts "[llength $gates] gates on the ungated branch"
+set gates [gates_below [[$root findITerm Y] getNet]]
+set flops 0
+set moved 0
 foreach gate $gates {
-  remove_gate $gate
+  incr flops [dict size [flops_below [[$gate findITerm GCLK] getNet]]]
+  incr moved [remove_gate $gate]
+}
+puts "[llength $gates] gates on the ungated branch removed, $moved pins moved onto their clock nets,\
+  $flops flops on them through buffers"
+
+# None left below the moved trees
+set left [llength [gates_below [[$root findITerm Y] getNet]]]
+if {$left} {
+  puts "Error: $left gates still on the ungated branch"
+  exit 1
 }
 write_def $::env(CASE_DEF)

@@ -1,7 +1,9 @@
-# A copy of a layout with one register gate on the ungated branch, as release
-# 1.2 gives the register bank, clocking one u_reg_bank flop and one u_ingress
-# flop. checks/clocks.tcl must take the first and fail on the second, and so
-# must the region map.
+# A copy of a layout with one more register gate on the ungated branch, beside
+# those of the register bank, clocking one u_reg_bank flop and one u_ingress
+# flop. checks/clocks.tcl must take the first into the regbank row and fail on
+# the second, and the region map must fail on the second. CASE_ROW gets the
+# register gates and their flops that the regbank row of leaf subtrees must
+# then show.
 source [file join [file dirname [file normalize [info script]]] ../../flow/read_layout.tcl]
 read_layout $::env(CASE_SOURCE)
 set block [ord::get_db_block]
@@ -53,5 +55,21 @@ $gate setPlacementStatus PLACED
 
 set flop [dict get $picked u_reg_bank]
 move_pin $flop [dict get $flops $flop] $output
+
+# Register gates and their flops, before the ingress flop joins them
+set gates 0
+set sinks 0
+foreach inst [gates_below $ungated] {
+  set count [dict size [flops_below [[$inst findITerm GCLK] getNet]]]
+  if {$count} {
+    incr gates
+    incr sinks $count
+  }
+}
+set channel [open $::env(CASE_ROW) w]
+puts $channel "$gates $sinks"
+close $channel
+puts "regbank row: $gates register gates, $sinks flops"
+
 set flop [dict get $picked u_ingress]
 write_case $flop [dict get $flops $flop] $output
