@@ -6,7 +6,7 @@ POWER_LAYOUT ?= $(or $(LAYOUT_DIR),$(BUILD)/layout)
 POWER_NETLIST ?= $(POWER_LAYOUT)/$(POWER_STAGE).v
 POWER_DEF ?= $(POWER_LAYOUT)/$(POWER_STAGE).def
 POWER_LIMIT := 15
-POWER_FULL_LIMIT := 31.5
+POWER_FULL_LIMIT := 23.0
 POWER_SEED := 1
 POWER_JOBS := 4
 POWER_PERIOD := $(call read_design,[str(clock["period_ns"]) for clock in design["clocks"] if clock["port"] == "lclk"])
@@ -26,7 +26,10 @@ POWER_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -
   --x-initial unique -j $(POWER_JOBS)
 # The gate-level model compiles without optimization, which takes half the
 # time of the default and still runs a window in under a minute.
-POWER_VERILATOR_TRACE := $(POWER_VERILATOR) --trace --trace-underscore --trace-depth 2 \
+# Forked processes are made into tasks. Verilator 5.046 otherwise puts the
+# trace flag of a forked clock generator outside its function and stops with
+# an internal error once nine or more clock gates hang directly on lclk.
+POWER_VERILATOR_TRACE := $(POWER_VERILATOR) --trace --trace-underscore --trace-depth 2 -ftaskify-all-forked \
   -MAKEFLAGS 'OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0'
 
 POWER_ENV = PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" POWER_LIBS="$(TYPICAL_LIBS) $(MACRO_LIBS)" \
@@ -34,7 +37,7 @@ POWER_ENV = PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" POWER_LIBS="$(TYPICA
   POWER_SCOPE=$(POWER_SCOPE)
 POWER_OPENROAD := openroad -no_init -no_splash -exit -threads $(POWER_JOBS)
 
-.PHONY: check-power check-power-case check-power-full-case
+.PHONY: check-power check-power-case check-power-full-case check-power-rows-case
 .SECONDARY: $(addprefix $(POWER_DIR)/,rtl_workload.log rtl_idle.log gates/obj/sim case/obj/sim \
   gates/workload.saif gates/idle.saif case/idle.saif)
 
@@ -132,15 +135,22 @@ POWER_INPUTS := $(POWER_DIR)/stage.spef checks/power/power.tcl $(SDC_FUNC) $(SDC
 
 $(POWER_DIR)/%/power.log: $(POWER_DIR)/%/idle.saif $(POWER_INPUTS)
 	start=$$SECONDS; \
-	$(POWER_ENV) POWER_RUNS="$(if $(filter gates,$*),workload $(POWER_DIR)/$*/workload.saif) idle $(POWER_DIR)/$*/idle.saif" \
+	$(POWER_ENV) POWER_CELLS=$(POWER_DIR)/$* POWER_RUNS="$(if $(filter gates,$*),workload $(POWER_DIR)/$*/workload.saif) idle $(POWER_DIR)/$*/idle.saif" \
 	  $(POWER_OPENROAD) checks/power/power.tcl > $@ 2>&1 || { tail -20 $@; exit 1; }; \
 	echo "$* power $$((SECONDS - start)) s" > $(POWER_DIR)/time/5_$*_power
 
 $(POWER_DIR)/gates/power.log: $(POWER_DIR)/gates/workload.saif
 
-check-power: $(POWER_DIR)/gates/power.log
+# Every cell's row in the table by unit and clock tree part
+$(POWER_DIR)/classes.txt: $(POWER_STAMP) checks/power/classes.tcl
+	$(POWER_ENV) POWER_UNITS="$(UNITS)" POWER_CLASSES=$@ $(POWER_OPENROAD) checks/power/classes.tcl \
+	  > $(POWER_DIR)/classes.log 2>&1 || { rm -f $@; grep -v '^\[' $(POWER_DIR)/classes.log | tail -5; exit 1; }
+
+check-power: $(POWER_DIR)/gates/power.log $(POWER_DIR)/classes.txt
 	python3 checks/power/ratio.py $(POWER_DIR)/gates/power.log:idle $(POWER_DIR)/gates/power.log:workload \
 	  --limit $(POWER_LIMIT) --full-limit $(POWER_FULL_LIMIT) --report $(POWER_DIR)/power.rpt \
+	  --classes $(POWER_DIR)/classes.txt --cells idle $(POWER_DIR)/gates/idle.cells \
+	  --cells workload $(POWER_DIR)/gates/workload.cells \
 	  --note "netlist: $$(sed -n 1p $(POWER_DIR)/stage.txt)" --note "layout: $$(sed -n 2p $(POWER_DIR)/stage.txt)" \
 	  --note "$$(grep -h '^POWER parasitics' $(POWER_DIR)/extract.log | cut -c7-)" \
 	  --note "windows (ns): $$(paste -sd ' ' $(POWER_DIR)/windows.txt), seed $(POWER_SEED)" \
@@ -157,15 +167,32 @@ check-power-case: $(POWER_DIR)/case/power.log $(POWER_DIR)/gates/power.log
 	fi
 	@echo "check-power-case: failed as expected"
 
-# Release 1.0's workload power must fail the full-load limit of release 1.1.
-POWER_FULL_CASE := tests/cases/power_full_load_release_1_0.log
+# Release 1.1's workload power must fail the full-load limit of release 1.2.
+POWER_FULL_CASE := tests/cases/power_full_load_release_1_1.log
 check-power-full-case: $(POWER_DIR)/gates/power.log
 	status=0; \
 	python3 checks/power/ratio.py $(POWER_DIR)/gates/power.log:idle $(POWER_FULL_CASE):workload \
 	  --limit 100 --full-limit $(POWER_FULL_LIMIT) > $(POWER_DIR)/full_case.txt || status=$$?; \
 	cat $(POWER_DIR)/full_case.txt; \
 	if [[ $$status -ne 1 ]] || ! grep -q '^POWER FAIL: full-load standard-cell power is' $(POWER_DIR)/full_case.txt; then \
-	  echo "check-power-full-case: release 1.0's workload power did not fail the full-load limit"; exit 1; \
+	  echo "check-power-full-case: release 1.1's workload power did not fail the full-load limit"; exit 1; \
 	fi
 	@echo "check-power-full-case: failed as expected"
 
+
+# A register file that draws nothing in a copy of the workload run's cells
+# must fail the table's sums.
+POWER_ROWS_CASE := tests/cases/power_rows_file_unpowered.sed
+check-power-rows-case: $(POWER_DIR)/gates/power.log $(POWER_DIR)/classes.txt
+	mkdir -p $(POWER_DIR)/rows_case
+	sed -f $(POWER_ROWS_CASE) $(POWER_DIR)/gates/workload.cells > $(POWER_DIR)/rows_case/workload.cells
+	! cmp -s $(POWER_DIR)/gates/workload.cells $(POWER_DIR)/rows_case/workload.cells
+	status=0; \
+	python3 checks/power/ratio.py $(POWER_DIR)/gates/power.log:idle $(POWER_DIR)/gates/power.log:workload \
+	  --limit 100 --classes $(POWER_DIR)/classes.txt --cells idle $(POWER_DIR)/gates/idle.cells \
+	  --cells workload $(POWER_DIR)/rows_case/workload.cells > $(POWER_DIR)/rows_case/ratio.txt || status=$$?; \
+	grep '^POWER' $(POWER_DIR)/rows_case/ratio.txt; \
+	if [[ $$status -ne 1 ]] || ! grep -q '^POWER FAIL: workload: all rows sum to' $(POWER_DIR)/rows_case/ratio.txt; then \
+	  echo "check-power-rows-case: the table's rows did not fail their sum"; exit 1; \
+	fi
+	@echo "check-power-rows-case: failed as expected"

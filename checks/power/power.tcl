@@ -23,4 +23,17 @@ foreach {name saif} $::env(POWER_RUNS) {
     puts "POWER gated clock [get_full_name $gate] [get_property $clock activity]"
   }
   report_power -digits 6
+
+  # Power of every cell, for the table by unit and clock tree part
+  set channel [open $::env(POWER_CELLS)/$name.cells w]
+  set scene [sta::cmd_scene]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set cell [sta::find_instance [$inst getName]]
+    if {$cell eq "NULL" || $cell eq ""} {
+      puts "POWER FAIL: the timer has no instance [$inst getName]"
+      exit 1
+    }
+    puts $channel "[$inst getName] [lmap value [sta::instance_power $cell $scene] {format %.6e $value}]"
+  }
+  close $channel
 }

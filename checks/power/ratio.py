@@ -54,6 +54,110 @@ def annotation(text, path):
     return int(match.group(1)), int(unannotated.group(1))
 
 
+# Rows of the table by unit and clock tree part, in the order printed
+ROWS = (
+    ("u_ingress", "u_ingress"), ("u_decode", "u_decode"), ("u_reasm", "u_reasm"),
+    ("u_queue0", "u_queue0"), ("u_queue1", "u_queue1"), ("u_egress", "u_egress"),
+    ("u_regs", "u_regs"), ("u_reg_bank", "u_reg_bank"), ("register_files", "register files"),
+    ("other", "other"), ("physical", "fillers, decaps, taps"),
+    ("lclk_trunk", "lclk trunk"), ("lclk_root", "lclk root cluster"),
+    ("lclk_ingress", "lclk ingress branch"), ("lclk_regbank", "lclk register block gates"),
+    ("lclk_decode", "lclk decode gate tree"),
+    ("lclk_reasm", "lclk reasm gate tree"), ("lclk_qw0", "lclk qw0 gate tree"),
+    ("lclk_qw1", "lclk qw1 gate tree"), ("lclk_egress", "lclk egress gate tree"),
+    ("mclk0", "mclk0 tree"), ("mclk1", "mclk1 tree"), ("fclk", "fclk tree"),
+)
+CLOCK_ROWS = {key for key, _ in ROWS if key.startswith(("lclk", "mclk", "fclk"))}
+
+# The cells' powers are printed to 7 digits, so their sum may stray from the
+# report's total by rounding only.
+SUM_TOLERANCE = 1e-4
+
+
+def read_classes(path):
+    """Row of every cell, from the classification of the layout."""
+    rows = {}
+    try:
+        with open(path) as file:
+            for number, line in enumerate(file, 1):
+                words = line.split()
+                if len(words) != 2:
+                    fail(f"{path}:{number}: unparsed line '{line.strip()}'")
+                name, row = words
+                if row not in dict(ROWS):
+                    fail(f"{path}:{number}: {name} is in no row of the table ({row})")
+                if name in rows:
+                    fail(f"{path}:{number}: {name} is classed twice")
+                rows[name] = row
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    if not rows:
+        fail(f"{path} classes no cell")
+    return rows
+
+
+def read_cells(path, classes):
+    """Total power of each row over one run, from the power of every cell."""
+    sums = {key: 0.0 for key, _ in ROWS}
+    counts = {key: 0 for key, _ in ROWS}
+    seen = set()
+    try:
+        with open(path) as file:
+            for number, line in enumerate(file, 1):
+                words = line.split()
+                try:
+                    name, values = words[0], [float(word) for word in words[1:]]
+                    if len(values) != 4:
+                        raise ValueError
+                except (IndexError, ValueError):
+                    fail(f"{path}:{number}: unparsed line '{line.strip()}'")
+                if name not in classes:
+                    fail(f"{path}:{number}: {name} has no row")
+                if name in seen:
+                    fail(f"{path}:{number}: {name} is listed twice")
+                seen.add(name)
+                sums[classes[name]] += values[3]
+                counts[classes[name]] += 1
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    missing = sorted(set(classes) - seen)
+    if missing:
+        fail(f"{path} gives no power for {len(missing)} cells, such as {' '.join(missing[:3])}")
+    return sums, counts
+
+
+def breakdown(runs, classes):
+    """Table by unit and clock tree part, and the faults of its sums."""
+    lines = [f"{'by unit and clock tree part':28}{'cells':>8}" + "".join(f"{name:>10}" for name, _, _ in runs) + "  (mW)"]
+    faults = []
+    sums = {}
+    counts = None
+    for name, power, path in runs:
+        sums[name], counts = read_cells(path, classes)
+    for key, label in ROWS:
+        lines.append(f"{label:28}{counts[key]:8d}" + "".join(f" {milliwatts(sums[name][key])}" for name, _, _ in runs))
+    for part, keys in (("standard cells", [key for key, _ in ROWS if key != "register_files"]),
+                       ("  of which clock tree cells", sorted(CLOCK_ROWS))):
+        lines.append(f"{part:28}{sum(counts[key] for key in keys):8d}"
+                     + "".join(f" {milliwatts(sum(sums[name][key] for key in keys))}" for name, _, _ in runs))
+    for name, power, _ in runs:
+        total = sum(sums[name].values())
+        for label, rows, reported in (("all rows sum", sums[name].values(), power["groups"]["Total"]["total"]),
+                                      ("the standard-cell rows sum",
+                                       [value for key, value in sums[name].items() if key != "register_files"],
+                                       power["cells"]["total"]),
+                                      ("the register file row sums", [sums[name]["register_files"]],
+                                       power["groups"]["Macro"]["total"])):
+            measured = sum(rows)
+            if abs(measured - reported) > SUM_TOLERANCE * max(abs(total), 1e-12):
+                faults.append(f"POWER FAIL: {name}: {label} to {1e3 * measured:.4f} mW, "
+                              f"the power report gives {1e3 * reported:.4f} mW")
+    if not faults:
+        totals = ", ".join(f"{name} {1e3 * sum(sums[name].values()):.3f} mW" for name, _, _ in runs)
+        lines.append(f"each cell in one row, and the rows sum to the power report's totals ({totals})")
+    return lines, faults
+
+
 def milliwatts(watts):
     return f"{watts * 1e3:9.3f}"
 
@@ -78,6 +182,9 @@ def main():
     parser.add_argument("--full-limit", type=float, help="highest full-load standard-cell power in mW")
     parser.add_argument("--report", help="file to write the summary to")
     parser.add_argument("--note", action="append", default=[], help="line to add to the report")
+    parser.add_argument("--classes", help="row of every cell, for the table by unit and clock tree part")
+    parser.add_argument("--cells", nargs=2, action="append", default=[], metavar=("RUN", "FILE"),
+                        help="power of every cell over the idle or workload run")
     args = parser.parse_args()
 
     idle = read_power(args.idle)
@@ -101,6 +208,14 @@ def main():
         lines.append(f"clock tree share of {name} standard-cell power: {share:.1f}%")
     lines.append(f"idle / full-load standard-cell power: {ratio:.2f}% (limit {args.limit:g}%)")
     failures = []
+    if args.classes:
+        cells = dict(args.cells)
+        if sorted(cells) != ["idle", "workload"]:
+            fail("the table by unit needs the cells of the idle and the workload run")
+        rows, faults = breakdown((("idle", idle, cells["idle"]), ("workload", workload, cells["workload"])),
+                                 read_classes(args.classes))
+        lines = rows + [""] + lines
+        failures.extend(faults)
     if ratio > args.limit:
         failures.append(f"POWER FAIL: idle power is {ratio:.2f}% of full load, above {args.limit:g}%")
     if args.full_limit is not None:
