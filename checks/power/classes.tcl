@@ -276,11 +276,11 @@ while {[llength $nets]} {
 # As in synthesis' unit report, a cell without a unit belongs to the first unit
 # in pipeline order whose named cells it feeds, and failing that to the first
 # whose named cells reach it, without crossing a register.
-proc claim_fanin {unit} {
+proc claim {unit direction} {
   global row_of named
   set nets {}
   foreach inst [dict get $named $unit] {
-    lappend nets {*}[input_nets $inst]
+    lappend nets {*}[${direction}_nets $inst]
   }
   set seen {}
   while {[llength $nets]} {
@@ -290,38 +290,18 @@ proc claim_fanin {unit} {
         continue
       }
       dict set seen [$net getName] 1
-      set source [driver_of $net]
-      if {$source eq "" || [dict exists $row_of [$source getName]] || [is_state $source]} {
-        continue
+      if {$direction eq "input"} {
+        set source [driver_of $net]
+        set cells [expr {$source eq "" ? {} : [list $source]}]
+      } else {
+        set cells [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
       }
-      dict set row_of [$source getName] $unit
-      lappend next {*}[input_nets $source]
-    }
-    set nets $next
-  }
-}
-
-proc claim_fanout {unit} {
-  global row_of named
-  set nets {}
-  foreach inst [dict get $named $unit] {
-    lappend nets {*}[output_nets $inst]
-  }
-  set seen {}
-  while {[llength $nets]} {
-    set next {}
-    foreach net $nets {
-      if {[dict exists $seen [$net getName]]} {
-        continue
-      }
-      dict set seen [$net getName] 1
-      foreach iterm [$net getITerms] {
-        set load [$iterm getInst]
-        if {![$iterm isInputSignal] || [dict exists $row_of [$load getName]] || [is_state $load]} {
+      foreach cell $cells {
+        if {[dict exists $row_of [$cell getName]] || [is_state $cell]} {
           continue
         }
-        dict set row_of [$load getName] $unit
-        lappend next {*}[output_nets $load]
+        dict set row_of [$cell getName] $unit
+        lappend next {*}[${direction}_nets $cell]
       }
     }
     set nets $next
@@ -329,10 +309,10 @@ proc claim_fanout {unit} {
 }
 
 foreach unit $units {
-  claim_fanin $unit
+  claim $unit input
 }
 foreach unit $units {
-  claim_fanout $unit
+  claim $unit output
 }
 
 # Table
