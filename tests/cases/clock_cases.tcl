@@ -1,9 +1,10 @@
 # Procedures shared by the clock check's cases, which copy a layout with
 # clock pins moved
 
-# Flops below a net, through buffers only
-proc flops_below {net} {
-  set flops {}
+# Clock pins below a net, through buffers only: the flops' and, with gates
+# set, the clock gates' own
+proc sinks_below {net gates} {
+  set found {}
   set nets [list $net]
   while {[llength $nets]} {
     set next {}
@@ -13,40 +14,29 @@ proc flops_below {net} {
           continue
         }
         set inst [$iterm getInst]
+        set gate [string match ICG* [[$inst getMaster] getName]]
         if {[string match BUF* [[$inst getMaster] getName]]} {
           lappend next [[$inst findITerm Y] getNet]
-        } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[$inst getMaster] getName]]} {
-          dict set flops [$inst getName] $iterm
+        } elseif {$gates && $gate} {
+          dict set found [$inst getName] $inst
+        } elseif {!$gates && !$gate && [[$iterm getMTerm] getName] eq "CLK"} {
+          dict set found [$inst getName] $iterm
         }
       }
     }
     set nets $next
   }
-  return $flops
+  return $found
 }
 
-# Clock gates below a net, through buffers only
+# Flops below a net, by name with their clock pin
+proc flops_below {net} {
+  return [sinks_below $net 0]
+}
+
+# Clock gates below a net
 proc gates_below {net} {
-  set gates {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        if {[string match BUF* [[$inst getMaster] getName]]} {
-          lappend next [[$inst findITerm Y] getNet]
-        } elseif {[string match ICG* [[$inst getMaster] getName]]} {
-          lappend gates $inst
-        }
-      }
-    }
-    set nets $next
-  }
-  return $gates
+  return [dict values [sinks_below $net 1]]
 }
 
 # One clock pin moved onto the target net, returning the pin's name
