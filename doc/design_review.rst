@@ -238,8 +238,8 @@ Release 1.1 review
 ==================
 
 The release 1.1 section of the plan (register clock gates and a smaller
-outline) was read against the requirements and the whole plan by a reviewer
-with no part in it, working cases by hand. Each row is a case that held for
+outline) was read against the requirements and the whole plan, and cases
+were worked by hand. Each row is a case that held for
 the plan as first written, the change the release carries, and what covers
 it.
 
@@ -306,3 +306,83 @@ it.
        passes through the leaf gates, then by leaf.
      - ``make report-hold-cells`` (scan shift row): 56 in 1.0, 136 in run
        020; the sign-off's shift-mode hold at FF
+
+Release 1.2 review
+==================
+
+The release 1.2 section of the plan (idle power at its cause, hold cells,
+port margins through the models and spare cells) was read against the
+requirements and the whole plan in the same way. The reading also worked the
+register-bank gates' enable timing, the spare cells' reach and scan shift at
+100 MHz, and found no fault there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - The idle estimate took the register bank and tree cuts off idle only.
+       They come off full load too: from run 018, a 0.7 mW cut gives 3.04
+       against 21.17 mW, 14.4%, and a 0.5 mW cut 15.2%. The ratio had about
+       0.16 mW of margin.
+     - high
+     - Each cut is counted on both sides, and the hold cells that go at full
+       load. An idle cut outside lclk is added: a gate at the root of each
+       mclk read side (``u_read_gate``, an RTL change), with the
+       synchronizers, the read pointer, the flush handshake and the reset on
+       a short ungated branch. The plan aims at 14% or less and measures the
+       ratio at the first layout (run 022).
+     - ``check-power`` by unit and by clock tree part at the first layout
+       (run 022) and the release candidate (run 023); the locked testbench,
+       mutants and coverage on the changed RTL; equivalence of the netlist
+   * - W2
+     - The register bank's 494 flops are sinks of the ungated branch, which
+       the 1.1 plan kept free of gates, so gates there can read as gating
+       the ungated ingress region of requirement 5.
+     - high
+     - The register bank is a group of its own on the ungated branch, outside
+       the ingress region. The ingress unit and the region enable flops keep
+       no gate at any level and no region gate moves. ``doc/plan.rst``
+       (Register clock gates) states the reading.
+     - ``check-clocks`` and ``region-map`` report the register block as a
+       row of its own; ``check-clocks-regbank-case`` fails on an ingress
+       flop behind a register gate of the ungated branch
+   * - W3
+     - Clocking the queue write stage early moves the reassembly hop's need
+       to the register-file inputs (804 cells, 50 ps hold). The west input
+       flops' need moves to the header stage, and a later common point can't
+       help hops whose regions part at the root. The 10% budget had no path
+       to it.
+     - high
+     - Hold need is worked per straight path from a port or region gate to
+       the first hop with logic (``doc/plan.rst``, Hold cells). The queue
+       write regions shift early with their register files, ingress shifts
+       with its header stage, and slot decode, which takes the header stage's
+       beats through an inverter, shifts with them. Intentional skew stays
+       inside the 80 ps target with the natural skew, port registers within
+       5% of their clock's mean, and the shifted regions' leaf-gate enables
+       are timed again. The minimum input delays stay 0 ps at the mean. The
+       budget is corrected to at most 2,300 hold cells, with the west inputs
+       as their own class.
+     - ``make report-hold-cells`` by class and mode (runs 021, 022 and 023);
+       ``check-clocks`` skew per region; ``make report-gate-enables`` and the
+       sign-off's clock gating check
+   * - W4
+     - Through the slow model ``io_valid`` reads -1.7 ps and in sign-off
+       +52 ps. Every port whose launching register shares its clock path with
+       the reference register shows sign-off slack that the top will not
+       see, and fixing ``io_valid`` alone leaves the others unstated.
+     - medium
+     - The read-back's flat side takes no reconvergence credit, so it agrees
+       with the models. Every port, setup and hold, at every corner, must
+       keep its budget through the models, and the read-back fails on a
+       negative model slack. The layout repairs every port with a 20 ps
+       margin, ports under 10 ps through the slow model are listed, and the
+       README gives the worst model slack per edge.
+     - ``check-views-top`` at SS, TT and FF with its new failing case
+       (``check-views-top-slack-case``)

@@ -59,6 +59,8 @@ file                                    make target     contents
                                                         region gate and leaf gate
 ``pawpaw_fdm.lclk_leaf_gates.csv``      ``region-map``  every lclk leaf gate with its
                                                         region, sink count and position
+``pawpaw_fdm.spares.csv``               ``views``       every spare cell with its group,
+                                                        master and position (Spare cells)
 ======================================  ==============  ====================================
 
 =========  =============  ============  ===========
@@ -87,8 +89,8 @@ The region map has one line per lclk sink, with the columns
 ``instance,pin,region,gate,leaf_gate``. Its sinks are every lclk flop, the
 write clock of each register file, the clock pin of each region gate and the
 clock pin of each leaf gate. The sinks fall in the ungated ``ingress``
-region, whose gate column names the branch buffer ``lclk_ungated_root``, and
-the five gated regions ``decode``, ``reasm``, ``qw0``, ``qw1`` and
+region and the ``regbank`` register block, whose gate column names the
+branch buffer ``lclk_ungated_root``, and the five gated regions ``decode``, ``reasm``, ``qw0``, ``qw1`` and
 ``egress``, whose gate is ``u_gate_<region>.u_icg``. A region gate's own
 clock pin is listed under the region it gates, with the gate ``lclk``, since
 the trunk feeds it ungated. The ``leaf_gate`` column names the leaf gate
@@ -99,17 +101,18 @@ its region gate, and on every other kind of sink.
 region    gate                     sinks   below a      leaf gates
                                            leaf gate
 ========  =======================  ======  ===========  ===========
-ingress   ``lclk_ungated_root``    1,706   0            0
+ingress   ``lclk_ungated_root``    1,212   0            0
+regbank   ``lclk_ungated_root``    520     416          26
 decode    ``u_gate_decode.u_icg``  682     637          40
-reasm     ``u_gate_reasm.u_icg``   4,813   4,386        389
+reasm     ``u_gate_reasm.u_icg``   4,835   4,386        411
 qw0       ``u_gate_qw0.u_icg``     728     0            0
 qw1       ``u_gate_qw1.u_icg``     728     0            0
-egress    ``u_gate_egress.u_icg``  9,184   5,386        402
-all                                17,841  10,409       831
+egress    ``u_gate_egress.u_icg``  9,446   8,714        664
+all                                18,151  14,153       1,141
 ========  =======================  ======  ===========  ===========
 
-The sinks of run 020 are 16,993 flops, 12 register files, 5 region gates and
-831 leaf gates. The second file has one line per lclk leaf gate, with the
+The sinks of run 023 are 16,993 flops, 12 register files, 5 region gates and
+1,141 leaf gates. The second file has one line per lclk leaf gate, with the
 columns ``leaf_gate,region,gate,sinks,x,y``: its region and region gate, the
 number of flops that it clocks (1 to 16) and the centre of its cell in um
 from the block's origin. A power analysis at the top can use the two files
@@ -211,90 +214,102 @@ behind each of the block's clock pins. Because the port budgets count from the
 mean arrival, the top balances its own flops on port paths against the mean
 of the corner that it builds for.
 
-The figures are from ``make check-clocks`` on run 020's final layout
+The figures are from ``make check-clocks`` on run 023's final layout
 (``build/layout/6_final.def``) with its extracted wires. Each is the late
 arrival of the rising edge at a clock pin, without the on-chip variation
 derates, in picoseconds from the block's clock pin. The register files'
-clock pins count with the flops. When a later run replaces the layout, these
-tables are refreshed from that run's report.
+clock pins count with the flops, and the spare flops, whose clocks are tied
+off, are no sinks. When a later run replaces the layout, these tables are
+refreshed from that run's report.
 
 =======  =======  =====  =====  =====  =====
 clock    corner   min    mean   max    skew
 =======  =======  =====  =====  =====  =====
-lclk     slow     273.4  288.4  305.9   32.5
-lclk     typical  191.9  205.3  220.2   28.2
-lclk     fast     146.8  159.5  174.8   28.1
-mclk0    slow     115.5  128.3  161.8   46.4
-mclk0    typical   84.3   92.3  120.4   36.1
-mclk0    fast      67.1   72.7   97.7   30.6
-mclk1    slow     140.2  149.0  197.0   56.8
-mclk1    typical  100.8  107.7  142.1   41.3
-mclk1    fast      78.6   85.1  112.2   33.6
-fclk     slow     104.3  108.3  112.4    8.1
-fclk     typical   75.1   77.6   80.1    5.0
-fclk     fast      59.2   61.0   64.1    4.9
+lclk     slow     254.4  290.7  310.6   56.2
+lclk     typical  179.9  206.6  220.3   40.4
+lclk     fast     136.8  160.5  172.9   36.1
+mclk0    slow     178.6  185.5  210.9   32.2
+mclk0    typical  129.3  132.6  149.7   20.4
+mclk0    fast     100.4  103.3  115.4   15.0
+mclk1    slow     185.2  193.3  239.4   54.2
+mclk1    typical  128.9  136.5  168.8   39.9
+mclk1    fast      98.1  105.3  129.3   31.2
+fclk     slow      95.3   98.3  101.6    6.3
+fclk     typical   68.7   70.6   75.9    7.2
+fclk     fast      53.6   55.3   62.0    8.4
 =======  =======  =====  =====  =====  =====
 
-lclk splits into its six regions as below, with the mean and latest arrival
-and the skew of each region (run 020).
+lclk splits into its regions as below, with the mean and latest arrival and
+the skew of each (run 023). The register block (``u_reg_bank``) sits on the
+ungated branch behind register gates of its own.
 
 =========  =======  ====================  ====================  ====================
 region     flops,   slow                  typical               fast
            files    mean / max / skew     mean / max / skew     mean / max / skew
 =========  =======  ====================  ====================  ====================
-ingress    1,706    287.4 / 300.8 / 19.5  206.7 / 220.2 / 18.6  161.6 / 174.8 / 18.8
-decode     641      285.1 / 292.0 / 17.4  201.5 / 207.5 / 13.1  155.3 / 160.7 / 10.6
-reasm      4,423    288.8 / 301.9 / 28.2  205.6 / 216.2 / 22.1  159.9 / 168.5 / 18.2
-qw0        727      296.7 / 305.9 / 24.1  211.6 / 219.7 / 19.0  164.5 / 173.3 / 19.1
-qw1        727      291.3 / 297.5 / 14.3  208.1 / 213.2 / 10.8  162.1 / 166.7 / 9.2
-egress     8,781    287.6 / 300.8 / 27.4  204.4 / 214.4 / 22.4  158.5 / 166.6 / 19.9
-all        17,005   288.4 / 305.9 / 32.5  205.3 / 220.2 / 28.2  159.5 / 174.8 / 28.1
+ingress    1,212    281.2 / 285.6 / 17.9  203.8 / 208.4 / 13.9  160.6 / 165.1 / 11.3
+regbank    494      278.0 / 288.0 / 20.5  200.4 / 208.0 / 13.7  157.4 / 163.6 / 10.0
+decode     641      264.8 / 273.3 / 16.8  185.8 / 192.7 / 12.8  142.6 / 148.8 / 12.0
+reasm      4,423    293.6 / 310.6 / 35.3  208.1 / 218.8 / 24.3  161.2 / 170.0 / 19.7
+qw0        727      266.0 / 280.1 / 24.0  190.0 / 198.4 / 14.7  148.4 / 156.6 / 13.5
+qw1        727      266.4 / 286.1 / 31.7  190.0 / 207.1 / 24.9  147.9 / 163.6 / 21.3
+egress     8,781    297.1 / 308.5 / 34.1  210.9 / 220.3 / 26.1  163.6 / 172.9 / 24.4
+all        17,005   290.7 / 310.6 / 56.2  206.6 / 220.3 / 40.4  160.5 / 172.9 / 36.1
 =========  =======  ====================  ====================  ====================
 
 The specification's limits are 350 ps of insertion and 80 ps of skew for
 every clock, lclk across all its regions, and every clock meets them at every
-corner. The ungated ingress branch, which holds the west edge's port
-registers, is delayed to the mean of the gated regions, leaf-gated flops
-included (287.4 ps mean at SS against 288.4 ps over all regions). The latest
-lclk sink is a flop of queue write 0 at SS (305.9 ps) and an ingress flop at
-TT and FF. The latest mclk0 and mclk1 sinks are register file read clocks
-(161.8 ps and 197.0 ps at SS). The sign-off
-holds every register on a port path within 25 ps of its clock's mean
-arrival.
+corner. From release 1.2 part of the lclk skew is intended: slot decode and
+the two queue write regions, with their register files, are clocked about
+30 ps ahead of reassembly and egress, and ingress about 15 ps ahead, so that
+the straight hops between them meet hold without delay cells
+(``doc/plan.rst``, Hold cells). The latest lclk sink is a reassembly flop at
+SS (310.6 ps). Each mclk now has a gated read side behind the root gate
+(184.1 ps mean at SS for mclk0, 190.7 ps for mclk1) and a short ungated
+branch with the synchronizers, the read pointer, the flush handshake and the
+register files' read clocks, whose latest sinks are those read clocks
+(210.9 ps and 239.4 ps at SS). The sign-off holds every register on a port
+path within 45.2 ps of its clock's mean arrival, inside the 50 ps (5% of the
+period) that the plan allows.
 
-In release 1.0 (run 017) lclk arrived at 272.8 ps on the mean and 306.4 ps at
-the latest at SS, with 39.6 ps of skew. A leaf-gated flop now sits one gate
-and its tree deeper, and ingress is delayed to match, so the mean is 15.6 ps
-later while the latest sink stays where it was.
+In release 1.1 (run 020) lclk arrived at 288.4 ps on the mean and 305.9 ps at
+the latest at SS, with 32.5 ps of skew.
 
 Register clock gates
 --------------------
 
 Release 1.0 held every stored bit through a hold mux. From release 1.1 most
 registers that load under an enable are clocked through a clock gate of
-their own, a leaf gate, below their region gate. Run 020 has 835 leaf gates,
-``ICGx1`` to ``ICGx5`` cells (104, 193, 95, 191 and 252 of each size) named
-``clockgate$_N``, or ``clockgate$_N_splitM`` where layout cut one gate's
-flops into placement clusters. Each clocks 1 to 16 flops within about 35 um.
+their own, a leaf gate, below their region gate, and from release 1.2 every
+one of them is, the lclk register bank's included. Run 023 has 1,145 leaf
+gates, ``ICGx1`` to ``ICGx5`` cells (82, 391, 147, 213 and 312 of each size)
+named ``clockgate$_N``, or ``clockgate$_N_splitM`` where layout cut one
+gate's flops into placement clusters. Each clocks 1 to 16 flops within about
+35 um.
 
-===============  ==========  =====  =====  ===================  ===================
-below            region      leaf   flops  leaf tree at SS,     leaf tree at FF,
-                             gates         mean / deepest       mean / deepest
-===============  ==========  =====  =====  ===================  ===================
-lclk             decode      40     637    50.4 / 57.7 ps       25.7 / 31.2 ps
-lclk             reasm       389    4,386  47.4 / 70.6 ps       24.4 / 36.2 ps
-lclk             egress      402    5,386  52.2 / 72.7 ps       26.7 / 37.4 ps
-fclk             registers   4      64     47.3 / 61.6 ps       24.9 / 34.3 ps
-===============  ==========  =====  =====  ===================  ===================
+===============  ==============  =====  =====  ===================  ===================
+below            region          leaf   flops  leaf tree at SS,     leaf tree at FF,
+                                 gates         mean / deepest       mean / deepest
+===============  ==============  =====  =====  ===================  ===================
+lclk (ungated)   register block  26     416    49.7 / 57.6 ps       25.4 / 31.0 ps
+lclk             decode          40     637    48.6 / 77.2 ps       24.7 / 39.0 ps
+lclk             reasm           411    4,386  49.9 / 68.9 ps       25.6 / 35.8 ps
+lclk             egress          664    8,714  53.9 / 66.3 ps       27.9 / 35.0 ps
+fclk             registers       4      64     52.5 / 53.6 ps       27.5 / 28.6 ps
+===============  ==============  =====  =====  ===================  ===================
 
 The leaf tree is the delay from a leaf gate's clock pin to its flops
-(``make check-clocks``, run 020). No leaf gate stands on the ungated branch,
-so ingress and ``u_reg_bank`` stay on the free-running clock, and the queue
-writes, the mclk domains, the reset synchronizers and the crossings have
-none either. An lclk flop therefore passes at most two gates from the pin,
-its region gate and one leaf gate. The four fclk leaf gates stand by the
-south edge in the register block (``clockgate$_1`` to ``clockgate$_4``) and
-are not in the region map, which covers lclk only.
+(``make check-clocks``, run 023). The register block's gates stand on the
+ungated branch, below its branch buffer, and clock the register bank's
+counters and read data; ingress, the stall copies and the region enable
+flops keep no gate, and the queue writes, the reset synchronizers and the
+crossings have none either. An lclk flop therefore passes at most two gates
+from the pin, its region gate and one leaf gate, or one register gate in the
+register block. The four fclk leaf gates stand by the south edge in the
+register block (``clockgate$_1`` to ``clockgate$_4``) and are not in the
+region map, which covers lclk only. Each channel's read side is clocked
+through its root gate ``u_queue<N>.u_read.u_read_gate.u_icg``, which the RTL
+instantiates, and its output banks through the four gates below it.
 
 Every leaf gate takes ``scan_en`` on its ``SE`` pin, through the scan enable
 tree, so that shift mode clocks every flop. The leaf gates are internal
@@ -532,6 +547,32 @@ out, and the top should allow for them.
   marked with an ``sdf_cond``. A timer that keeps the worst arrival for
   setup and the best for hold reads them as meant.
 
+Spare cells
+===========
+
+The block carries groups of spare cells on a regular grid over its
+standard-cell rows, so that a late logic fix can be made in metal alone,
+without new base layers. Every point of the rows lies within 25 um
+(Manhattan) of a group. Each group has two ``NAND2x1``, two ``NOR2x1``, two
+``INVx1``, a ``BUFx2``, an ``AO21x1``, an ``OA21x2``, an ``AO22x1`` (a 2:1
+mux with one of the inverters on its select), an ``SDFHx1`` and the
+``TIELOx1`` that ties all their inputs. The cells are named
+``spare_<column>_<row>_<role>`` and the tie net ``spare_<column>_<row>_low``.
+
+``make views`` writes the spare map ``pawpaw_fdm.spares.csv`` with one line
+per spare cell (``group,cell,master,x_um,y_um,group_x_um,group_y_um``, the
+cell's centre and its group's centre in um from the block's origin).
+
+A metal-only change takes the group nearest the logic that it changes. In
+the netlist the chosen inputs are moved from the group's tie net to their
+new nets, the outputs are connected, and the cell keeps its name and place.
+The layout then reroutes only the nets that changed, after the old wires of
+those nets are removed, and the block is signed off again like any ECO. A
+spare flop that joins a function must also get a clock from the nearest leaf
+of its domain's tree and a place in a scan chain (scan input, scan enable),
+and the chain's order and length change with it. Spare cells draw only
+leakage, and their outputs are left open.
+
 Read-back of the timing views
 =============================
 
@@ -548,29 +589,57 @@ take none. With the credit, flat timing reads outputs up to 28 ps better at
 SS (14 ps at FF) than a top sees through the models, so the block's own
 timing reports overstate the output slack that a top will see.
 
-On run 020 the check passes at all three corners
-(``build/views_top/views_top.rpt``). Each row gives the worst slack on each
-side over the 2,587 ports that both time, and the largest difference between
-the two at any port (model less flat). Besides the clocks and resets, ``scan_en`` (a constant)
-and ``ahb_htrans[0]`` (which the block does not read) have no timed path.
+From release 1.2 the check also fails on any negative slack through a
+model, setup or hold, and lists every port with less than 10 ps. On run 023
+it passes at all three corners (``build/views_top/views_top.rpt``), with no
+port under 10 ps. The worst model slack per edge, beside flat timing without
+the credit (ps):
 
-=======  =====  ===========  ===========  ==========  ======================
-corner   check  model (ps)   flat (ps)    largest     at port
-                                          (ps)
-=======  =====  ===========  ===========  ==========  ======================
-slow     setup  -1.7         0.4          -2.7        ``cache_data[161]``
-slow     hold   51.2         51.5         -1.9        ``link_rx_data[82]``
-typical  setup  133.6        135.6        -2.6        ``cache_rsp_hdr[70]``
-typical  hold   31.2         31.4         -2.0        ``link_rx_data[82]``
-fast     setup  194.8        197.1        -2.7        ``cache_req_hdr[42]``
-fast     hold   19.5         19.7         -2.1        ``link_rx_data[334]``
-=======  =====  ===========  ===========  ==========  ======================
+=======  ======  =====  ===============  ===============  =======================
+corner   edge    ports  setup, model     hold, model      worst ports, setup and
+                        (flat)           (flat)           hold
+=======  ======  =====  ===============  ===============  =======================
+slow     west    530    96.2 (94.7)      66.7 (68.5)      ``link_rx_valid``,
+                                                          ``link_rx_data[231]``
+slow     north   1,164  74.1 (75.9)      75.2 (76.9)      ``cache_data_hdr[114]``,
+                                                          ``cache_data_ready``
+slow     east    776    258.9 (260.0)    72.3 (72.7)      ``mc1_valid``,
+                                                          ``mc1_ready``
+slow     south   117    128.6 (130.5)    57.2 (57.5)      ``scan_out[4]``,
+                                                          ``ahb_hready``
+typical  west    530    248.6 (247.1)    32.7 (34.6)      ``link_rx_valid``,
+                                                          ``link_rx_data[114]``
+typical  north   1,164  200.0 (202.1)    44.1 (46.0)      ``cache_data_hdr[114]``,
+                                                          ``cache_data_ready``
+typical  east    776    381.3 (382.5)    40.5 (40.8)      ``mc1_valid``,
+                                                          ``mc0_ready``
+typical  south   117    236.9 (239.0)    34.4 (34.7)      ``scan_out[4]``,
+                                                          ``ahb_hready``
+fast     west    530    327.4 (325.7)    18.6 (20.7)      ``link_rx_valid``,
+                                                          ``link_rx_data[114]``
+fast     north   1,164  269.2 (271.6)    29.7 (31.7)      ``io_data[358]``,
+                                                          ``cache_data_ready``
+fast     east    776    448.9 (449.8)    23.7 (24.1)      ``mc1_valid``,
+                                                          ``mc0_ready``
+fast     south   117    299.9 (302.2)    23.6 (23.8)      ``scan_out[4]``,
+                                                          ``ahb_hready``
+=======  ======  =====  ===============  ===============  =======================
 
-The models read setup at the outputs 0.2 to 2.7 ps worse than flat timing,
-and hold at the inputs up to 2.1 ps worse. Note the worst setup slack at SS.
-It is ``io_valid``, which keeps 0.4 ps of its 500 ps output budget in flat
-timing without reconvergence credit and misses it by 1.7 ps through the slow
-model. The sign-off, which credits the clock path that the launching flop
-shares with the reference, gives it +52.0 ps. A top that times the
-block through the models sees that miss, and should leave ``io_valid`` 1.7 ps
-less than its budget for the wire and the capturing flop.
+The sign-off's port check reads more: +138.3 ps of output setup at SS, on
+``cache_data_hdr[114]`` as here, and +53.4 ps of output hold at FF. It
+credits the clock path that the launching register shares with the
+reference register at the clock's mean, which the models cannot carry, so a
+top that times the block through the models sees the figures above, not the
+sign-off's. The four reset pins are left out, because the models time them
+as synchronous and read their hold 17 to 46 ps negative; the sign-off bounds
+them as crossings.
+
+In release 1.1 ``io_valid`` kept 0.4 ps of its 500 ps output budget in flat
+timing without the credit and missed it by 1.7 ps through the slow model,
+while the sign-off gave it +52.0 ps. Its path starts at
+``u_egress.u_io_out.shown``, one leaf tree deep in egress, and runs through
+three buffers of its 30 loads, an ``AND3x1`` and an ``OR2x2`` that drives a
+long wire to the output buffer. The layout's repair took the credit and
+stopped at +14 ps. From release 1.2 the layout repairs every port against its
+budget less 20 ps (``doc/plan.rst``, Ports), and ``io_valid`` keeps 126.8 ps
+in flat timing at SS.

@@ -94,7 +94,9 @@ near the middle of the lclk logic, and its north-south branches use M7. Five
 clock gates (``ICGx1`` behind ``fdm_clock_gate``) sit in that cluster, one
 each for slot decode, reassembly, queue write 0, queue write 1 and egress,
 with their test enable on ``scan_en``. The ungated ingress branch leaves the
-same cluster through a buffer matched to a gate's delay.
+same cluster through a buffer, set a little ahead of the gated regions
+(Clock trees). The register block hangs on that branch behind gates of its
+own, and each mclk read side runs behind a gate at its root.
 
 Each gate's enable is the OR of registered terms and live terms. The
 registered terms come from enable flops on the ungated branch, which reset to
@@ -124,12 +126,24 @@ are the region gates on which idle power rests, and they stay in the root
 cluster, one per gated region. Leaf gates gate load enables, as any wide
 register is gated, and sit below a region gate, so an lclk flop sees at most
 two gates on its path (pin, root cluster, region gate, region tree, leaf gate,
-leaf tree, flop). No leaf gate sits on the ungated branch, so ingress, the
-stall copies, the enable flops and ``u_reg_bank`` stay on the free-running
-clock. Synthesis also leaves the reset synchronizers, the crossings'
-synchronizers, the Gray pointers and the flush handshakes without a gate,
-since none of them holds a value under an enable. Every leaf gate takes
-``scan_en`` as its test enable, so that shift mode clocks every flop.
+leaf tree, flop). The requirement names the ingress region and the reason it
+runs: idle flits keep arriving there. The ingress unit's flops, its stall
+copies and the region enable flops therefore keep no gate at any level, and
+no region gate moves.
+
+The lclk register bank (``u_reg_bank``, 494 flops) is neither ingress nor a
+region of the trunk. Up to release 1.1 it sat ungated on the ungated branch,
+which cost about 0.6 mW idle. From release 1.2 it is a group of its own on
+that branch, the register block, and its counters and read data load through
+leaf gates below the ungated branch, as the registers of the gated regions
+do below their region gates. Its synchronizer and acknowledge flop stay
+ungated. ``check-clocks`` and the region map report the register block as a
+row of its own, and the clock check fails on any ingress-unit flop or region
+enable flop behind a gate of any kind. Synthesis also leaves the reset
+synchronizers, the crossings' synchronizers, the Gray pointers and the flush
+handshakes without a gate, since none of them holds a value under an enable.
+Every leaf gate takes ``scan_en`` as its test enable, so that shift mode
+clocks every flop.
 
 Group width
 -----------
@@ -177,10 +191,14 @@ and about 30 ps of gate setup, an enable keeps about 590 ps of logic and
 wire, against about 660 ps less a mux for the same logic into a hold mux.
 Each gate's group is therefore capped so that its leaf tree stays within
 about 80 ps, and a register whose enable had less than about 70 ps of slack
-in release 1.0 keeps its hold mux. ``flow/enable_slack.tcl`` timed every hold
-mux of release 1.0's layout (run 017): none of the 15,224 bits had less than
-100 ps, so none keeps its mux for this reason (``flow/hold_mux_keep.tsv`` is
-empty). The sign-off's clock gating check times every gate in both modes,
+in the last release keeps its hold mux. ``flow/enable_slack.tcl`` timed every
+hold mux of release 1.0's layout (run 017), where none of the 15,224 bits had
+less than 100 ps, and again of release 1.1's (run 021), whose 4,834 hold-mux
+bits include the 3,328 egress bits that 1.1 kept for the idle ratio. Only
+``u_ingress.input_data`` has bits under 70 ps there (6 of 512, worst 57.6 ps
+from ``link_rx_valid``), and ingress takes no gate anyway, so
+``flow/hold_mux_keep.tsv`` lists it with its slack and every other register
+that loads under one enable is gated. The sign-off's clock gating check times every gate in both modes,
 and ``make report-gate-enables`` prints the worst enable slack of each region
 gate and of the leaf gates below it (run 020: region gates 480 to 601 ps, leaf
 gates 345 ps or more at SS).
@@ -192,44 +210,93 @@ Gating takes power out of full load, since a region is awake while it works,
 but not out of idle, when the regions already sleep and the power is that of
 the ungated branch, the mclk and fclk trees and their flops. With every
 register gated, the first layout of release 1.1 drew 21.87 mW at full load
-and 3.74 mW idle, 17.1% against the 15% target (run 018). Idle was 1.32 mW
-in the ingress flops, 0.60 mW in ``u_reg_bank``, 0.97 mW in the ungated tree
-and 0.41 mW in the two mclk trees, all of which the clock plan keeps running.
-The gating plan is therefore held to the ratio: the registers whose gates were
-open least on the workload keep their hold muxes, which brings the ratio under
-the target with the fewest bits (``flow/gating_exceptions.txt``). They are the
-H2D request and response FIFOs of egress, its line headers and its request
-and response output entries, 3,328 bits in all. Note that this spends about
-4 mW at full load only to hold a ratio whose idle term did not change.
+and 3.74 mW idle, 17.1% against the 15% target (run 018). Release 1.1 then
+held the ratio by keeping five egress registers on hold muxes, which spent
+about 5 mW at full load and took nothing off idle. From release 1.2 the cuts
+go where idle power arises instead, and each is counted on both sides of the
+ratio:
+
+- the lclk register bank's counters and read data are gated below the
+  ungated branch (Register clock gates), about 0.5 mW idle;
+- each channel's read side runs behind a gate at its mclk root (Read-side
+  clock gate), about 0.35 mW idle;
+- the ungated lclk tree is cut where the balance does not need it: one
+  delay buffer ahead of the ingress branch instead of two, and the trunk
+  buffers and single-load buffers that only delayed the small regions
+  (Clock trees), about 0.15 mW on each side.
+
+Worked from run 018 this gives about 2.75 mW against 21.1 mW, 13%, so the
+plan aims at 14% or less. ``check-power`` reports both sides by unit and by
+clock tree part:
+
+=========================  ====================  ====================  ====================
+row                        run 021 (1.1),        run 022, first 1.2    run 023, release
+                           idle / full load      layout                candidate
+=========================  ====================  ====================  ====================
+ingress                    1.326 / 3.479         1.332 / 3.422         1.324 / 3.438
+slot decode                0.001 / 0.955         0.000 / 1.061         0.001 / 1.018
+reassembly                 0.004 / 3.163         0.003 / 3.143         0.005 / 3.221
+queue 0                    0.146 / 1.068         0.127 / 1.108         0.124 / 1.102
+queue 1                    0.149 / 1.122         0.131 / 1.174         0.129 / 1.178
+egress                     0.010 / 9.205         0.006 / 5.030         0.012 / 5.270
+registers (fclk)           0.031 / 0.031         0.032 / 0.032         0.031 / 0.031
+register bank (lclk)       0.606 / 0.614         0.124 / 0.168         0.128 / 0.170
+other logic                0.011 / 0.221         0.010 / 0.230         0.012 / 0.218
+lclk trunk                 0.033 / 0.033         0.029 / 0.029         0.014 / 0.014
+lclk root cluster          0.010 / 0.017         0.007 / 0.013         0.012 / 0.019
+lclk ingress branch        0.945 / 0.945         0.869 / 0.869         0.752 / 0.752
+register block gates       (none)                0.017 / 0.028         0.017 / 0.029
+decode gate tree           0.000 / 0.253         0.000 / 0.275         0.000 / 0.253
+reasm gate tree            0.002 / 1.207         0.002 / 1.132         0.002 / 1.068
+queue write gate trees     0.000 / 0.388         0.000 / 0.407         0.000 / 0.408
+egress gate tree           0.003 / 3.620         0.004 / 2.732         0.003 / 2.422
+mclk0, mclk1 trees         0.414 / 0.498         0.340 / 0.486         0.329 / 0.492
+fclk tree                  0.025 / 0.025         0.020 / 0.020         0.021 / 0.021
+standard cells             3.717 / 26.845        3.052 / 21.360        2.916 / 21.124
+idle / full load           13.85%                14.29%                13.81%
+=========================  ====================  ====================  ====================
+
+Figures are mW at TT on the bench's idle and workload windows, and a unit's
+row holds its logic and flops, the clock cells counting under their tree.
+Gating egress again took 4.2 mW off full load, and the register bank's gates
+0.48 mW off idle. The read-side gates took less than planned, about 0.07 mW
+idle from the mclk trees and 0.04 mW from the queues' flops, because most of
+a read side's idle clock power is in the short ungated branch and the
+register files' read clocks, which the gate leaves running. The tree cuts
+took another 0.13 mW off each side. Run 023 meets both targets: 21.12 mW at
+full load against 23.0 mW, and idle 13.81% of it against 15%.
 
 Cells
 -----
 
-================  =======  =======  ======  ======  =====  =========  =========
-unit              cells    cells    flops   gated   gates  area 1.0   area 1.1
-                  1.0      1.1              flops          (um2)      (um2)
-================  =======  =======  ======  ======  =====  =========  =========
-ingress           3,631    3,626    1,084   0       0      532.0      533.8
-slot decode       2,195    1,032    641     637     40     321.9      231.0
-reassembly        20,634   14,264   4,423   4,386   290    2,963.8    2,394.2
-queue 0           3,503    3,834    1,621   0       0      2,221.5    2,236.2
-queue 1           3,521    3,852    1,621   0       0      2,222.6    2,237.0
-egress            34,711   24,799   8,781   5,386   341    5,180.3    4,503.0
-registers (fclk)  416      321      99      64      4      54.3       48.4
-registers (lclk)  2,093    2,026    494     0       0      301.5      300.1
-ports and ties    28       28       8       0       0      3.7        3.7
-total             70,732   53,782   18,772  10,473  675    13,801.5   12,487.4
-================  =======  =======  ======  ======  =====  =========  =========
+================  =======  =======  ======  =======  ======  =========  =========
+unit              cells    cells    flops   gated    gates   area 1.1   area 1.2
+                  1.1      1.2              flops    1.2     (um2)      (um2)
+                                            1.2
+================  =======  =======  ======  =======  ======  =========  =========
+ingress           3,626    3,641    1,084   0        0       533.8      535.3
+slot decode       1,032    1,026    641     637      40      231.0      230.1
+reassembly        14,264   13,937   4,423   4,386    290     2,394.2    2,385.2
+queue 0           3,834    3,821    1,621   0        0       2,236.2    2,236.1
+queue 1           3,852    3,830    1,621   0        0       2,237.0    2,236.3
+egress            24,799   21,430   8,781   8,714    549     4,503.0    4,016.4
+registers (fclk)  321      320      99      64       4       48.4       48.2
+registers (lclk)  2,026    2,097    494     416      26      300.1      307.5
+ports and ties    28       28       8       0        0       3.7        3.7
+total             53,782   50,130   18,772  14,217   909     12,487.4   11,998.9
+================  =======  =======  ======  =======  ======  =========  =========
 
 Synthesis counts the 12 register files as cells, and the areas include them.
-Every gated flop has lost its hold mux, so 10,473 muxes went for 675 gates.
-The queue writes load every edge they are awake, and their one enabled
-register (a class bit per entry) has a separate enable for each bit, so they
-get no gate. The queue read sides already gate their output registers through
-the gates of the RTL, and what remains there has no enable. ``u_reg_bank``
-sits on the ungated branch and stays ungated with it. A cell that feeds
-several units is counted once, in the first in pipeline order, so the queue
-rows moved slightly with the logic around them.
+Every gated flop has lost its hold mux. From release 1.2 every register that
+loads under one enable is gated, egress included, and the lclk register
+bank's counters and read data are gated below the ungated branch, so 14,217
+bits go through 909 gates. The queue writes load every edge they are awake,
+and their one enabled register (a class bit per entry) has a separate enable
+for each bit, so they get no gate. The queue read sides gate their output
+registers through the gates of the RTL, and from release 1.2 the whole read
+side through its root gate, which synthesis does not count. A cell that
+feeds several units is counted once, in the first in pipeline order, so the
+rows move slightly with the logic around them.
 
 Resets
 ======
@@ -267,6 +334,24 @@ north         500 ps      output flops at the edge; each ready into one flop
 east          550/500 ps  output flops at the edge on mclkN; ready into one flop
 south         1.0 ns      AHB-Lite on fclk, registered slave
 ============  ==========  ===========================================
+
+A top times the block through its Liberty models, which carry no
+reconvergence credit, while the sign-off's port check credits the clock path
+that a port register shares with the reference register at the clock's
+mean. In release 1.1 this made ``io_valid`` read +52.0 ps in the sign-off
+and -1.7 ps through the slow model (doc/integration.rst, Read-back of the
+timing views). Its path starts at ``u_egress.u_io_out.shown``, which sits
+one leaf tree deep in egress, 55 ps after the reference register at SS, and
+runs through three buffers of its 30 loads, an ``AND3x1`` and an ``OR2x2``
+that drives a long wire to the output buffer at the north edge (38 ps of
+wire, 168 ps of slew). The layout's timing repair credited the shared clock
+path as the sign-off does and left it at +14 ps. From release 1.2 every
+layout stage therefore repairs the ports against their budgets less 20 ps
+(``port_margin`` in the functional constraints, set by the flow's
+``repair_port_margin``), which stands for the credit that the models lack.
+The sign-off and the views read the budgets as they are. Every port must
+keep its budget through the models at SS, TT and FF, setup and hold, and
+``check-views-top`` fails on a negative model slack.
 
 Clock trees
 -----------
@@ -330,17 +415,81 @@ share of the 18,772 flops                      44.7%     20.1%     14.4%     14.
 =============================================  ========  ========  ========  ========  ========
 
 Release 1.0 (run 016, equal to run 017) and release 1.1 (runs 019 and 020)
-miss the budget. In run 020 the functional cells sit mostly before three
-groups of flops: the west input flops of ingress (1,101, where an input's
-minimum delay of 0 at the lclk mean meets a flop clocked near that mean), the
-queue write stage registers (867 and 582, fed without logic from
-reassembly's entry registers, which hang one leaf gate deeper on their own
-region's tree), and the output entries of CXL.io egress (151). The scan
-shift cells rose from 56 to 136 because a chain now also crosses between
-leaf gates. Moving ingress 30 ps earlier than the gated mean took the input
-cells to 483 but added cells on the paths out of ingress (3,619 in all), so
-the branch stays matched to the gated mean. Run 019, with every register
-gated, had 2,702.
+missed that budget. In release 1.1 the functional cells sat mostly before
+the west input flops of ingress (1,101), the queue write stage registers
+(867 and 582, fed without logic from reassembly's entry registers, which
+hang one leaf gate deeper on their own region's tree) and the output entries
+of CXL.io egress (151).
+
+Hold cells
+~~~~~~~~~~
+
+A hop from one flop to the next with no logic between holds at FF only if
+the launching flop's clock-to-output covers the capture flop's hold time,
+10 ps of uncertainty, the OCV on both clock paths below their common point,
+and whatever the capture flop arrives after the launching one:
+
+.. math::
+
+   0.95\,t_{cq} \ge t_{hold} + 10\,\mathrm{ps}
+     + 0.05\,(L_{launch} - L_{common}) + 0.05\,(L_{capture} - L_{common})
+     + (A_{capture} - A_{launch})
+
+At FF a scan flop's clock-to-output is about 34 ps (32 ps early-derated)
+and its hold time 2 to 7 ps. Two branches that part at the root cluster
+each have some 140 ps of tree below it, which costs about 14 ps of OCV. A
+straight hop between two regions therefore holds with about 3 ps to spare
+when both flops arrive together, and a capture flop 10 ps late needs one or
+two delay cells (an ``HB1xp67`` gives about 12 ps at FF). An input port is
+the same case, with its minimum delay of 0 ps at the lclk mean in place of
+the launching flop and the input's delay cell and mux in place of its
+clock-to-output.
+
+Moving one register earlier only moves the need to its next hop, so the need
+is followed along each straight path, from a port or a region gate to the
+first hop with logic, and whole groups shift along it. Two paths carried
+most of release 1.1's cells:
+
+======================  ================================================  ==============================
+path                    straight hops                                     shift (release 1.2)
+======================  ================================================  ==============================
+west inputs             pin, input register, header stage, slot decode's  ingress and slot decode early
+                        beat register (an inverter)                       (Clock trees)
+reassembly to queues    reassembly's entry registers, queue write stage,  each queue write region early
+                        register file inputs (50 ps of hold)              with its register files
+======================  ================================================  ==============================
+
+The CXL.io output entries take the header stage's beats through one
+inverter too, but they are the north port's registers and stay in egress,
+so that hop keeps its delay cells. Intentional skew is budgeted with the
+natural skew inside the 80 ps target, and port registers stay within 5% of
+the period of their clock's mean (Clock trees). The minimum input delays
+stay at 0 ps at the mean, because nothing gives the link layer's
+clock-to-output. The shifted regions' leaf-gate enables are timed again by
+the sign-off's clock gating check and ``make report-gate-enables``.
+
+The budget is corrected from about 10% of the flops to at most 2,300 hold
+cells (about 12%), with the west inputs as a class of their own
+(``make report-hold-cells``):
+
+=============================================  ========  ========  ========
+hold cells                                     run 021   run 022   run 023
+=============================================  ========  ========  ========
+scan shift, to a scan input (shift mode)       136       103       161
+west inputs, port to first flop (functional)   1,147     555       597
+queue write hop (functional)                   1,449     1,605     385
+register-file inputs (functional)              804       735       769
+other functional                               293       224       388
+all                                            3,829     3,222     2,300
+share of the 18,772 flops                      20.4%     17.2%     12.3%
+=============================================  ========  ========  ========
+
+Run 021 is release 1.1, run 022 the first layout of release 1.2 with 1.1's
+clock trees, and run 023 the release candidate with the shifts above. The
+count moves by a few hundred cells with small changes of the trees, so the
+shifts were chosen from a set of layouts (run 023 lists them), and the
+figure sits at the budget.
+
 
 Pipeline
 ========
@@ -733,6 +882,38 @@ The read pointer counts entries whose last transfer the controller has taken.
 It moves one edge after that transfer and is the pointer that frees the entry
 for the write side and returns its credit.
 
+Read-side clock gate
+~~~~~~~~~~~~~~~~~~~~
+
+From release 1.2 the read side's own flops are clocked through one gate at
+the root of its mclk (``u_read_gate``), so that an idle channel draws no
+clock power beyond a short ungated branch. The branch keeps what must see
+every edge: the synchronizers of the write pointer and of the flush
+handshake, the read pointer with its Gray copy, the flush handshake itself
+and the reset synchronizer. The register files' read clocks stay on the
+ungated clock as well. Everything else (the fetch pointer, the row stage,
+the bank control, ``ready_seen``, ``shown`` and the four bank gates) sits
+behind the gate, whose enable is
+
+.. code-block:: systemverilog
+
+   read_enable = (read_gray != write_gray_seen) || mclk_rst || zero;
+
+The first term holds the gate open from the cycle in which an entry reads
+as committed up to the edge after its last transfer, on which the read
+pointer moves and the bank is freed. Every output transfer falls inside that
+window, so a valid output needs no term of its own. The second and third
+terms open it for the edges on which a reset or a flush's zero step empties
+the banks and zeroes the fetch pointer, which an idle queue needs too,
+because its head and fetch pointer need not be zero. With the gate shut
+nothing is held and nothing can be fetched, so every gated flop keeps the
+value it would have had. The one exception is ``ready_seen``, which goes
+stale while ``shown`` is low and is loaded again with it on the next open
+edge. The assertion ``idle_when_shut`` checks that no row, bank or
+mid-line state is live while the gate is shut. This is an RTL change of
+release 1.2, made for the idle power finding W1 of the design review
+document, and the locked testbench, its mutants and coverage were run on it.
+
 Latency
 ~~~~~~~
 
@@ -996,7 +1177,10 @@ Counters and controls
 
 The event inputs are registered beside the counters, so each counter lags its
 event by one lclk cycle. Every counter is 32 bits, wraps and is cleared by an
-lclk reset. ``FLUSH_DROPPED`` adds the Req and RwD counts of each queue's
+lclk reset. From release 1.2 a counter loads only on its reset or on a
+nonzero event, so that synthesis clocks it through a register gate of its
+own and an idle link clocks only the flit and idle-flit counters, once a
+flit. ``FLUSH_DROPPED`` adds the Req and RwD counts of each queue's
 ``drop_valid`` pulse.
 
 ``INTERLEAVE`` accepts a write of 0, 1 or 2 on the access edge only if both
@@ -1500,25 +1684,27 @@ the die adds a margin of 2.16 um (eight rows) on every side for the pins. The
 core is then fixed in rows and sites in ``flow/settings.tcl`` and does not
 follow each synthesis, so that layout runs compare on one outline. The
 floorplan stage prints the utilization that the netlist gives on it. It was
-sized at the RTL freeze for release 1.0 and again for release 1.1, whose
-register clock gates took 1,314 um2 of hold muxes out.
+sized at the RTL freeze for release 1.0, again for release 1.1, whose
+register clock gates took 1,314 um2 of hold muxes out, and again for release
+1.2, which gates the rest (12,064 um2 at the floorplan, run 022).
 
-=================================  ============  ==============  ==============  ==============
-quantity                           plan          run 001         RTL freeze      release 1.1
-=================================  ============  ==============  ==============  ==============
-standard cell area                 7,500 um2     10,771 um2      10,683 um2      9,369 um2
-register file area                 3,183 um2     3,183 um2       3,183 um2       3,183 um2
-core area at 54%                   19,780 um2    25,829 um2      25,698 um2      23,244 um2
-rows x sites                                                     502 x 3,511     477 x 3,341
-core, width x height               166 x 119 um  190.2 x 135.8   189.6 x 135.5   180.4 x 128.8
-die, width x height                              194.5 x 140.1   193.9 x 139.9   184.7 x 133.1
-die area                                         27,249 um2      27,121 um2      24,590 um2
-=================================  ============  ==============  ==============  ==============
+=================================  ============  ==============  ==============  ==============  ==============
+quantity                           plan          run 001         RTL freeze      release 1.1     release 1.2
+=================================  ============  ==============  ==============  ==============  ==============
+standard cell area                 7,500 um2     10,771 um2      10,683 um2      9,369 um2       8,881 um2
+register file area                 3,183 um2     3,183 um2       3,183 um2       3,183 um2       3,183 um2
+core area at 54%                   19,780 um2    25,829 um2      25,698 um2      23,244 um2      22,340 um2
+rows x sites                                                     502 x 3,511     477 x 3,341     468 x 3,275
+core, width x height               166 x 119 um  190.2 x 135.8   189.6 x 135.5   180.4 x 128.8   176.9 x 126.4
+die, width x height                              194.5 x 140.1   193.9 x 139.9   184.7 x 133.1   181.2 x 130.7
+die area                                         27,249 um2      27,121 um2      24,590 um2      23,675 um2
+=================================  ============  ==============  ==============  ==============  ==============
 
 The synthesized netlist of run 001 is larger than planned (72,352 cells and
 18,721 flops against 50,000 and 12,000), and the core grows with it. The
 specification's limits hold the die to 27,200 um2 at most, and the sign-off
-configuration adds release 1.1's own die of 24,600 um2 at most as a goal.
+configuration adds release 1.1's own die of 24,600 um2 at most as a goal,
+which release 1.2 keeps.
 The channels between the register files, the west pin pitch and the grid
 pitch follow from the outline in the scripts below, and were checked again
 on release 1.1's (Register files, Pins, Power grid).
@@ -1639,6 +1825,34 @@ rows share, a cell is then within about 13 um of a tap, against the kit's
 30 um. The stage checks that every row piece, including the short ones in the
 channels, holds a tap.
 
+Spare cells
+-----------
+
+Spare groups let a later fix be made in metal alone. After the placement's
+timing repair and before its detailed placement, ``flow/spares.tcl`` lays a
+grid of tiles over the core and puts one group on the rows nearest the
+centre of each tile. The grid is the one with the fewest tiles whose
+corners lie within 20 um of their centre, 5 um under the reach of 25 um, so
+that every point of the rows has a group within 25 um (Manhattan) even where
+a group had to move off a register file. Tiles whose rows are all taken by
+a register file or its halo hold no group.
+
+Each group holds twelve cells: two ``NAND2x1``, two ``NOR2x1``, two
+``INVx1``, a ``BUFx2``, an ``AO21x1``, an ``OA21x2``, an ``AO22x1``, an
+``SDFHx1`` and a ``TIELOx1`` that ties every input of the group, the flop's
+clock, scan input, scan enable and data included. ASAP7 has no 2:1 mux, so
+the ``AO22x1`` stands in for one, with one of the group's inverters on its
+select. ``BUFx2`` and ``OA21x2`` are the smallest of their kind that the
+flow allows. The logic and tie cells are placed fixed, so that timing repair
+and later placements leave them alone. The flops stay free for the tree
+builder to move, and their tied clock keeps them out of every clock tree and
+every scan chain. Every spare cell and tie net is dont_touch.
+
+On release 1.2's core the grid has 10 by 6 tiles of 17.7 x 21.1 um, two of
+which lie on register files, so 58 groups of 12 give 696 cells, 1.1% of the
+placed cells, and every point of the rows lies within 20.5 um of a group
+(run 023, ``check-cells``).
+
 Scan
 ----
 
@@ -1741,6 +1955,21 @@ tries the branch buffer behind none, one or two ``BUFx4`` delay buffers: two
 and a ``BUFx6f`` put ingress 0.6 ps from the gated mean at placement (run
 020). The leaf gates' own trees are the builder's, below each gate.
 
+From release 1.2 some groups are clocked early on purpose, so that the hops
+behind them meet hold without delay cells (Hold cells above). The register
+block's flops sit behind their leaf gates and arrive with the gated
+regions, so only the flops straight on the ungated branch count as ingress
+when the branch is matched. The branch is set ``ungated_offset`` from the
+gated mean (-15 ps at placement), with its delay buffers in RVT or LVT for a
+finer step. Slot decode and the two queue write regions move ahead by
+taking their gate off the builder's trunk buffer and onto the net ahead of
+it, and then by taking single-load buffers out below the gate's first one,
+until the region's flops are 30 ps ahead of the reassembly and egress
+flops at placement. Those buffers only delayed a small region to match the
+large ones, so the cut also takes their power out. The register files
+follow their queue write region, since each file's clock pin is hung at the
+mean arrival of its branch's flops.
+
 The register files' clock pins are taken off their nets before the tree is
 built, because the builder would give them a tree of their own, away from
 the flops that talk to them. Afterwards each pin gets a buffer of its own
@@ -1823,28 +2052,39 @@ target                   make target                                 failing cas
 clock insertion, skew    ``check-clocks``: every corner, extracted,  a leaf buffer moved 120 um, a register
                          flops and register-file clock pins          file's leaf buffer moved, a flop on the
                                                                      trunk
-clock structure          ``check-clocks``: no gate above ingress,    an ingress flop behind a leaf gate, a
-                         every gated flop below its region gate,     decode flop on the ungated branch, a
-                         at most one leaf gate                       flop behind two leaf gates
-lclk region map          ``region-map``: every lclk sink, its        a flop on the trunk
-                         region gate and leaf gate
+clock structure          ``check-clocks``: no gate above ingress     an ingress flop behind a leaf gate, a
+                         or an enable flop, one register gate at     decode flop on the ungated branch, a
+                         most above the register block, every        flop behind two leaf gates, an ingress
+                         gated flop below its region gate, at most   flop behind a register-bank gate, the
+                         one leaf gate, each read side behind its    read and register-bank gates taken
+                         root gate                                   out, an ungated mclk flop behind the
+                                                                     read gate
+lclk region map          ``region-map``: every lclk sink, its        a flop on the trunk, an ingress flop
+                         region (the register block apart), region   behind a register-bank gate, the gates
+                         gate and leaf gate                          taken out
 SLVT share, outline      ``check-cells``                             one flop swapped to SLVT
+spare cells              ``check-cells``: groups counted apart,      the central groups taken out, a spare
+                         reach of 25 um, inputs tied, flops          input untied, a spare flop clocked
+                         unclocked
 scan chains              ``check-scan``: shift through every chain   two chains' inputs swapped
 control outputs known    ``check-xprop``: four-state, from reset,    ``link_rx_ready`` without its reset
                          on the RTL
 control outputs known    ``check-xprop-netlist``: the same on the    the stall flop toggling
                          final netlist, 64 flush-state starts
 idle power               ``check-power``: idle over workload power   gate enables forced on
-full-load power          ``check-power``: 31.5 mW at most            release 1.0's workload report
+full-load power          ``check-power``: 23.0 mW at most, by unit   release 1.1's workload report; a
+                         and clock tree part, rows summing to the    register file drawing nothing
+                         totals
 queue write latency      ``bench-latency``: 9 lclk at the queue      write pointer four edges late
 resets in any order      ``bench-powerup``                           an lclk access answered in reset
 timing views             ``check-views-top``: each corner's model    ``link_rx_ready`` 100 ps late in the
-                         in a one-instance top against flat timing   slow model
-                         of every port, within 5 ps
+                         in a one-instance top against flat timing   slow model; ``io_valid``'s arc made
+                         of every port, within 5 ps, and no          20 ps slower than its slack allows
+                         negative model slack
 =======================  ==========================================  ======================================
 
 ``make report-hold-cells`` counts the hold cells of the final layout by
-class, and ``make report-gate-enables`` gives the enable slack of every
+class and mode, and ``make report-gate-enables`` gives the enable slack of every
 region gate and the worst of the leaf gates below each region, for the run
 records; they are reports and judge nothing.
 

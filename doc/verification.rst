@@ -697,6 +697,15 @@ value until then. The assertions concerned are:
 * ``gray_single_step`` and the entry class check in ``fdm_queue_write.sv``,
   and ``gray_single_step`` and ``offer_held`` in ``fdm_queue_read.sv``
 
+Release 1.2 adds ``idle_when_shut`` in ``fdm_queue_read.sv``: while the
+read side's root gate is shut, no row, bank, shown transfer or mid-line state
+may be live and no fetch may start. It was seen to fire once with one term of
+its condition inverted. The sign-off's testbench build leaves the RTL's
+assertions out, so the four-state checks and a run of the bench in the
+four-state simulator with assertions on (12 tests, 5 seeds each, none fired)
+are where it runs; in 200 random starts only ``gray_single_step`` fired, at
+the first edge, as before.
+
 Verilator stops a run at its first failed assertion, which is why the
 random starts are built without them. In 200 ``idle`` starts of the RTL
 before the restart, no assertion fired after the reset either, although a
