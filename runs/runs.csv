@@ -22,3 +22,4 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,note
 021,2026-12-21,6_final,51.8,0.0,14.9,0,0,11852,65.2,release 1.1: make signoff from a fresh clone of 525d653 (exit 0; 111 min) then --release on its build; SIGNOFF PASS 29 passed; layout identical to run 020; IR 1.71/1.82%; 3829 hold cells
 022,2026-12-21,6_final,39.6,0.0,14.7,,,,,release 1.2 first layout: every enabled register gated; register bank counters gated; read-side root gates; 1.1 tree settings; outline 181.2 x 130.7 um; idle 14.29% of 21.36 mW; 3222 hold cells
 023,2026-12-21,6_final,82.2,0.0,15.1,0,0,11375,65.1,release 1.2 candidate: ingress 15 ps and decode/queue writes 30 ps early; 20 ps port margin; 58 spare groups; whole sign-off PASS with --record; 13.81% of 21.12 mW; 2300 hold cells; worst model slack +74.1 ps
+024,2026-12-21,6_final,82.2,0.0,15.1,0,0,11375,65.1,release 1.2: make signoff from a fresh clone of e740dc0 (exit 0; 103 min) then --release on its build; SIGNOFF PASS 29 passed; layout identical to run 023; 21.12 mW at 13.81% idle; 2300 hold cells; 58 spare groups

@@ -10,7 +10,7 @@ one flat level, `pawpaw_fdm`.
 
 ![Routed layout of run 023, release 1.2: standard cells coloured by clock region, with the register files, the spare cells and the lclk root cluster](doc/layout.png)
 
-*Routed layout of run 023, release 1.2 (die 181.2 x 130.7 um). Each
+*Routed layout of release 1.2, runs 023 and 024 (die 181.2 x 130.7 um). Each
 standard cell has the colour of its clock region: a flop that of the region
 gate above it in the clock tree (through its leaf gate, if it has one;
 ingress and the register block on the ungated branch, the queue reads and
@@ -23,16 +23,16 @@ M6 from the west pin. Pins stand outside the die in one colour per edge.
 `make layout-picture` draws it; the layouts of releases 1.0 and 1.1 are in
 `doc/layout-1.0.png` and `doc/layout-1.1.png`.*
 
-**Status: release 1.2 candidate.** The whole sign-off command on the layout
-that the committed flow builds (run 023) gives `SIGNOFF PASS`, and every own
-check passes. Release 1.1 stays the signed-off release until release 1.2's
-release run is recorded. `signoff/pending` is empty.
+**Status: release 1.2 signed off.** The release run of the sign-off command
+(run 024) gives `SIGNOFF PASS` with none open, on the build that one `make
+signoff` made from a fresh clone of `e740dc0`, and every own check passes.
+`signoff/pending` is empty.
 
 ## Releases
 
 | release | commit | release run | verdict | headline figures |
 |---|---|---|---|---|
-| 1.2 | (this candidate) | run 023, whole sign-off with `--record` | `SIGNOFF PASS`, 29 checks passed, none open | 50,130 synthesized cells, die 23,675 um2, 21.12 mW at full load, idle 13.81% of it, 2,300 hold cells, 58 spare groups, worst model slack +74.1 ps |
+| 1.2 | `e740dc0` | run 024 (`runs/024-release-1.2.rst`) | `SIGNOFF PASS`, 29 checks passed, none open | 50,130 synthesized cells, die 23,675 um2, 21.12 mW at full load, idle 13.81% of it, 2,300 hold cells, 58 spare groups, worst model slack +74.1 ps |
 | 1.1 | `525d653` | run 021 (`runs/021-release-1.1.rst`) | `SIGNOFF PASS`, 29 checks passed, none open | 53,770 synthesized cells, die 24,590 um2, 26.85 mW at full load, idle 13.85% of it, lclk 305.9 / 32.5 ps at SS, 3,829 hold cells |
 | 1.0 | `e894d34` | run 017 (`runs/017-release.rst`) | `SIGNOFF PASS`, 29 checks passed, none open | 70,720 synthesized cells, die 27,121 um2, 37.01 mW at full load, idle 10.48% of it, lclk 306.4 / 39.6 ps at SS, 2,696 hold cells |
 
@@ -47,17 +47,19 @@ need, and spare cell groups stand on a grid for metal-only fixes. Each
 release is rebuilt from its commit into an empty build folder:
 
 ```
-git checkout 525d653    # release 1.1, or e894d34 for release 1.0
+git checkout e740dc0    # release 1.2; 525d653 for 1.1, e894d34 for 1.0
 make signoff
 ```
 
-`make signoff` from a fresh clone of `e894d34` into an empty build exits 0
-after about 105 minutes with `SIGNOFF PASS` and 28 checks passed, because the
-lock check does not apply outside the work tree.
+`make signoff` from a fresh clone of `e740dc0` into an empty build exits 0
+after about 103 minutes with `SIGNOFF PASS` and 29 checks passed (run 024).
+From a fresh clone of `e894d34` it exits 0 after about 105 minutes with
+`SIGNOFF PASS` and 28 checks passed, because the lock check does not apply
+outside the work tree.
 
 ### Change from release 1.1
 
-| item | 1.1 (run 021) | 1.2 (run 023) |
+| item | 1.1 (run 021) | 1.2 (run 024) |
 |---|---|---|
 | synthesized cells | 53,770 | 50,130 (50,118 counted by the sign-off) |
 | gated register bits / register clock gates | 10,473 / 675 | 14,217 / 909 (1,141 lclk leaf gates after the cut by placement cluster) |
@@ -73,12 +75,16 @@ lock check does not apply outside the work tree.
 
 ## Targets and results
 
-Figures are from run 023 (`runs/023-release-candidate.rst`): the layout that
-the committed flow builds, the whole sign-off command on it with `--record`,
-and every own check. Timing is the sign-off's, from extracted parasitics at
-SS (setup) and FF (hold) with 5% OCV, in both modes.
+Figures are from run 024 (`runs/024-release-1.2.rst`): `make signoff` from a
+fresh clone of commit `e740dc0` into an empty build folder, that is
+synthesis, layout, the whole sign-off command, the project's own checks and
+the hand-off views in one command, and then the sign-off command with its
+release bars on the same build. Its layout is byte for byte that of run 023
+(`runs/023-release-candidate.rst`), whose record holds the tables by unit,
+clock tree part, region and edge. Timing is the sign-off's, from extracted
+parasitics at SS (setup) and FF (hold) with 5% OCV, in both modes.
 
-| target | measured (run 023) | met |
+| target | measured (run 024) | met |
 |---|---|---|
 | lclk 1.0 GHz at SS, 30 ps setup and 10 ps hold uncertainty | setup +82.2 ps, hold +15.1 ps | yes |
 | mclk0, mclk1 800 MHz; fclk 400 MHz | setup +303.5, +295.5, +951.4 ps; hold +15.7, +15.7, +15.1 ps | yes |
@@ -110,7 +116,8 @@ SS (setup) and FF (hold) with 5% OCV, in both modes.
 The lclk insertion and skew of each region (ingress, register block, slot
 decode, reassembly, both queue writes, egress), the leaf trees, the worst
 model slack per edge and corner, and the idle and workload power by unit and
-by clock tree part stand in `runs/023-release-candidate.rst`.
+by clock tree part stand in `runs/023-release-candidate.rst`, whose layout
+run 024 repeats.
 
 The cell count meets the estimate for the first time: release 1.0 paid a
 hold mux for each stored bit (70,720 cells), and release 1.2 clocks all that
