@@ -73,6 +73,7 @@ $(BUILD)/stamps: | $(BUILD)
 include tools/tools.mk
 -include flow/layout.mk
 include $(sort $(wildcard checks/*.mk))
+include eco/eco.mk
 
 .PHONY: all synth floorplan place eq early early-synth bench mutants function model signoff ci design-check views
 all: synth eq signoff

@@ -1,0 +1,29 @@
+# Release 1.3: a metal-only change on release 1.2's routed database
+#
+# The patches in eco/ apply to a copy of the sources under the build folder,
+# never to the tree, so release 1.2 still builds from the same commit.
+
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(wildcard eco/rtl.patch eco/bench.patch) eco/design.patch
+ECO_CONFIG := signoff/$(DESIGN_TOP)_eco.toml
+ECO_SIGNOFF = signoff run $(ECO_CONFIG) -j $(THREADS)
+ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+
+# Patched copy of the sources
+STAMP_FILES_eco_src = $(ECO_PATCHES) design.json $(RTL_FILES) $(sort $(wildcard tb/*.sv))
+$(ECO_SRC)/design.json: $(call stamp,eco_src)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch; done
+
+.PHONY: eco-src eco-function eco-bench
+eco-src: $(ECO_SRC)/design.json
+
+# What the sign-off judges on the patched RTL alone, as CI runs it
+eco-function: $(ECO_SRC)/design.json
+	$(ECO_SIGNOFF) --only lock,design,bench,mutants,coverage --out $(ECO_DIR)/signoff_function
+
+eco-bench: $(ECO_SRC)/design.json
+	$(ECO_SIGNOFF) --only lock,design,bench --out $(ECO_DIR)/signoff_bench
