@@ -10,8 +10,8 @@ bumps = "signoff/pawpaw_fdm.nobumps.toml"
 # equivalence. The layout is release 1.2's with the change in metal.
 [files]
 synth = "build/eco/synth/pawpaw_fdm.v"
-def = "$layout/eco_final.def"
-gds = "$layout/eco_final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # Release 1.2's own goals
 [[goal]]
