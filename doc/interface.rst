@@ -299,7 +299,10 @@ address     name               access  domain  description
 0x014       ``QUEUE_STATUS``   RO      lclk    bit 0: queue 0 empty; bit 1:
                                                queue 1 empty; bit 2: memory
                                                path idle, as an ``INTERLEAVE``
-                                               write needs it
+                                               write needs it; bit 3: queue 0
+                                               flush in progress; bit 4: queue
+                                               1 flush in progress (release
+                                               1.3)
 0x020       ``FLITS``          RO      lclk    flits taken, every type
 0x024       ``IDLE_FLITS``     RO      lclk    idle flits
 0x028       ``IO_FLITS``       RO      lclk    CXL.io flits
@@ -345,6 +348,50 @@ For verification: with a memory message still in a queue (for example with
 while a memory message has passed the slot decode but is not yet written into
 its queue. After 40 lclk cycles with no memory traffic and both controllers
 ready it must be applied. Between those, either outcome is correct.
+
+Flush in progress
+-----------------
+
+From release 1.3, bits 3 and 4 of ``QUEUE_STATUS`` show a flush of queue 0
+and queue 1 as the lclk side of the queue sees it. Bit N is high in every
+lclk cycle in which the lclk side of queue N's flush handshake is not in its
+running state, or sees the mclk side's flush request. Like bits 0 to 2, a
+read returns the value in the cycle in which lclk takes the request, and a
+write to the register is ignored. In release 1.2 the two bits read 0.
+
+Software that resets a memory controller waits for bit N to fall before it
+reads ``FLUSH_DROPPED`` as final, because the count of a flush is complete
+only once the flush has ended on the lclk side. ``RESET_STATUS`` is no help
+here, since its flag falls when the reset ends and the flush ends a few
+cycles of both clocks later.
+
+The bits follow the resets as below. Between the bounds of the table a read
+may show either value, because each bound adds the synchronizers and the
+handshake steps of the two clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - value of bit N
+   * - no reset
+     - 0, for a read whose address phase starts 32 cycles of both lclk and
+       mclkN or more after ``lclk_rst_n`` and ``mcN_rst_n`` were last
+       released
+   * - ``mcN_rst_n`` low
+     - 1, for a read whose address phase starts 10 mclkN cycles and 4 lclk
+       cycles or more after ``mcN_rst_n`` fell, and that completes while
+       ``mcN_rst_n`` is still low
+   * - after ``mcN_rst_n`` rises
+     - 1 until the flush has ended on the lclk side, then 0 (no-reset row)
+   * - ``lclk_rst_n`` low
+     - both bits are 1 inside lclk, but the access is answered ERROR with
+       read data 0 (Accesses while lclk is unavailable)
+   * - after ``lclk_rst_n`` rises
+     - both bits are 1 until the lclk side's own flush of each queue has
+       ended, so the first access after an lclk reset may see them set,
+       then 0 (no-reset row)
 
 Accesses while lclk is unavailable
 ----------------------------------
