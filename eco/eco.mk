@@ -27,3 +27,23 @@ eco-function: $(ECO_SRC)/design.json
 
 eco-bench: $(ECO_SRC)/design.json
 	$(ECO_SIGNOFF) --only lock,design,bench --out $(ECO_DIR)/signoff_bench
+
+# The change in metal on release 1.2's final database
+ECO_LAYOUT_DIR := $(ECO_DIR)/layout
+ECO_FINAL_ODB := $(ECO_LAYOUT_DIR)/6_final.odb
+ECO_FINAL_DEF := $(ECO_LAYOUT_DIR)/6_final.def
+ECO_FINAL_GDS := $(ECO_LAYOUT_DIR)/6_final.gds
+export ECO_LAYOUT_DIR
+
+STAMP_FILES_eco_layout = eco/layout.tcl eco/change.tcl $(LAYOUT_COMMON) $(wildcard $(LAYOUT_HOOKS)/eco_route.tcl)
+STAMP_TEXT_eco_layout = $(PNR) $(LAYOUT_LIBS) $(LAYOUT_FAST_LIBS)
+
+$(ECO_LAYOUT_DIR):
+	mkdir -p $@
+
+$(ECO_FINAL_ODB): $(call stamp,eco_layout) $(FINAL_ODB) | $(ECO_LAYOUT_DIR)
+	$(PNR) eco/layout.tcl > $(ECO_LAYOUT_DIR)/eco.log 2>&1 || { tail -30 $(ECO_LAYOUT_DIR)/eco.log; exit 1; }
+$(ECO_FINAL_DEF) $(ECO_LAYOUT_DIR)/6_final.v: $(ECO_FINAL_ODB) ;
+
+.PHONY: eco-layout
+eco-layout: $(ECO_FINAL_DEF)
