@@ -48,7 +48,13 @@ SIM = poppy sim
 SIM_LIBRARY = -v
 
 # Bench runs of checks/bench_cases.mk, with the queue write probe built in
-BENCH_SIM = $(SIM) -top $(BENCH_TOP) --timescale 1ns/1ps +define+FDM_QUEUE_PROBE
+BENCH_SIM_OPTIONS = -top $(BENCH_TOP) --timescale 1ns/1ps +define+FDM_QUEUE_PROBE
+BENCH_SIM = $(SIM) $(BENCH_SIM_OPTIONS)
+
+# Runs that plant a start state of their own have every other register start
+# at 0, as in the sign-off's bench build. From unknown values the planted flops
+# would not stand apart, because an unknown gate enable still clocks them.
+BENCH_START_SIM = $(SIM) $(BENCH_SIM_OPTIONS) --x-initial 0
 
 # Equivalence of the last netlist of the flow with the RTL
 # The checker refuses paths through links and inputs in its working folder, so it
