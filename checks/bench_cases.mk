@@ -34,7 +34,8 @@ bench_case = mkdir -p $(BENCH_DIR)/$(3)_case; \
   grep -m1 'BENCH FAIL at' $(BENCH_DIR)/$(3)_case/$(3).log | grep -E '$(4)' \
     || { echo "the $(3) run did not fail first on $(4), see $(BENCH_DIR)/$(3)_case/$(3).log"; exit 1; }
 
-.PHONY: bench-test bench-latency bench-latency-case bench-powerup bench-powerup-case
+.PHONY: bench-test bench-latency bench-latency-case bench-powerup bench-powerup-case \
+  bench-read-gate bench-read-gate-case
 
 bench-test: | $(BUILD)
 	@$(call bench_run,$(BENCH_DIR)/$(BENCH_TEST).$(BENCH_SEED).log,$(RTL_FILES),$(BENCH_TEST))
@@ -62,3 +63,23 @@ BENCH_POWERUP_FAILURE := INTERLEAVE read in lclk reset: error 1 after [0-9]+ wai
 
 bench-powerup-case: | $(BUILD)
 	@$(call bench_case,$(BENCH_POWERUP_CASE),rtl/fdm_regs.sv,powerup_order,$(BENCH_POWERUP_FAILURE))
+
+# A read side that powers up showing a transfer, with its read pointer equal
+# to the write pointer it sees, has nothing to open its root gate for. Only
+# the mclk reset opens it then, before the flush's zero step, which the lclk
+# reset holds back. Without that term the port offers the planted transfer
+# once mclk is out of reset.
+BENCH_READ_GATE_BENCH := checks/read_gate_tb.sv
+BENCH_READ_GATE_TEST := reset_mclk0
+BENCH_READ_GATE_CASE := tests/cases/bench_read_gate_without_reset.sed
+BENCH_READ_GATE_FAILURE := mc[01]: header 00000000000000[04]0ffffff(ff|fe)00000004 is not pending
+
+bench-read-gate bench-read-gate-case: BENCH_TOP := pawpaw_fdm_read_gate_tb
+bench-read-gate bench-read-gate-case: BENCH_FILES += $(BENCH_READ_GATE_BENCH)
+bench-read-gate bench-read-gate-case: BENCH_SIM = $(BENCH_START_SIM)
+
+bench-read-gate: | $(BUILD)
+	@$(call bench_run,$(BENCH_DIR)/read_gate.$(BENCH_SEED).log,$(RTL_FILES),$(BENCH_READ_GATE_TEST))
+
+bench-read-gate-case: | $(BUILD)
+	@$(call bench_case,$(BENCH_READ_GATE_CASE),rtl/fdm_queue_read.sv,$(BENCH_READ_GATE_TEST),$(BENCH_READ_GATE_FAILURE))
