@@ -17,8 +17,13 @@ $(ECO_SRC)/design.json: $(call stamp,eco_src)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb design.json $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch; done
+$(ECO_RTL_FILES): $(ECO_SRC)/design.json ;
 
-.PHONY: eco-src eco-function eco-bench
+include tools/eco.mk
+
+.PHONY: eco-src eco-synth eco-function eco-bench
+eco-synth: $(ECO_SYNTH_NETLIST)
+
 eco-src: $(ECO_SRC)/design.json
 
 # What the sign-off judges on the patched RTL alone, as CI runs it
@@ -38,6 +43,8 @@ export ECO_LAYOUT_DIR
 STAMP_FILES_eco_layout = eco/layout.tcl eco/change.tcl $(LAYOUT_COMMON) $(wildcard $(LAYOUT_HOOKS)/eco_route.tcl)
 STAMP_TEXT_eco_layout = $(PNR) $(LAYOUT_LIBS) $(LAYOUT_FAST_LIBS)
 
+# A call of release 1.2's rules on the ECO's folder skips these.
+ifneq ($(LAYOUT_DIR),$(ECO_LAYOUT_DIR))
 $(ECO_LAYOUT_DIR):
 	mkdir -p $@
 
@@ -45,5 +52,13 @@ $(ECO_FINAL_ODB): $(call stamp,eco_layout) $(FINAL_ODB) | $(ECO_LAYOUT_DIR)
 	$(PNR) eco/layout.tcl > $(ECO_LAYOUT_DIR)/eco.log 2>&1 || { tail -30 $(ECO_LAYOUT_DIR)/eco.log; exit 1; }
 $(ECO_FINAL_DEF) $(ECO_LAYOUT_DIR)/6_final.v: $(ECO_FINAL_ODB) ;
 
+# The stream and the views come from release 1.2's rules, pointed at the ECO's
+# folder, with its database taken as made.
+ECO_MAKE = $(MAKE) --no-print-directory -o $(ECO_FINAL_ODB) LAYOUT_DIR=$(ECO_LAYOUT_DIR)
+
+$(ECO_FINAL_GDS): $(ECO_FINAL_DEF)
+	$(ECO_MAKE) $@
+endif
+
 .PHONY: eco-layout
-eco-layout: $(ECO_FINAL_DEF)
+eco-layout: $(ECO_FINAL_DEF) $(ECO_FINAL_GDS)
