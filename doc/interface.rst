@@ -378,7 +378,8 @@ handshake steps of the two clocks.
    * - no reset
      - 0, for a read whose address phase starts 32 cycles of both lclk and
        mclkN or more after ``lclk_rst_n`` and ``mcN_rst_n`` were last
-       released
+       released, and after a transfer that was offered on ``mcN_`` when lclk
+       was last reset has been taken (lclk reset)
    * - ``mcN_rst_n`` low
      - 1, for a read whose address phase starts 10 mclkN cycles and 4 lclk
        cycles or more after ``mcN_rst_n`` fell, and that completes while
