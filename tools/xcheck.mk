@@ -1,7 +1,8 @@
 # Unknown-value check after reset, on the RTL and on the layout's netlist
 
-XCHECK_DIR = $(BUILD)/xcheck
-XCHECK_BENCH := tb/pawpaw_fdm_xcheck.sv
+XCHECK_DIR ?= $(BUILD)/xcheck
+XCHECK_RTL ?= $(RTL_FILES)
+XCHECK_BENCH ?= tb/pawpaw_fdm_xcheck.sv
 XCHECK_MACROS := $(wildcard rtl/macros/*.v)
 XCHECK_SIM = $(SIM) --top pawpaw_fdm_xcheck --seed 1 --threads 4 --build-threads 4 \
   --timescale 1ns/1ps -nospecify
@@ -21,7 +22,7 @@ xcheck_run = mkdir -p $(dir $(1)); echo "simulating, log in $(1)"; \
 .PHONY: check-xprop check-xprop-case
 
 check-xprop: | $(BUILD)
-	@$(call xcheck_run,$(XCHECK_DIR)/rtl.log,$(RTL_FILES) $(XCHECK_MACROS) -v $(XCHECK_GATE_MODEL))
+	@$(call xcheck_run,$(XCHECK_DIR)/rtl.log,$(XCHECK_RTL) $(XCHECK_MACROS) -v $(XCHECK_GATE_MODEL))
 
 # The case is a copy of the RTL with one file changed by a sed script, and
 # the check must fail on it at link_rx_ready.
