@@ -3,11 +3,13 @@
 CELLS_DEF ?= $(FINAL_DEF)
 CELLS_NETLIST ?= $(CELLS_DEF:.def=.v)
 CELLS_DIR ?= $(BUILD)/checks/cells
+CELLS_SPARES_USED ?=
 
 .PHONY: check-cells check-cells-case
 check-cells: | $(BUILD)
 	@mkdir -p $(CELLS_DIR)
-	@status=0; CELLS_DEF=$(CELLS_DEF) CELLS_NETLIST=$(CELLS_NETLIST) PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" \
+	@status=0; CELLS_DEF=$(CELLS_DEF) CELLS_NETLIST=$(CELLS_NETLIST) CELLS_SPARES_USED=$(CELLS_SPARES_USED) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" \
 	  openroad -no_init -no_splash -exit checks/cells.tcl > $(CELLS_DIR)/cells.log 2>&1 || status=1; \
 	grep -vE '^\[(INFO|WARNING)' $(CELLS_DIR)/cells.log || true; exit $$status
 
@@ -23,20 +25,29 @@ check-cells-case: | $(BUILD)
 	grep "FAIL  1 SLVT flops, such as" $(CELLS_DIR)/case/check.log
 
 # Each spare cell fault in a copy of the layout must fail the check, on that fault.
-CELLS_SPARE_CASES := far untied clocked
+# The last three cases come with a list of spares in use. Three cells of one
+# group are in use with their inputs cut from the tie net, and the group's
+# unused nor2_0 with one input open must still fail. A listed name that the
+# layout lacks, or that names a cell of the function, must fail as well.
+CELLS_SPARE_CASES := far untied clocked unused-untied listed-absent listed-function
+CELLS_SPARE_LISTED := unused-untied listed-absent listed-function
 CELLS_SPARE_FAILURE_far := FAIL  spare reach [0-9.]* um at
 CELLS_SPARE_FAILURE_untied := FAIL  1 spare inputs not tied, such as spare_[0-9]*_[0-9]*_nand2_0/A (unconnected)
 CELLS_SPARE_FAILURE_clocked := FAIL  1 spare flops clocked from a clock net, such as spare_[0-9]*_[0-9]*_flop
+CELLS_SPARE_FAILURE_unused-untied := FAIL  1 spare inputs not tied, such as spare_[0-9]*_[0-9]*_nor2_0/A (unconnected)
+CELLS_SPARE_FAILURE_listed-absent := FAIL  1 listed spare cells not in the layout, such as spare_99_99_nand2_0
+CELLS_SPARE_FAILURE_listed-function := FAIL  1 listed cells that are no spare cells, such as [^ ]* (SDF
 .PHONY: check-cells-spares-case $(addprefix check-cells-spares-case-,$(CELLS_SPARE_CASES))
 check-cells-spares-case: $(addprefix check-cells-spares-case-,$(CELLS_SPARE_CASES))
 $(addprefix check-cells-spares-case-,$(CELLS_SPARE_CASES)): check-cells-spares-case-%: | $(BUILD)
 	@mkdir -p $(CELLS_DIR)/spares_$*
 	CASE_SOURCE=$(CELLS_CASE_SOURCE) CASE_DEF=$(CELLS_DIR)/spares_$*/spares_$*.def CASE_KIND=$* \
-	  PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" \
+	  CASE_USED=$(CELLS_DIR)/spares_$*/spares_used.csv PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" \
 	  openroad -no_init -no_splash -exit tests/cases/cells_spares.tcl > $(CELLS_DIR)/spares_$*/make.log 2>&1 \
 	  || { tail -5 $(CELLS_DIR)/spares_$*/make.log; exit 1; }
 	! $(MAKE) --no-print-directory check-cells CELLS_DEF=$(CELLS_DIR)/spares_$*/spares_$*.def \
-	  CELLS_DIR=$(CELLS_DIR)/spares_$* > $(CELLS_DIR)/spares_$*/check.log 2>&1
+	  CELLS_DIR=$(CELLS_DIR)/spares_$* CELLS_SPARES_USED=$(if $(filter $*,$(CELLS_SPARE_LISTED)),$(CELLS_DIR)/spares_$*/spares_used.csv) \
+	  > $(CELLS_DIR)/spares_$*/check.log 2>&1
 	grep "$(CELLS_SPARE_FAILURE_$*)" $(CELLS_DIR)/spares_$*/check.log
 
 # Spare map, a hand-off view

@@ -40,6 +40,34 @@ proc area {master} {
   return [expr {[$master getWidth] * [$master getHeight] / $::unit / $::unit}]
 }
 
+# Spares in use
+# A metal-only change lists the spare cells that it connects, one a row under
+# the header cell,group,role,master,use. They count as cells of the function
+# below, and every other spare must stay tied.
+set used {}
+set used_list ""
+set used_twice {}
+if {[info exists ::env(CELLS_SPARES_USED)] && $::env(CELLS_SPARES_USED) ne ""} {
+  set used_list [need CELLS_SPARES_USED]
+  set channel [open $used_list]
+  set lines [split [string trimright [read $channel] \n] \n]
+  close $channel
+  if {[lindex $lines 0] ne "cell,group,role,master,use"} {
+    puts "FAIL  $used_list does not begin with the header cell,group,role,master,use"
+    exit 1
+  }
+  foreach line [lrange $lines 1 end] {
+    if {![regexp {^([^,\s]+),} $line -> name]} {
+      puts "FAIL  $used_list holds a row without a cell name: \"$line\""
+      exit 1
+    }
+    if {[dict exists $used $name]} {
+      lappend used_twice $name
+    }
+    dict set used $name 1
+  }
+}
+
 # Standard cells
 # Fillers and decaps (class CORE SPACER) and taps (CORE WELLTAP) carry no logic
 # and are left out of the threshold-voltage mix. Spare cells (spare_*) are
@@ -66,7 +94,7 @@ foreach inst [$block getInsts] {
     puts "FAIL  [$inst getName] is of unknown master [$master getName]"
     exit 1
   }
-  if {[string match spare_* [$inst getName]]} {
+  if {[string match spare_* [$inst getName]] && ![dict exists $used [$inst getName]]} {
     dict set spares [$inst getName] $inst
     set spare_area [expr {$spare_area + [area $master]}]
     continue
@@ -192,6 +220,22 @@ dict for {name inst} $spares {
 }
 proc example {items} {
   return [expr {[llength $items] ? ", such as [lindex $items 0]" : ""}]
+}
+if {$used_list ne ""} {
+  set absent {}
+  set working {}
+  foreach name [dict keys $used] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend absent $name
+    } elseif {![regexp {^spare_\d+_\d+_\w+$} $name] || ![dict exists $cells $name]} {
+      lappend working "$name ([[$inst getMaster] getName])"
+    }
+  }
+  puts "spare cells in use: [dict size $used], listed in $used_list and counted with the function"
+  verdict [expr {[llength $absent] == 0}] "[llength $absent] listed spare cells not in the layout[example $absent]"
+  verdict [expr {[llength $working] == 0}] "[llength $working] listed cells that are no spare cells[example $working]"
+  verdict [expr {[llength $used_twice] == 0}] "[llength $used_twice] spare cells listed twice[example $used_twice]"
 }
 puts [format "spare cells: %d groups, %d cells, %.2f%% of %d placed standard cells" [dict size $groups] \
   [dict size $spares] [expr {100.0 * [dict size $spares] / max($placed, 1)}] $placed]
