@@ -36,7 +36,7 @@ check-clocks: | $(BUILD)
 
 # lclk region map, a view for chip integration
 REGION_MAP_DEF ?= $(FINAL_DEF)
-REGION_MAP ?= $(BUILD)/views/$(DESIGN_TOP).lclk_regions.csv
+REGION_MAP ?= $(VIEWS_DIR)/$(DESIGN_TOP).lclk_regions.csv
 REGION_MAP_LEAF_GATES ?= $(dir $(REGION_MAP))$(DESIGN_TOP).lclk_leaf_gates.csv
 region-map: | $(BUILD)
 	@mkdir -p $(dir $(REGION_MAP))

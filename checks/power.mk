@@ -1,6 +1,6 @@
 # Idle against full-load power of the layout, from the bench's idle and workload runs
 
-POWER_DIR := $(BUILD)/checks/power
+POWER_DIR ?= $(BUILD)/checks/power
 POWER_STAGE ?= 6_final
 POWER_LAYOUT ?= $(or $(LAYOUT_DIR),$(BUILD)/layout)
 POWER_NETLIST ?= $(POWER_LAYOUT)/$(POWER_STAGE).v
@@ -13,8 +13,12 @@ POWER_PERIOD := $(call read_design,[str(clock["period_ns"]) for clock in design[
 POWER_CASE := tests/cases/power_gates_open.txt
 POWER_SCOPE := pawpaw_fdm_tb/dut
 
-POWER_BENCH := $(call read_design,design["bench"]["files"])
-POWER_MACRO_MODELS := $(call read_design,macro["model"] for macro in design["macros"])
+# Sources of the bench runs
+POWER_RTL ?= $(RTL_FILES)
+POWER_PACKAGE ?= $(filter %/fdm_pkg.sv,$(POWER_RTL))
+POWER_BENCH ?= $(call read_design,design["bench"]["files"])
+POWER_MACRO_MODELS ?= $(call read_design,macro["model"] for macro in design["macros"])
+POWER_CONFIG ?= $(CONFIG)
 
 # Simulator options
 # In the netlist every register starts at 1, which puts 0 on the outputs
@@ -49,10 +53,10 @@ $(POWER_DIR)/models.v: checks/power/cells.py $(TYPICAL_LIBS) | $(POWER_DIR)/time
 	python3 checks/power/cells.py $@ $(TYPICAL_LIBS) > $(POWER_DIR)/models.log
 
 # Windows from the bench on the RTL
-$(POWER_DIR)/rtl/sim: $(RTL_FILES) $(POWER_MACRO_MODELS) $(POWER_BENCH) checks/power/window.sv $(POWER_DIR)/models.v
+$(POWER_DIR)/rtl/sim: $(POWER_RTL) $(POWER_MACRO_MODELS) $(POWER_BENCH) checks/power/window.sv $(POWER_DIR)/models.v
 	rm -rf $(@D)
 	start=$$SECONDS; \
-	$(POWER_VERILATOR) --Mdir $(@D) $(RTL_FILES) $(POWER_MACRO_MODELS) $(POWER_BENCH) checks/power/window.sv \
+	$(POWER_VERILATOR) --Mdir $(@D) $(POWER_RTL) $(POWER_MACRO_MODELS) $(POWER_BENCH) checks/power/window.sv \
 	  -v $(POWER_DIR)/models.v -o sim > $(POWER_DIR)/rtl_build.log 2>&1 || { tail -20 $(POWER_DIR)/rtl_build.log; exit 1; }; \
 	echo "RTL build $$((SECONDS - start)) s" > $(POWER_DIR)/time/1_rtl_build
 
@@ -60,9 +64,9 @@ $(POWER_DIR)/rtl_%.log: $(POWER_DIR)/rtl/sim
 	$(POWER_DIR)/rtl/sim $(POWER_RUN) +test=$* > $@ 2>&1 || { tail -20 $@; exit 1; }
 	grep -qx 'BENCH PASS' $@ || { grep BENCH $@ | head; exit 1; }
 
-$(POWER_DIR)/windows.txt: $(POWER_DIR)/rtl_workload.log $(POWER_DIR)/rtl_idle.log $(CONFIG) checks/power/window.py
+$(POWER_DIR)/windows.txt: $(POWER_DIR)/rtl_workload.log $(POWER_DIR)/rtl_idle.log $(POWER_CONFIG) checks/power/window.py
 	python3 checks/power/window.py windows $(POWER_DIR)/rtl_workload.log $(POWER_DIR)/rtl_idle.log \
-	  --config $(CONFIG) > $@
+	  --config $(POWER_CONFIG) > $@
 	cat $@
 
 # Layout stage
@@ -103,7 +107,7 @@ $(POWER_DIR)/case/netlist.v: $(POWER_STAMP) checks/power/netlist.py $(POWER_CASE
 $(POWER_DIR)/%/obj/sim: $(POWER_DIR)/%/netlist.v $(POWER_DIR)/models.v $(POWER_MACRO_MODELS) $(POWER_BENCH) checks/power/window.sv
 	rm -rf $(@D)
 	start=$$SECONDS; \
-	$(POWER_VERILATOR_TRACE) --Mdir $(@D) $(POWER_DIR)/$*/netlist.v $(POWER_MACRO_MODELS) rtl/fdm_pkg.sv $(POWER_BENCH) \
+	$(POWER_VERILATOR_TRACE) --Mdir $(@D) $(POWER_DIR)/$*/netlist.v $(POWER_MACRO_MODELS) $(POWER_PACKAGE) $(POWER_BENCH) \
 	  checks/power/window.sv -v $(POWER_DIR)/models.v -o sim > $(POWER_DIR)/$*/build.log 2>&1 \
 	  || { tail -20 $(POWER_DIR)/$*/build.log; exit 1; }; \
 	echo "$* build $$((SECONDS - start)) s" > $(POWER_DIR)/time/2_$*_build

@@ -2,11 +2,11 @@
 
 SCAN_NETLIST ?= $(or $(LAYOUT_DIR),$(BUILD)/layout)/6_final.v
 SCAN_DIR ?= $(BUILD)/checks/scan
-SCAN_CASE_DIR := $(BUILD)/checks/scan_case
+SCAN_CASE_DIR ?= $(BUILD)/checks/scan_case
 SCAN_JOBS := 4
 
 SCAN_CELL_SOURCES = $(filter-out %/dff.v,$(wildcard $(PLATFORM_DIR)/verilog/stdcell/*.v))
-SCAN_MACRO_MODELS := $(wildcard rtl/macros/*.v)
+SCAN_MACRO_MODELS ?= $(wildcard rtl/macros/*.v)
 SCAN_MODELS = --models $(SCAN_CELL_SOURCES) $(SCAN_MACRO_MODELS)
 
 SCAN_VERILATOR = verilator --binary --timing --x-initial unique --x-assign unique \
