@@ -62,3 +62,107 @@ endif
 
 .PHONY: eco-layout
 eco-layout: $(ECO_FINAL_DEF) $(ECO_FINAL_GDS)
+
+# Own checks on the ECO layout
+# The checks of release 1.2 run again on the ECO stage's files, with their
+# inputs and output folders set on the command line of a recursive make.
+
+ECO_VIEWS := $(ECO_DIR)/views
+ECO_CHECKS := $(ECO_DIR)/checks
+ECO_SPARES_USED := $(ECO_LAYOUT_DIR)/spares_used.csv
+ECO_BENCH_FILES = $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
+
+# The clock check takes each sink's region from release 1.2's synthesized
+# netlist, because the ECO layout keeps that netlist's instance names and
+# clock trees, while a synthesis of the patched RTL may name its gates anew.
+ECO_CHECK_VARIABLES = LAYOUT_DIR=$(ECO_LAYOUT_DIR) VIEWS_DIR=$(ECO_VIEWS) \
+  SCAN_DIR=$(ECO_CHECKS)/scan SCAN_CASE_DIR=$(ECO_CHECKS)/scan_case \
+  XCHECK_DIR=$(ECO_CHECKS)/xcheck XCHECK_RTL="$(ECO_RTL_FILES)" XCHECK_BENCH=$(ECO_SRC)/tb/pawpaw_fdm_xcheck.sv \
+  XCHECK_NETLIST=$(ECO_LAYOUT_DIR)/6_final.v \
+  CLOCKS_DIR=$(ECO_CHECKS)/clocks CLOCKS_NETLIST=$(SYNTH_NETLIST) \
+  CELLS_DIR=$(ECO_CHECKS)/cells CELLS_SPARES_USED=$(ECO_SPARES_USED) \
+  POWER_DIR=$(ECO_CHECKS)/power POWER_RTL="$(ECO_RTL_FILES)" POWER_BENCH="$(ECO_BENCH_FILES)" POWER_CONFIG=$(ECO_CONFIG) \
+  VIEWS_TOP_DIR=$(ECO_CHECKS)/views_top VIEWS_TOP_FLAT_DIR=$(ECO_CHECKS)/views_top_flat
+
+# A make with LAYOUT_DIR on the ECO folder must never start release 1.2's
+# layout flow there. Each stage first brings its stamp up to date, so a stage
+# asked for by mistake stops at its stamp, before any tool runs.
+ifeq ($(LAYOUT_DIR),$(ECO_LAYOUT_DIR))
+$(foreach stage,$(LAYOUT_STAGES),$(call stamp,layout_$(stage))): FORCE
+	@echo "$(ECO_LAYOUT_DIR) holds the ECO stage's files, which the layout flow does not write"; exit 1
+endif
+
+# Every part runs even when an earlier one fails, and the target fails if any did.
+ECO_OWN_CHECKS := check-scan check-xprop check-xprop-netlist check-clocks check-cells check-power
+ECO_REPORTS := region-map report-hold-cells report-gate-enables
+.PHONY: eco-own-checks eco-views eco-spare-map eco-spare-map-case
+eco-own-checks: $(ECO_SRC)/design.json
+	status=0; \
+	for check in $(ECO_OWN_CHECKS); do $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARIABLES) || status=1; done; \
+	$(MAKE) --no-print-directory eco-views || status=1; \
+	for report in $(ECO_REPORTS); do $(MAKE) --no-print-directory $$report $(ECO_CHECK_VARIABLES) || status=1; done; \
+	$(MAKE) --no-print-directory check-views-top $(ECO_CHECK_VARIABLES) || status=1; \
+	exit $$status
+
+# Hand-off views of the ECO layout
+# These rules name the ECO files directly and run in a make of release 1.2's
+# LAYOUT_DIR and VIEWS_DIR, where no layout or view rule reaches them. A make
+# with VIEWS_DIR on the ECO views has release 1.2's view rules there instead.
+ECO_VIEW_FILES := $(addprefix $(ECO_VIEWS)/$(DESIGN_TOP),.gds .lef .v .spares.csv \
+  $(foreach corner,$(VIEW_CORNERS),.$(corner).lib .$(corner).spef) $(foreach mode,$(VIEW_MODES),.$(mode).sdc))
+ECO_VIEW_ENV = LAYOUT_DIR=$(ECO_LAYOUT_DIR) VIEWS_DIR=$(ECO_VIEWS)
+ECO_SPARE_MAP := $(ECO_CHECKS)/spare_map/map.csv
+
+eco-views: $(ECO_VIEW_FILES)
+
+$(ECO_CHECKS)/spare_map:
+	mkdir -p $@
+
+ifneq ($(VIEWS_DIR),$(ECO_VIEWS))
+$(ECO_VIEWS):
+	mkdir -p $@
+
+$(ECO_VIEWS)/$(DESIGN_TOP).gds: $(ECO_LAYOUT_DIR)/6_final.gds | $(ECO_VIEWS)
+	cp $< $@
+
+$(ECO_VIEWS)/$(DESIGN_TOP).v: $(ECO_LAYOUT_DIR)/6_final.v | $(ECO_VIEWS)
+	cp $< $@
+
+$(ECO_VIEWS)/$(DESIGN_TOP).lef: $(ECO_LAYOUT_DIR)/6_final.odb flow/views.tcl | $(ECO_VIEWS)
+	$(ECO_VIEW_ENV) VIEW=lef $(PNR) flow/views.tcl > $(ECO_VIEWS)/lef.log 2>&1 || { tail -20 $(ECO_VIEWS)/lef.log; exit 1; }
+
+$(ECO_VIEWS)/$(DESIGN_TOP).%.sdc: $(ECO_LAYOUT_DIR)/6_final.odb flow/views.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SDC_SHARED) | $(ECO_VIEWS)
+	$(ECO_VIEW_ENV) VIEW=sdc VIEW_MODE=$* $(PNR) flow/views.tcl > $(ECO_VIEWS)/sdc_$*.log 2>&1 \
+	  || { tail -20 $(ECO_VIEWS)/sdc_$*.log; exit 1; }
+
+$(ECO_VIEWS)/$(DESIGN_TOP).%.spef: $(ECO_VIEWS)/$(DESIGN_TOP).%.lib ;
+$(ECO_VIEWS)/$(DESIGN_TOP).%.lib: $(ECO_LAYOUT_DIR)/6_final.odb flow/views.tcl $(SDC_FUNC) $(SDC_SHARED) | $(ECO_VIEWS)
+	$(ECO_VIEW_ENV) VIEW=corner VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" $(PNR) flow/views.tcl > $(ECO_VIEWS)/corner_$*.log 2>&1 \
+	  || { tail -20 $(ECO_VIEWS)/corner_$*.log; exit 1; }
+
+# Spare map, with the spares in use marked by their use
+$(ECO_VIEWS)/$(DESIGN_TOP).spares.csv: $(ECO_SPARE_MAP) $(ECO_SPARES_USED) eco/mark_spares.py | $(ECO_VIEWS)
+	python3 eco/mark_spares.py $(ECO_SPARE_MAP) $(ECO_SPARES_USED) $@
+endif
+
+eco-spare-map: $(ECO_VIEWS)/$(DESIGN_TOP).spares.csv
+
+$(ECO_SPARE_MAP): $(ECO_LAYOUT_DIR)/6_final.def flow/spare_map.tcl flow/read_layout.tcl | $(ECO_CHECKS)/spare_map
+	SPARES_DEF=$< SPARE_MAP=$@ PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" \
+	  openroad -no_init -no_splash -exit flow/spare_map.tcl > $(basename $@).log 2>&1 \
+	  || { tail -20 $(basename $@).log; exit 1; }
+
+# A list of spares in use that names a cell missing from the map must fail
+# the marking, on that cell.
+ECO_SPARE_CASE_DIR := $(ECO_CHECKS)/spare_map_case
+eco-spare-map-case: $(ECO_SPARE_MAP)
+	mkdir -p $(ECO_SPARE_CASE_DIR)
+	rm -f $(ECO_SPARE_CASE_DIR)/spares.csv
+	awk -F, 'NR == 1 {print "cell,group,role,master,use"} \
+	  NR == 2 {role = substr($$2, length($$1) + 2); print $$2 "," $$1 "," role "," $$3 ",case"} \
+	  END {print "spare_99_99_nand2_0,spare_99_99,nand2_0,NAND2x1_ASAP7_75t_R,case"}' \
+	  $(ECO_SPARE_MAP) > $(ECO_SPARE_CASE_DIR)/spares_used.csv
+	! python3 eco/mark_spares.py $(ECO_SPARE_MAP) $(ECO_SPARE_CASE_DIR)/spares_used.csv \
+	  $(ECO_SPARE_CASE_DIR)/spares.csv > $(ECO_SPARE_CASE_DIR)/mark.log 2>&1
+	grep "^FAIL  spare_99_99_nand2_0 is not in the spare map" $(ECO_SPARE_CASE_DIR)/mark.log
+	test ! -e $(ECO_SPARE_CASE_DIR)/spares.csv
