@@ -3,9 +3,8 @@
 # Each queue's flushing term is built again from named flops next to its
 # handshake, because synthesis keeps register names and not logic nets. All
 # flops here are scan flops with only QN, so every tap reads the inverted
-# register. The lclk reset appears once, in the gating of the address
-# decode, which is why the terms leave it out: the read data register loads 0
-# in reset anyway.
+# register. The lclk reset appears once, in the gating of the read, which is
+# why the terms leave it out: the read data register loads 0 in reset anyway.
 
 set block [ord::get_db_block]
 
@@ -86,7 +85,7 @@ set flush_registers {
 set bank_registers {
   address_0 u_regs.reg_addr[0] address_1 u_regs.reg_addr[1] address_2 u_regs.reg_addr[2]
   address_3 u_regs.reg_addr[3] address_4 u_regs.reg_addr[4] write u_regs.reg_write
-  reset u_lclk_reset.u_sync.stage2
+  request u_reg_bank.u_req_sync.stage2 acknowledge u_reg_bank.reg_ack reset u_lclk_reset.u_sync.stage2
 }
 set taps {}
 set tap_cells {}
@@ -132,7 +131,7 @@ foreach queue {0 1} {
 }
 
 # The lclk reset is tapped on the net of its tree that lies nearest the
-# decode group and has wire on M1 to M5 only, because the router draws a net
+# merge group and has wire on M1 to M5 only, because the router draws a net
 # with wire outside the change's layers anew. The walk follows buffers and
 # inverters from the reset register and keeps the polarity.
 proc wire_layers {net} {
@@ -153,7 +152,7 @@ proc wire_layers {net} {
   }
   lsort -unique $layers
 }
-set decode_xy [dict get $group_centres [dict get $places decode]]
+set merge_xy [dict get $group_centres [dict get $places merge]]
 set reset_tap ""
 set pending [list [list [dict get $taps reset] 1]]
 while {[llength $pending]} {
@@ -163,7 +162,7 @@ while {[llength $pending]} {
     set distance ""
     foreach iterm [$net getITerms] {
       lassign [centre [$iterm getInst]] x y
-      set d [expr {abs($x - [lindex $decode_xy 0]) + abs($y - [lindex $decode_xy 1])}]
+      set d [expr {abs($x - [lindex $merge_xy 0]) + abs($y - [lindex $merge_xy 1])}]
       if {$distance eq "" || $d < $distance} {
         set distance $d
       }
@@ -192,7 +191,7 @@ if {$reset_tap eq ""} {
 }
 lassign $reset_tap reset_net reset_high
 dict set taps reset $reset_net
-puts [format "lclk reset tapped on %s (%s), %.1f um from the decode group" [$reset_net getName] \
+puts [format "lclk reset tapped on %s (%s), %.1f um from the merge group" [$reset_net getName] \
   [expr {$reset_high ? "active high" : "active low"}] [expr {[lindex $reset_tap 2] / double([$block getDbUnitsPerMicron])}]]
 
 # Cells: place, role, output net, then input pin and signal pairs. A signal
@@ -212,22 +211,30 @@ foreach queue {0 1} {
     repeater$queue buf ${term}_repeated {A ${term}_wire}
   }]
 }
-if {$reset_high} {
-  lappend gates decode inv_0 eco_status_running {A reset}
-  set running eco_status_running
-} else {
-  set running reset
-}
+# The read data register holds its value through a mux on its D input, not a
+# clock gate, so the status term is gated by the access strobe as well.
 lappend gates {*}[subst {
   decode nand2_0 eco_status_address_43  {A address_4 B address_3}
   decode nand2_1 eco_status_address_1w  {A address_1 B write}
   decode nor2_0  eco_status_address_20  {A address_2 B address_0}
   decode nor2_1  eco_status_address_low {A eco_status_address_43 B eco_status_address_1w}
   decode ao21    eco_status_address     {A1 eco_status_address_low A2 eco_status_address_20}
-  decode mux     eco_status_read        {A1 eco_status_address A2 $running}
-  merge  ao21    eco_read_data_3        {A1 eco_status_read A2 eco_queue0_flush_repeated B read_data_3}
-  merge  mux     eco_read_data_4        {A1 eco_status_read A2 eco_queue1_flush_repeated B1 read_data_4 B2 read_data_4}
+  decode inv_0   eco_status_request     {A request}
+  decode oa21    eco_status_access      {A1 eco_status_request A2 eco_status_request B acknowledge}
+  decode mux     eco_status_access_read {A1 eco_status_address A2 eco_status_access}
 }]
+if {$reset_high} {
+  lappend gates \
+    merge inv_1   eco_status_idle {A eco_status_access_read} \
+    merge nor2_0  eco_status_read {A eco_status_idle B reset}
+} else {
+  lappend gates \
+    merge nand2_0 eco_status_idle {A eco_status_access_read B reset} \
+    merge inv_1   eco_status_read {A eco_status_idle}
+}
+lappend gates \
+  merge ao21 eco_read_data_3 {A1 eco_status_read A2 eco_queue0_flush_repeated B read_data_3} \
+  merge mux  eco_read_data_4 {A1 eco_status_read A2 eco_queue1_flush_repeated B1 read_data_4 B2 read_data_4}
 
 # Netlist edit
 # Old read data nets lose their register pin and feed the merge instead. Every

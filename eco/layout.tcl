@@ -191,8 +191,9 @@ dict for {name kind} $touched {
     dict set changed_layers $layer 1
   }
   dict incr kinds $kind
-  puts $report [format "  %-8s %-30s pins %3d  shapes added %3d removed %3d  on %s" $kind $name \
-    [llength [$net getITerms]] [llength $added] [llength $removed] $layers]
+  set length [expr {[$net getWire] eq "NULL" ? 0 : [microns [[$net getWire] getLength]]}]
+  puts $report [format "  %-8s %-30s pins %3d  wire %6.1f um  shapes added %3d removed %3d  on %s" $kind $name \
+    [llength [$net getITerms]] $length [llength $added] [llength $removed] $layers]
 }
 puts $report "\nNets by kind: $kinds"
 puts $report "Layers changed: [lsort [dict keys $changed_layers]]"
@@ -220,6 +221,7 @@ write_verilog -remove_cells $tap_cell $eco_dir/6_final.v
 read_corners {func}
 extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
 set nets [get_nets {eco_queue0_flush_repeated eco_queue1_flush_repeated eco_status_read}]
+file delete $eco_dir/eco_timing.rpt
 foreach delay {max min} {
   report_checks -through $nets -path_delay $delay -group_path_count 3 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 >> $eco_dir/eco_timing.rpt
