@@ -386,3 +386,84 @@ register-bank gates' enable timing, the spare cells' reach and scan shift at
        README gives the worst model slack per edge.
      - ``check-views-top`` at SS, TT and FF with its new failing case
        (``check-views-top-slack-case``)
+
+Release 1.3 review
+==================
+
+The release 1.3 section of the plan (``QUEUE_STATUS`` bits 3 and 4 as a
+metal-only change on release 1.2's spare cells) was read against the
+requirements and the release 1.2 layout in the same way. The reading also
+recomputed the timing of the new nets (a BUFx2 stage over about 115 um of M3
+or M4 is about 125 ps at SS, with a slew under 200 ps, against about 700 ps
+of budget) and found it sound. The kit has no antenna rules, so the plan's
+antenna hazard was dropped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - X1
+     - The registers test reads ``QUEUE_STATUS`` while mclk0 is held in
+       reset. With the change, bit 3 is 1 there, and the locked testbench
+       fails any read with bits 31 to 3 not 0, so the locked testbench can't
+       pass on the ECO layout.
+     - high
+     - The ECO's testbench of record is the locked testbench with
+       ``eco/bench.patch``, which changes only what the new bits need.
+       Release 1.2's sign-off keeps the unpatched locked testbench on the
+       rebuilt release 1.2 database.
+     - Both directions shown once (``runs/eco-bench-directions.txt``): the
+       locked testbench fails on the 1.3 RTL at that read, the patched one
+       fails on the 1.2 RTL in ``reset_mclk`` and ``registers``. The bench
+       checks of both configurations (runs 025 and 026)
+   * - X2
+     - ``flushing`` is a logic node, and synthesis keeps register names
+       only, so no query finds it. Rebuilt from named flops it is an OR of
+       about seven outputs per queue, and the read data bit also needs the
+       ``QUEUE_STATUS`` decode gated by the reset and the write flag. That is
+       more than the one nearest group.
+     - high
+     - Each term is built from the handshake and synchronizer registers in
+       the group next to them and runs to the register block as one net
+       with a spare buffer halfway. The decode and its gating sit in the
+       group next to the address registers, and the merge into the read data
+       in the group next to the read data register: six groups, chosen along
+       the routes by ``eco/change.tcl``.
+     - Equivalence of the ECO's final netlist with the resynthesized
+       patched RTL; the groups and cells in ``build/eco/layout/eco.rpt``
+       (run 025)
+   * - X3
+     - ``check-cells`` requires every input of every spare cell to be tied,
+       so it fails on the first spare that the change connects.
+     - high
+     - The ECO stage writes the spares it used
+       (``build/eco/layout/spares_used.csv``). ``check-cells`` counts those as
+       working cells and still requires every other spare to be tied, and the
+       ECO's spare map marks them.
+     - ``check-cells`` on the ECO layout, and
+       ``check-cells-spares-case-unused-untied``, which fails on an unused
+       spare with an input off its tie
+   * - X4
+     - A net that the change taps has new pins. Torn up and routed again, it
+       loses any M6 or M7 wire of release 1.2, and the frozen layers fail
+       although no new wire uses them.
+     - high
+     - Every untouched net is held as special wiring for the route, and a
+       tapped net is routed from its driver to its new pins alone, the
+       branch then appended to its old wire. The stage fails if a tapped net
+       loses a shape, or if any new shape lies above M5.
+     - The sign-off's ``frozen`` check with M6 to M9 and V5 to V8, and the
+       stage's list of changed layers (run 025)
+   * - X5
+     - CI was to run the ECO configuration's bench and mutants but not its
+       coverage, so a gap in the new read mux entry would show only in
+       ``make signoff``.
+     - low
+     - CI runs the ECO configuration's lock, design, bench, coverage and
+       mutants.
+     - ``.ci/run``

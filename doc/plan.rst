@@ -2091,3 +2091,89 @@ records; they are reports and judge nothing.
 Static IR drop is judged by the sign-off command itself, fed at the bump
 sites above. ``make signoff`` runs the command on the final layout, then
 these checks and the hand-off views.
+
+Release 1.3: flush status in metal
+==================================
+
+Release 1.3 adds bits 3 and 4 of ``QUEUE_STATUS``, each queue's flush as the
+lclk side sees it (``doc/interface.rst``, Flush in progress). Release 1.2 is
+treated as taped out, so the change is made in metal on its spare cells. Its
+RTL, constraints, flow scripts and settings stay as they are, and ``make``
+rebuilds its routed database byte for byte before the change is applied.
+
+How the change is carried
+-------------------------
+
+The RTL change brings the ``flushing`` term of each queue's write-side flush
+handshake through ``fdm_queue`` and the top to the register bank's read mux.
+It stands in ``eco/rtl.patch``, with the testbench change in
+``eco/bench.patch`` and the moved file list in ``eco/design.patch``.
+``make eco-src`` applies them to a copy under ``build/eco/src`` and never to
+the tree, so ``tb/`` stays equal to the locked files and release 1.2 still
+builds from the same commit. Release 1.2's synthesis script turns the copy
+into the reference netlist for equivalence (``make eco-synth``), and the
+ECO's own sign-off configuration, ``signoff/pawpaw_fdm_eco.toml``, points at
+the copy, that netlist and the ECO's layout.
+
+The locked testbench can't pass on the changed design, because its registers
+test reads ``QUEUE_STATUS`` with mclk0 held in reset and requires bits 31 to 3
+to be 0. The ECO's testbench of record is the locked one with
+``eco/bench.patch``, which gives the model the two bits with the windows of
+the interface table, checks them, and adds reads in and after each reset and
+in traffic. Release 1.2's sign-off keeps the locked testbench.
+
+Logic on the spares
+-------------------
+
+Synthesis keeps register names but not logic nets, so the ECO builds each
+term again from named registers. The write side is flushing whenever its own
+state (``own``, three bits) or its answer state (``answer``, two bits) is not
+0, or the synchronized request of the read side (``u_flush_sync.stage2[2]``)
+is high, or lclk is in reset. Every flop of the block is a scan flop with
+only QN, so the taps read inverted values and a term is a NAND of six QN
+outputs:
+
+=================  ============  ==================================================
+group              cells         job
+=================  ============  ==================================================
+next to queue N's  2 NAND2,      ``own`` and ``answer`` not 0, or the request seen;
+handshake          NOR2, OA21,   the group's buffer drives the long wire
+                   AO21, INV,
+                   BUF
+halfway            BUF           repeater, one per term
+next to the        2 NAND2,      address 0x05 (``reg_addr`` 00101), no write, and
+address registers  2 NOR2, AO21, the access strobe (synchronized request and not
+                   INV, OA21,    acknowledged)
+                   AO22
+next to the read   INV, NOR2,    not in reset, then each term into its read data
+data register      AO21, AO22    bit: ``D = old D | (read & flushing)``
+=================  ============  ==================================================
+
+The reset is left out of the terms and enters once, in the merge, because the
+read data register loads 0 in reset anyway. The read data register has no
+clock gate: it keeps its value through a mux on its D input, so the access
+strobe must gate the new term as well (run 025 left it out, and the sign-off's
+equivalence check failed on both bits).
+
+``eco/change.tcl`` finds the registers by name and chooses the groups from
+their centres: the free group with the least summed distance to the six
+registers of each term, to the nine registers of the decode (the reset register among them), and to the two
+read data registers, and for each repeater the free group nearest the
+midpoint between its term's group and the merge group. The lclk reset is
+tapped on the net of its buffer tree that lies nearest the merge group and
+has wire on M1 to M5 only, with its polarity followed through the tree.
+
+Route
+-----
+
+The router moves neighbouring wires and cleans up their patches, so no old
+wire may take part in the route. ``eco/layout.tcl`` copies the shapes of
+every untouched net into special wiring, which the router treats as fixed,
+and puts the wire itself back after the route. A net that the change taps
+keeps its driver and gains its new pins, while its old sinks and wire move
+for the route to a holder net of its own, so its new wire is the branch
+alone, and that branch is then appended to the old wire. A net that loses a
+pin (a read data net and the tie net of each group used) is routed again in
+full. All new wire stays on M2 to M5. The stage fails if a tapped net loses
+any shape of its old wire, if a new shape lies on another layer, or if the
+rule check of the whole layout finds a violation.
