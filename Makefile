@@ -109,8 +109,9 @@ early-synth: $(SYNTH_NETLIST)
 BUMPS ?= $(BUILD)/layout/bumps.toml
 
 # The whole sign-off: the command on the final layout, then the project's own
-# checks of what it does not measure, the hand-off views and their read-back. Every part runs
-# even when an earlier one fails, and the target fails if any did.
+# checks of what it does not measure, the hand-off views and their read-back,
+# then the same for the release 1.3 ECO on that layout. Every part runs even
+# when an earlier one fails, and the target fails if any did.
 OWN_CHECKS := check-scan check-xprop check-xprop-netlist check-clocks check-cells check-power
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(BUMPS)
 	status=0; \
@@ -118,6 +119,8 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(BUMPS)
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	$(MAKE) --no-print-directory views region-map report-hold-cells report-gate-enables || status=1; \
 	$(MAKE) --no-print-directory check-views-top || status=1; \
+	$(MAKE) --no-print-directory bench-read-gate bench-read-gate-case || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 model:

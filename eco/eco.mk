@@ -60,8 +60,15 @@ $(ECO_FINAL_GDS): $(ECO_FINAL_DEF)
 	$(ECO_MAKE) $@
 endif
 
-.PHONY: eco-layout
+.PHONY: eco-layout eco-signoff
 eco-layout: $(ECO_FINAL_DEF) $(ECO_FINAL_GDS)
+
+# The ECO's sign-off, then every own check on its layout
+eco-signoff: $(ECO_SYNTH_NETLIST) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) $(BUMPS)
+	status=0; \
+	$(ECO_SIGNOFF) -D bumps=$(BUMPS) --out $(ECO_DIR)/signoff || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	exit $$status
 
 # Own checks on the ECO layout
 # The checks of release 1.2 run again on the ECO stage's files, with their

@@ -196,6 +196,12 @@ dict for {name kind} $touched {
     [llength [$net getITerms]] $length [llength $added] [llength $removed] $layers]
 }
 puts $report "\nNets by kind: $kinds"
+set channel [open $eco_dir/nets_touched.csv w]
+puts $channel "net,kind"
+dict for {name kind} $touched {
+  puts $channel "$name,$kind"
+}
+close $channel
 puts $report "Layers changed: [lsort [dict keys $changed_layers]]"
 foreach layer [dict keys $changed_layers] {
   if {![regexp {^(M[1-5]|VIA12|VIA23|VIA34|VIA45)$} $layer]} {

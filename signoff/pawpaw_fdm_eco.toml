@@ -45,6 +45,13 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# Every net that the change touches, and no other: 28 new nets, 21 tapped
+# nets and 8 that lose a pin (two read data nets, six groups' ties)
+[[goal]]
+figure = "nets_rerouted"
+min = 57
+max = 57
+
 # Power from the workload run's measured window
 [power]
 from_ns = "workload_from_ns"
