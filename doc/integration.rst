@@ -3,7 +3,7 @@ Pawpaw-FDM integration notes
 ============================
 
 The chip places ``pawpaw_fdm`` four times, once per CXL port, as a hardened
-block. It is one flat level in ASAP7, 184.734 by 133.110 um, with the link on
+block. It is one flat level in ASAP7, 181.17 by 130.68 um, with the link on
 the west edge, the two memory channels on the east edge, the north streams
 along the north edge and the AHB-Lite and scan ports on the south edge. The
 twelve register files stand in two rows against the north-east and
@@ -12,16 +12,28 @@ so the top brings each clock to its pin and we take it from there.
 
 The ports and their protocols are defined in the Pawpaw-FDM interface, and
 the budgets and the floorplan in the Pawpaw-FDM plan. These notes add what
-the top needs to use the block's views. They describe release 1.1, and the
-figures are those of run 020, the final layout of release 1.1, from which
-every view below was written.
+the top needs to use the block's views. They describe release 1.3, whose
+layout is release 1.2's (runs 023 and 024) with a change in metal, so the
+figures below are those of release 1.2 unless a section names an ECO run.
 
-Release 1.1 changes two things that the top sees. Most registers are now
-clocked through clock gates of their own below the region gates (Register
-clock gates), and the outline shrank from 193.9 x 139.9 um to
-184.7 x 133.1 um, which moved every pin, the supply straps and the clock
-latencies. The ports, their edges, the budgets, the constraints and the
-resets are those of release 1.0.
+Release 1.1 clocked most registers through clock gates of their own below
+the region gates (Register clock gates) and shrank the outline. Release 1.2
+shrank it again, to the size above, which moved every pin, the supply
+straps and the clock latencies once more, and added the spare cells. The
+ports, their edges, the budgets, the constraints and the resets are those of
+release 1.0.
+
+Release 1.3 changes no port, pin, cell, place or clock tree. Bits 3 and 4 of
+``QUEUE_STATUS`` now show the flush of queue 0 and queue 1 (Pawpaw-FDM
+interface, Flush in progress). Software that resets a memory controller
+must wait for the queue's bit to fall before it reads ``FLUSH_DROPPED`` as
+final, because the flag in ``RESET_STATUS`` falls when the reset ends and
+the flush ends a few cycles of both clocks later. The change uses 28 spare
+cells in six groups and wiring on M2 to M5 (Spare cells), so the views of
+release 1.3 differ from release 1.2's in the netlist, the parasitics, the
+spare map and the GDS, and the Liberty models differ only where the new
+wires load a register output. ``make eco-views`` writes them to
+``build/eco/views``.
 
 Views
 =====
@@ -572,6 +584,17 @@ spare flop that joins a function must also get a clock from the nearest leaf
 of its domain's tree and a place in a scan chain (scan input, scan enable),
 and the chain's order and length change with it. Spare cells draw only
 leakage, and their outputs are left open.
+
+Release 1.3 is such a change (Pawpaw-FDM plan, Release 1.3: flush status in
+metal). It uses 28 cells of six groups: ``spare_9_2`` and ``spare_8_1``
+next to the two queues' flush handshakes, ``spare_5_1`` and ``spare_5_0`` as
+repeaters halfway, ``spare_2_0`` for the register address decode and
+``spare_1_0`` next to the read data register. The ECO's spare map
+(``build/eco/views/pawpaw_fdm.spares.csv``) has a last column ``used`` that
+names the net each used cell drives, and is empty for the 668 cells still
+free. Every free cell keeps its inputs tied, which ``check-cells`` checks
+against the ECO's list of used spares, and a later change should take its
+cells from the free ones.
 
 Read-back of the timing views
 =============================

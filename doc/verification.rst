@@ -1020,6 +1020,54 @@ registers, in the run where its subject is already exercised.
      - an lclk reset while mc0 offers an RwD and then a Req that it does not
        take, and while it holds ready low between the beats of an RwD
 
+Release 1.3 bench
+=================
+
+Release 1.3 adds bits 3 and 4 of ``QUEUE_STATUS`` (Pawpaw-FDM interface,
+Flush in progress). The locked bench requires bits 31 to 3 of that register
+to read 0, so it can't pass on the changed design. The bench of release 1.3
+is the locked bench with ``eco/bench.patch``, applied to a copy under
+``build/eco/src`` together with the RTL change, and it changes only what the
+new bits need.
+
+The model keeps, for each queue, the time of the last fall of
+``mcN_rst_n`` and the time from which the queue has been quiet, and fixes
+bit N as the interface table does: known 1 from 10 mclk and 4 lclk cycles
+into an mclk reset for as long as it lasts, known 0 from 32 cycles of both
+clocks after the last lclk or mclk release, once no transfer held over an
+lclk reset delays the flush, and open in between. Reads compare bits 4 to
+0 against the known bits. New reads are made in each mclk reset during
+traffic, in the first access after each reset ends, 60 flits after each
+reset, and during an lclk reset, where the access must get ERROR at once.
+The polled reads of ``collide`` and ``backpressure`` check the new bits
+during traffic, and the last read of every run and the reads of
+``registers`` require all five bits to be known.
+
+Both directions were shown once (``runs/eco-bench-directions.txt``): the
+locked bench fails on the release 1.3 RTL at the ``registers`` read in
+mclk0 reset (and at the first polled read of ``collide`` and
+``backpressure``, where the power-up flush has not ended), and the release
+1.3 bench fails on the release 1.2 RTL in ``reset_mclk`` and ``registers``.
+On the copy, the sign-off's bench, coverage (lines 647 of 647, branches 286
+of 286) and mutants (30 of 30 and 20 of 20 caught) pass. Release 1.2's own
+sign-off keeps the locked bench.
+
+Read-side gate from a planted start
+-----------------------------------
+
+The enable of each read side's root clock gate (``u_read_gate`` in
+``fdm_queue_read.sv``) holds a term for the mclk reset. Once the block has
+been through a reset that term is redundant, because an idle read side is
+already clean and the flush opens the gate before the read side runs again.
+It matters only at power-up, when the read and write pointers can start
+equal while a bank holds a transfer that was never sent. ``make
+bench-read-gate`` runs ``reset_mclk`` from such a start: the wrapper
+``checks/read_gate_tb.sv`` plants that state at time 0 with every other
+register at 0, and fails if the planted state does not take.
+``bench-read-gate-case`` takes the reset term out of a copy of
+``fdm_queue_read.sv`` and must fail on the planted header offered after the
+mclk reset. The locked bench passes on that copy.
+
 What is not covered
 ===================
 
@@ -1054,3 +1102,10 @@ What is not covered
 * Framing errors on ``link_rx_first``, which the specification leaves out.
 * Clock periods other than the specified ones, and any timing or clock gate
   behaviour not visible at the ports.
+* ``QUEUE_STATUS`` bits 3 and 4 between the bounds of the interface table,
+  and the one-cycle effect of the request term in the lclk side's flushing
+  signal. Reads in an mclk reset come about 14 ns after it starts, never at
+  the bound, and there are none in overlapping resets or in the release
+  orders of ``powerup_order``, which check only their last read. The first
+  access after an lclk reset often gets ERROR (seed 1), and then nothing is
+  checked there.
