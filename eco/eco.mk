@@ -173,3 +173,36 @@ eco-spare-map-case: $(ECO_SPARE_MAP)
 	  $(ECO_SPARE_CASE_DIR)/spares.csv > $(ECO_SPARE_CASE_DIR)/mark.log 2>&1
 	grep "^FAIL  spare_99_99_nand2_0 is not in the spare map" $(ECO_SPARE_CASE_DIR)/mark.log
 	test ! -e $(ECO_SPARE_CASE_DIR)/spares.csv
+
+# README picture of release 1.3
+# Release 1.2's rule in flow/layout.mk keeps doc/layout.png as its target, so
+# the picture is drawn in the ECO's folder and copied to the README's file by
+# a phony target. A second rule for doc/layout.png would replace that recipe.
+# Note that make layout-picture still draws release 1.2 into doc/layout.png
+# whenever release 1.2's DEF or picture scripts are newer than that file.
+README_PICTURE := doc/layout.png
+ECO_PICTURE := $(ECO_LAYOUT_DIR)/picture.png
+ECO_NETS_TOUCHED := $(ECO_LAYOUT_DIR)/nets_touched.csv
+ECO_REPORT := $(ECO_LAYOUT_DIR)/eco.rpt
+
+ifneq ($(LAYOUT_DIR),$(ECO_LAYOUT_DIR))
+$(ECO_NETS_TOUCHED) $(ECO_REPORT) $(ECO_SPARES_USED): $(ECO_FINAL_ODB) ;
+
+# Cells, pins and trunk by release 1.2's script
+$(ECO_LAYOUT_DIR)/picture.txt: $(ECO_FINAL_DEF) flow/picture.tcl flow/region_map.tcl $(LAYOUT_COMMON)
+	LAYOUT_DEF=$(ECO_FINAL_DEF) LAYOUT_CELLS=$@ \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(ECO_LAYOUT_DIR)/picture.log 2>&1 \
+	  || { tail -30 $(ECO_LAYOUT_DIR)/picture.log; exit 1; }
+
+# Spares in use and the wire of the change, against release 1.2's DEF
+$(ECO_LAYOUT_DIR)/picture_eco.txt: $(ECO_FINAL_DEF) $(FINAL_DEF) $(ECO_NETS_TOUCHED) $(ECO_SPARES_USED) $(ECO_REPORT) \
+  eco/picture_table.py
+	python3 eco/picture_table.py $(ECO_FINAL_DEF) $(FINAL_DEF) $(ECO_NETS_TOUCHED) $(ECO_SPARES_USED) $(ECO_REPORT) $@
+
+$(ECO_PICTURE): $(ECO_LAYOUT_DIR)/picture.txt $(ECO_LAYOUT_DIR)/picture_eco.txt eco/picture.py flow/picture.py
+	$(PYTHON_EXE) eco/picture.py $(ECO_LAYOUT_DIR)/picture.txt $(ECO_LAYOUT_DIR)/picture_eco.txt $@
+endif
+
+.PHONY: eco-layout-picture
+eco-layout-picture: $(ECO_PICTURE)
+	cp $< $(README_PICTURE)
