@@ -8,20 +8,30 @@ memory controllers, each on its own clock, in twelve SRAM macros. Registers
 and counters sit behind a 32-bit AHB-Lite slave. The block is built in ASAP7 as
 one flat level, `pawpaw_fdm`.
 
-![Routed layout of run 023, release 1.2: standard cells coloured by clock region, with the register files, the spare cells and the lclk root cluster](doc/layout.png)
+![Routed layout of release 1.3, the metal-only change on release 1.2's layout: standard cells coloured by clock region, with the wire of the change and the spare cell groups that it uses](doc/layout.png)
 
-*Routed layout of release 1.2, runs 023 and 024 (die 181.2 x 130.7 um). Each
-standard cell has the colour of its clock region: a flop that of the region
-gate above it in the clock tree (through its leaf gate, if it has one;
-ingress and the register block on the ungated branch, the queue reads and
-registers on mclk0, mclk1 and fclk), a logic cell that of its unit, and a
-cell that synthesis or layout added that of the nearest cell it drives. The
-spare cell groups are drawn enlarged in cyan, and only the register files'
-tie cells are grey. The ring marks the lclk root cluster (five region gates,
-the ingress branch buffer and the root buffers), which the trunk reaches on
-M6 from the west pin. Pins stand outside the die in one colour per edge.
-`make layout-picture` draws it; the layouts of releases 1.0 and 1.1 are in
-`doc/layout-1.0.png` and `doc/layout-1.1.png`.*
+*Routed layout of release 1.3 (die 181.2 x 130.7 um), that is release 1.2's
+layout with the metal-only change on top. The 28 new and 8 rewired nets are
+magenta. The 21 tapped nets are blue, and only their new branch is drawn,
+which is the wire that release 1.2's DEF lacks. The six spare groups of the
+change are framed and named by their place: `term0` and `term1` next to each
+queue's flush handshake, `repeater0` and `repeater1` halfway, `decode` next to
+the address registers and `merge` next to the read data register. Their 28
+cells in use are black. The rest is drawn as in release 1.2. Each standard
+cell has the colour of its clock region: a flop that of the region gate above
+it in the clock tree (through its leaf gate, if it has one; ingress and the
+register block on the ungated branch, the queue reads and registers on
+mclk0, mclk1 and fclk), a logic cell that of its unit, and a cell that
+synthesis or layout added that of the nearest cell it drives. The spare cell
+groups are drawn enlarged in cyan, and only the register files' tie cells are
+grey. The ring marks the lclk root cluster (five region gates, the ingress
+branch buffer and the root buffers), which the trunk reaches on M6 from the
+west pin. Pins stand outside the die in one colour per edge.
+`make eco-layout-picture` draws it from the ECO layout. Release 1.2's
+picture (runs 023 and 024) is kept in `doc/layout-1.2.png`, and the layouts
+of releases 1.0 and 1.1 are in `doc/layout-1.0.png` and `doc/layout-1.1.png`.
+`make layout-picture` still draws release 1.2 into `doc/layout.png` when
+release 1.2's DEF is newer than that file.*
 
 **Status: release 1.2 signed off.** The release run of the sign-off command
 (run 024) gives `SIGNOFF PASS` with none open, on the build that one `make
