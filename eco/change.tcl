@@ -130,35 +130,44 @@ foreach queue {0 1} {
     [expr {([lindex $from 0] + [lindex $to 0]) / 2}] [expr {([lindex $from 1] + [lindex $to 1]) / 2}]]]]
 }
 
-# The lclk reset is tapped on the net of its tree that lies nearest the
-# merge group and has wire on M1 to M5 only, because the router draws a net
-# with wire outside the change's layers anew. The walk follows buffers and
-# inverters from the reset register and keeps the polarity.
-proc wire_layers {net} {
-  set layers {}
+# Shapes of a net's wire as layer and box, vias by name
+proc wire_shapes {net} {
+  set shapes {}
   set wire [$net getWire]
   if {$wire eq "NULL"} {
-    return $layers
+    return $shapes
   }
   set iterator [odb::dbWireShapeItr]
   set shape [odb::dbShape]
   $iterator begin $wire
   while {[$iterator next $shape]} {
     if {[$shape isVia]} {
-      lappend layers [[[$shape getTechVia] getTopLayer] getName]
+      set via [$shape getTechVia]
+      lappend shapes [list via [$via getName] {*}[$shape getViaXY]]
     } else {
-      lappend layers [[$shape getTechLayer] getName]
+      lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
     }
   }
-  lsort -unique $layers
+  return $shapes
 }
+
+proc layers_of {shapes} {
+  lsort -unique [lmap shape $shapes {
+    expr {[lindex $shape 0] eq "via" ? [lindex $shape 1] : [lindex $shape 0]}
+  }]
+}
+
+# The lclk reset is tapped on the net of its tree that lies nearest the
+# merge group and has wire on M1 to M5 only, because the router draws a net
+# with wire outside the change's layers anew. The walk follows buffers and
+# inverters from the reset register and keeps the polarity.
 set merge_xy [dict get $group_centres [dict get $places merge]]
 set reset_tap ""
 set pending [list [list [dict get $taps reset] 1]]
 while {[llength $pending]} {
   set pending [lassign $pending entry]
   lassign $entry net high
-  if {[lsearch -regexp [wire_layers $net] {^M[6-9]$}] < 0} {
+  if {[lsearch -regexp [layers_of [wire_shapes $net]] {^(M[6-9]|VIA[5-9])}] < 0} {
     set distance ""
     foreach iterm [$net getITerms] {
       lassign [centre [$iterm getInst]] x y

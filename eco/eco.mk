@@ -64,9 +64,10 @@ endif
 eco-layout: $(ECO_FINAL_DEF) $(ECO_FINAL_GDS)
 
 # The ECO's sign-off, then every own check on its layout
+ECO_SIGNOFF_RUN = $(ECO_SIGNOFF) -D bumps=$(BUMPS) --out $(ECO_DIR)/signoff
 eco-signoff: $(ECO_SYNTH_NETLIST) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) $(BUMPS)
 	status=0; \
-	$(ECO_SIGNOFF) -D bumps=$(BUMPS) --out $(ECO_DIR)/signoff || status=1; \
+	$(ECO_SIGNOFF_RUN) || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 

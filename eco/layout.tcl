@@ -8,33 +8,6 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 source [file join [file dirname [file normalize [info script]]] change.tcl]
 
-# Shapes of a net's wire as layer and box, vias by their cut layer
-proc wire_shapes {net} {
-  set shapes {}
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return $shapes
-  }
-  set iterator [odb::dbWireShapeItr]
-  set shape [odb::dbShape]
-  $iterator begin $wire
-  while {[$iterator next $shape]} {
-    if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      lappend shapes [list via [$via getName] {*}[$shape getViaXY]]
-    } else {
-      lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-    }
-  }
-  return $shapes
-}
-
-proc layers_of {shapes} {
-  lsort -unique [lmap shape $shapes {
-    expr {[lindex $shape 0] eq "via" ? [lindex $shape 1] : [lindex $shape 0]}
-  }]
-}
-
 # Touched nets as release 1.2 left them
 set old_shapes {}
 dict for {name kind} $touched {
