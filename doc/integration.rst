@@ -313,7 +313,7 @@ fclk             registers       4      64     52.5 / 53.6 ps       27.5 / 28.6 
 The leaf tree is the delay from a leaf gate's clock pin to its flops
 (``make check-clocks``, run 023). The register block's gates stand on the
 ungated branch, below its branch buffer, and clock the register bank's
-counters and read data; ingress, the stall copies and the region enable
+counters; ingress, the stall copies and the region enable
 flops keep no gate, and the queue writes, the reset synchronizers and the
 crossings have none either. An lclk flop therefore passes at most two gates
 from the pin, its region gate and one leaf gate, or one register gate in the

@@ -134,10 +134,11 @@ no region gate moves.
 The lclk register bank (``u_reg_bank``, 494 flops) is neither ingress nor a
 region of the trunk. Up to release 1.1 it sat ungated on the ungated branch,
 which cost about 0.6 mW idle. From release 1.2 it is a group of its own on
-that branch, the register block, and its counters and read data load through
-leaf gates below the ungated branch, as the registers of the gated regions
-do below their region gates. Its synchronizer and acknowledge flop stay
-ungated. ``check-clocks`` and the region map report the register block as a
+that branch, the register block, and its counters load through leaf gates
+below the ungated branch, as the registers of the gated regions do below
+their region gates. Its synchronizer, acknowledge flop, event registers and
+read data register stay ungated: synthesis left the 32-bit read data on a
+hold mux, which release 1.3's change had to allow for (run 025). ``check-clocks`` and the region map report the register block as a
 row of its own, and the clock check fails on any ingress-unit flop or region
 enable flop behind a gate of any kind. Synthesis also leaves the reset
 synchronizers, the crossings' synchronizers, the Gray pointers and the flush
@@ -216,8 +217,7 @@ about 5 mW at full load and took nothing off idle. From release 1.2 the cuts
 go where idle power arises instead, and each is counted on both sides of the
 ratio:
 
-- the lclk register bank's counters and read data are gated below the
-  ungated branch (Register clock gates), about 0.5 mW idle;
+- the lclk register bank's counters are gated below the ungated branch (Register clock gates), about 0.5 mW idle;
 - each channel's read side runs behind a gate at its mclk root (Read-side
   clock gate), about 0.35 mW idle;
 - the ungated lclk tree is cut where the balance does not need it: one
@@ -289,7 +289,7 @@ total             53,782   50,130   18,772  14,217   909     12,487.4   11,998.9
 Synthesis counts the 12 register files as cells, and the areas include them.
 Every gated flop has lost its hold mux. From release 1.2 every register that
 loads under one enable is gated, egress included, and the lclk register
-bank's counters and read data are gated below the ungated branch, so 14,217
+bank's counters are gated below the ungated branch, so 14,217
 bits go through 909 gates. The queue writes load every edge they are awake,
 and their one enabled register (a class bit per entry) has a separate enable
 for each bit, so they get no gate. The queue read sides gate their output

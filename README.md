@@ -48,8 +48,8 @@ signoff` made from a fresh clone of `e740dc0`, and every own check passes.
 
 Release 1.2 takes idle power out where it arises instead of holding the
 ratio with hold muxes: every register that loads under one enable is gated
-again, the lclk register bank's counters and read data get register gates
-below the ungated branch, and each channel's read side is clocked through a
+again, the lclk register bank's counters get register gates below the
+ungated branch, and each channel's read side is clocked through a
 gate at its mclk root (an RTL change, `doc/plan.rst`, Read-side clock gate).
 Groups of flops are clocked early along their straight paths to cut the hold
 cells, the layout repairs every port with the margin that the timing models
