@@ -174,14 +174,21 @@ the content of its inputs changes.
 | `make early` | the sign-off command's early check of the placed design |
 | `make check-floorplan` | the floorplan and scan targets on the placed design |
 | `make check-clocks`, `check-cells`, `check-scan`, `check-power`, `check-xprop`, `check-xprop-netlist`, `check-views-top` | the project's own checks (below), each with a `-case` target that must fail |
-| `make bench-latency`, `bench-powerup` | bench runs with the queue write probe and with the resets released in several orders, each with a `-case` target |
+| `make bench-latency`, `bench-powerup`, `bench-read-gate` | bench runs with the queue write probe, with the resets released in several orders, and from a planted power-up state of the read sides, each with a `-case` target |
 | `make report-hold-cells` | hold cells of the final layout by class and mode: scan shift, west inputs, queue write hop, register-file inputs, other |
 | `make report-gate-enables` | enable slack of each region gate and of the leaf gates below each region |
-| `make signoff` | the whole sign-off on the final layout, then the own checks, the views and their read-back, the region map and the two reports |
+| `make eco-src`, `eco-synth` | release 1.3: the patched copy of the sources in `build/eco/src`, and its synthesis by release 1.2's script into the ECO's reference netlist |
+| `make eco-layout` | release 1.3: the ECO stage on release 1.2's final database, with its DEF, netlist, GDS, report, and lists of the spares used and the nets touched in `build/eco/layout` |
+| `make eco-function` | release 1.3: the patched testbench on the patched RTL, mutants and coverage, through the ECO's sign-off configuration |
+| `make eco-views`, `eco-own-checks` | release 1.3: the hand-off views of the ECO layout in `build/eco/views`, and every own check and report on it |
+| `make eco-signoff` | release 1.3: the ECO's sign-off, then every own check on its layout |
+| `make eco-layout-picture` | the README picture from the ECO layout |
+| `make signoff` | the whole sign-off on release 1.2's final layout, the own checks, the views and their read-back, the region map and the two reports, the read-side gate test, then the ECO's sign-off and own checks |
 | `make model` | the protocol models (outside CI; needs Debian's `rumur`) |
 
 The test command, which `.ci/run` runs after checking the tools, is
-`make function check-xprop check-xprop-case bench-latency bench-latency-case bench-powerup bench-powerup-case place eq early check-floorplan check-floorplan-case`.
+`make function check-xprop check-xprop-case bench-latency bench-latency-case bench-powerup bench-powerup-case bench-read-gate bench-read-gate-case place eq early check-floorplan check-floorplan-case`,
+with `make eco-src eco-function` running beside it from the start.
 
 ## Own checks
 
@@ -191,12 +198,13 @@ checks of its own for the rest. Each was seen to fail on its bad input.
 | check | what it measures | failing case |
 |---|---|---|
 | `check-clocks` | insertion and skew at SS, FF and TT from the extracted final layout, lclk by region (the register block as its own row) and over all regions, each mclk's gated read side and ungated branch, fclk, with the register files' clock pins as sinks; no gate above an ingress or region enable flop, at most one register gate above a register-bank flop, every gated flop below its region gate and at most one leaf gate, each read side behind its root gate; the deepest leaf tree | a leaf buffer moved 120 um, a register file's leaf buffer moved, a flop on the trunk, an ingress flop behind a leaf gate, a decode flop on the ungated branch, a flop behind two leaf gates, an ingress flop behind a register-bank gate, the read and register-bank gates taken out, an ungated mclk flop behind the read gate |
-| `check-cells` | SLVT share, no SLVT flop or clock cell, outline ratio, link pins on the short west edge, utilization; spare groups counted apart, their reach (25 um at most), every spare input tied and no spare flop clocked | one flop swapped to SLVT; the central groups taken out, a spare input untied, a spare flop clocked |
+| `check-cells` | SLVT share, no SLVT flop or clock cell, outline ratio, link pins on the short west edge, utilization; spare groups counted apart, their reach (25 um at most), every spare input tied and no spare flop clocked; on the ECO layout the spares in its list count as working cells and every other spare must stay tied | one flop swapped to SLVT; the central groups taken out, a spare input untied, a spare flop clocked; an unused spare untied beside used ones, a listed spare absent, a listed cell that is no spare |
 | `check-scan` | a shift of two patterns through all 16 chains of the routed netlist | two chains' inputs swapped |
 | `check-xprop` | four-state run from unknown inputs: no control output unknown after each reset | `link_rx_ready` without its reset |
 | `check-xprop-netlist` | the same on the final netlist, from 64 starts of the flush handshakes' unreset state flops | the stall flop toggling |
 | `bench-latency` | every memory request without contention written into its queue within 9 lclk cycles of its last beat | write pointer four edges late |
 | `bench-powerup` | the four resets released in several orders and at different times | an lclk access answered in lclk reset |
+| `bench-read-gate` | `reset_mclk` from a power-up in which each read side holds a transfer with its pointers equal, so that the read-side gate's mclk reset term is needed | the reset term taken out of `u_read_gate`'s enable |
 | `check-power` | idle over full-load standard-cell power (15% at most) and full-load standard-cell power (23.0 mW at most), from the bench's idle and workload activity on the final netlist, by unit and by clock tree part, the rows summing to the totals | clock-gate enables forced on; release 1.1's workload power (`check-power-full-case`); a register file drawing nothing (`check-power-rows-case`) |
 | `check-views-top` | each corner's Liberty model read back in a one-instance top and timed with the block's port budgets, against flat timing of every port of the final layout (5 ps), no negative model slack, the worst model slack per edge | `link_rx_ready` 100 ps late in the slow model; `io_valid`'s arc made 20 ps slower than its slack allows (`check-views-top-slack-case`) |
 
