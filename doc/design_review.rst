@@ -420,7 +420,8 @@ antenna hazard was dropped.
      - Both directions shown once (``runs/eco-bench-directions.txt``): the
        locked testbench fails on the 1.3 RTL at that read, the patched one
        fails on the 1.2 RTL in ``reset_mclk`` and ``registers``. The bench
-       checks of both configurations (runs 025 and 026)
+       checks of both configurations (release 1.2 with the locked
+       testbench in run 026, the ECO with the patched one in run 027)
    * - X2
      - ``flushing`` is a logic node, and synthesis keeps register names
        only, so no query finds it. Rebuilt from named flops it is an OR of
@@ -435,8 +436,9 @@ antenna hazard was dropped.
        in the group next to the read data register: six groups, chosen along
        the routes by ``eco/change.tcl``.
      - Equivalence of the ECO's final netlist with the resynthesized
-       patched RTL; the groups and cells in ``build/eco/layout/eco.rpt``
-       (run 025)
+       patched RTL, which failed in run 025 until the access strobe joined
+       the decode and passes in run 027; the groups and cells in
+       ``build/eco/layout/eco.rpt`` (run 027)
    * - X3
      - ``check-cells`` requires every input of every spare cell to be tied,
        so it fails on the first spare that the change connects.
@@ -458,7 +460,7 @@ antenna hazard was dropped.
        branch then appended to its old wire. The stage fails if a tapped net
        loses a shape, or if any new shape lies above M5.
      - The sign-off's ``frozen`` check with M6 to M9 and V5 to V8, and the
-       stage's list of changed layers (run 025)
+       stage's list of changed layers (run 027)
    * - X5
      - CI was to run the ECO configuration's bench and mutants but not its
        coverage, so a gap in the new read mux entry would show only in
