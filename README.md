@@ -33,9 +33,10 @@ of releases 1.0 and 1.1 are in `doc/layout-1.0.png` and `doc/layout-1.1.png`.
 `make layout-picture` still draws release 1.2 into `doc/layout.png` when
 release 1.2's DEF is newer than that file.*
 
-**Status: release 1.2 signed off.** The release run of the sign-off command
-(run 024) gives `SIGNOFF PASS` with none open, on the build that one `make
-signoff` made from a fresh clone of `e740dc0`, and every own check passes.
+**Status: release 1.3 is the metal-only change on release 1.2.** Release
+1.2 stays signed off (run 024). The sign-off of release 1.3 and of the
+rebuilt release 1.2 are recorded in runs 026 and 027; the release run of
+release 1.3 is recorded under Releases when it has been made.
 `signoff/pending` is empty.
 
 ## Releases
