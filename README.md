@@ -43,9 +43,25 @@ release 1.3 is recorded under Releases when it has been made.
 
 | release | commit | release run | verdict | headline figures |
 |---|---|---|---|---|
+| 1.3 | `46cef37` | run 028 (`runs/028-release-1.3.rst`) | RELEASE13_VERDICT | metal-only change on release 1.2: `QUEUE_STATUS` bits 3 and 4 on 28 spare cells in six groups, 57 nets rerouted on M2 to M5, no cell added, removed, resized or moved; 21.13 mW at full load, idle 13.81% of it |
 | 1.2 | `e740dc0` | run 024 (`runs/024-release-1.2.rst`) | `SIGNOFF PASS`, 29 checks passed, none open | 50,130 synthesized cells, die 23,675 um2, 21.12 mW at full load, idle 13.81% of it, 2,300 hold cells, 58 spare groups, worst model slack +74.1 ps |
 | 1.1 | `525d653` | run 021 (`runs/021-release-1.1.rst`) | `SIGNOFF PASS`, 29 checks passed, none open | 53,770 synthesized cells, die 24,590 um2, 26.85 mW at full load, idle 13.85% of it, lclk 305.9 / 32.5 ps at SS, 3,829 hold cells |
 | 1.0 | `e894d34` | run 017 (`runs/017-release.rst`) | `SIGNOFF PASS`, 29 checks passed, none open | 70,720 synthesized cells, die 27,121 um2, 37.01 mW at full load, idle 10.48% of it, lclk 306.4 / 39.6 ps at SS, 2,696 hold cells |
+
+Release 1.3 adds bits 3 and 4 of `QUEUE_STATUS`, which show each queue's
+flush as the lclk side sees it, so that software knows when `FLUSH_DROPPED`
+is final (`doc/interface.rst`, Flush in progress). Release 1.2 is treated as
+taped out, so the change is a metal-only ECO on its spare cells: the RTL and
+testbench changes stand as patches in `eco/` that make applies to a copy
+under `build/eco/src`, and a scripted stage (`eco/layout.tcl`) wires the
+change on release 1.2's routed database, which make rebuilds byte for byte
+first. The ECO has its own sign-off configuration,
+`signoff/pawpaw_fdm_eco.toml`, with the same locked limits, release 1.2's
+goals, a frozen table (placement, base layers, clock tree, pins, outline,
+and M6 to M9 with V5 to V8 held) and the patched testbench, because the
+locked one requires bits 31 to 3 to read 0 (`doc/plan.rst`, Release 1.3;
+`doc/design_review.rst`, X1 to X5). Release 1.2 keeps its own configuration
+and the locked testbench. `make signoff` runs both.
 
 Release 1.2 takes idle power out where it arises instead of holding the
 ratio with hold muxes: every register that loads under one enable is gated
@@ -58,7 +74,7 @@ need, and spare cell groups stand on a grid for metal-only fixes. Each
 release is rebuilt from its commit into an empty build folder:
 
 ```
-git checkout e740dc0    # release 1.2; 525d653 for 1.1, e894d34 for 1.0
+git checkout 46cef37    # release 1.3; e740dc0 for 1.2, 525d653 for 1.1, e894d34 for 1.0
 make signoff
 ```
 
@@ -67,6 +83,20 @@ after about 103 minutes with `SIGNOFF PASS` and 29 checks passed (run 024).
 From a fresh clone of `e894d34` it exits 0 after about 105 minutes with
 `SIGNOFF PASS` and 28 checks passed, because the lock check does not apply
 outside the work tree.
+
+### Change from release 1.2
+
+| item | 1.2 (run 024) | 1.3 (run 027) |
+|---|---|---|
+| `QUEUE_STATUS` | bits 2 to 0 | bits 4 to 0: queue 0 and queue 1 flush in progress added |
+| spare cells free / in use | 696 / 0 | 668 / 28, in groups `spare_9_2`, `spare_8_1`, `spare_5_1`, `spare_5_0`, `spare_2_0`, `spare_1_0` |
+| cells added, removed, resized, moved | | 0, 0, 0, 0 (sign-off `frozen`) |
+| nets rerouted | | 57: 28 new, 21 tapped (old wire kept, branch added), 8 that lost a pin |
+| layers changed | | M2 to M5 and VIA12 to VIA45; M6 to M9 and V5 to V8 equal to release 1.2's |
+| setup / hold, worst, SS / FF | +82.2 / +15.1 ps | +81.9 / +15.1 ps; new paths +351.0 ps setup, +100.0 ps hold |
+| standard-cell power at full load / idle, TT | 21.12 / 2.92 mW, 13.81% | 21.13 / 2.92 mW, 13.81% |
+| lclk insertion / skew at SS | 310.6 / 56.2 ps | 310.6 / 56.0 ps |
+| static IR drop, hold cells, worst model slack | 1.76% / 1.79%, 2,300, +74.1 ps | unchanged |
 
 ### Change from release 1.1
 
@@ -86,31 +116,39 @@ outside the work tree.
 
 ## Targets and results
 
-Figures are from run 024 (`runs/024-release-1.2.rst`): `make signoff` from a
-fresh clone of commit `e740dc0` into an empty build folder, that is
-synthesis, layout, the whole sign-off command, the project's own checks and
-the hand-off views in one command, and then the sign-off command with its
-release bars on the same build. Its layout is byte for byte that of run 023
-(`runs/023-release-candidate.rst`), whose record holds the tables by unit,
-clock tree part, region and edge. Timing is the sign-off's, from extracted
-parasitics at SS (setup) and FF (hold) with 5% OCV, in both modes.
+Figures are from run 028 (`runs/028-release-1.3.rst`): `make signoff` from a
+fresh clone of commit `46cef37` into an empty build folder, that is
+synthesis and layout of release 1.2, its whole sign-off command, the
+project's own checks and the hand-off views, then the ECO stage on that
+layout with the ECO's sign-off command and every own check again, and then
+both configurations' sign-off commands with their release bars on the same
+build. The figures are those of the ECO layout; where release 1.2's differ,
+they are in the table above. Release 1.2's layout is byte for byte that of
+runs 023 and 024, and the ECO's that of run 027
+(`runs/027-eco-signoff.rst`, with the new paths and the frozen figures).
+Timing is the sign-off's, from extracted parasitics at SS (setup) and FF
+(hold) with 5% OCV, in both modes.
 
-| target | measured (run 024) | met |
+| target | measured (run 028) | met |
 |---|---|---|
-| lclk 1.0 GHz at SS, 30 ps setup and 10 ps hold uncertainty | setup +82.2 ps, hold +15.1 ps | yes |
+| lclk 1.0 GHz at SS, 30 ps setup and 10 ps hold uncertainty | setup +81.9 ps, hold +15.1 ps | yes |
 | mclk0, mclk1 800 MHz; fclk 400 MHz | setup +303.5, +295.5, +951.4 ps; hold +15.7, +15.7, +15.1 ps | yes |
 | crossings within 1.0 ns | +340.0 ps; every crossing has its scheme (sign-off `crossings`) | yes |
 | scan shift at 100 MHz on every clock | every timing check passes in shift mode; all 16 chains shift two patterns (`check-scan`) | yes |
 | port budgets: west 400/450 ps, north 500 ps, east 550/500 ps, south 1.0 ns | met at every corner in the sign-off; port registers within 45.2 ps of their clock's mean arrival | yes |
 | 1.2: every port within its budget through each corner's Liberty model, setup and hold | worst +74.1 ps setup at SS (north), +18.6 ps hold at FF (west); no port under 10 ps (`check-views-top`) | yes |
 | lclk insertion 350 ps or less, pin through the gates to every flop | 310.6 ps at SS, 172.9 at FF, 220.3 at TT, register files included (`check-clocks`) | yes |
-| lclk skew 80 ps or less across all regions | 56.2 ps at SS, 36.1 at FF, 40.4 at TT, with slot decode and the queue writes 30 ps early on purpose | yes |
-| mclk0, mclk1, fclk insertion 350 ps, skew 80 ps | 210.9 / 32.2, 239.4 / 54.2, 101.6 / 6.3 ps at SS, register files included | yes |
-| idle standard-cell power 15% of full load or less | 13.81%: 2.92 mW idle against 21.12 mW on the workload, at TT (`check-power`) | yes |
-| 1.2: full-load standard-cell power 23.0 mW or less | 21.12 mW on the workload at TT (`check-power`) | yes |
+| lclk skew 80 ps or less across all regions | 56.0 ps at SS, 36.1 at FF, 40.4 at TT, with slot decode and the queue writes 30 ps early on purpose | yes |
+| mclk0, mclk1, fclk insertion 350 ps, skew 80 ps | 210.9 / 32.3, 239.5 / 54.3, 101.6 / 6.3 ps at SS, register files included | yes |
+| idle standard-cell power 15% of full load or less | 13.81%: 2.92 mW idle against 21.13 mW on the workload, at TT (`check-power`) | yes |
+| 1.2: full-load standard-cell power 23.0 mW or less | 21.13 mW on the workload at TT (`check-power`) | yes |
 | 1.2: at most 2,300 hold cells | 2,300: 161 shift, 597 west inputs, 385 queue write hop, 769 register-file inputs, 388 other (`make report-hold-cells`) | yes |
-| 1.2: spare groups over the standard-cell area, about 1% of placed cells | 58 groups of 12, 696 cells, 1.13% of 61,428; every point of the rows within 20.5 um of a group (`check-cells`) | yes |
-| 1.2: at most 60,000 synthesized cells | 50,118 (sign-off goal `synth_cells`) | yes |
+| 1.2: spare groups over the standard-cell area, about 1% of placed cells | 58 groups of 12, 696 cells, 1.13% of 61,428; every point of the rows within 20.5 um of a group; 28 in use by release 1.3, the other 668 tied (`check-cells`) | yes |
+| 1.2: at most 60,000 synthesized cells | 50,118 for release 1.2; 49,669 for the ECO's reference netlist of the patched RTL (sign-off goal `synth_cells`) | yes |
+| 1.3: `SIGNOFF PASS` from the ECO's configuration with its patched testbench and from release 1.2's with the locked one | RELEASE13_TARGET | RELEASE13_MET |
+| 1.3: every own check on the ECO layout | scan, four-state (RTL and netlist), clocks, cells and spares, power, views and their read-back, region map, hold cells and gate enables (`make eco-own-checks`) | RELEASE13_MET |
+| 1.3: no base layer changed, M6 to M9 and V5 to V8 unchanged | sign-off `frozen` 15 of 15: 0 cells added, removed, resized or moved, 57 nets rerouted, the count the change touches | yes |
+| 1.3: the rebuilt release 1.2 database identical to release 1.2's | `6_final.def` sha256 `0717948af574...` as in runs 023 and 024 | yes |
 | 1.2: die of 54% starting utilization of its own area, at most 24,600 um2 | 181.2 x 130.7 um, 23,675 um2 (`die_area_um2`) | yes |
 | SLVT at most 35% of cells | 2.1% of the standard cells | yes |
 | static IR drop 3% per rail or less | 1.76% on VDD, 1.79% on VSS, with the register files at their Liberty power plus 2.5 mW each | yes |
@@ -150,6 +188,9 @@ settings: at the freeze 13,866 um2 gave a die of 193.9 x 139.9 um, release
 181.2 x 130.7 um (`doc/plan.rst`, Outline). The specification's limits hold
 the die to 27,200 um2. An RTL change needs a reason from a report, a review
 or a failing test, and CI runs coverage with the bench and mutants.
+Release 1.3 leaves the tree's RTL as release 1.2's and carries its change,
+the flush bits of `QUEUE_STATUS`, as `eco/rtl.patch`, with the testbench
+change as `eco/bench.patch`.
 
 ## Building
 
@@ -209,6 +250,11 @@ checks of its own for the rest. Each was seen to fail on its bad input.
 | `check-power` | idle over full-load standard-cell power (15% at most) and full-load standard-cell power (23.0 mW at most), from the bench's idle and workload activity on the final netlist, by unit and by clock tree part, the rows summing to the totals | clock-gate enables forced on; release 1.1's workload power (`check-power-full-case`); a register file drawing nothing (`check-power-rows-case`) |
 | `check-views-top` | each corner's Liberty model read back in a one-instance top and timed with the block's port budgets, against flat timing of every port of the final layout (5 ps), no negative model slack, the worst model slack per edge | `link_rx_ready` 100 ps late in the slow model; `io_valid`'s arc made 20 ps slower than its slack allows (`check-views-top-slack-case`) |
 
+On release 1.3, `make eco-own-checks` runs every one of these checks and
+reports on the ECO layout, its netlist and its views, with the patched RTL
+and testbench where a check simulates, in folders of its own under
+`build/eco`. `check-cells` there takes the ECO's list of the spares in use.
+
 Static IR drop is the sign-off command's own check, fed at the bump sites
 that the power-grid stage derives (`doc/plan.rst`, Power grid).
 
@@ -224,10 +270,31 @@ that the power-grid stage derives (`doc/plan.rst`, Power grid).
 - The reset pins are left out of the read-back of the timing views, because
   the models time them as synchronous and read their hold 17 to 46 ps
   negative; the sign-off bounds them as crossings.
-- The read-side gate's enable with its reset term taken out still passes the
-  testbench (tried by hand, not a single mutant), and the assertion that the
-  gate shuts only on an idle read side runs in the four-state checks, not in
-  the sign-off's testbench build.
+- The read-side gate's reset term matters only from a power-up in which a
+  read side holds a transfer with its pointers equal. The locked testbench
+  can't reach that state, so `bench-read-gate` plants it in a wrapper, with
+  every other register at 0. The assertion that the gate shuts only on an
+  idle read side runs in the four-state checks, not in the sign-off's
+  testbench build.
+- The ECO's testbench can't pin `QUEUE_STATUS` bits 3 and 4 between the
+  bounds of the interface table, and its reads in an mclk reset come about
+  14 ns after the reset starts, never at the bound. It makes no read in
+  overlapping resets or in the release orders of `powerup_order`, and the
+  first access after an lclk reset often gets ERROR and checks nothing
+  (`doc/verification.rst`, What is not covered).
+- During the ECO's route the router sees each tapped net's old wire as
+  another net's, so it reports a short and a minimum-area mark between
+  each of the 21 tapped nets and its own old wire (42 in run 027's stage)
+  and stops after one round. The branches are appended to the old
+  wire afterwards, the rule check of the whole layout then finds no
+  violation, and the sign-off's DRC and LVS pass, but the router's own
+  count can't be read as a result of the stage.
+- On the ECO layout the clock check takes each sink's region from release
+  1.2's synthesized netlist, whose instance names the layout keeps, and it
+  leaves the spare flops out of the sinks. No spare flop is in use.
+- `make layout-picture` still writes release 1.2's picture to
+  `doc/layout.png` when release 1.2's DEF is newer than that file; `make
+  eco-layout-picture` puts release 1.3's back.
 - The power check's gate-level model needs Verilator's
   `-ftaskify-all-forked`, without which Verilator 5.046 stops with an
   internal error on release 1.2's netlist.
