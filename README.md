@@ -43,7 +43,7 @@ release 1.3 is recorded under Releases when it has been made.
 
 | release | commit | release run | verdict | headline figures |
 |---|---|---|---|---|
-| 1.3 | `46cef37` | run 028 (`runs/028-release-1.3.rst`) | RELEASE13_VERDICT | metal-only change on release 1.2: `QUEUE_STATUS` bits 3 and 4 on 28 spare cells in six groups, 57 nets rerouted on M2 to M5, no cell added, removed, resized or moved; 21.13 mW at full load, idle 13.81% of it |
+| 1.3 | `46cef37` | release run not yet recorded | `SIGNOFF PASS` from the ECO configuration (run 027) and from release 1.2 rebuilt (run 026), 29 checks each | metal-only change on release 1.2: `QUEUE_STATUS` bits 3 and 4 on 28 spare cells in six groups, 57 nets rerouted on M2 to M5, no cell added, removed, resized or moved; 21.13 mW at full load, idle 13.81% of it |
 | 1.2 | `e740dc0` | run 024 (`runs/024-release-1.2.rst`) | `SIGNOFF PASS`, 29 checks passed, none open | 50,130 synthesized cells, die 23,675 um2, 21.12 mW at full load, idle 13.81% of it, 2,300 hold cells, 58 spare groups, worst model slack +74.1 ps |
 | 1.1 | `525d653` | run 021 (`runs/021-release-1.1.rst`) | `SIGNOFF PASS`, 29 checks passed, none open | 53,770 synthesized cells, die 24,590 um2, 26.85 mW at full load, idle 13.85% of it, lclk 305.9 / 32.5 ps at SS, 3,829 hold cells |
 | 1.0 | `e894d34` | run 017 (`runs/017-release.rst`) | `SIGNOFF PASS`, 29 checks passed, none open | 70,720 synthesized cells, die 27,121 um2, 37.01 mW at full load, idle 10.48% of it, lclk 306.4 / 39.6 ps at SS, 2,696 hold cells |
@@ -145,8 +145,8 @@ Timing is the sign-off's, from extracted parasitics at SS (setup) and FF
 | 1.2: at most 2,300 hold cells | 2,300: 161 shift, 597 west inputs, 385 queue write hop, 769 register-file inputs, 388 other (`make report-hold-cells`) | yes |
 | 1.2: spare groups over the standard-cell area, about 1% of placed cells | 58 groups of 12, 696 cells, 1.13% of 61,428; every point of the rows within 20.5 um of a group; 28 in use by release 1.3, the other 668 tied (`check-cells`) | yes |
 | 1.2: at most 60,000 synthesized cells | 50,118 for release 1.2; 49,669 for the ECO's reference netlist of the patched RTL (sign-off goal `synth_cells`) | yes |
-| 1.3: `SIGNOFF PASS` from the ECO's configuration with its patched testbench and from release 1.2's with the locked one | RELEASE13_TARGET | RELEASE13_MET |
-| 1.3: every own check on the ECO layout | scan, four-state (RTL and netlist), clocks, cells and spares, power, views and their read-back, region map, hold cells and gate enables (`make eco-own-checks`) | RELEASE13_MET |
+| 1.3: `SIGNOFF PASS` from the ECO's configuration with its patched testbench and from release 1.2's with the locked one | ECO configuration: `SIGNOFF PASS`, 29 passed (run 027, with `--record`); release 1.2: `SIGNOFF PASS`, 29 passed (run 026) | yes |
+| 1.3: every own check on the ECO layout | scan, four-state (RTL and netlist), clocks, cells and spares, power, views and their read-back, region map, hold cells and gate enables (`make eco-own-checks`, run 027) | yes |
 | 1.3: no base layer changed, M6 to M9 and V5 to V8 unchanged | sign-off `frozen` 15 of 15: 0 cells added, removed, resized or moved, 57 nets rerouted, the count the change touches | yes |
 | 1.3: the rebuilt release 1.2 database identical to release 1.2's | `6_final.def` sha256 `0717948af574...` as in runs 023 and 024 | yes |
 | 1.2: die of 54% starting utilization of its own area, at most 24,600 um2 | 181.2 x 130.7 um, 23,675 um2 (`die_area_um2`) | yes |
