@@ -116,20 +116,15 @@ outside the work tree.
 
 ## Targets and results
 
-Figures are from run 028 (`runs/028-release-1.3.rst`): `make signoff` from a
-fresh clone of commit `46cef37` into an empty build folder, that is
-synthesis and layout of release 1.2, its whole sign-off command, the
-project's own checks and the hand-off views, then the ECO stage on that
-layout with the ECO's sign-off command and every own check again, and then
-both configurations' sign-off commands with their release bars on the same
-build. The figures are those of the ECO layout; where release 1.2's differ,
-they are in the table above. Release 1.2's layout is byte for byte that of
-runs 023 and 024, and the ECO's that of run 027
-(`runs/027-eco-signoff.rst`, with the new paths and the frozen figures).
-Timing is the sign-off's, from extracted parasitics at SS (setup) and FF
-(hold) with 5% OCV, in both modes.
+Figures are from run 027 (`runs/027-eco-signoff.rst`): the ECO stage on
+release 1.2's layout, rebuilt byte for byte from this tree (run 026), the
+ECO's sign-off command with its release 1.2 goals and frozen table, and
+every own check on the ECO layout. The figures are those of the ECO layout;
+where release 1.2's differ, they are in the table above. Timing is the
+sign-off's, from extracted parasitics at SS (setup) and FF (hold) with 5%
+OCV, in both modes.
 
-| target | measured (run 028) | met |
+| target | measured (run 027) | met |
 |---|---|---|
 | lclk 1.0 GHz at SS, 30 ps setup and 10 ps hold uncertainty | setup +81.9 ps, hold +15.1 ps | yes |
 | mclk0, mclk1 800 MHz; fclk 400 MHz | setup +303.5, +295.5, +951.4 ps; hold +15.7, +15.7, +15.1 ps | yes |
