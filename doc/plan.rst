@@ -2177,3 +2177,21 @@ pin (a read data net and the tie net of each group used) is routed again in
 full. All new wire stays on M2 to M5. The stage fails if a tapped net loses
 any shape of its old wire, if a new shape lies on another layer, or if the
 rule check of the whole layout finds a violation.
+
+Timing and what the sign-off holds
+----------------------------------
+
+A term's path starts at a handshake flop at the far end of the queue write
+region, passes four gates, two ``BUFx2`` stages of about 100 and 90 um on M2
+to M5 and the merge gate, and ends at the read data register's D pin. At
+SS it arrives at 860 ps against 1,211 ps required, +351 ps (run 027), with
+the buffers' slews under 150 ps. The decode's inputs cross from fclk
+under the crossing's 1.0 ns bound, as the other read data bits do, and the
+reset tap holds +100 ps at FF. The new wire runs beside the register bank's
+counters, whose worst path lost 0.3 ps.
+
+The ECO's sign-off compares its layout with release 1.2's final DEF
+(``[frozen]``): ports, pins and their order, outline, placement, base
+layers and the clock tree must be equal, and so must every shape on M6 to
+M9 and V5 to V8. Its goals hold cells added, removed, resized and moved at
+0 and the rerouted nets at 57, the count that the stage reports.
