@@ -26,3 +26,4 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,note
 025,2026-12-21,eco,,,,0,0,11375,65.1,release 1.3 first ECO on release 1.2's rebuilt database: 24 spares in 6 groups; 51 nets; M2-M5 only; equivalence fails on reg_rdata[3] and [4] (no access strobe; the register holds through a D mux); stopped
 026,2026-12-21,6_final,82.2,0.0,15.1,0,0,11375,65.1,release 1.2 rebuilt byte for byte (6_final.def sha256 0717948af574) and signed off again under sign-off 1.6d: SIGNOFF PASS 29 passed; every own check passes; figures equal run 024
 027,2026-12-21,eco,81.9,0.0,15.1,0,0,11375,65.1,release 1.3 ECO: 28 spares in 6 groups; 57 nets (28 new 21 tapped 8 rewired); M2-M5 and VIA12-VIA45 only; ECO sign-off SIGNOFF PASS 29 with --record; frozen 0 cells added/removed/resized/moved and 57 nets rerouted; every own check passes; 21.13 mW at 13.81% idle
+028,2026-12-21,eco,81.9,0.0,15.1,0,0,11375,65.1,release 1.3: make signoff from a fresh clone of 46cef37 (exit 0; 133 min) then --release of both configurations on its build: SIGNOFF PASS pawpaw_fdm 29 and pawpaw_fdm_eco 30; both layouts identical to runs 026 and 027; every own check passes on both

@@ -33,17 +33,18 @@ of releases 1.0 and 1.1 are in `doc/layout-1.0.png` and `doc/layout-1.1.png`.
 `make layout-picture` still draws release 1.2 into `doc/layout.png` when
 release 1.2's DEF is newer than that file.*
 
-**Status: release 1.3 is the metal-only change on release 1.2.** Release
-1.2 stays signed off (run 024). The sign-off of release 1.3 and of the
-rebuilt release 1.2 are recorded in runs 026 and 027; the release run of
-release 1.3 is recorded under Releases when it has been made.
+**Status: release 1.3 signed off.** The release runs of the sign-off
+command (run 028) give `SIGNOFF PASS` with none open for both
+configurations, release 1.2's with the locked testbench and the ECO's with
+its patched one, on the build that one `make signoff` made from a fresh
+clone of `46cef37`, and every own check passes on both layouts.
 `signoff/pending` is empty.
 
 ## Releases
 
 | release | commit | release run | verdict | headline figures |
 |---|---|---|---|---|
-| 1.3 | `46cef37` | release run not yet recorded | `SIGNOFF PASS` from the ECO configuration (run 027) and from release 1.2 rebuilt (run 026), 29 checks each | metal-only change on release 1.2: `QUEUE_STATUS` bits 3 and 4 on 28 spare cells in six groups, 57 nets rerouted on M2 to M5, no cell added, removed, resized or moved; 21.13 mW at full load, idle 13.81% of it |
+| 1.3 | `46cef37` | run 028 (`runs/028-release-1.3.rst`) | `SIGNOFF PASS` for both configurations, 29 (release 1.2) and 30 (ECO) checks passed, none open | metal-only change on release 1.2: `QUEUE_STATUS` bits 3 and 4 on 28 spare cells in six groups, 57 nets rerouted on M2 to M5, no cell added, removed, resized or moved; 21.13 mW at full load, idle 13.81% of it |
 | 1.2 | `e740dc0` | run 024 (`runs/024-release-1.2.rst`) | `SIGNOFF PASS`, 29 checks passed, none open | 50,130 synthesized cells, die 23,675 um2, 21.12 mW at full load, idle 13.81% of it, 2,300 hold cells, 58 spare groups, worst model slack +74.1 ps |
 | 1.1 | `525d653` | run 021 (`runs/021-release-1.1.rst`) | `SIGNOFF PASS`, 29 checks passed, none open | 53,770 synthesized cells, die 24,590 um2, 26.85 mW at full load, idle 13.85% of it, lclk 305.9 / 32.5 ps at SS, 3,829 hold cells |
 | 1.0 | `e894d34` | run 017 (`runs/017-release.rst`) | `SIGNOFF PASS`, 29 checks passed, none open | 70,720 synthesized cells, die 27,121 um2, 37.01 mW at full load, idle 10.48% of it, lclk 306.4 / 39.6 ps at SS, 2,696 hold cells |
@@ -78,7 +79,9 @@ git checkout 46cef37    # release 1.3; e740dc0 for 1.2, 525d653 for 1.1, e894d34
 make signoff
 ```
 
-`make signoff` from a fresh clone of `e740dc0` into an empty build exits 0
+`make signoff` from a fresh clone of `46cef37` into an empty build exits 0
+after about 133 minutes with `SIGNOFF PASS` from both configurations (run
+028). From a fresh clone of `e740dc0` it exits 0
 after about 103 minutes with `SIGNOFF PASS` and 29 checks passed (run 024).
 From a fresh clone of `e894d34` it exits 0 after about 105 minutes with
 `SIGNOFF PASS` and 28 checks passed, because the lock check does not apply
@@ -116,15 +119,19 @@ outside the work tree.
 
 ## Targets and results
 
-Figures are from run 027 (`runs/027-eco-signoff.rst`): the ECO stage on
-release 1.2's layout, rebuilt byte for byte from this tree (run 026), the
-ECO's sign-off command with its release 1.2 goals and frozen table, and
-every own check on the ECO layout. The figures are those of the ECO layout;
-where release 1.2's differ, they are in the table above. Timing is the
-sign-off's, from extracted parasitics at SS (setup) and FF (hold) with 5%
-OCV, in both modes.
+Figures are from run 028 (`runs/028-release-1.3.rst`): `make signoff` from a
+fresh clone of commit `46cef37` into an empty build folder, that is
+synthesis and layout of release 1.2, its whole sign-off command, its own
+checks and hand-off views, then the ECO stage on that layout with the ECO's
+sign-off command and every own check again, and then both configurations'
+sign-off commands with their release bars on the same build. The figures
+are those of the ECO layout; where release 1.2's differ, they are in the
+table above. Release 1.2's layout is byte for byte that of runs 023, 024
+and 026, and the ECO's that of run 027 (`runs/027-eco-signoff.rst`, with
+the new paths and the frozen figures). Timing is the sign-off's, from
+extracted parasitics at SS (setup) and FF (hold) with 5% OCV, in both modes.
 
-| target | measured (run 027) | met |
+| target | measured (run 028) | met |
 |---|---|---|
 | lclk 1.0 GHz at SS, 30 ps setup and 10 ps hold uncertainty | setup +81.9 ps, hold +15.1 ps | yes |
 | mclk0, mclk1 800 MHz; fclk 400 MHz | setup +303.5, +295.5, +951.4 ps; hold +15.7, +15.7, +15.1 ps | yes |
@@ -140,8 +147,8 @@ OCV, in both modes.
 | 1.2: at most 2,300 hold cells | 2,300: 161 shift, 597 west inputs, 385 queue write hop, 769 register-file inputs, 388 other (`make report-hold-cells`) | yes |
 | 1.2: spare groups over the standard-cell area, about 1% of placed cells | 58 groups of 12, 696 cells, 1.13% of 61,428; every point of the rows within 20.5 um of a group; 28 in use by release 1.3, the other 668 tied (`check-cells`) | yes |
 | 1.2: at most 60,000 synthesized cells | 50,118 for release 1.2; 49,669 for the ECO's reference netlist of the patched RTL (sign-off goal `synth_cells`) | yes |
-| 1.3: `SIGNOFF PASS` from the ECO's configuration with its patched testbench and from release 1.2's with the locked one | ECO configuration: `SIGNOFF PASS`, 29 passed (run 027, with `--record`); release 1.2: `SIGNOFF PASS`, 29 passed (run 026) | yes |
-| 1.3: every own check on the ECO layout | scan, four-state (RTL and netlist), clocks, cells and spares, power, views and their read-back, region map, hold cells and gate enables (`make eco-own-checks`, run 027) | yes |
+| 1.3: `SIGNOFF PASS` from the ECO's configuration with its patched testbench and from release 1.2's with the locked one | with `--release`: ECO configuration `SIGNOFF PASS`, 30 passed; release 1.2 `SIGNOFF PASS`, 29 passed; none open | yes |
+| 1.3: every own check on the ECO layout | scan, four-state (RTL and netlist), clocks, cells and spares, power, views and their read-back, region map, hold cells and gate enables (`make eco-own-checks`) | yes |
 | 1.3: no base layer changed, M6 to M9 and V5 to V8 unchanged | sign-off `frozen` 15 of 15: 0 cells added, removed, resized or moved, 57 nets rerouted, the count the change touches | yes |
 | 1.3: the rebuilt release 1.2 database identical to release 1.2's | `6_final.def` sha256 `0717948af574...` as in runs 023 and 024 | yes |
 | 1.2: die of 54% starting utilization of its own area, at most 24,600 um2 | 181.2 x 130.7 um, 23,675 um2 (`die_area_um2`) | yes |
