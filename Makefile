@@ -73,7 +73,6 @@ $(BUILD)/stamps: | $(BUILD)
 include tools/tools.mk
 -include flow/layout.mk
 include $(sort $(wildcard checks/*.mk))
-include eco/eco.mk
 
 .PHONY: all synth floorplan place eq early early-synth bench mutants function model signoff ci design-check views
 all: synth eq signoff
@@ -109,23 +108,16 @@ early-synth: $(SYNTH_NETLIST)
 BUMPS ?= $(BUILD)/layout/bumps.toml
 
 # The whole sign-off: the command on the final layout, then the project's own
-# checks of what it does not measure, the hand-off views and their read-back,
-# then the same for the release 1.3 ECO on that layout. The ECO's sign-off
-# command runs beside release 1.2's own checks, with its output kept in a log
-# that follows them. Every part runs even when an earlier one fails, and the
-# target fails if any did.
+# checks of what it does not measure, the hand-off views and their read-back.
+# Every part runs even when an earlier one fails, and the target fails if any did.
 OWN_CHECKS := check-scan check-xprop check-xprop-netlist check-clocks check-cells check-power
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(BUMPS) $(ECO_SYNTH_NETLIST) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS)
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(BUMPS)
 	status=0; \
 	$(SIGNOFF) -D bumps=$(BUMPS) --out $(BUILD)/signoff || status=1; \
-	$(ECO_SIGNOFF_RUN) > $(ECO_DIR)/signoff.log 2>&1 & eco_signoff=$$!; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	$(MAKE) --no-print-directory views region-map report-hold-cells report-gate-enables || status=1; \
 	$(MAKE) --no-print-directory check-views-top || status=1; \
 	$(MAKE) --no-print-directory bench-read-gate bench-read-gate-case || status=1; \
-	wait $$eco_signoff || status=1; \
-	cat $(ECO_DIR)/signoff.log; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
 model:

@@ -25,7 +25,7 @@
   "inc": [],
   "defines": [],
   "clocks": [
-    {"port": "lclk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "lclk", "period_ns": 0.9, "target_ns": 0.9},
     {"port": "mclk0", "period_ns": 1.25, "target_ns": 1.25},
     {"port": "mclk1", "period_ns": 1.25, "target_ns": 1.25},
     {"port": "fclk", "period_ns": 2.5, "target_ns": 2.5}

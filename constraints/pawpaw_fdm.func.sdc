@@ -2,7 +2,7 @@
 
 # Clocks
 # The region gates sit on lclk and their branches stay lclk, with no generated clocks.
-create_clock -name lclk -period 1000 [get_ports lclk]
+create_clock -name lclk -period 900 [get_ports lclk]
 create_clock -name mclk0 -period 1250 [get_ports mclk0]
 create_clock -name mclk1 -period 1250 [get_ports mclk1]
 create_clock -name fclk -period 2500 [get_ports fclk]

@@ -19,6 +19,7 @@ module fdm_queue (
 
   // Status and credit return, on lclk
   output logic         wake,
+  output logic         flushing,
   output logic         empty,
   output logic [1:0]   freed_req,
   output logic [1:0]   freed_rwd,
@@ -71,6 +72,7 @@ module fdm_queue (
     .entry_line        (entry_line),
     .entry_ready       (entry_ready),
     .wake              (wake),
+    .flushing          (flushing),
     .empty             (empty),
     .freed_req         (freed_req),
     .freed_rwd         (freed_rwd),

@@ -18,6 +18,7 @@ module fdm_queue_write (
 
   // Status and credit return
   output logic         wake,
+  output logic         flushing,
   output logic         empty,
   output logic [1:0]   freed_req,
   output logic [1:0]   freed_rwd,
@@ -66,7 +67,6 @@ module fdm_queue_write (
   logic answer_start;
   logic zero;
   logic running;
-  logic flushing;
   logic credit_enable;
 
   fdm_flush_handshake u_flush (

@@ -26,6 +26,8 @@ module fdm_reg_bank (
   // Interleave control
   input  logic        queue0_empty,
   input  logic        queue1_empty,
+  input  logic        queue0_flushing,
+  input  logic        queue1_flushing,
   input  logic        mem_busy,
   output logic [1:0]  interleave,
 
@@ -207,7 +209,7 @@ module fdm_reg_bank (
   always_comb begin
     case (reg_addr)
       5'h04: read_value = {30'd0, interleave};
-      5'h05: read_value = {29'd0, memory_idle, queue1_empty, queue0_empty};
+      5'h05: read_value = {27'd0, queue1_flushing, queue0_flushing, memory_idle, queue1_empty, queue0_empty};
       5'h08: read_value = flits;
       5'h09: read_value = idle_flits;
       5'h0A: read_value = io_flits;

@@ -409,8 +409,10 @@ module pawpaw_fdm #(
 
   // Channel queues
   logic                 q0_wake;
+  logic                 q0_flushing;
   logic                 q0_empty;
   logic                 q1_wake;
+  logic                 q1_flushing;
   logic                 q1_empty;
 
   fdm_queue u_queue0 (
@@ -424,6 +426,7 @@ module pawpaw_fdm #(
     .entry_line  (q0_entry_line),
     .entry_ready (q0_entry_ready),
     .wake        (q0_wake),
+    .flushing    (q0_flushing),
     .empty       (q0_empty),
     .freed_req   (q0_freed_req),
     .freed_rwd   (q0_freed_rwd),
@@ -451,6 +454,7 @@ module pawpaw_fdm #(
     .entry_line  (q1_entry_line),
     .entry_ready (q1_entry_ready),
     .wake        (q1_wake),
+    .flushing    (q1_flushing),
     .empty       (q1_empty),
     .freed_req   (q1_freed_req),
     .freed_rwd   (q1_freed_rwd),
@@ -524,6 +528,8 @@ module pawpaw_fdm #(
     .drop1_rwd       (q1_drop_rwd),
     .queue0_empty    (q0_empty),
     .queue1_empty    (q1_empty),
+    .queue0_flushing (q0_flushing),
+    .queue1_flushing (q1_flushing),
     .mem_busy        (a_memory || b_memory || reasm_memory_busy),
     .interleave      (interleave),
     .reg_req         (reg_req),
