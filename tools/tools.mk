@@ -56,6 +56,9 @@ BENCH_SIM = $(SIM) $(BENCH_SIM_OPTIONS)
 # would not stand apart, because an unknown gate enable still clocks them.
 BENCH_START_SIM = $(SIM) $(BENCH_SIM_OPTIONS) --x-initial 0
 
+# Seed runs side by side, each on one thread and one fixed path so that a seed repeats
+BENCH_PINNED_SIM = $(SIM) $(BENCH_SIM_OPTIONS) --threads 1 --build-threads 1 --repeat
+
 # Equivalence of the last netlist of the flow with the RTL
 # The checker refuses paths through links and inputs in its working folder, so it
 # runs in the real build folder with its inputs one level down. Where the
