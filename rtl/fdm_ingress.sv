@@ -100,8 +100,11 @@ module fdm_ingress
     end
   end
 
+  // The data register loads on every open edge, valid or not, so the valid
+  // pin drives one flop and not the 513 enables of the data bits. A beat
+  // that is not valid is never read, because input_valid qualifies it.
   always_ff @(posedge clk) begin
-    if (!stall_ingress && link_rx_valid) begin
+    if (!stall_ingress) begin
       input_first <= link_rx_first;
       input_data <= link_rx_data;
     end

@@ -1,9 +1,14 @@
-// Output buffer of a north stream. The ready input goes into one flop, so a
-// transfer is only known one cycle after its edge. Until the entries shift on
-// the next edge, the port shows the second entry in place of the first.
+// Output buffer of a north stream. A transfer on an edge is registered with
+// that edge, so the buffer only acts on it one cycle later. Until the entries
+// shift on the next edge, the port shows the second entry in place of the
+// first. Every output leaves a flop through one mux at most: the valid is a
+// flop of its own, and the data mux takes its select from copies of the
+// transfer flop, one for each SLICE bits, which placement puts beside the bits
+// they drive. The ready input reaches those copies through a buffer tree.
 module fdm_out_buffer #(
   parameter int DEPTH = 2,
-  parameter int WIDTH = 128
+  parameter int WIDTH = 128,
+  parameter int SLICE = 16
 ) (
   input  logic                          clk,
   input  logic                          rst,
@@ -22,18 +27,23 @@ module fdm_out_buffer #(
 );
 
   localparam int LEVEL_BITS = $clog2(DEPTH+1);
+  localparam int SELECTS = (WIDTH + SLICE - 1) / SLICE;
 
   logic [WIDTH-1:0]         entry [DEPTH];
   logic [LEVEL_BITS-1:0]    held;
   logic [LEVEL_BITS-1:0]    next_held;
-  logic                     shown;
-  logic                     ready_sample;
+  logic                     transfer;
+  logic [SELECTS-1:0]       select;
 
   // Port side
-  assign taken = shown && ready_sample;
+  assign transfer = out_valid && out_ready;
   assign level = held - LEVEL_BITS'(taken);
-  assign out_valid = level != '0;
-  assign out_data = taken ? entry[1] : entry[0];
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < WIDTH; bit_index++) begin
+      out_data[bit_index] = select[bit_index / SLICE] ? entry[1][bit_index] : entry[0][bit_index];
+    end
+  end
 
   // Entries shift by the known transfer, and a push lands behind the rest.
   always_ff @(posedge clk) begin
@@ -46,20 +56,20 @@ module fdm_out_buffer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    ready_sample <= out_ready;
-  end
-
   assign next_held = level + LEVEL_BITS'(push);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       held <= '0;
-      shown <= 1'b0;
+      taken <= 1'b0;
+      select <= '0;
+      out_valid <= 1'b0;
       busy <= 1'b0;
     end else begin
       held <= next_held;
-      shown <= out_valid;
+      taken <= transfer;
+      select <= {SELECTS{transfer}};
+      out_valid <= next_held != LEVEL_BITS'(transfer);
       busy <= next_held != '0;
     end
   end
@@ -67,5 +77,7 @@ module fdm_out_buffer #(
   // Checks
   no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) push |-> level < LEVEL_BITS'(DEPTH));
   held_taken: assert property (@(posedge clk) disable iff (rst !== 1'b0) taken |-> held != '0);
+  valid_level: assert property (@(posedge clk) disable iff (rst !== 1'b0) out_valid == (level != '0));
+  select_copies: assert property (@(posedge clk) disable iff (rst !== 1'b0) select == {SELECTS{taken}});
 
 endmodule
