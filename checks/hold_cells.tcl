@@ -97,6 +97,31 @@ proc reached_pins {inst} {
   return $pins
 }
 
+# Whether a hold cell drives an output port, through further hold cells
+proc reaches_output {inst} {
+  set nets [list [output_net $inst]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach term [$net getBTerms] {
+        if {[$term getIoType] eq "OUTPUT"} {
+          return 1
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [is_hold_cell [$iterm getInst]]} {
+          lappend next [output_net [$iterm getInst]]
+        }
+      }
+    }
+    set nets $next
+  }
+  return 0
+}
+
 # Whether a west input port reaches a hold cell through logic alone, with no
 # register between. Cones are shared, so each net is traced once.
 set west_of_net {}
@@ -184,6 +209,9 @@ foreach inst [$block getInsts] {
       lappend found functional
     }
   }
+  if {[reaches_output $inst]} {
+    lappend found functional
+  }
   if {[from_west [input_net $inst]]} {
     lappend found west
   }
@@ -227,7 +255,7 @@ foreach {class mode label} {
   west functional "west inputs, from a west-edge input port to its flop"
   queue functional "queue write hop, to a data input of u_queue*.u_write"
   macro functional "register-file inputs, to a register file pin"
-  functional functional "other functional, to a data input"
+  functional functional "other functional, to a data input or output port"
 } {
   puts [format "%-58s %-10s %6d" $label $mode [dict get $counts $class]]
   if {$class eq "west"} {

@@ -70,6 +70,11 @@ $(LAYOUT_DIR)/3_3_place.%.timing.rpt: $(LAYOUT_DIR)/3_3_place.odb flow/timing.tc
 	LAYOUT_STAGE=3_3_place LAYOUT_MODE=$* $(PNR) flow/timing.tcl > $(LAYOUT_DIR)/3_3_place.$*.log 2>&1 \
 	  || { tail -30 $(LAYOUT_DIR)/3_3_place.$*.log; exit 1; }
 
+# Worst setup paths of a stage by class, and its port registers' clock spread
+$(LAYOUT_DIR)/%.classes.rpt: $(LAYOUT_DIR)/%.odb flow/path_classes.tcl $(LAYOUT_COMMON)
+	LAYOUT_STAGE=$* $(PNR) flow/path_classes.tcl > $(LAYOUT_DIR)/$*.classes.log 2>&1 \
+	  || { tail -30 $(LAYOUT_DIR)/$*.classes.log; exit 1; }
+
 # Floorplan and scan targets, held against the placed design
 LAYOUT_CHECK_SETTINGS ?= flow/settings.tcl
 check-floorplan: $(PLACED_DEF)
