@@ -22,7 +22,8 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
 # Floorplan
-# Outline of release 1.2: 54% of its cell and register-file area at 1.4:1
+# Outline: 54% of the cell and register-file area at 1.4:1. Release 2.0's
+# 12,067 um2 give the same rows and sites as release 1.2's 12,064 um2.
 set core_sites 3275
 set core_rows 468
 set core_margin 2.16
@@ -141,8 +142,10 @@ set macro_clock_buffer BUFx16f_ASAP7_75t_L
 # Repair after the clock tree
 # Every stage that reads the modes times the ports against their budgets less
 # this margin, which stands for the reconvergence credit that the timing
-# models lack (the constraints' port margin).
-set repair_port_margin 20
+# models lack (the constraints' port margin). A north output whose register
+# shares the egress tree with the reference register down to the fourth level
+# took 33 ps of credit at 900 ps, more than the 20 ps that release 1.2 kept.
+set repair_port_margin 40
 set setup_margin 10
 set hold_margin 5
 # Hold on extracted wires read up to 8 ps better in the flow than at sign-off
