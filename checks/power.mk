@@ -6,7 +6,7 @@ POWER_LAYOUT ?= $(or $(LAYOUT_DIR),$(BUILD)/layout)
 POWER_NETLIST ?= $(POWER_LAYOUT)/$(POWER_STAGE).v
 POWER_DEF ?= $(POWER_LAYOUT)/$(POWER_STAGE).def
 POWER_LIMIT := 15
-POWER_FULL_LIMIT := 23.0
+POWER_FULL_LIMIT := 24.5
 POWER_SEED := 1
 POWER_JOBS := 4
 POWER_PERIOD := $(call read_design,[str(clock["period_ns"]) for clock in design["clocks"] if clock["port"] == "lclk"])
@@ -171,7 +171,7 @@ check-power-case: $(POWER_DIR)/case/power.log $(POWER_DIR)/gates/power.log
 	fi
 	@echo "check-power-case: failed as expected"
 
-# Release 1.1's workload power must fail the full-load limit of release 1.2.
+# Release 1.1's workload power (26.85 mW) must fail the full-load limit.
 POWER_FULL_CASE := tests/cases/power_full_load_release_1_1.log
 check-power-full-case: $(POWER_DIR)/gates/power.log
 	status=0; \

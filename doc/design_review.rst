@@ -215,7 +215,8 @@ placement, after the reviews.
        the north ports come through one 2:1 mux behind the entry flops.
      - low
      - The ready input lands on one flop; the mux is timed against the
-       500 ps output budget.
+       500 ps output budget. Release 2.0 selects the mux from copies of
+       that flop and drives the ready input to them through a tree (Y2).
      - placed timing, run 006
    * - M5
      - At power-up the flush state of a queue side holds an arbitrary value.
@@ -289,8 +290,8 @@ it.
      - low
      - Requirement 5 is read as the trunk's five region gates, which stay in
        the root cluster. Leaf gates sit below them and never on the ungated
-       branch; ``doc/plan.rst`` (Register clock gates) states the reading
-       and its reason.
+       branch. The Pawpaw-FDM plan (Register clock gates) states the
+       reading and its reason.
      - ``region-map`` (every sink with its region gate and leaf gate);
        ``check-clocks``: no gate above an ingress flop, every gated flop
        below its region gate, at most one leaf gate, each with a failing
@@ -347,7 +348,7 @@ register-bank gates' enable timing, the spare cells' reach and scan shift at
      - high
      - The register bank is a group of its own on the ungated branch, outside
        the ingress region. The ingress unit and the region enable flops keep
-       no gate at any level and no region gate moves. ``doc/plan.rst``
+       no gate at any level and no region gate moves. The Pawpaw-FDM plan
        (Register clock gates) states the reading.
      - ``check-clocks`` and ``region-map`` report the register block as a
        row of its own; ``check-clocks-regbank-case`` fails on an ingress
@@ -360,7 +361,7 @@ register-bank gates' enable timing, the spare cells' reach and scan shift at
        to it.
      - high
      - Hold need is worked per straight path from a port or region gate to
-       the first hop with logic (``doc/plan.rst``, Hold cells). The queue
+       the first hop with logic (Pawpaw-FDM plan, Hold cells). The queue
        write regions shift early with their register files, ingress shifts
        with its header stage, and slot decode, which takes the header stage's
        beats through an inverter, shifts with them. Intentional skew stays
@@ -396,7 +397,9 @@ requirements and the release 1.2 layout in the same way. The reading also
 recomputed the timing of the new nets (a BUFx2 stage over about 115 um of M3
 or M4 is about 125 ps at SS, with a slew under 200 ps, against about 700 ps
 of budget) and found it sound. The kit has no antenna rules, so the plan's
-antenna hazard was dropped.
+antenna hazard was dropped. Release 2.0 carries the change in its RTL and no
+longer builds the change in metal, so these cases concern release 1.3 as it
+is built from its commit.
 
 .. list-table::
    :header-rows: 1
@@ -469,3 +472,85 @@ antenna hazard was dropped.
      - CI runs the ECO configuration's lock, design, bench, coverage and
        mutants.
      - ``.ci/run``
+
+Release 2.0 review
+==================
+
+The plan for release 2.0, the 900 ps speed grade with the RTL changes that
+it brings, was read in the same way against the specification and the
+figures of releases 1.2 and 1.3. Release 2.0 is not yet signed off, so each
+fix is one that the release is to carry, and the last column names the check
+that is to show it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Y1
+     - lclk was first planned at 909 ps. The bench's time step is 1 ps, so
+       the clock's half period rounds and the bench runs at 910 ps, and the
+       workload then reads 4.004 lclk per flit against the 4.0 of the
+       specification.
+     - high
+     - lclk at 900 ps, whose half period is a whole number of picoseconds.
+     - the sign-off's throughput goal (``bench_lclk_per_flit``) at 900 ps
+   * - Y2
+     - The worst north port of release 1.2, ``cache_data_hdr[114]``, keeps
+       +74.1 ps through the slow model at 1,000 ps (run 023), so about
+       -26 ps at 900 ps. Its output comes through a mux after the entry
+       flops, and the mux select (``shown & ready_sample``) drives all 386
+       bits of the buffer.
+     - high
+     - The select comes from copies of the transfer flop, one for every 16
+       bits, which placement puts beside the bits they drive, and the valid
+       from a flop of its own, so every north output leaves a flop through
+       one mux at most. The ready pin feeds the copies through a buffer
+       tree, with the input path budgeted at 400 ps less the layout's port
+       margin, 40 ps in release 2.0 (Pawpaw-FDM plan, Speed grade of
+       release 2.0).
+       ``io_valid`` is built the same way. The added flops count in the
+       hold cells, the scan chains and the area.
+     - ``check-views-top`` at every corner; the locked testbench, which
+       checks the port's cycle behaviour; the hold cells and chain lengths
+       in the run records
+   * - Y3
+     - Release 1.2 met its 2,300 hold cells only by clocking ingress, slot
+       decode and the queue writes early. Layouts of one netlist gave 2,094
+       to 2,746 hold cells as those offsets moved (run 023), with less
+       setup slack where the offsets were large.
+     - medium
+     - The trial reports the hold cells by class beside the setup slack of
+       each early group. Short paths are fixed in the RTL or in placement.
+       The budget stays at 2,300 unless the trial shows that setup can't
+       keep the offsets, and is then derived per class before closure.
+     - ``make report-hold-cells``; the trial's run record
+   * - Y4
+     - The plan took its west figure from release 1.1, the 57.6 ps of
+       enable slack on the input register (run 021). Release 1.2 has the
+       west edge at +96.2 ps through the slow model (run 023), which is
+       about -4 ps at 900 ps and -24 ps against the 20 ps margin.
+     - medium
+     - The plan starts from release 1.2's worst model slack per edge at SS:
+       west +96.2, north +74.1, east +258.9 and south +128.6 ps (run 023).
+     - ``check-views-top``, worst model slack per edge
+   * - Y5
+     - The bench keeps its drive points 50 ps clear of the other clocks'
+       edges, which can't be done with lclk at 900 ps against mclk at
+       1,250 ps.
+     - medium
+     - Listed as a weakness of the locked testbench (Pawpaw-FDM
+       verification, What is not covered). Each run is repeated at 900 ps
+       with several seeds as a project run.
+     - ``make bench-seeds``
+   * - Y6
+     - Port registers must stand within 5% of the period of their clock's
+       mean, 45.0 ps at 900 ps, and release 1.3 measured 45.2 ps (run 028).
+     - high
+     - The early-clocked groups bring their port registers within 45.0 ps
+       of the mean at every corner.
+     - the sign-off's clocks check

@@ -3,37 +3,40 @@ Pawpaw-FDM integration notes
 ============================
 
 The chip places ``pawpaw_fdm`` four times, once per CXL port, as a hardened
-block. It is one flat level in ASAP7, 181.17 by 130.68 um, with the link on
-the west edge, the two memory channels on the east edge, the north streams
-along the north edge and the AHB-Lite and scan ports on the south edge. The
-twelve register files stand in two rows against the north-east and
-south-east edges. Each of the four clocks has its own tree inside the block,
-so the top brings each clock to its pin and we take it from there.
+block. It is one flat level in ASAP7, with the link on the west edge, the two
+memory channels on the east edge, the north streams along the north edge and
+the AHB-Lite and scan ports on the south edge. The twelve register files stand
+in two rows against the north-east and south-east edges. Each of the four
+clocks has its own tree inside the block, so the top brings each clock to its
+pin and we take it from there.
 
 The ports and their protocols are defined in the Pawpaw-FDM interface, and
 the budgets and the floorplan in the Pawpaw-FDM plan. These notes add what
-the top needs to use the block's views. They describe release 1.3, whose
-layout is release 1.2's (runs 023 and 024) with a change in metal, so the
-figures below are those of release 1.2 unless a section names an ECO run.
+the top needs to use the block's views. They describe release 2.0, which
+runs lclk at 900 ps (1.11 GHz) with every other figure of the specification
+unchanged.
+
+Release 2.0 has no signed-off layout yet, so the figures below come from
+earlier layouts and name their runs. Runs 023 and 024 are release 1.2,
+whose layout release 1.3 kept apart from its change in metal, and run 020 is
+release 1.1. They show what the views hold and how large the margins were,
+and release 2.0's release run will replace them. Release 1.2's block is
+181.17 by 130.68 um.
 
 Release 1.1 clocked most registers through clock gates of their own below
 the region gates (Register clock gates) and shrank the outline. Release 1.2
-shrank it again, to the size above, which moved every pin, the supply
-straps and the clock latencies once more, and added the spare cells. The
-ports, their edges, the budgets, the constraints and the resets are those of
-release 1.0.
+shrank it again, which moved every pin, the supply straps and the clock
+latencies once more, and added the spare cells. Release 2.0 sizes its
+outline from its own synthesized area and keeps release 1.2's pin order on
+each edge. Its SDC views carry the 900 ps lclk period, its Liberty models
+are timed at that period, and every crossing is bounded at 0.9 ns. The
+ports, their edges, the budgets and the resets are those of release 1.0.
 
-Release 1.3 changes no port, pin, cell, place or clock tree. Bits 3 and 4 of
-``QUEUE_STATUS`` now show the flush of queue 0 and queue 1 (Pawpaw-FDM
-interface, Flush in progress). Software that resets a memory controller
-must wait for the queue's bit to fall before it reads ``FLUSH_DROPPED`` as
-final, because the flag in ``RESET_STATUS`` falls when the reset ends and
-the flush ends a few cycles of both clocks later. The change uses 28 spare
-cells in six groups and wiring on M2 to M5 (Spare cells), so the views of
-release 1.3 differ from release 1.2's in the netlist, the parasitics, the
-spare map and the GDS, and the Liberty models differ only where the new
-wires load a register output. ``make eco-views`` writes them to
-``build/eco/views``.
+Bits 3 and 4 of ``QUEUE_STATUS`` show the flush of queue 0 and queue 1
+(Pawpaw-FDM interface, Flush in progress). Software that resets a memory
+controller must wait for the queue's bit to fall before it reads
+``FLUSH_DROPPED`` as final, because the flag in ``RESET_STATUS`` falls when
+the reset ends and the flush ends a few cycles of both clocks later.
 
 Views
 =====
@@ -123,31 +126,31 @@ egress    ``u_gate_egress.u_icg``  9,446   8,714        664
 all                                18,151  14,153       1,141
 ========  =======================  ======  ===========  ===========
 
-The sinks of run 023 are 16,993 flops, 12 register files, 5 region gates and
-1,141 leaf gates. The second file has one line per lclk leaf gate, with the
-columns ``leaf_gate,region,gate,sinks,x,y``: its region and region gate, the
-number of flops that it clocks (1 to 16) and the centre of its cell in um
-from the block's origin. A power analysis at the top can use the two files
-to give each sink the activity of the gates above it.
+The sinks of release 1.2 (run 023) are 16,993 flops, 12 register files, 5
+region gates and 1,141 leaf gates. The second file has one line per lclk leaf
+gate, with the columns ``leaf_gate,region,gate,sinks,x,y``: its region and
+region gate, the number of flops that it clocks (1 to 16) and the centre of
+its cell in um from the block's origin. A power analysis at the top can use
+the two files to give each sink the activity of the gates above it.
 
 Pins
 ====
 
-The core sits 2.16 um inside the die on every side (180.414 by 128.790 um,
-477 rows of 3,341 sites), and the pins stand on the die edge. Pins on the
-west and east edges use M4 and M6, those on the north and south edges M5 and
-M7, and a bus uses both layers of its edge. Pins are at least four tracks
-of their layer apart (0.192 um on M4 and M5, 0.256 um on M6 and M7) and 3 um
-clear of the corners. The four clock pins are placed after the buses, at the
-points given below, and may stand closer to a bus pin of the same layer. In
-run 020 ``lclk`` and ``mclk1`` stand one M6 track (0.064 um) from their
-nearest bus pin and ``mclk0`` two tracks. The two supplies have their pins
-on M9 besides (Power).
+The core sits 2.16 um inside the die on every side (180.414 by 128.790 um, 477
+rows of 3,341 sites, in release 1.1), and the pins stand on the die edge. Pins
+on the west and east edges use M4 and M6, those on the north and south edges
+M5 and M7, and a bus uses both layers of its edge. Pins are at least four
+tracks of their layer apart (0.192 um on M4 and M5, 0.256 um on M6 and M7) and
+3 um clear of the corners. The four clock pins are placed after the buses, at
+the points given below, and may stand closer to a bus pin of the same layer.
+In run 020 (release 1.1) ``lclk`` and ``mclk1`` stand one M6 track (0.064 um)
+from their nearest bus pin and ``mclk0`` two tracks. The two supplies have
+their pins on M9 besides (Power).
 
-The table gives the pin centres of run 020's LEF, along the edge from its
-south or west end. The 532 pins of the west edge fill 92.6 um of it, one
-every 0.174 um on average over both layers, and most neighbours of one layer
-stand at the four-track pitch.
+The table gives the pin centres of run 020's LEF (release 1.1), along the edge
+from its south or west end. The 532 pins of the west edge fill 92.6 um of it,
+one every 0.174 um on average over both layers, and most neighbours of one
+layer stand at the four-track pitch.
 
 ======  =====  ===============  ===========  ===========  ==========================
 edge    pins   layers           first (um)   last (um)    ports
@@ -195,10 +198,10 @@ other ``mc1_*``                          out   east, south   M4, M6  mclk1    55
 ``scan_en``                              in    south         M7      none     constant
 =======================================  ====  ============  ======  =======  ==========
 
-The clock and reset pins stand at fixed points. The positions below are
-those of run 020's LEF, which is the reference. Two single pins changed
-layer from release 1.0, ``mclk0_rst_n`` (M6 before) and ``scan_en`` (M5
-before).
+The clock and reset pins stand at fixed points. The positions below are those
+of run 020's LEF (release 1.1), which is the reference. Two single pins
+changed layer from release 1.0, ``mclk0_rst_n`` (M6 before) and ``scan_en``
+(M5 before).
 
 ===============  =====  =====  ==========================================
 pin              edge   layer  position
@@ -226,13 +229,13 @@ behind each of the block's clock pins. Because the port budgets count from the
 mean arrival, the top balances its own flops on port paths against the mean
 of the corner that it builds for.
 
-The figures are from ``make check-clocks`` on run 023's final layout
-(``build/layout/6_final.def``) with its extracted wires. Each is the late
-arrival of the rising edge at a clock pin, without the on-chip variation
-derates, in picoseconds from the block's clock pin. The register files'
-clock pins count with the flops, and the spare flops, whose clocks are tied
-off, are no sinks. When a later run replaces the layout, these tables are
-refreshed from that run's report.
+The figures are release 1.2's, from ``make check-clocks`` on run 023's final
+layout (``build/layout/6_final.def``) with its extracted wires. Each is the
+late arrival of the rising edge at a clock pin, without the on-chip variation
+derates, in picoseconds from the block's clock pin. The register files' clock
+pins count with the flops, and the spare flops, whose clocks are tied off, are
+no sinks. Release 2.0's release run will replace these tables with its own
+report.
 
 =======  =======  =====  =====  =====  =====
 clock    corner   min    mean   max    skew
@@ -252,8 +255,8 @@ fclk     fast      53.6   55.3   62.0    8.4
 =======  =======  =====  =====  =====  =====
 
 lclk splits into its regions as below, with the mean and latest arrival and
-the skew of each (run 023). The register block (``u_reg_bank``) sits on the
-ungated branch behind register gates of its own.
+the skew of each (release 1.2, run 023). The register block (``u_reg_bank``)
+sits on the ungated branch behind register gates of its own.
 
 =========  =======  ====================  ====================  ====================
 region     flops,   slow                  typical               fast
@@ -275,14 +278,15 @@ corner. From release 1.2 part of the lclk skew is intended: slot decode and
 the two queue write regions, with their register files, are clocked about
 30 ps ahead of reassembly and egress, and ingress about 15 ps ahead, so that
 the straight hops between them meet hold without delay cells
-(``doc/plan.rst``, Hold cells). The latest lclk sink is a reassembly flop at
+(Pawpaw-FDM plan, Hold cells). The latest lclk sink is a reassembly flop at
 SS (310.6 ps). Each mclk now has a gated read side behind the root gate
 (184.1 ps mean at SS for mclk0, 190.7 ps for mclk1) and a short ungated
 branch with the synchronizers, the read pointer, the flush handshake and the
 register files' read clocks, whose latest sinks are those read clocks
-(210.9 ps and 239.4 ps at SS). The sign-off holds every register on a port
-path within 45.2 ps of its clock's mean arrival, inside the 50 ps (5% of the
-period) that the plan allows.
+(210.9 ps and 239.4 ps at SS). Every register on a port path must stand
+within 5% of the lclk period of its clock's mean arrival, 45.0 ps at 900 ps.
+Release 1.3's sign-off measured 45.2 ps (run 028), inside the 50 ps of its
+1,000 ps period.
 
 In release 1.1 (run 020) lclk arrived at 288.4 ps on the mean and 305.9 ps at
 the latest at SS, with 32.5 ps of skew.
@@ -291,11 +295,11 @@ Register clock gates
 --------------------
 
 Release 1.0 held every stored bit through a hold mux. From release 1.1 most
-registers that load under an enable are clocked through a clock gate of
-their own, a leaf gate, below their region gate, and from release 1.2 every
-one of them is, the lclk register bank's included. Run 023 has 1,145 leaf
-gates, ``ICGx1`` to ``ICGx5`` cells (82, 391, 147, 213 and 312 of each size)
-named ``clockgate$_N``, or ``clockgate$_N_splitM`` where layout cut one
+registers that load under an enable are clocked through a clock gate of their
+own, a leaf gate, below their region gate, and from release 1.2 every one of
+them is, the lclk register bank's included. Release 1.2 (run 023) has 1,145
+leaf gates, ``ICGx1`` to ``ICGx5`` cells (82, 391, 147, 213 and 312 of each
+size) named ``clockgate$_N``, or ``clockgate$_N_splitM`` where layout cut one
 gate's flops into placement clusters. Each clocks 1 to 16 flops within about
 35 um.
 
@@ -354,7 +358,7 @@ on-chip variation            5% early and late on cells and nets
 register files               10% early and late on their cell arcs
 input drive                  ``BUFx4_ASAP7_75t_R`` on every input, clocks included
 output load                  10 fF on every output
-crossings                    at most 1.0 ns on every path between clocks, clock
+crossings                    at most 0.9 ns on every path between clocks, clock
                              latency ignored, no hold check
 ===========================  ===================================================
 
@@ -366,7 +370,7 @@ modes.
 =========  ==========  ==========
 clock      period      frequency
 =========  ==========  ==========
-``lclk``   1.000 ns    1.0 GHz
+``lclk``   0.900 ns    1.11 GHz
 ``mclk0``  1.250 ns    800 MHz
 ``mclk1``  1.250 ns    800 MHz
 ``fclk``   2.500 ns    400 MHz
@@ -375,7 +379,7 @@ clock      period      frequency
 The functional ports take the budgets of the pin table. Each chain's
 ``scan_in`` and ``scan_out`` take half the period of the chain's clock. A
 reset pin has an input delay of 0 on its own clock, which only gives it a
-domain, and its path to the synchronizer is bounded at 1.0 ns with no hold
+domain, and its path to the synchronizer is bounded at 0.9 ns with no hold
 check.
 
 In ``shift`` every clock runs at 10 ns (100 MHz), with ``scan_en`` held at 1,
@@ -412,9 +416,9 @@ The supply pins are the M9 straps, which run north to south over the whole
 core height (y = 2.151 to 130.959 um). VSS and VDD straps alternate 2.6 um
 apart (1.0 um of space between them), so each net repeats every 5.2 um, with
 34 VDD straps from x = 6.76 to 178.36 um and 35 VSS straps from x = 4.16 to
-180.96 um (run 020's LEF). The LEF blocks every metal layer over the whole
-die, so the top routes nothing across the block and connects its supply to
-the M9 straps only.
+180.96 um (run 020's LEF, release 1.1). The LEF blocks every metal layer over
+the whole die, so the top routes nothing across the block and connects its
+supply to the M9 straps only.
 
 The block's static IR drop is judged with ideal sources at bump sites on
 the M9 straps, one bump per rail every 50 um in both directions. The VDD
@@ -473,11 +477,11 @@ chains                 clock    flops  polarity
 15                     fclk     101    inverted
 =====================  =======  =====  ==========
 
-The lengths are those of run 020, and ``build/layout/scan_chains.rpt``
-gives the table of any layout, with each chain's last flop. A chain holds
-at most 1,400 flops (Pawpaw-FDM plan, Scan). Within a chain the flops follow
-the leaf gates and the leaves of the clock tree, so the order changes with
-each layout.
+The lengths are those of run 020 (release 1.1), and
+``build/layout/scan_chains.rpt`` gives the table of any layout, with each
+chain's last flop. A chain holds at most 1,400 flops (Pawpaw-FDM plan, Scan).
+Within a chain the flops follow the leaf gates and the leaves of the clock
+tree, so the order changes with each layout.
 
 ``scan_en`` drives the scan enable of every scan flop and the test enable of
 every clock gate (the five lclk region gates, the 835 leaf gates and the
@@ -585,16 +589,9 @@ of its domain's tree and a place in a scan chain (scan input, scan enable),
 and the chain's order and length change with it. Spare cells draw only
 leakage, and their outputs are left open.
 
-Release 1.3 is such a change (Pawpaw-FDM plan, Release 1.3: flush status in
-metal). It uses 28 cells of six groups: ``spare_9_2`` and ``spare_8_1``
-next to the two queues' flush handshakes, ``spare_5_1`` and ``spare_5_0`` as
-repeaters halfway, ``spare_2_0`` for the register address decode and
-``spare_1_0`` next to the read data register. The ECO's spare map
-(``build/eco/views/pawpaw_fdm.spares.csv``) has a last column ``used`` that
-names the net each used cell drives, and is empty for the 668 cells still
-free. Every free cell keeps its inputs tied, which ``check-cells`` checks
-against the ECO's list of used spares, and a later change should take its
-cells from the free ones.
+Release 2.0 lays out its spare groups in the same way as release 1.2, and
+every spare cell is free, with its inputs tied, which ``check-cells``
+checks. Release 1.2's layout holds 58 groups (run 023).
 
 Read-back of the timing views
 =============================
@@ -612,11 +609,11 @@ take none. With the credit, flat timing reads outputs up to 28 ps better at
 SS (14 ps at FF) than a top sees through the models, so the block's own
 timing reports overstate the output slack that a top will see.
 
-From release 1.2 the check also fails on any negative slack through a
-model, setup or hold, and lists every port with less than 10 ps. On run 023
-it passes at all three corners (``build/views_top/views_top.rpt``), with no
-port under 10 ps. The worst model slack per edge, beside flat timing without
-the credit (ps):
+From release 1.2 the check also fails on any negative slack through a model,
+setup or hold, and lists every port with less than 10 ps. On release 1.2's
+layout (run 023) it passes at all three corners
+(``build/views_top/views_top.rpt``), with no port under 10 ps. The worst model
+slack per edge, beside flat timing without the credit (ps):
 
 =======  ======  =====  ===============  ===============  =======================
 corner   edge    ports  setup, model     hold, model      worst ports, setup and
@@ -664,5 +661,5 @@ while the sign-off gave it +52.0 ps. Its path starts at
 three buffers of its 30 loads, an ``AND3x1`` and an ``OR2x2`` that drives a
 long wire to the output buffer. The layout's repair took the credit and
 stopped at +14 ps. From release 1.2 the layout repairs every port against its
-budget less 20 ps (``doc/plan.rst``, Ports), and ``io_valid`` keeps 126.8 ps
-in flat timing at SS.
+budget less 20 ps (Pawpaw-FDM plan, Budgets), and in release 1.2
+``io_valid`` keeps 126.8 ps in flat timing at SS.

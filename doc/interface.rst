@@ -27,7 +27,7 @@ Clocks and resets
 ================  ===  ===========================================================
 port              dir  description
 ================  ===  ===========================================================
-``lclk``          in   link clock, 1.00 GHz
+``lclk``          in   link clock, 900 ps (1.11 GHz)
 ``mclk0``         in   memory controller 0 clock, 800 MHz, asynchronous
 ``mclk1``         in   memory controller 1 clock, 800 MHz, asynchronous
 ``fclk``          in   fabric clock, 400 MHz, asynchronous, for AHB-Lite
@@ -263,11 +263,11 @@ Throughput and latency
 ======================
 
 With all ready inputs high, credits available and no idle flits, the block
-takes one beat in every lclk cycle, so one flit every four cycles (64 GB/s),
-for any mix of classes in which no output path carries more than 80% of its
-rate. The path rates per lclk cycle are one header and 256 bits of data for
-each channel queue, one header for each of ``cache_req_`` and ``cache_rsp_``,
-256 bits for ``cache_data_`` and 512 bits for ``io_``.
+takes one beat in every lclk cycle, so one flit every four cycles (71.1 GB/s
+at 900 ps), for any mix of classes in which no output path carries more than
+80% of its rate. The path rates per lclk cycle are one header and 256 bits of
+data for each channel queue, one header for each of ``cache_req_`` and
+``cache_rsp_``, 256 bits for ``cache_data_`` and 512 bits for ``io_``.
 
 An M2S message is written into its channel queue by the ninth lclk edge after
 the edge that takes the beat holding its last slot, without contention: that
@@ -301,8 +301,7 @@ address     name               access  domain  description
                                                path idle, as an ``INTERLEAVE``
                                                write needs it; bit 3: queue 0
                                                flush in progress; bit 4: queue
-                                               1 flush in progress (release
-                                               1.3)
+                                               1 flush in progress
 0x020       ``FLITS``          RO      lclk    flits taken, every type
 0x024       ``IDLE_FLITS``     RO      lclk    idle flits
 0x028       ``IO_FLITS``       RO      lclk    CXL.io flits
@@ -352,12 +351,12 @@ ready it must be applied. Between those, either outcome is correct.
 Flush in progress
 -----------------
 
-From release 1.3, bits 3 and 4 of ``QUEUE_STATUS`` show a flush of queue 0
-and queue 1 as the lclk side of the queue sees it. Bit N is high in every
-lclk cycle in which the lclk side of queue N's flush handshake is not in its
-running state, or sees the mclk side's flush request. Like bits 0 to 2, a
-read returns the value in the cycle in which lclk takes the request, and a
-write to the register is ignored. In release 1.2 the two bits read 0.
+Bits 3 and 4 of ``QUEUE_STATUS`` show a flush of queue 0 and queue 1 as the
+lclk side of the queue sees it. Bit N is high in every lclk cycle in which the
+lclk side of queue N's flush handshake is not in its running state, or sees
+the mclk side's flush request. Like bits 0 to 2, a read returns the value in
+the cycle in which lclk takes the request, and a write to the register is
+ignored. Releases 1.0 to 1.2 read both bits as 0.
 
 Software that resets a memory controller waits for bit N to fall before it
 reads ``FLUSH_DROPPED`` as final, because the count of a flush is complete

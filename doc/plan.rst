@@ -18,7 +18,7 @@ Clocks and modes
 clock      period      setup / hold     relation
                        uncertainty
 =========  ==========  ===============  =====================================
-``lclk``   1.000 ns    30 ps / 10 ps    main; gated trunk
+``lclk``   0.900 ns    30 ps / 10 ps    main; gated trunk
 ``mclk0``  1.250 ns    30 ps / 10 ps    asynchronous
 ``mclk1``  1.250 ns    30 ps / 10 ps    asynchronous to all
 ``fclk``   2.500 ns    75 ps / 10 ps    asynchronous; AHB-Lite
@@ -33,7 +33,7 @@ Every crossing is one of three kinds: Gray-coded queue pointers through
 two-flop synchronizers, register values passed between fclk and lclk by a
 held request and acknowledge, and reset pins, each through the synchronizer
 of its own domain. The SDC bounds each crossing with
-``set_max_delay -ignore_clock_latency`` of at most 1.0 ns, one lclk period,
+``set_max_delay -ignore_clock_latency`` of at most 0.9 ns, one lclk period,
 which keeps the bits of a Gray pointer within one period of each other, and
 removes only its hold check with ``set_false_path -hold``.
 
@@ -137,9 +137,10 @@ which cost about 0.6 mW idle. From release 1.2 it is a group of its own on
 that branch, the register block, and its counters load through leaf gates
 below the ungated branch, as the registers of the gated regions do below
 their region gates. Its synchronizer, acknowledge flop, event registers and
-read data register stay ungated: synthesis left the 32-bit read data on a
-hold mux, which release 1.3's change had to allow for (run 025). ``check-clocks`` and the region map report the register block as a
-row of its own, and the clock check fails on any ingress-unit flop or region
+read data register stay ungated. Synthesis left the 32-bit read data on a
+hold mux, which release 1.3's change in metal had to allow for (run 025).
+``check-clocks`` and the region map report the register block as a row of
+its own, and the clock check fails on any ingress-unit flop or region
 enable flop behind a gate of any kind. Synthesis also leaves the reset
 synchronizers, the crossings' synchronizers, the Gray pointers and the flush
 handshakes without a gate, since none of them holds a value under an enable.
@@ -309,15 +310,118 @@ zero on one side would decode on the other as a long run of new entries. The
 effect of each reset alone, as seen at the ports, is in the interface
 document.
 
+Speed grade of release 2.0
+==========================
+
+Release 2.0 implements the block again for a faster speed grade, with lclk
+at 900 ps (1.11 GHz) at the slow corner (SS, 0.63 V, 100 C). Every other
+figure of the specification stands as in release 1.3: mclk0 and mclk1 at
+1.25 ns, fclk at 2.5 ns, the same uncertainties, port budgets in
+picoseconds, insertion, skew, power, IR and outline targets. The period
+splits into two whole-picosecond halves, because the testbench steps time in
+1 ps. At 909 ps each half would round to 455 ps, the clock would run at
+910 ps while the testbench divided by 909 ps, and the workload would read
+4.004 lclk per flit. Cycle counts do not change, so the testbench's checks
+do not either, and one flit per four cycles is 71.1 GB/s.
+
+The budgets below are release 1.2's, less the 100 ps that lclk loses. Run
+029 laid out release 1.3's RTL at 900 ps with release 1.2's flow to find
+which of them bind, and its figures are quoted where they decided something.
+
+=======================  =====================  =====================  ==================================
+item                     at 1.0 GHz             at 900 ps              release 1.2 figure, then run 029
+=======================  =====================  =====================  ==================================
+lclk logic and wire      about 690 ps           about 590 ps           worst setup +82.2, then +25.2 ps
+west inputs, in block    600 ps                 500 ps                 model +96.2, then +46.4 ps
+west outputs, in block   550 ps                 450 ps                 (within the west figure)
+north outputs, in block  500 ps                 400 ps                 model +74.1, then +14.0 ps
+north ready, in block    500 ps                 400 ps less 40 ps
+east, south              unchanged clocks       unchanged              model +258.9, +128.6 ps
+port registers           50.0 ps (5%)           45.0 ps (5%)           45.2 ps, then 41.2 ps at SS
+region gate enables      480 ps or more         about 380 ps           then +41.1 ps worst
+crossings                1.0 ns                 0.9 ns                 +340 ps at 1.0 ns
+hold cells               2,300                  2,300                  2,300, then 2,186
+=======================  =====================  =====================  ==================================
+
+lclk stage. 900 ps less 30 ps of setup uncertainty, 137 ps of a scan flop's
+clock-to-output, about 30 ps of setup, about 36 ps of derates and up to
+80 ps of skew leaves about 590 ps for logic and wire. Release 1.2's worst
+lclk path had +82.2 ps, so a few paths were expected to fall about 18 ps
+short, with slot decode's lane mux, the straddling line and the 512-bit paths
+to the queue sets first in line. In run 029 the layout's repair closed all of
+them: the worst were the register bank's 32-bit counters (+19.4 ps), the
+credit unit's M2S adder (+22.1 ps) and queue write 1 (+26.2 ps), and slot
+decode kept +37.2 ps.
+
+Ports. The west inputs go straight into flops at the edge, and the west
+outputs leave flops at the edge. ``u_ingress.input_data`` loaded under an
+enable that included ``link_rx_valid``, so the valid pin drove 513 hold
+muxes through a buffer tree (+46.4 ps through the slow model in run 029).
+The input register now loads whenever the stall is low, which is what the
+stall already guarantees for a valid beat, and ``input_valid`` qualifies
+every use of the data. The north outputs had a mux after their flops whose
+select, ``shown & ready_sample``, drove every bit of the stream (514 for
+CXL.io) through an inverter tree. Synthesis named it as the path that it
+could not mend (245 ps late by its estimate), and it left the worst north
+port at +14.0 ps through the model. Each output buffer now registers the
+transfer into copies of one flop, one for every 16 output bits, placed
+with the bits they select, and its valid is a flop of its own, so every
+north output leaves a flop through one mux and its output buffer (Egress).
+The ready input then reaches those copies through a buffer tree, a path of
+400 ps less the layout's port margin. East and south keep their budgets on
+unchanged clocks.
+
+A top times the block through its Liberty models, which carry no
+reconvergence credit, while the sign-off's port check credits the clock path
+that a port register shares with the reference register at the clock's mean.
+In release 1.1 this made ``io_valid`` read +52.0 ps in the sign-off and
+-1.7 ps through the slow model (Pawpaw-FDM integration notes, Read-back of
+the timing views). From release 1.2 every layout stage therefore repairs the
+ports against their budgets less a port margin (``port_margin`` in the
+functional constraints, set by the flow's ``repair_port_margin``), which
+stands for the credit that the models lack. Release 1.2 kept 20 ps. At
+900 ps a north output whose register shares the egress tree with the
+reference register down to the fourth buffer level took 33 ps of credit
+(``cache_data[250]`` in the first 2.0 layout, -0.4 ps through flat timing
+without credit while the flow saw it met), so release 2.0 keeps 40 ps. The
+sign-off and the views read the budgets as they are. Every port must keep its
+budget through the models at SS, TT and FF, setup and hold, and
+``check-views-top`` fails on a negative model slack.
+
+Port registers. Every register on a port path must sit within 5% of the
+period of its clock's mean arrival at every corner, 45.0 ps for lclk. Release
+1.3 measured 45.2 ps. Run 029, with release 1.2's offsets, measured 41.2 ps
+at SS (``u_queue0.u_write.stage_high[73]``, early with its region), so the
+early groups keep their offsets.
+
+Enables and crossings. The region gates' enables lose the same 100 ps as the
+stage, from about 480 ps to about 380 ps of margin at 1.0 GHz's insertion,
+and the leaf gates' from about 345 ps to about 245 ps. Both are timed again
+by the sign-off's gating check and ``make report-gate-enables``. Every
+crossing is bounded at one lclk period, 0.9 ns, which keeps a Gray pointer's
+bits within a period of each other.
+
+Hold. Hold slack does not depend on the period, but release 1.2 reached its
+2,300 hold cells only through the early groups, and its layouts of one
+netlist spread from 2,094 to 2,746 cells as the offsets moved. Run 029 kept
+the offsets with 22 ps or more of setup on every early group's paths and
+2,186 hold cells (Hold cells), so the budget stays 2,300.
+
+Power. Most standard-cell power is on lclk, so full load rises with the
+clock. Scaled from release 1.2's breakdown it is about 23.3 mW at 900 ps,
+and the idle ratio stays near 14%, because the ungated ingress branch scales
+with lclk too. The target of 2.0 is 24.5 mW at full load and 15% idle, both
+from the testbench's activity at 900 ps.
+
 Budgets
 =======
 
 lclk stage
 ----------
 
-At the slow corner a stage has 1,000 ps, less 30 ps of setup uncertainty,
+At the slow corner a stage has 900 ps, less 30 ps of setup uncertainty,
 137 ps for a scan flop's clock-to-output, about 30 ps of setup, 5% derates on
-the rest (about 40 ps) and 80 ps of skew. That leaves about 700 ps for logic
+the rest (about 36 ps) and 80 ps of skew. That leaves about 590 ps for logic
 and wire. The wide paths are cut in the RTL to fit it: the format-field chain
 and the lane muxes sit in different stages, and the 512-bit path is registered
 once more near each queue set before it crosses east.
@@ -328,30 +432,16 @@ Ports
 ============  ==========  ===========================================
 edge          budget      how it is met
 ============  ==========  ===========================================
-west inputs   400 ps      straight into flops at the edge; 600 ps left
+west inputs   400 ps      straight into flops at the edge; 500 ps left
 west outputs  450 ps      credit fields and ready from flops at the edge
-north         500 ps      output flops at the edge; each ready into one flop
+north         500 ps      each output from a flop through one mux; the
+                          ready input into flop copies through a tree
 east          550/500 ps  output flops at the edge on mclkN; ready into one flop
 south         1.0 ns      AHB-Lite on fclk, registered slave
 ============  ==========  ===========================================
 
-A top times the block through its Liberty models, which carry no
-reconvergence credit, while the sign-off's port check credits the clock path
-that a port register shares with the reference register at the clock's
-mean. In release 1.1 this made ``io_valid`` read +52.0 ps in the sign-off
-and -1.7 ps through the slow model (doc/integration.rst, Read-back of the
-timing views). Its path starts at ``u_egress.u_io_out.shown``, which sits
-one leaf tree deep in egress, 55 ps after the reference register at SS, and
-runs through three buffers of its 30 loads, an ``AND3x1`` and an ``OR2x2``
-that drives a long wire to the output buffer at the north edge (38 ps of
-wire, 168 ps of slew). The layout's timing repair credited the shared clock
-path as the sign-off does and left it at +14 ps. From release 1.2 every
-layout stage therefore repairs the ports against their budgets less 20 ps
-(``port_margin`` in the functional constraints, set by the flow's
-``repair_port_margin``), which stands for the credit that the models lack.
-The sign-off and the views read the budgets as they are. Every port must
-keep its budget through the models at SS, TT and FF, setup and hold, and
-``check-views-top`` fails on a negative model slack.
+The port margin of the layout and the reason for it are given above (Speed
+grade of release 2.0).
 
 Clock trees
 -----------
@@ -391,7 +481,8 @@ flit on the workload (run 005).
 The frozen RTL synthesizes to 70,720 cells with the same 18,772 flops (run
 012). The specification caps the sign-off's size check at 100,000 cells,
 twice the estimate, because synthesis settings alone move the count by about
-half, and the README reports the count against the 50,000 estimate.
+half. The Releases section gives the count of each release against the
+50,000 estimate.
 
 The layout adds port buffers, the clock trees, 897 cells in the scan enable
 tree and the hold cells. Hold cells are budgeted at about 10% of the flops,
@@ -622,10 +713,15 @@ channel FIFOs, followed by a two-entry output buffer. H2D Data lines are rebuilt
 in place in a six-entry queue of header and line, and each line leaves as two
 half-line transfers.
 
-Every output buffer samples its ready input into one flop. The transfer at an
-edge is therefore known only in the next cycle, and until the entries shift on
-the following edge the port shows the second entry in place of the first. The
-port outputs come through one 2:1 mux after the entry flops.
+Every output buffer registers the transfer at an edge (its valid and its
+ready input) into one flop, so the transfer is known only in the next cycle,
+and until the entries shift on the following edge the port shows the second
+entry in place of the first. The same flop has copies, one for every 16 bits
+of the stream, which select the 2:1 mux after the entry flops, and the valid
+output is a flop of its own. Every output therefore leaves a flop through one
+mux at most, and the ready input reaches the copies and the valid flop
+through a buffer tree. Assertions hold the copies equal to the flop and the
+valid equal to the buffer's fill in every cycle.
 
 Flow control
 ------------
@@ -1056,6 +1152,8 @@ port               dir   clock   description
 ``entry_line``     in    wclk    the line of an RwD, 512 bits
 ``entry_ready``    out   lclk    the entry is taken on this edge if valid
 ``wake``           out   lclk    live enable term for the region's clock gate
+``flushing``       out   lclk    the write side's flush handshake is not
+                                 running or sees the read side's request
 ``empty``          out   lclk    no entry outstanding
 ``freed_req``      out   lclk    Req credits freed in this cycle, 0 to 2
 ``freed_rwd``      out   lclk    RwD credits freed in this cycle, 0 to 2
@@ -1186,9 +1284,11 @@ flit. ``FLUSH_DROPPED`` adds the Req and RwD counts of each queue's
 ``INTERLEAVE`` accepts a write of 0, 1 or 2 on the access edge only if both
 queue ``empty`` flags are high and ``mem_busy`` is low in that cycle.
 Otherwise, and always for 3, the select keeps its value and ``reg_error`` is
-set. ``QUEUE_STATUS`` returns the two ``empty`` flags and their AND with
-``!mem_busy`` from the same cycle. An lclk reset returns the select to bit 6,
-and an fclk reset leaves it alone.
+set. ``QUEUE_STATUS`` returns the two ``empty`` flags, their AND with
+``!mem_busy`` and the two queues' ``flushing`` flags, all from the same cycle.
+A queue's ``flushing`` is high while the lclk side of its flush handshake is
+not running or sees the read side's request. An lclk reset returns the select
+to bit 6, and an fclk reset leaves it alone.
 
 Ports
 -----
@@ -1217,8 +1317,8 @@ port                    dir   clock   description
 ``u_reg_bank`` has the same handshake ports in the other direction, the event
 inputs (one bit each for flits, idle, CXL.io, cache-mem and bad flits and for
 a stall cycle, 3-bit counts for the six message classes, and each queue's
-drop pulse and counts), the two ``empty`` flags, ``mem_busy`` and the
-``interleave`` output.
+drop pulse and counts), the two ``empty`` and two ``flushing`` flags,
+``mem_busy`` and the ``interleave`` output.
 
 Size
 ----
@@ -1910,16 +2010,16 @@ level    buffers    loads each
 4        1          2, driven by ``scan_en``
 =======  =========  ==========================
 
-A scan enable pin loads about 1.0 fF, so a leaf drives some 24 fF of pins
-and the wire of a cluster about 10 um across. Every buffer is sized, from
-``BUFx4`` up, until the worst slew at its loads is at most 160 ps at SS on
-the placement estimate, half the cells' 320 ps limit, which leaves the other
-half for the routed wires. The tree is built before the first repair at
-placement and built again on the rows of the global route stage, once the
-clock trees and hold cells stand, and the ECO stage measures it on the
-extracted wires and stops if any load is over 320 ps. Its buffers are kept
-from later repairs. In run 014 the worst load slew was 150 ps at placement
-and 163 ps on the extracted wires (346 ps in run 013).
+A scan enable pin loads about 1.0 fF, so a leaf drives some 24 fF of pins and
+the wire of a cluster about 10 um across. Every buffer is sized, from
+``BUFx4`` up, until the worst slew at its loads is at most 160 ps at SS on the
+placement estimate, half the cells' 320 ps limit, which leaves the other half
+for the routed wires. The tree is built before the first repair at placement
+and built again on the rows of the global route stage, once the clock trees
+and hold cells stand, and the repair stage on extracted wires (``5_3_eco``)
+measures it there and stops if any load is over 320 ps. Its buffers are kept
+from later repairs. In run 014 the worst load slew was 150 ps at placement and
+163 ps on the extracted wires (346 ps in run 013).
 
 Clock trees
 -----------
@@ -2027,8 +2127,8 @@ sign-off times the flat layout.
 
 The stitched and the repaired placements are also written as DEF and as a
 netlist without taps. ``flow/timing.tcl`` reports a stage's setup slack by path
-group in one mode, and ``flow/picture.tcl`` draws ``doc/layout.png`` from the
-repaired placement.
+group in one mode, and ``make layout-picture`` draws ``doc/layout.png`` from
+the final layout.
 
 Checks
 ------
@@ -2092,106 +2192,155 @@ Static IR drop is judged by the sign-off command itself, fed at the bump
 sites above. ``make signoff`` runs the command on the final layout, then
 these checks and the hand-off views.
 
-Release 1.3: flush status in metal
-==================================
+Releases
+========
 
-Release 1.3 adds bits 3 and 4 of ``QUEUE_STATUS``, each queue's flush as the
-lclk side sees it (``doc/interface.rst``, Flush in progress). Release 1.2 is
-treated as taped out, so the change is made in metal on its spare cells. Its
-RTL, constraints, flow scripts and settings stay as they are, and ``make``
-rebuilds its routed database byte for byte before the change is applied.
+Each release is signed off from its commit. ``make signoff`` runs from a
+fresh clone into an empty build folder, and the sign-off command's release
+bars are then applied to that build. An RTL change after the freeze needs a
+reason from a report, a review or a failing test, and CI runs coverage with
+the bench and mutants.
 
-How the change is carried
--------------------------
+Release 1.0
+-----------
 
-The RTL change brings the ``flushing`` term of each queue's write-side flush
-handshake through ``fdm_queue`` and the top to the register bank's read mux.
-It stands in ``eco/rtl.patch``, with the testbench change in
-``eco/bench.patch`` and the moved file list in ``eco/design.patch``.
-``make eco-src`` applies them to a copy under ``build/eco/src`` and never to
-the tree, so ``tb/`` stays equal to the locked files and release 1.2 still
-builds from the same commit. Release 1.2's synthesis script turns the copy
-into the reference netlist for equivalence (``make eco-synth``), and the
-ECO's own sign-off configuration, ``signoff/pawpaw_fdm_eco.toml``, points at
-the copy, that netlist and the ECO's layout.
+The RTL was frozen at commit ``bd7b35b``, which restarts a queue flush that a
+reset finds zeroed without its acknowledge. Release 1.0 (commit
+``e894d34``, run 017) signed off with 70,720 synthesized cells, with every
+stored bit on a hold mux. From a fresh clone of that commit, ``make signoff``
+exits 0 after about 105 minutes with 28 checks passed, because the lock
+check does not apply outside the work tree.
 
-The locked testbench can't pass on the changed design, because its registers
-test reads ``QUEUE_STATUS`` with mclk0 held in reset and requires bits 31 to 3
-to be 0. The ECO's testbench of record is the locked one with
-``eco/bench.patch``, which gives the model the two bits with the windows of
-the interface table, checks them, and adds reads in and after each reset and
-in traffic. Release 1.2's sign-off keeps the locked testbench.
+Release 1.1
+-----------
 
-Logic on the spares
--------------------
+=================================  ======================  ======================
+item                               1.0 (run 017)           1.1 (run 021)
+=================================  ======================  ======================
+synthesized cells                  70,720                  53,770
+gated bits / leaf gates after the  0 / 0                   10,473 / 835
+cut by placement cluster
+registers kept on hold muxes for   none                    5 (3,328 bits)
+the idle ratio
+placed standard cells              83,768                  65,921
+standard-cell area                 13,202 um2              11,852 um2
+die                                193.9 x 139.9 um,       184.7 x 133.1 um,
+                                   27,121 um2              24,590 um2
+full-load / idle power, TT         37.01 / 3.88 mW,        26.85 / 3.72 mW,
+                                   10.48%                  13.85%
+hold cells                         2,696                   3,829
+lclk setup / hold, SS / FF         +61.9 / +14.1 ps        +51.8 / +14.9 ps
+lclk insertion / skew at SS        306.4 / 39.6 ps         305.9 / 32.5 ps
+=================================  ======================  ======================
 
-Synthesis keeps register names but not logic nets, so the ECO builds each
-term again from named registers. The write side is flushing whenever its own
-state (``own``, three bits) or its answer state (``answer``, two bits) is not
-0, or the synchronized request of the read side (``u_flush_sync.stage2[2]``)
-is high, or lclk is in reset. Every flop of the block is a scan flop with
-only QN, so the taps read inverted values and a term is a NAND of six QN
-outputs:
+Release 1.1 (commit ``525d653``, run 021) clocks most registers that load
+under one enable through leaf gates of their own and sizes the outline again
+from the smaller synthesized area (Register clock gates, Outline). Neither
+the RTL nor the testbench changed. Five egress registers kept their hold
+muxes to hold the idle ratio under 15%, which cost about 5 mW at full load
+(runs 018 and 020). The hold cells went up, mostly before the west input
+flops of ingress and the queue write stage registers (Hold cells).
 
-=================  ============  ==================================================
-group              cells         job
-=================  ============  ==================================================
-next to queue N's  2 NAND2,      ``own`` and ``answer`` not 0, or the request seen;
-handshake          NOR2, OA21,   the group's buffer drives the long wire
-                   AO21, INV,
-                   BUF
-halfway            BUF           repeater, one per term
-next to the        2 NAND2,      address 0x05 (``reg_addr`` 00101), no write, and
-address registers  2 NOR2, AO21, the access strobe (synchronized request and not
-                   INV, OA21,    acknowledged)
-                   AO22
-next to the read   INV, NOR2,    not in reset, then each term into its read data
-data register      AO21, AO22    bit: ``D = old D | (read & flushing)``
-=================  ============  ==================================================
+Release 1.2
+-----------
 
-The reset is left out of the terms and enters once, in the merge, because the
-read data register loads 0 in reset anyway. The read data register has no
-clock gate: it keeps its value through a mux on its D input, so the access
-strobe must gate the new term as well (run 025 left it out, and the sign-off's
-equivalence check failed on both bits).
+==============================================  ====================  ==========================
+item                                            1.1 (run 021)         1.2 (run 024)
+==============================================  ====================  ==========================
+synthesized cells                               53,770                50,130 (50,118 counted by
+                                                                      the sign-off)
+gated register bits / register clock gates      10,473 / 675          14,217 / 909 (1,141 lclk
+                                                                      leaf gates after the cut
+                                                                      by placement cluster)
+registers kept on hold muxes for the idle       5 (3,328 bits)        none
+ratio
+placed standard cells                           65,921                61,428, of which 696
+                                                                      spare cells in 58 groups
+standard-cell area                              11,852 um2            11,375 um2 (72 um2 of
+                                                                      spares)
+die                                             184.7 x 133.1 um,     181.2 x 130.7 um,
+                                                24,590 um2            23,675 um2
+standard-cell power at full load, TT            26.85 mW              21.12 mW
+idle standard-cell power                        3.72 mW, 13.85%       2.92 mW, 13.81%
+hold cells                                      3,829 (20.4% of       2,300 (12.3%)
+                                                flops)
+lclk insertion / skew at SS                     305.9 / 32.5 ps       310.6 / 56.2 ps, 30 ps of
+                                                                      it intended
+worst port slack through the slow model         -1.7 ps               +74.1 ps
+                                                (``io_valid``)        (``cache_data_hdr[114]``)
+==============================================  ====================  ==========================
 
-``eco/change.tcl`` finds the registers by name and chooses the groups from
-their centres: the free group with the least summed distance to the six
-registers of each term, to the nine registers of the decode (the reset register among them), and to the two
-read data registers, and for each repeater the free group nearest the
-midpoint between its term's group and the merge group. The lclk reset is
-tapped on the net of its buffer tree that lies nearest the merge group and
-has wire on M1 to M5 only, with its polarity followed through the tree.
+Release 1.2 (commit ``e740dc0``, run 024) takes idle power out where it arises
+instead of holding the ratio with hold muxes. Every register that loads under
+one enable is gated again, the lclk register bank's counters get register
+gates below the ungated branch, and each channel's read side is clocked
+through a gate at its mclk root (Idle power, Read-side clock gate). Groups of
+flops are clocked early along their straight paths to cut the hold cells (Hold
+cells), the layout repairs every port with the margin that the timing models
+need (Budgets, Ports), and spare cell groups stand on a grid for fixes in
+metal (Spare cells). The RTL changes in two places, both for the idle power
+finding W1 of the design review: the read-side gate and load enables on the
+register bank's counters. The locked testbench, its mutants and coverage, the
+four-state check and equivalence were run on the change.
 
-Route
------
+The cell count meets the estimate of about 50,000 cells for the first time,
+because release 1.0 paid a hold mux for each stored bit and release 1.2
+clocks all that storage through register clock gates. From a fresh clone,
+``make signoff`` exits 0 after about 103 minutes with 29 checks passed (run
+024).
 
-The router moves neighbouring wires and cleans up their patches, so no old
-wire may take part in the route. ``eco/layout.tcl`` copies the shapes of
-every untouched net into special wiring, which the router treats as fixed,
-and puts the wire itself back after the route. A net that the change taps
-keeps its driver and gains its new pins, while its old sinks and wire move
-for the route to a holder net of its own, so its new wire is the branch
-alone, and that branch is then appended to the old wire. A net that loses a
-pin (a read data net and the tie net of each group used) is routed again in
-full. All new wire stays on M2 to M5. The stage fails if a tapped net loses
-any shape of its old wire, if a new shape lies on another layer, or if the
-rule check of the whole layout finds a violation.
+Release 1.3
+-----------
 
-Timing and what the sign-off holds
-----------------------------------
+=====================================  ====================  ======================================
+item                                   1.2 (run 024)         1.3 (run 027)
+=====================================  ====================  ======================================
+``QUEUE_STATUS``                       bits 2 to 0           bits 4 to 0, with queue 0 and queue 1
+                                                             flush in progress added
+spare cells free / in use              696 / 0               668 / 28, in groups ``spare_9_2``,
+                                                             ``spare_8_1``, ``spare_5_1``,
+                                                             ``spare_5_0``, ``spare_2_0``,
+                                                             ``spare_1_0``
+cells added, removed, resized, moved                         0, 0, 0, 0
+nets rerouted                                                57: 28 new, 21 tapped (old wire kept,
+                                                             branch added), 8 that lost a pin
+layers changed                                               M2 to M5 and VIA12 to VIA45
+setup / hold, worst, SS / FF           +82.2 / +15.1 ps      +81.9 / +15.1 ps; new paths +351.0 ps
+                                                             setup, +100.0 ps hold
+standard-cell power at full load /     21.12 / 2.92 mW,      21.13 / 2.92 mW, 13.81%
+idle, TT                               13.81%
+lclk insertion / skew at SS            310.6 / 56.2 ps       310.6 / 56.0 ps
+static IR drop, hold cells, worst      1.76% / 1.79%,        unchanged
+model slack                            2,300, +74.1 ps
+=====================================  ====================  ======================================
 
-A term's path starts at a handshake flop at the far end of the queue write
-region, passes four gates, two ``BUFx2`` stages of about 100 and 90 um on M2
-to M5 and the merge gate, and ends at the read data register's D pin. At
-SS it arrives at 860 ps against 1,211 ps required, +351 ps (run 027), with
-the buffers' slews under 150 ps. The decode's inputs cross from fclk
-under the crossing's 1.0 ns bound, as the other read data bits do, and the
-reset tap holds +100 ps at FF. The new wire runs beside the register bank's
-counters, whose worst path lost 0.3 ps.
+Release 1.3 (commit ``46cef37``, run 028) adds bits 3 and 4 of
+``QUEUE_STATUS``, each queue's flush as the lclk side sees it (Pawpaw-FDM
+interface, Flush in progress). Release 1.2 was treated as taped out, so the
+change was made in metal on its spare cells. The RTL and testbench changes
+were kept as patches that make applied to a copy in the build folder, and
+the tree kept release 1.2's sources, so that release 1.2 still built from
+the same commit. A scripted stage rebuilt release 1.2's routed database byte
+for byte and wired the change on it.
 
-The ECO's sign-off compares its layout with release 1.2's final DEF
-(``[frozen]``): ports, pins and their order, outline, placement, base
-layers and the clock tree must be equal, and so must every shape on M6 to
-M9 and V5 to V8. Its goals hold cells added, removed, resized and moved at
-0 and the rerouted nets at 57, the count that the stage reports.
+Synthesis keeps register names but not logic nets, so each queue's
+``flushing`` term was built again from the named handshake and synchronizer
+registers in the spare group next to them. It ran to the register block with
+a spare buffer halfway, and two more groups took the address decode and the
+merge into the read data register. All new wire stayed on M2 to M5. The
+first attempt (run 025) failed equivalence on both read data bits, because
+the read data register holds its value through a mux on its D input and the
+new term also needed the access strobe.
+
+The change had a sign-off configuration of its own. Its frozen table held
+placement, base layers, clock tree, pins, outline and every shape on M6 to
+M9 and V5 to V8 equal to release 1.2's. It used the patched testbench,
+because the locked one required bits 31 to 3 of ``QUEUE_STATUS`` to read 0.
+Run 027 signed the change off, and run 028 signed off both configurations
+from a fresh clone, in which ``make signoff`` exited 0 after about 133
+minutes.
+
+From release 2.0 the change is part of the RTL and release 1.3's testbench
+is the locked bench of record. The patches, the stage and its sign-off
+configuration acted on release 1.2's database and are no longer in the
+tree, so release 1.3 is rebuilt from its commit.

@@ -11,6 +11,11 @@ every output. Only the queue write probe (Queue writes, below) looks inside
 ``dut``, and the sign-off builds the bench without it. Each run is selected by
 plusargs and ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
+The bench of record for release 2.0 is release 1.3's, which adds the checks
+of ``QUEUE_STATUS`` bits 3 and 4 (Flush in progress, below) to the bench of
+the earlier releases. It is locked for release 2.0 and runs with lclk at
+900 ps, the period that the sign-off passes to it.
+
 How the bench works
 ===================
 
@@ -24,6 +29,9 @@ and every output is sampled a quarter period before the next rising edge, so
 a transfer is seen as valid and ready both high at that sample. The phases are
 drawn again until every drive point lies at least 50 ps from every edge of
 the other clocks, so an input driven at a drive point never races an edge.
+The bench makes at most 2,000 draws, and when none is clear it keeps the
+last one without a message. At 900 ps no draw can be clear (What is not
+covered).
 A reset is asserted at a drive point of its own clock, so that no transfer
 already sampled for the coming edge is withdrawn under it. Resets are
 released at an fclk drive point, where the bench can present a register
@@ -147,6 +155,34 @@ line), or fix it high with no memory event in between. The bench writes
 write of 0 to 2 must then be refused if the bit is low and applied if it is
 high, and every write is read back.
 
+Flush in progress
+-----------------
+
+For bits 3 and 4 the model keeps, for each queue, the time of the last fall
+of ``mcN_rst_n`` and the time from which the queue has been quiet, and fixes
+bit N as the interface table does (Pawpaw-FDM interface, Flush in progress).
+The bit is known 1 from 10 mclk and 4 lclk cycles into an mclk reset for as
+long as the reset lasts. It is known 0 from 32 cycles of both clocks after
+the last lclk or mclk release, once no transfer held over an lclk reset
+delays the flush, and open in between. Reads compare bits 4 to 0 against the
+known bits. Reads are made in each mclk reset during traffic, in the first
+access after each reset ends, 60 flits after each reset, and during an lclk
+reset, where the access must get ERROR at once. The polled reads of
+``collide`` and ``backpressure`` check the two bits during traffic, and the
+last read of every run and the reads of ``registers`` require all five bits
+to be known.
+
+These checks came with release 1.3. Release 1.2's bench required bits 31 to
+3 to read 0, so release 1.3 signed off with that bench and a patch of its
+own, and from release 2.0 the patched bench is the locked bench. Both
+directions were shown once then: release 1.2's bench fails on release 1.3's
+RTL at the ``registers`` read in mclk0 reset (and at the first polled read
+of ``collide`` and ``backpressure``, where the power-up flush has not
+ended), and release 1.3's bench fails on release 1.2's RTL in ``reset_mclk``
+and ``registers``. On release 1.3's RTL the sign-off's bench, coverage
+(lines 647 of 647, branches 286 of 286) and mutants (30 of 30 and 20 of 20
+caught) passed.
+
 Queue writes
 ------------
 
@@ -240,9 +276,9 @@ Checks in every run
        model decides.
      - Registers, Interleave change
    * - At the end, ``ID``, ``RESET_STATUS``, ``INTERLEAVE``,
-       ``QUEUE_STATUS`` (7, which the model must fix) and every counter
-       match the model. ``STALL_CYCLES`` may differ only by the cycles of the reset
-       synchronizer.
+       ``QUEUE_STATUS`` (7, with all five bits fixed by the model) and every
+       counter match the model. ``STALL_CYCLES`` may differ only by the
+       cycles of the reset synchronizer.
      - Registers
    * - A watchdog ends a run after 150 us of simulated time, and every wait
        inside a test gives up with a failure after a fixed number of cycles.
@@ -429,6 +465,10 @@ prints no ``FIGURE m2s_queue_lclk_worst``.
 
 Results
 =======
+
+The results in this section were made with lclk at 1,000 ps, on the RTL and
+bench of the commits named. Results at 900 ps will come from the runs of
+release 2.0 (Runs at 900 ps).
 
 Every run passes with seeds 1 to 20 in Verilator, 240 runs, on the RTL of
 commit ``bd7b35b``, which adds the flush restart described under Random
@@ -830,7 +870,7 @@ copy fails and its first failure is the expected one.
        read side four lclk edges after the write of the entry's last row
      - ``queue 1: M2S Req 9366... written 10 lclk cycles after its last
        beat at 110.261 ns, bound 9``, while the port bound still holds
-       (worst 14.883 ns against 16.5 ns)
+       (worst 14.883 ns against 16.5 ns at 1,000 ps)
    * - ``bench-powerup-case``
      - ``bench_lclk_access_in_reset.sed``: the fclk side no longer refuses
        an lclk register access while lclk is in reset
@@ -1020,40 +1060,19 @@ registers, in the run where its subject is already exercised.
      - an lclk reset while mc0 offers an RwD and then a Req that it does not
        take, and while it holds ready low between the beats of an RwD
 
-Release 1.3 bench
-=================
+Runs at 900 ps
+==============
 
-Release 1.3 adds bits 3 and 4 of ``QUEUE_STATUS`` (Pawpaw-FDM interface,
-Flush in progress). The locked bench requires bits 31 to 3 of that register
-to read 0, so it can't pass on the changed design. The bench of release 1.3
-is the locked bench with ``eco/bench.patch``, applied to a copy under
-``build/eco/src`` together with the RTL change, and it changes only what the
-new bits need.
-
-The model keeps, for each queue, the time of the last fall of
-``mcN_rst_n`` and the time from which the queue has been quiet, and fixes
-bit N as the interface table does: known 1 from 10 mclk and 4 lclk cycles
-into an mclk reset for as long as it lasts, known 0 from 32 cycles of both
-clocks after the last lclk or mclk release, once no transfer held over an
-lclk reset delays the flush, and open in between. Reads compare bits 4 to
-0 against the known bits. New reads are made in each mclk reset during
-traffic, in the first access after each reset ends, 60 flits after each
-reset, and during an lclk reset, where the access must get ERROR at once.
-The polled reads of ``collide`` and ``backpressure`` check the new bits
-during traffic, and the last read of every run and the reads of
-``registers`` require all five bits to be known.
-
-Both directions were shown once (``runs/eco-bench-directions.txt``): the
-locked bench fails on the release 1.3 RTL at the ``registers`` read in
-mclk0 reset (and at the first polled read of ``collide`` and
-``backpressure``, where the power-up flush has not ended), and the release
-1.3 bench fails on the release 1.2 RTL in ``reset_mclk`` and ``registers``.
-On the copy, the sign-off's bench, coverage (lines 647 of 647, branches 286
-of 286) and mutants (30 of 30 and 20 of 20 caught) pass. Release 1.2's own
-sign-off keeps the locked bench.
+At 900 ps the bench can't keep its drive points clear of the other clocks'
+edges, so one seed per run, as the sign-off makes it, tries few of the
+phase relations that a run can meet. ``make bench-seeds`` therefore
+repeats each of the bench's twelve runs with eight seeds at 900 ps, as a
+project run beside the sign-off, and ``make signoff`` will run it for
+release 2.0. Its results are to be recorded in a run. None has been
+recorded yet.
 
 Read-side gate from a planted start
------------------------------------
+===================================
 
 The enable of each read side's root clock gate (``u_read_gate`` in
 ``fdm_queue_read.sv``) holds a term for the mclk reset. Once the block has
@@ -1102,6 +1121,14 @@ What is not covered
 * Framing errors on ``link_rx_first``, which the specification leaves out.
 * Clock periods other than the specified ones, and any timing or clock gate
   behaviour not visible at the ports.
+* Drive points clear of the other clocks' edges at 900 ps. With lclk at
+  900 ps and mclk at 1,250 ps, the distances between one clock's drive
+  points and the other's edges fall on a 50 ps grid, so at least one of
+  them is always within 25 ps, and the phase picker can't keep its 50 ps
+  clearance. It keeps its last draw after 2,000 attempts without saying so,
+  and an input driven there may race an edge of another clock.
+  ``make bench-seeds`` repeats each run with eight seeds to meet more phase
+  relations, but no run checks the clearance.
 * ``QUEUE_STATUS`` bits 3 and 4 between the bounds of the interface table,
   and the one-cycle effect of the request term in the lclk side's flushing
   signal. Reads in an mclk reset come about 14 ns after it starts, never at

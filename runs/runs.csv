@@ -27,3 +27,5 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,note
 026,2026-12-21,6_final,82.2,0.0,15.1,0,0,11375,65.1,release 1.2 rebuilt byte for byte (6_final.def sha256 0717948af574) and signed off again under sign-off 1.6d: SIGNOFF PASS 29 passed; every own check passes; figures equal run 024
 027,2026-12-21,eco,81.9,0.0,15.1,0,0,11375,65.1,release 1.3 ECO: 28 spares in 6 groups; 57 nets (28 new 21 tapped 8 rewired); M2-M5 and VIA12-VIA45 only; ECO sign-off SIGNOFF PASS 29 with --record; frozen 0 cells added/removed/resized/moved and 57 nets rerouted; every own check passes; 21.13 mW at 13.81% idle
 028,2026-12-21,eco,81.9,0.0,15.1,0,0,11375,65.1,release 1.3: make signoff from a fresh clone of 46cef37 (exit 0; 133 min) then --release of both configurations on its build: SIGNOFF PASS pawpaw_fdm 29 and pawpaw_fdm_eco 30; both layouts identical to runs 026 and 027; every own check passes on both
+029,2026-12-21,6_final,25.2,0.0,14.6,0,0,11478,65.6,release 2.0 trial: release 1.3's RTL with release 1.2's flow at 900 ps; signoff slack and clocks PASS; lclk port registers 41.2 ps; worst model slack north +14.0 west +46.4 ps; 2186 hold cells; decided the north select and west enable changes
+030,2026-12-21,6_final,13.0,0.0,15.3,0,0,11536,65.9,release 2.0 first layout: north outputs from flop copies; west input register on every open edge; 20 ps port margin; cache_data[250] -0.4 ps flat without credit (33 ps of credit); 2107 hold cells; decided the 40 ps port margin
