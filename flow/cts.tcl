@@ -215,14 +215,28 @@ proc flop_clock_pins {net {through_gates 1}} {
 # Ungated branch
 # The tree builder puts buffers of its own ahead of the ungated branch's
 # buffer, which made ingress about 28 ps later than the gated regions at SS
-# (run 013). The branch buffer is joined to the net that clocks most of the
-# gates, and it takes the size that brings the mean arrival of the ingress
-# flops nearest that of the gated flops.
-set gate_count {}
-foreach gate $region_gates {
-  dict incr gate_count [[$gate findITerm CLK] getNet]
+# (run 013). The branch buffer is joined to the gates' feed net nearest the
+# clock pin, and it takes the size that brings the mean arrival of the ingress
+# flops nearest that of the gated flops. Run 031's tree fed slot decode and the
+# queue writes one buffer below reassembly and egress, and the net with most
+# gates, the deeper one, left ingress 11 ps late at best.
+proc depth_from_port {net} {
+  set depth 0
+  while 1 {
+    lassign [net_driver $net] kind driver
+    if {$kind ne "cell"} {
+      return $depth
+    }
+    incr depth
+    set net [[$driver findITerm A] getNet]
+  }
 }
-set gate_net [lindex [lsort -stride 2 -index 1 -integer -decreasing $gate_count] 0]
+set gate_depth {}
+foreach gate $region_gates {
+  set net [[$gate findITerm CLK] getNet]
+  dict set gate_depth $net [depth_from_port $net]
+}
+set gate_net [lindex [lsort -stride 2 -index 1 -integer $gate_depth] 0]
 set feed [[$ungated findITerm A] getNet]
 if {$feed ne $gate_net} {
   [$ungated findITerm A] disconnect
@@ -350,16 +364,24 @@ foreach region $early_regions {
   set start [region_offset $gate $others]
   set offset $start
   lassign [net_driver [[$gate findITerm CLK] getNet]] kind driver
+  # A step is kept only where it brings the region nearer its shift, since
+  # one buffer is worth about 20 ps and the last step overshot by as much.
   if {$kind eq "cell" && [is_repeater $driver]} {
     set feed [[$gate findITerm CLK] getNet]
     [$gate findITerm CLK] disconnect
     [$gate findITerm CLK] connect [[$driver findITerm A] getNet]
-    if {[llength [$feed getITerms]] == 1} {
-      puts "removed [$driver getName] ([[$driver getMaster] getName]) ahead of u_gate_$region"
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $feed
+    set trial [region_offset $gate $others]
+    if {abs($trial + $early_region_shift) < abs($offset + $early_region_shift)} {
+      if {[llength [$feed getITerms]] == 1} {
+        puts "removed [$driver getName] ([[$driver getMaster] getName]) ahead of u_gate_$region"
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $feed
+      }
+      set offset $trial
+    } else {
+      [$gate findITerm CLK] disconnect
+      [$gate findITerm CLK] connect $feed
     }
-    set offset [region_offset $gate $others]
   }
   set first [single_load [[$gate findITerm GCLK] getNet]]
   while {$first ne "" && $offset > -$early_region_shift} {
@@ -369,18 +391,25 @@ foreach region $early_regions {
       break
     }
     set below [[$second findITerm Y] getNet]
-    foreach iterm [$below getITerms] {
-      if {[$iterm isInputSignal]} {
-        set pin $iterm
+    set loads [lmap iterm [$below getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    foreach pin $loads {
+      $pin disconnect
+      $pin connect $net
+    }
+    set trial [region_offset $gate $others]
+    if {abs($trial + $early_region_shift) >= abs($offset + $early_region_shift)} {
+      foreach pin $loads {
         $pin disconnect
-        $pin connect $net
+        $pin connect $below
       }
+      break
     }
     puts "removed [$second getName] ([[$second getMaster] getName]) below u_gate_$region"
     odb::dbInst_destroy $second
     odb::dbNet_destroy $below
-    set offset [region_offset $gate $others]
+    set offset $trial
   }
+  estimate_parasitics -placement
   puts [format "early region %s: flops %+.1f ps from the other gated flops, was %+.1f ps" $region $offset $start]
 }
 
