@@ -26,10 +26,9 @@ not:
   decode's earliest flop (243.4 ps) and the register block's latest
   (322.8 ps).
 
-Both come from the clock tree, whose gated part came out two levels
-shallower than in run 029 (9 levels against 11). The ungated branch then
-could not reach its offset of 15 ps ahead of the gated flops, even with no
-delay buffer and the fastest branch buffer::
+Both come from the clock tree. The ungated branch could not reach its
+offset of 15 ps ahead of the gated flops, even with no delay buffer and the
+fastest branch buffer::
 
    ungated branch: 0 delay buffers BUFx4_ASAP7_75t_R    BUFx12f_ASAP7_75t_L  ingress mean arrival +10.7 ps from the gated flops'
    early region decode: flops -49.7 ps from the other gated flops, was +2.3 ps
@@ -42,15 +41,26 @@ times the hold cells. Slot decode and queue write 1 overshot their 30 ps
 shift by 20 ps, because the last buffer taken out is worth about 20 ps, and
 that took the skew to the bound.
 
+A first try put one buffer ahead of the region gates when the bare branch
+stayed late. It showed the cause instead: the tree builder had fed slot
+decode and the queue writes from ``clkbuf_leaf_0_lclk``, one buffer below
+reassembly and egress on ``clknet_0_lclk``, and the flow joins the ungated
+branch to the net that clocks most of the gates, which was the deeper one.
+The buffer went ahead of those three gates only, which the early regions
+then moved above again. That layout was stopped after its tree stage.
+
 Fix, in the clock tree stage (run 032):
 
-* Where even the bare ungated branch leaves ingress more than 10 ps later
-  than its offset, one buffer goes ahead of the five region gates
-  (``lclk_gated_delay``), and the branch search is made again for each of
-  its sizes. The insertion of the gated regions grows by that buffer, from
-  311.7 ps at SS with 38 ps of room.
+* The ungated branch joins the gates' feed net nearest the clock pin.
 * An early region keeps a step (its gate moved up, or a buffer taken out
   below it) only where the step brings it nearer its shift.
+
+The tree stage of the next layout then reads::
+
+   ungated branch: 1 delay buffers BUFx4_ASAP7_75t_L, branch buffer BUFx16f_ASAP7_75t_L, offset -15.0 ps
+   early region decode: flops -29.5 ps from the other gated flops, was -0.6 ps
+   early region qw0: flops -30.6 ps from the other gated flops, was -5.1 ps
+   early region qw1: flops -28.6 ps from the other gated flops, was -5.7 ps
 
 ===========================  ========  ========
 figure                       run 030   run 031
