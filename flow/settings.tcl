@@ -127,7 +127,10 @@ set ungated_buffer BUFx4_ASAP7_75t_R
 set ungated_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set ungated_delay_buffers {BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L}
 set ungated_delay_stages 2
-set ungated_offset -15
+# The ingress offset is chosen at SS from the placement, but it serves hold at
+# FF. In run 032 ingress stood 12 ps ahead of the gated mean at SS and 4 ps
+# behind it at FF, so the offset aims 10 ps further ahead than release 1.2's.
+set ungated_offset -25
 set early_regions {decode qw0 qw1}
 set early_region_shift 30
 set clock_root_buffer BUFx16f_ASAP7_75t_L

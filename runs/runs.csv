@@ -29,3 +29,5 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,note
 028,2026-12-21,eco,81.9,0.0,15.1,0,0,11375,65.1,release 1.3: make signoff from a fresh clone of 46cef37 (exit 0; 133 min) then --release of both configurations on its build: SIGNOFF PASS pawpaw_fdm 29 and pawpaw_fdm_eco 30; both layouts identical to runs 026 and 027; every own check passes on both
 029,2026-12-21,6_final,25.2,0.0,14.6,0,0,11478,65.6,release 2.0 trial: release 1.3's RTL with release 1.2's flow at 900 ps; signoff slack and clocks PASS; lclk port registers 41.2 ps; worst model slack north +14.0 west +46.4 ps; 2186 hold cells; decided the north select and west enable changes
 030,2026-12-21,6_final,13.0,0.0,15.3,0,0,11536,65.9,release 2.0 first layout: north outputs from flop copies; west input register on every open edge; 20 ps port margin; cache_data[250] -0.4 ps flat without credit (33 ps of credit); 2107 hold cells; decided the 40 ps port margin
+031,2026-12-21,6_final,24.1,0.0,14.9,0,0,11449,65.5,40 ps port margin: worst model slack +26.4 ps (north); whole sign-off PASS 28 with --record; 23.33 mW at 13.95% idle; 2924 hold cells (1391 west); lclk skew 79.4 ps at SS; decided the ungated branch's feed net
+032,2026-12-21,6_final,11.2,0.0,15.1,0,0,11495,65.7,ungated branch on the gates' feed net nearest the pin; early regions kept near 30 ps; lclk skew 50.7 ps at SS; 2404 hold cells (797 west); ingress 12 ps early at SS but 4 ps late at FF; decided the -25 ps ingress offset
