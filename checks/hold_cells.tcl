@@ -70,7 +70,8 @@ if {[dict size $west_inputs] == 0} {
   fail "no input pin on the west edge"
 }
 
-# The pins that a hold cell reaches through further hold cells
+# The pins that a hold cell reaches through further hold cells, with the
+# word output for each output port among them
 proc reached_pins {inst} {
   set pins {}
   set nets [list [output_net $inst]]
@@ -79,6 +80,11 @@ proc reached_pins {inst} {
     foreach net $nets {
       if {$net eq "NULL"} {
         continue
+      }
+      foreach term [$net getBTerms] {
+        if {[$term getIoType] eq "OUTPUT"} {
+          lappend pins output
+        }
       }
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
@@ -95,31 +101,6 @@ proc reached_pins {inst} {
     set nets $next
   }
   return $pins
-}
-
-# Whether a hold cell drives an output port, through further hold cells
-proc reaches_output {inst} {
-  set nets [list [output_net $inst]]
-  while {[llength $nets]} {
-    set next {}
-    foreach net $nets {
-      if {$net eq "NULL"} {
-        continue
-      }
-      foreach term [$net getBTerms] {
-        if {[$term getIoType] eq "OUTPUT"} {
-          return 1
-        }
-      }
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [is_hold_cell [$iterm getInst]]} {
-          lappend next [output_net [$iterm getInst]]
-        }
-      }
-    }
-    set nets $next
-  }
-  return 0
 }
 
 # Whether a west input port reaches a hold cell through logic alone, with no
@@ -197,6 +178,10 @@ foreach inst [$block getInsts] {
   incr total
   set found {}
   foreach iterm [reached_pins $inst] {
+    if {$iterm eq "output"} {
+      lappend found functional
+      continue
+    }
     set load [$iterm getInst]
     set pin [[$iterm getMTerm] getName]
     if {[[$load getMaster] getType] eq "BLOCK"} {
@@ -208,9 +193,6 @@ foreach inst [$block getInsts] {
     } else {
       lappend found functional
     }
-  }
-  if {[reaches_output $inst]} {
-    lappend found functional
   }
   if {[from_west [input_net $inst]]} {
     lappend found west
