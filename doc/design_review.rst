@@ -498,7 +498,8 @@ that is to show it.
        specification.
      - high
      - lclk at 900 ps, whose half period is a whole number of picoseconds.
-     - the sign-off's throughput goal (``bench_lclk_per_flit``) at 900 ps
+     - the sign-off's throughput goal (``bench_lclk_per_flit``) at 900 ps,
+       runs 033 and 034
    * - Y2
      - The worst north port of release 1.2, ``cache_data_hdr[114]``, keeps
        +74.1 ps through the slow model at 1,000 ps (run 023), so about
@@ -515,9 +516,9 @@ that is to show it.
        release 2.0).
        ``io_valid`` is built the same way. The added flops count in the
        hold cells, the scan chains and the area.
-     - ``check-views-top`` at every corner; the locked testbench, which
-       checks the port's cycle behaviour; the hold cells and chain lengths
-       in the run records
+     - ``check-views-top`` at every corner (runs 029, 031, 033, 034); the
+       locked testbench, which checks the port's cycle behaviour; the hold
+       cells and chain lengths in the run records
    * - Y3
      - Release 1.2 met its 2,300 hold cells only by clocking ingress, slot
        decode and the queue writes early. Layouts of one netlist gave 2,094
@@ -528,7 +529,8 @@ that is to show it.
        each early group. Short paths are fixed in the RTL or in placement.
        The budget stays at 2,300 unless the trial shows that setup can't
        keep the offsets, and is then derived per class before closure.
-     - ``make report-hold-cells``; the trial's run record
+     - ``make report-hold-cells``; the trial's run record (run 029) and
+       runs 031 to 034
    * - Y4
      - The plan took its west figure from release 1.1, the 57.6 ps of
        enable slack on the input register (run 021). Release 1.2 has the
@@ -537,7 +539,8 @@ that is to show it.
      - medium
      - The plan starts from release 1.2's worst model slack per edge at SS:
        west +96.2, north +74.1, east +258.9 and south +128.6 ps (run 023).
-     - ``check-views-top``, worst model slack per edge
+     - ``check-views-top``, worst model slack per edge (runs 029, 031, 033,
+       034)
    * - Y5
      - The bench keeps its drive points 50 ps clear of the other clocks'
        edges, which can't be done with lclk at 900 ps against mclk at
@@ -546,11 +549,11 @@ that is to show it.
      - Listed as a weakness of the locked testbench (Pawpaw-FDM
        verification, What is not covered). Each run is repeated at 900 ps
        with several seeds as a project run.
-     - ``make bench-seeds``
+     - ``make bench-seeds`` (runs 033 and 034)
    * - Y6
      - Port registers must stand within 5% of the period of their clock's
        mean, 45.0 ps at 900 ps, and release 1.3 measured 45.2 ps (run 028).
      - high
      - The early-clocked groups bring their port registers within 45.0 ps
        of the mean at every corner.
-     - the sign-off's clocks check
+     - the sign-off's clocks check (runs 029, 033, 034)

@@ -229,67 +229,62 @@ behind each of the block's clock pins. Because the port budgets count from the
 mean arrival, the top balances its own flops on port paths against the mean
 of the corner that it builds for.
 
-The figures are release 1.2's, from ``make check-clocks`` on run 023's final
+The figures are release 2.0's, from ``make check-clocks`` on run 033's final
 layout (``build/layout/6_final.def``) with its extracted wires. Each is the
 late arrival of the rising edge at a clock pin, without the on-chip variation
 derates, in picoseconds from the block's clock pin. The register files' clock
 pins count with the flops, and the spare flops, whose clocks are tied off, are
-no sinks. Release 2.0's release run will replace these tables with its own
-report.
+no sinks.
 
 =======  =======  =====  =====  =====  =====
 clock    corner   min    mean   max    skew
 =======  =======  =====  =====  =====  =====
-lclk     slow     254.4  290.7  310.6   56.2
-lclk     typical  179.9  206.6  220.3   40.4
-lclk     fast     136.8  160.5  172.9   36.1
-mclk0    slow     178.6  185.5  210.9   32.2
-mclk0    typical  129.3  132.6  149.7   20.4
-mclk0    fast     100.4  103.3  115.4   15.0
-mclk1    slow     185.2  193.3  239.4   54.2
-mclk1    typical  128.9  136.5  168.8   39.9
-mclk1    fast      98.1  105.3  129.3   31.2
-fclk     slow      95.3   98.3  101.6    6.3
-fclk     typical   68.7   70.6   75.9    7.2
-fclk     fast      53.6   55.3   62.0    8.4
+lclk     slow     259.6  292.0  312.0   52.4
+lclk     typical  184.0  206.7  221.4   37.4
+lclk     fast     142.1  159.5  173.1   31.0
+mclk0    slow     177.4  182.0  228.4   51.0
+mclk0    typical  123.5  127.4  159.7   36.2
+mclk0    fast      94.1   97.5  120.7   26.5
+mclk1    slow     184.8  189.7  229.8   45.1
+mclk1    typical  127.8  132.8  162.1   34.2
+mclk1    fast      97.0  101.8  124.1   27.1
+fclk     slow      87.1   92.5   96.6    9.5
+fclk     typical   62.5   66.0   70.3    7.8
+fclk     fast      49.1   51.6   57.5    8.4
 =======  =======  =====  =====  =====  =====
 
 lclk splits into its regions as below, with the mean and latest arrival and
-the skew of each (release 1.2, run 023). The register block (``u_reg_bank``)
-sits on the ungated branch behind register gates of its own.
+the skew of each (run 033). The register block (``u_reg_bank``) sits on the
+ungated branch behind register gates of its own.
 
 =========  =======  ====================  ====================  ====================
 region     flops,   slow                  typical               fast
            files    mean / max / skew     mean / max / skew     mean / max / skew
 =========  =======  ====================  ====================  ====================
-ingress    1,212    281.2 / 285.6 / 17.9  203.8 / 208.4 / 13.9  160.6 / 165.1 / 11.3
-regbank    494      278.0 / 288.0 / 20.5  200.4 / 208.0 / 13.7  157.4 / 163.6 / 10.0
-decode     641      264.8 / 273.3 / 16.8  185.8 / 192.7 / 12.8  142.6 / 148.8 / 12.0
-reasm      4,423    293.6 / 310.6 / 35.3  208.1 / 218.8 / 24.3  161.2 / 170.0 / 19.7
-qw0        727      266.0 / 280.1 / 24.0  190.0 / 198.4 / 14.7  148.4 / 156.6 / 13.5
-qw1        727      266.4 / 286.1 / 31.7  190.0 / 207.1 / 24.9  147.9 / 163.6 / 21.3
-egress     8,781    297.1 / 308.5 / 34.1  210.9 / 220.3 / 26.1  163.6 / 172.9 / 24.4
-all        17,005   290.7 / 310.6 / 56.2  206.6 / 220.3 / 40.4  160.5 / 172.9 / 36.1
+ingress    1,212    271.7 / 283.8 / 15.6  197.3 / 203.2 / 7.8   155.4 / 158.2 / 4.8
+regbank    494      275.6 / 286.3 / 26.7  197.5 / 203.4 / 18.1  153.6 / 156.5 / 13.0
+decode     641      277.1 / 288.9 / 26.5  195.8 / 205.5 / 18.4  151.3 / 159.5 / 14.0
+reasm      4,423    296.9 / 312.0 / 32.7  210.6 / 221.4 / 23.3  163.0 / 173.1 / 19.9
+qw0        727, 6   280.1 / 294.8 / 26.2  198.6 / 211.2 / 22.5  153.7 / 165.4 / 20.9
+qw1        727, 6   275.5 / 286.6 / 25.8  196.6 / 206.4 / 22.4  153.1 / 161.9 / 19.8
+egress     8,855    296.6 / 310.6 / 31.9  208.9 / 219.6 / 24.0  160.2 / 169.7 / 20.2
+all        17,079   292.0 / 312.0 / 52.4  206.7 / 221.4 / 37.4  159.5 / 173.1 / 31.0
 =========  =======  ====================  ====================  ====================
 
 The specification's limits are 350 ps of insertion and 80 ps of skew for
 every clock, lclk across all its regions, and every clock meets them at every
-corner. From release 1.2 part of the lclk skew is intended: slot decode and
-the two queue write regions, with their register files, are clocked about
-30 ps ahead of reassembly and egress, and ingress about 15 ps ahead, so that
-the straight hops between them meet hold without delay cells
-(Pawpaw-FDM plan, Hold cells). The latest lclk sink is a reassembly flop at
-SS (310.6 ps). Each mclk now has a gated read side behind the root gate
-(184.1 ps mean at SS for mclk0, 190.7 ps for mclk1) and a short ungated
-branch with the synchronizers, the read pointer, the flush handshake and the
-register files' read clocks, whose latest sinks are those read clocks
-(210.9 ps and 239.4 ps at SS). Every register on a port path must stand
-within 5% of the lclk period of its clock's mean arrival, 45.0 ps at 900 ps.
-Release 1.3's sign-off measured 45.2 ps (run 028), inside the 50 ps of its
-1,000 ps period.
-
-In release 1.1 (run 020) lclk arrived at 288.4 ps on the mean and 305.9 ps at
-the latest at SS, with 32.5 ps of skew.
+corner. Part of the lclk skew is intended: slot decode and the two queue
+write regions, with their register files, are clocked about 30 ps ahead of
+reassembly and egress, and ingress about 25 ps ahead at placement, so that
+the straight hops between them meet hold without delay cells (Pawpaw-FDM
+plan, Hold cells). The latest lclk sink is a reassembly flop at SS
+(312.0 ps). Each mclk has a gated read side behind the root gate (179.3 ps
+mean at SS for mclk0, 187.4 ps for mclk1) and a short ungated branch with the
+synchronizers, the read pointer, the flush handshake and the register files'
+read clocks, whose latest sinks are those read clocks (228.4 ps and
+229.8 ps at SS). Every register on a port path must stand within 5% of the
+lclk period of its clock's mean arrival, 45.0 ps at 900 ps. Release 1.3's
+sign-off measured 45.2 ps (run 028), inside the 50 ps of its 1,000 ps period.
 
 Register clock gates
 --------------------
@@ -297,25 +292,24 @@ Register clock gates
 Release 1.0 held every stored bit through a hold mux. From release 1.1 most
 registers that load under an enable are clocked through a clock gate of their
 own, a leaf gate, below their region gate, and from release 1.2 every one of
-them is, the lclk register bank's included. Release 1.2 (run 023) has 1,145
-leaf gates, ``ICGx1`` to ``ICGx5`` cells (82, 391, 147, 213 and 312 of each
-size) named ``clockgate$_N``, or ``clockgate$_N_splitM`` where layout cut one
-gate's flops into placement clusters. Each clocks 1 to 16 flops within about
-35 um.
+them is, the lclk register bank's included. Release 2.0 (run 033) has 1,173
+lclk leaf gates and 4 on fclk, ``ICGx1`` to ``ICGx5`` cells named
+``clockgate$_N``, or ``clockgate$_N_splitM`` where layout cut one gate's
+flops into placement clusters. Each clocks 1 to 16 flops within about 35 um.
 
 ===============  ==============  =====  =====  ===================  ===================
 below            region          leaf   flops  leaf tree at SS,     leaf tree at FF,
                                  gates         mean / deepest       mean / deepest
 ===============  ==============  =====  =====  ===================  ===================
-lclk (ungated)   register block  26     416    49.7 / 57.6 ps       25.4 / 31.0 ps
-lclk             decode          40     637    48.6 / 77.2 ps       24.7 / 39.0 ps
-lclk             reasm           411    4,386  49.9 / 68.9 ps       25.6 / 35.8 ps
-lclk             egress          664    8,714  53.9 / 66.3 ps       27.9 / 35.0 ps
-fclk             registers       4      64     52.5 / 53.6 ps       27.5 / 28.6 ps
+lclk (ungated)   register block  29     416    46.8 / 68.5 ps       23.8 / 35.5 ps
+lclk             decode          42     637    50.3 / 53.6 ps       25.4 / 27.4 ps
+lclk             reasm           424    4,386  49.0 / 70.4 ps       24.8 / 37.0 ps
+lclk             egress          678    8,714  54.0 / 74.1 ps       27.5 / 38.0 ps
+fclk             registers       4      64     51.0 / 51.5 ps       26.2 / 26.9 ps
 ===============  ==============  =====  =====  ===================  ===================
 
 The leaf tree is the delay from a leaf gate's clock pin to its flops
-(``make check-clocks``, run 023). The register block's gates stand on the
+(``make check-clocks``, run 033). The register block's gates stand on the
 ungated branch, below its branch buffer, and clock the register bank's
 counters; ingress, the stall copies and the region enable
 flops keep no gate, and the queue writes, the reset synchronizers and the
@@ -610,49 +604,45 @@ SS (14 ps at FF) than a top sees through the models, so the block's own
 timing reports overstate the output slack that a top will see.
 
 From release 1.2 the check also fails on any negative slack through a model,
-setup or hold, and lists every port with less than 10 ps. On release 1.2's
-layout (run 023) it passes at all three corners
+setup or hold, and lists every port with less than 10 ps. On release 2.0's
+layout (run 033) it passes at all three corners
 (``build/views_top/views_top.rpt``), with no port under 10 ps. The worst model
 slack per edge, beside flat timing without the credit (ps):
 
-=======  ======  =====  ===============  ===============  =======================
+=======  ======  =====  ===============  ===============  =========================
 corner   edge    ports  setup, model     hold, model      worst ports, setup and
                         (flat)           (flat)           hold
-=======  ======  =====  ===============  ===============  =======================
-slow     west    530    96.2 (94.7)      66.7 (68.5)      ``link_rx_valid``,
-                                                          ``link_rx_data[231]``
-slow     north   1,164  74.1 (75.9)      75.2 (76.9)      ``cache_data_hdr[114]``,
+=======  ======  =====  ===============  ===============  =========================
+slow     west    530    60.9 (63.4)      71.7 (70.3)      ``link_crd_m2s_rwd[1]``,
+                                                          ``link_crd_h2d_rsp[1]``
+slow     north   1,164  20.3 (22.7)      43.5 (45.3)      ``io_data[402]``,
                                                           ``cache_data_ready``
-slow     east    776    258.9 (260.0)    72.3 (72.7)      ``mc1_valid``,
+slow     east    776    189.9 (191.5)    80.1 (80.7)      ``mc1_data[30]``,
                                                           ``mc1_ready``
-slow     south   117    128.6 (130.5)    57.2 (57.5)      ``scan_out[4]``,
-                                                          ``ahb_hready``
-typical  west    530    248.6 (247.1)    32.7 (34.6)      ``link_rx_valid``,
-                                                          ``link_rx_data[114]``
-typical  north   1,164  200.0 (202.1)    44.1 (46.0)      ``cache_data_hdr[114]``,
+slow     south   117    84.0 (86.1)      53.0 (54.8)      ``scan_out[11]``,
+                                                          ``scan_in[11]``
+typical  west    530    178.7 (181.0)    41.7 (40.2)      ``link_crd_m2s_rwd[1]``,
+                                                          ``link_crd_h2d_req[2]``
+typical  north   1,164  141.0 (143.5)    35.2 (37.2)      ``cache_rsp_hdr[125]``,
                                                           ``cache_data_ready``
-typical  east    776    381.3 (382.5)    40.5 (40.8)      ``mc1_valid``,
-                                                          ``mc0_ready``
-typical  south   117    236.9 (239.0)    34.4 (34.7)      ``scan_out[4]``,
-                                                          ``ahb_hready``
-fast     west    530    327.4 (325.7)    18.6 (20.7)      ``link_rx_valid``,
-                                                          ``link_rx_data[114]``
-fast     north   1,164  269.2 (271.6)    29.7 (31.7)      ``io_data[358]``,
+typical  east    776    346.3 (347.5)    49.5 (50.1)      ``mc1_data[30]``,
+                                                          ``mc1_ready``
+typical  south   117    188.7 (187.3)    37.2 (37.4)      ``scan_in[4]``,
+                                                          ``ahb_htrans[1]``
+fast     west    530    240.3 (243.0)    21.2 (23.3)      ``link_crd_m2s_rwd[1]``,
+                                                          ``link_rx_data[117]``
+fast     north   1,164  197.6 (200.0)    21.2 (23.4)      ``io_data[254]``,
                                                           ``cache_data_ready``
-fast     east    776    448.9 (449.8)    23.7 (24.1)      ``mc1_valid``,
-                                                          ``mc0_ready``
-fast     south   117    299.9 (302.2)    23.6 (23.8)      ``scan_out[4]``,
-                                                          ``ahb_hready``
-=======  ======  =====  ===============  ===============  =======================
+fast     east    776    429.4 (430.4)    31.5 (32.1)      ``mc1_data[30]``,
+                                                          ``mc1_ready``
+fast     south   117    246.3 (244.7)    22.1 (24.2)      ``scan_in[4]``,
+                                                          ``scan_in[7]``
+=======  ======  =====  ===============  ===============  =========================
 
-The sign-off's port check reads more: +138.3 ps of output setup at SS, on
-``cache_data_hdr[114]`` as here, and +53.4 ps of output hold at FF. It
-credits the clock path that the launching register shares with the
-reference register at the clock's mean, which the models cannot carry, so a
-top that times the block through the models sees the figures above, not the
-sign-off's. The four reset pins are left out, because the models time them
-as synchronous and read their hold 17 to 46 ps negative; the sign-off bounds
-them as crossings.
+At 1,000 ps release 1.2 kept +96.2, +74.1, +258.9 and +128.6 ps on the west,
+north, east and south edges at SS (run 023). The four reset pins are left
+out, because the models time them as synchronous and read their hold 2 to
+69 ps negative; the sign-off bounds them as crossings.
 
 In release 1.1 ``io_valid`` kept 0.4 ps of its 500 ps output budget in flat
 timing without the credit and missed it by 1.7 ps through the slow model,
@@ -661,5 +651,5 @@ while the sign-off gave it +52.0 ps. Its path starts at
 three buffers of its 30 loads, an ``AND3x1`` and an ``OR2x2`` that drives a
 long wire to the output buffer. The layout's repair took the credit and
 stopped at +14 ps. From release 1.2 the layout repairs every port against its
-budget less 20 ps (Pawpaw-FDM plan, Budgets), and in release 1.2
-``io_valid`` keeps 126.8 ps in flat timing at SS.
+budget less a port margin, 20 ps in release 1.2 and 40 ps in release 2.0
+(Pawpaw-FDM plan, Speed grade of release 2.0).

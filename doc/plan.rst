@@ -405,7 +405,9 @@ Hold. Hold slack does not depend on the period, but release 1.2 reached its
 2,300 hold cells only through the early groups, and its layouts of one
 netlist spread from 2,094 to 2,746 cells as the offsets moved. Run 029 kept
 the offsets with 22 ps or more of setup on every early group's paths and
-2,186 hold cells (Hold cells), so the budget stays 2,300.
+2,186 hold cells (Hold cells), so the budget stays 2,300. The tree changes
+of runs 031 to 033 that held 2.0's own layouts to it are described under
+Clock trees.
 
 Power. Most standard-cell power is on lclk, so full load rises with the
 clock. Scaled from release 1.2's breakdown it is about 23.3 mW at 900 ps,
@@ -580,6 +582,22 @@ clock trees, and run 023 the release candidate with the shifts above. The
 count moves by a few hundred cells with small changes of the trees, so the
 shifts were chosen from a set of layouts (run 023 lists them), and the
 figure sits at the budget.
+
+Release 2.0 keeps the budget of 2,300 (Speed grade of release 2.0). Run 029
+is release 1.3's RTL with release 1.2's flow at 900 ps, run 031 the first
+2.0 layout with the 40 ps port margin, run 032 the ungated branch on the
+gates' nearest feed net, and run 033 the ingress offset at -25 ps:
+
+=============================================  ========  ========  ========  ========
+hold cells                                     run 029   run 031   run 032   run 033
+=============================================  ========  ========  ========  ========
+scan shift, to a scan input (shift mode)       154       209       196       199
+west inputs, port to first flop (functional)   571       1,391     797       399
+queue write hop (functional)                   280       266       408       427
+register-file inputs (functional)              736       742       768       751
+other functional                               445       316       235       336
+all                                            2,186     2,924     2,404     2,112
+=============================================  ========  ========  ========  ========
 
 
 Pipeline
@@ -2060,12 +2078,22 @@ behind them meet hold without delay cells (Hold cells above). The register
 block's flops sit behind their leaf gates and arrive with the gated
 regions, so only the flops straight on the ungated branch count as ingress
 when the branch is matched. The branch is set ``ungated_offset`` from the
-gated mean (-15 ps at placement), with its delay buffers in RVT or LVT for a
-finer step. Slot decode and the two queue write regions move ahead by
-taking their gate off the builder's trunk buffer and onto the net ahead of
-it, and then by taking single-load buffers out below the gate's first one,
-until the region's flops are 30 ps ahead of the reassembly and egress
-flops at placement. Those buffers only delayed a small region to match the
+gated mean at placement, with its delay buffers in RVT or LVT for a finer
+step. Slot decode and the two queue write regions move ahead by taking their
+gate off the builder's trunk buffer and onto the net ahead of it, and then
+by taking single-load buffers out below the gate's first one, until the
+region's flops are 30 ps ahead of the reassembly and egress flops at
+placement.
+
+Release 2.0 changed three things here. The builder fed slot decode and the
+queue writes one buffer below reassembly and egress (run 031), and the
+branch buffer, joined to the net with most gates, could not bring ingress
+ahead of the gated mean, so it now joins the gates' feed net nearest the
+clock pin. A region's step is kept only where it brings the region nearer
+its 30 ps, because the last buffer taken out is worth about 20 ps and
+overshot. The offset serves hold at FF but is chosen at SS, and in run 032
+ingress stood 12 ps ahead of the gated mean at SS and 4 ps behind it at FF,
+so ``ungated_offset`` is -25 ps (release 1.2: -15 ps). Those buffers only delayed a small region to match the
 large ones, so the cut also takes their power out. The register files
 follow their queue write region, since each file's clock pin is hung at the
 mean arrival of its branch's flops.
