@@ -24,7 +24,7 @@ layout_script = $(if $(filter 6_final,$(1)),flow/finish.tcl,flow/$(subst $(space
 
 STAMP_FILES_layout_2_1_floorplan = flow/floorplan.tcl $(LAYOUT_COMMON) $(LAYOUT_NETLIST) $(SDC_FUNC) $(SDC_SHARED)
 STAMP_FILES_layout_2_2_macros = flow/macros.tcl $(LAYOUT_COMMON)
-STAMP_FILES_layout_2_3_pins = flow/pins.tcl $(LAYOUT_COMMON)
+STAMP_FILES_layout_2_3_pins = flow/pins.tcl flow/pins_release_1_2.tsv $(LAYOUT_COMMON)
 STAMP_FILES_layout_2_4_power = flow/power.tcl $(LAYOUT_COMMON)
 STAMP_FILES_layout_2_5_taps = flow/taps.tcl $(LAYOUT_COMMON)
 STAMP_FILES_layout_2_6_scan_swap = flow/scan_swap.tcl $(LAYOUT_COMMON)

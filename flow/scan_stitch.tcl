@@ -75,49 +75,6 @@ proc free_output {name} {
   }
 }
 
-# Scan pin places
-# A scan pin takes the free track nearest to its chain's end, at least
-# pin_spacing_tracks from every other pin of its layer on the south edge.
-set scan_pin_layer [lindex $pin_layers_vertical 0]
-set scan_tracks [[$block findTrackGrid [[[ord::get_db] getTech] findLayer $scan_pin_layer]] getGridX]
-set pin_gap [expr {$pin_spacing_tracks * ([lindex $scan_tracks 1] - [lindex $scan_tracks 0])}]
-set taken {}
-set die_bottom [[$block getDieArea] yMin]
-foreach term [$block getBTerms] {
-  if {[string match scan_* [$term getName]]} {
-    continue
-  }
-  foreach pin [$term getBPins] {
-    foreach box [$pin getBoxes] {
-      if {[[$box getTechLayer] getName] eq $scan_pin_layer && [$box yMin] == $die_bottom} {
-        lappend taken [expr {([$box xMin] + [$box xMax]) / 2}]
-      }
-    }
-  }
-}
-
-proc free_spot {x} {
-  global scan_tracks pin_gap taken
-  set best ""
-  foreach track $scan_tracks {
-    if {$best ne "" && abs($track - $x) >= abs($best - $x)} {
-      continue
-    }
-    set clear 1
-    foreach other $taken {
-      if {abs($track - $other) < $pin_gap} {
-        set clear 0
-        break
-      }
-    }
-    if {$clear} {
-      set best $track
-    }
-  }
-  lappend taken $best
-  return $best
-}
-
 # Flops by domain
 set domains {}
 foreach flop [scan_flops] {
@@ -318,11 +275,6 @@ foreach domain $scan_domains {
     free_output $output
     [$block findBTerm $output] connect $net
 
-    # The scan pins move onto the south edge below the chain's two ends.
-    foreach port [list $input $output] flop [list [lindex $order 0] [lindex $order end]] {
-      set x [microns [free_spot [lindex [center $flop] 0]]]
-      place_pin -pin_name $port -layer $scan_pin_layer -location [list $x 0] -force_to_die_boundary
-    }
     set chain_branches [llength [lsort -unique [lmap flop $order {clock_branch $flop}]]]
     puts $report [format "%-12s %-13s %-6s %6d %8d  %s" $input $output $domain [llength $order] $chain_branches \
       [[lindex $order end] getName]]

@@ -40,7 +40,11 @@ set pin_edge_cut_layer V4
 set pin_edge_band 0.06
 
 # Pins
-# Each pattern goes to one edge, or to a share of it (0 is the west or south end).
+# Every signal pin stands where release 1.2 put it, as flow/pin_table.py read
+# it from release 1.2's final DEF. The pins stage holds each to the edge below:
+# a pattern's edge (with release 1.2's share of it, 0 at the west or south
+# end) or a clock's.
+set pin_table pins_release_1_2.tsv
 set pin_edges {
   link_*      {left 0.0 1.0}
   lclk_rst_n  {left 0.0 1.0}
@@ -54,18 +58,12 @@ set pin_edges {
   scan_*      {bottom 0.0 1.0}
   fclk_rst_n  {bottom 0.0 1.0}
 }
-# A clock pin stands at a share of its edge, or in the middle of the pins that
-# match a pattern.
 set clock_pins {
   lclk  {left 0.50 M6}
   mclk0 {right mc0_* M6}
   mclk1 {right mc1_* M6}
   fclk  {bottom 0.50 M5}
 }
-set pin_layers_horizontal {M4 M6}
-set pin_layers_vertical {M5 M7}
-set pin_corner_keepout 3.0
-set pin_spacing_tracks 4
 
 # Power grid
 set supply_nets {VDD VSS}
