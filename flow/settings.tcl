@@ -125,12 +125,16 @@ set ungated_buffer BUFx4_ASAP7_75t_R
 set ungated_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set ungated_delay_buffers {BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L}
 set ungated_delay_stages 2
-# The ingress offset is chosen at SS from the placement, but it serves hold at
-# FF. In run 032 ingress stood 12 ps ahead of the gated mean at SS and 4 ps
-# behind it at FF, so the offset aims 10 ps further ahead than release 1.2's.
-set ungated_offset -25
+# The ingress offset is chosen at SS from the placement, before the early
+# regions move, but it serves hold at FF. In run 032 ingress stood 12 ps ahead
+# of the gated mean at SS and 4 ps behind it at FF, and the early regions'
+# larger shift moves that mean ahead by some more, so the offset aims 20 ps
+# further ahead than release 1.2's (run 035: 829 west-input hold cells at -25 ps).
+set ungated_offset -35
 set early_regions {decode qw0 qw1}
-set early_region_shift 30
+# Each step takes a buffer of about 20 ps, so a 30 ps aim left the regions
+# 4 to 9 ps short once the pins of release 1.2 moved the placement (run 034).
+set early_region_shift 35
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_cluster_size 24
