@@ -499,7 +499,7 @@ that is to show it.
      - high
      - lclk at 900 ps, whose half period is a whole number of picoseconds.
      - the sign-off's throughput goal (``bench_lclk_per_flit``) at 900 ps,
-       runs 033 and 034
+       runs 036 and 037
    * - Y2
      - The worst north port of release 1.2, ``cache_data_hdr[114]``, keeps
        +74.1 ps through the slow model at 1,000 ps (run 023), so about
@@ -516,7 +516,7 @@ that is to show it.
        release 2.0).
        ``io_valid`` is built the same way. The added flops count in the
        hold cells, the scan chains and the area.
-     - ``check-views-top`` at every corner (runs 029, 031, 033, 034); the
+     - ``check-views-top`` at every corner (runs 029, 031, 036, 037); the
        locked testbench, which checks the port's cycle behaviour; the hold
        cells and chain lengths in the run records
    * - Y3
@@ -530,7 +530,7 @@ that is to show it.
        The budget stays at 2,300 unless the trial shows that setup can't
        keep the offsets, and is then derived per class before closure.
      - ``make report-hold-cells``; the trial's run record (run 029) and
-       runs 031 to 034
+       runs 031 to 037
    * - Y4
      - The plan took its west figure from release 1.1, the 57.6 ps of
        enable slack on the input register (run 021). Release 1.2 has the
@@ -539,8 +539,8 @@ that is to show it.
      - medium
      - The plan starts from release 1.2's worst model slack per edge at SS:
        west +96.2, north +74.1, east +258.9 and south +128.6 ps (run 023).
-     - ``check-views-top``, worst model slack per edge (runs 029, 031, 033,
-       034)
+     - ``check-views-top``, worst model slack per edge (runs 029, 031, 036,
+       037)
    * - Y5
      - The bench keeps its drive points 50 ps clear of the other clocks'
        edges, which can't be done with lclk at 900 ps against mclk at
@@ -549,11 +549,11 @@ that is to show it.
      - Listed as a weakness of the locked testbench (Pawpaw-FDM
        verification, What is not covered). Each run is repeated at 900 ps
        with several seeds as a project run.
-     - ``make bench-seeds`` (runs 033 and 034)
+     - ``make bench-seeds`` (runs 036 and 037)
    * - Y6
      - Port registers must stand within 5% of the period of their clock's
        mean, 45.0 ps at 900 ps, and release 1.3 measured 45.2 ps (run 028).
      - high
      - The early-clocked groups bring their port registers within 45.0 ps
        of the mean at every corner.
-     - the sign-off's clocks check (runs 029, 033, 034)
+     - the sign-off's clocks check (runs 029, 036, 037)

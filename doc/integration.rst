@@ -229,7 +229,7 @@ behind each of the block's clock pins. Because the port budgets count from the
 mean arrival, the top balances its own flops on port paths against the mean
 of the corner that it builds for.
 
-The figures are release 2.0's, from ``make check-clocks`` on run 033's final
+The figures are release 2.0's, from ``make check-clocks`` on run 036's final
 layout (``build/layout/6_final.def``) with its extracted wires. Each is the
 late arrival of the rising edge at a clock pin, without the on-chip variation
 derates, in picoseconds from the block's clock pin. The register files' clock
@@ -239,18 +239,18 @@ no sinks.
 =======  =======  =====  =====  =====  =====
 clock    corner   min    mean   max    skew
 =======  =======  =====  =====  =====  =====
-lclk     slow     259.6  292.0  312.0   52.4
-lclk     typical  184.0  206.7  221.4   37.4
-lclk     fast     142.1  159.5  173.1   31.0
-mclk0    slow     177.4  182.0  228.4   51.0
-mclk0    typical  123.5  127.4  159.7   36.2
-mclk0    fast      94.1   97.5  120.7   26.5
-mclk1    slow     184.8  189.7  229.8   45.1
-mclk1    typical  127.8  132.8  162.1   34.2
-mclk1    fast      97.0  101.8  124.1   27.1
-fclk     slow      87.1   92.5   96.6    9.5
-fclk     typical   62.5   66.0   70.3    7.8
-fclk     fast      49.1   51.6   57.5    8.4
+lclk     slow     267.8  313.7  334.1   66.4
+lclk     typical  193.6  227.2  243.2   49.6
+lclk     fast     152.2  179.3  192.9   40.6
+mclk0    slow     173.8  181.4  206.1   32.3
+mclk0    typical  125.9  129.5  145.8   20.0
+mclk0    fast      98.8  100.9  112.0   13.2
+mclk1    slow     187.1  192.1  236.8   49.7
+mclk1    typical  129.6  134.4  166.7   37.1
+mclk1    fast      98.3  103.0  127.3   29.0
+fclk     slow     116.9  118.8  120.6    3.7
+fclk     typical   85.1   85.9   89.3    4.2
+fclk     fast      66.7   67.8   72.6    5.8
 =======  =======  =====  =====  =====  =====
 
 lclk splits into its regions as below, with the mean and latest arrival and
@@ -261,28 +261,28 @@ ungated branch behind register gates of its own.
 region     flops,   slow                  typical               fast
            files    mean / max / skew     mean / max / skew     mean / max / skew
 =========  =======  ====================  ====================  ====================
-ingress    1,212    271.7 / 283.8 / 15.6  197.3 / 203.2 / 7.8   155.4 / 158.2 / 4.8
-regbank    494      275.6 / 286.3 / 26.7  197.5 / 203.4 / 18.1  153.6 / 156.5 / 13.0
-decode     641      277.1 / 288.9 / 26.5  195.8 / 205.5 / 18.4  151.3 / 159.5 / 14.0
-reasm      4,423    296.9 / 312.0 / 32.7  210.6 / 221.4 / 23.3  163.0 / 173.1 / 19.9
-qw0        727, 6   280.1 / 294.8 / 26.2  198.6 / 211.2 / 22.5  153.7 / 165.4 / 20.9
-qw1        727, 6   275.5 / 286.6 / 25.8  196.6 / 206.4 / 22.4  153.1 / 161.9 / 19.8
-egress     8,855    296.6 / 310.6 / 31.9  208.9 / 219.6 / 24.0  160.2 / 169.7 / 20.2
-all        17,079   292.0 / 312.0 / 52.4  206.7 / 221.4 / 37.4  159.5 / 173.1 / 31.0
+ingress    1,212    288.4 / 294.9 / 16.9  211.5 / 217.9 / 13.6  168.2 / 174.1 / 11.5
+regbank    494      285.4 / 294.4 / 19.4  207.9 / 216.0 / 16.3  164.7 / 171.9 / 14.3
+decode     641      284.8 / 293.0 / 25.2  204.6 / 212.0 / 18.4  159.9 / 166.6 / 14.3
+reasm      4,423    321.2 / 334.1 / 32.5  232.6 / 243.2 / 25.0  183.4 / 192.9 / 21.2
+qw0        727, 6   286.5 / 303.1 / 31.6  207.7 / 222.6 / 27.2  163.7 / 178.2 / 25.1
+qw1        727, 6   287.3 / 296.1 / 16.9  209.8 / 218.5 / 17.3  166.6 / 175.2 / 17.5
+egress     8,855    321.4 / 333.4 / 31.4  232.4 / 241.8 / 23.7  183.3 / 191.2 / 19.9
+all        17,079   313.7 / 334.1 / 66.4  227.2 / 243.2 / 49.6  179.3 / 192.9 / 40.6
 =========  =======  ====================  ====================  ====================
 
 The specification's limits are 350 ps of insertion and 80 ps of skew for
 every clock, lclk across all its regions, and every clock meets them at every
 corner. Part of the lclk skew is intended: slot decode and the two queue
-write regions, with their register files, are clocked about 30 ps ahead of
-reassembly and egress, and ingress about 25 ps ahead at placement, so that
+write regions, with their register files, are clocked about 35 ps ahead of
+reassembly and egress, and ingress about 35 ps ahead at placement, so that
 the straight hops between them meet hold without delay cells (Pawpaw-FDM
 plan, Hold cells). The latest lclk sink is a reassembly flop at SS
-(312.0 ps). Each mclk has a gated read side behind the root gate (179.3 ps
-mean at SS for mclk0, 187.4 ps for mclk1) and a short ungated branch with the
+(334.1 ps). Each mclk has a gated read side behind the root gate (180.0 ps
+mean at SS for mclk0, 189.6 ps for mclk1) and a short ungated branch with the
 synchronizers, the read pointer, the flush handshake and the register files'
-read clocks, whose latest sinks are those read clocks (228.4 ps and
-229.8 ps at SS). Every register on a port path must stand within 5% of the
+read clocks, whose latest sinks are those read clocks (206.1 ps and
+236.8 ps at SS). Every register on a port path must stand within 5% of the
 lclk period of its clock's mean arrival, 45.0 ps at 900 ps. Release 1.3's
 sign-off measured 45.2 ps (run 028), inside the 50 ps of its 1,000 ps period.
 
@@ -292,7 +292,7 @@ Register clock gates
 Release 1.0 held every stored bit through a hold mux. From release 1.1 most
 registers that load under an enable are clocked through a clock gate of their
 own, a leaf gate, below their region gate, and from release 1.2 every one of
-them is, the lclk register bank's included. Release 2.0 (run 033) has 1,173
+them is, the lclk register bank's included. Release 2.0 (run 036) has 1,266
 lclk leaf gates and 4 on fclk, ``ICGx1`` to ``ICGx5`` cells named
 ``clockgate$_N``, or ``clockgate$_N_splitM`` where layout cut one gate's
 flops into placement clusters. Each clocks 1 to 16 flops within about 35 um.
@@ -301,15 +301,15 @@ flops into placement clusters. Each clocks 1 to 16 flops within about 35 um.
 below            region          leaf   flops  leaf tree at SS,     leaf tree at FF,
                                  gates         mean / deepest       mean / deepest
 ===============  ==============  =====  =====  ===================  ===================
-lclk (ungated)   register block  29     416    46.8 / 68.5 ps       23.8 / 35.5 ps
-lclk             decode          42     637    50.3 / 53.6 ps       25.4 / 27.4 ps
-lclk             reasm           424    4,386  49.0 / 70.4 ps       24.8 / 37.0 ps
-lclk             egress          678    8,714  54.0 / 74.1 ps       27.5 / 38.0 ps
-fclk             registers       4      64     51.0 / 51.5 ps       26.2 / 26.9 ps
+lclk (ungated)   register block  27     416    56.5 / 71.2 ps       29.5 / 36.5 ps
+lclk             decode          41     637    52.5 / 63.2 ps       27.3 / 33.7 ps
+lclk             reasm           572    4,386  48.7 / 69.9 ps       25.4 / 36.6 ps
+lclk             egress          626    8,714  58.5 / 74.0 ps       30.3 / 38.0 ps
+fclk             registers       4      64     54.5 / 54.9 ps       29.7 / 30.0 ps
 ===============  ==============  =====  =====  ===================  ===================
 
 The leaf tree is the delay from a leaf gate's clock pin to its flops
-(``make check-clocks``, run 033). The register block's gates stand on the
+(``make check-clocks``, run 036). The register block's gates stand on the
 ungated branch, below its branch buffer, and clock the register bank's
 counters; ingress, the stall copies and the region enable
 flops keep no gate, and the queue writes, the reset synchronizers and the

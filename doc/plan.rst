@@ -586,18 +586,26 @@ figure sits at the budget.
 Release 2.0 keeps the budget of 2,300 (Speed grade of release 2.0). Run 029
 is release 1.3's RTL with release 1.2's flow at 900 ps, run 031 the first
 2.0 layout with the 40 ps port margin, run 032 the ungated branch on the
-gates' nearest feed net, and run 033 the ingress offset at -25 ps:
+gates' nearest feed net, run 033 the ingress offset at -25 ps, run 034 the
+pins back in release 1.2's places, run 035 the early regions aimed at 35 ps
+and run 036 the ingress offset at -35 ps:
 
-=============================================  ========  ========  ========  ========
-hold cells                                     run 029   run 031   run 032   run 033
-=============================================  ========  ========  ========  ========
-scan shift, to a scan input (shift mode)       154       209       196       199
-west inputs, port to first flop (functional)   571       1,391     797       399
-queue write hop (functional)                   280       266       408       427
-register-file inputs (functional)              736       742       768       751
-other functional                               445       316       235       336
-all                                            2,186     2,924     2,404     2,112
-=============================================  ========  ========  ========  ========
+=============================  =====  =====  =====  =====  =====  =====  =====
+hold cells                     029    031    032    033    034    035    036
+=============================  =====  =====  =====  =====  =====  =====  =====
+scan shift                     154    209    196    199    210    191    193
+west inputs                    571    1,391  797    399    372    829    26
+queue write hop                280    266    408    427    614    86     112
+register-file inputs           736    742    768    751    656    718    648
+other functional               445    316    235    336    554    495    974
+all                            2,186  2,924  2,404  2,112  2,406  2,319  1,953
+=============================  =====  =====  =====  =====  =====  =====  =====
+
+In run 036 the other functional class rose to 974. Ingress stands 33 ps
+ahead of reassembly and egress at SS there (288.4 against 321.2 ps mean),
+and the header stage's beats reach the CXL.io output entries in egress
+through one inverter, so that hop is the likely place; the cells were not
+traced one by one. The budget counts the total, which stays 347 under it.
 
 
 Pipeline
@@ -2090,10 +2098,14 @@ queue writes one buffer below reassembly and egress (run 031), and the
 branch buffer, joined to the net with most gates, could not bring ingress
 ahead of the gated mean, so it now joins the gates' feed net nearest the
 clock pin. A region's step is kept only where it brings the region nearer
-its 30 ps, because the last buffer taken out is worth about 20 ps and
-overshot. The offset serves hold at FF but is chosen at SS, and in run 032
-ingress stood 12 ps ahead of the gated mean at SS and 4 ps behind it at FF,
-so ``ungated_offset`` is -25 ps (release 1.2: -15 ps). Those buffers only delayed a small region to match the
+its aim, because the last buffer taken out is worth about 20 ps and
+overshot. The offset serves hold at FF but is chosen at SS, before the early
+regions take the gated mean ahead. In run 032 ingress stood 12 ps ahead of
+the gated mean at SS and 4 ps behind it at FF, and once release 1.2's pins
+moved the placement, an aim of 30 ps left the early regions a buffer short
+(run 034). Release 2.0 therefore aims the early regions at 35 ps and sets
+``ungated_offset`` to -35 ps (release 1.2: 30 and -15 ps), which left 26
+west-input and 112 queue-write hold cells in run 036. Those buffers only delayed a small region to match the
 large ones, so the cut also takes their power out. The register files
 follow their queue write region, since each file's clock pin is hung at the
 mean arrival of its branch's flops.

@@ -31,3 +31,6 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,note
 030,2026-12-21,6_final,13.0,0.0,15.3,0,0,11536,65.9,release 2.0 first layout: north outputs from flop copies; west input register on every open edge; 20 ps port margin; cache_data[250] -0.4 ps flat without credit (33 ps of credit); 2107 hold cells; decided the 40 ps port margin
 031,2026-12-21,6_final,24.1,0.0,14.9,0,0,11449,65.5,40 ps port margin: worst model slack +26.4 ps (north); whole sign-off PASS 28 with --record; 23.33 mW at 13.95% idle; 2924 hold cells (1391 west); lclk skew 79.4 ps at SS; decided the ungated branch's feed net
 032,2026-12-21,6_final,11.2,0.0,15.1,0,0,11495,65.7,ungated branch on the gates' feed net nearest the pin; early regions kept near 30 ps; lclk skew 50.7 ps at SS; 2404 hold cells (797 west); ingress 12 ps early at SS but 4 ps late at FF; decided the -25 ps ingress offset
+033,2026-12-21,6_final,47.8,0.0,16.0,0,0,11381,65.2,release 2.0 candidate: ingress offset -25 ps; whole sign-off PASS 28 with --record at 900 ps; 23.16 mW at 14.03% idle; 2112 hold cells; lclk 312.0/52.4 ps at SS; port registers 21.9 ps; worst model slack +20.3 ps (north); every own check passes
+034,2026-12-21,6_final,,,,0,0,,,pins in release 1.2's places from flow/pins_release_1_2.tsv (within 0.5 nm); early regions 4 to 9 ps short of 30 ps; 2406 hold cells (614 queue write hop); decided the 35 ps aim
+035,2026-12-21,6_final,,,,0,0,,,early regions aimed at 35 ps: queue write hop 86 but west inputs 829; 2319 hold cells; lclk 336.3/69.0 ps at SS; decided the -35 ps ingress offset
