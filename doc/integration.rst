@@ -16,19 +16,19 @@ the top needs to use the block's views. They describe release 2.0, which
 runs lclk at 900 ps (1.11 GHz) with every other figure of the specification
 unchanged.
 
-Release 2.0 has no signed-off layout yet, so the figures below come from
-earlier layouts and name their runs. Runs 023 and 024 are release 1.2,
-whose layout release 1.3 kept apart from its change in metal, and run 020 is
-release 1.1. They show what the views hold and how large the margins were,
-and release 2.0's release run will replace them. Release 1.2's block is
-181.17 by 130.68 um.
+The clock, leaf gate and model slack tables below are release 2.0's, from
+its candidate layout (run 036). The other figures come from earlier layouts
+and name their runs: runs 023 and 024 are release 1.2, whose layout release
+1.3 kept apart from its change in metal, and run 020 is release 1.1. Release
+2.0's block has release 1.2's outline, 181.17 by 130.68 um, and every pin in
+release 1.2's place.
 
 Release 1.1 clocked most registers through clock gates of their own below
 the region gates (Register clock gates) and shrank the outline. Release 1.2
 shrank it again, which moved every pin, the supply straps and the clock
 latencies once more, and added the spare cells. Release 2.0 sizes its
-outline from its own synthesized area and keeps release 1.2's pin order on
-each edge. Its SDC views carry the 900 ps lclk period, its Liberty models
+outline from its own synthesized area, which gives release 1.2's rows and
+sites again, and keeps every pin where release 1.2 put it. Its SDC views carry the 900 ps lclk period, its Liberty models
 are timed at that period, and every crossing is bounded at 0.9 ns. The
 ports, their edges, the budgets and the resets are those of release 1.0.
 
@@ -254,7 +254,7 @@ fclk     fast      66.7   67.8   72.6    5.8
 =======  =======  =====  =====  =====  =====
 
 lclk splits into its regions as below, with the mean and latest arrival and
-the skew of each (run 033). The register block (``u_reg_bank``) sits on the
+the skew of each (run 036). The register block (``u_reg_bank``) sits on the
 ungated branch behind register gates of its own.
 
 =========  =======  ====================  ====================  ====================
@@ -605,7 +605,7 @@ timing reports overstate the output slack that a top will see.
 
 From release 1.2 the check also fails on any negative slack through a model,
 setup or hold, and lists every port with less than 10 ps. On release 2.0's
-layout (run 033) it passes at all three corners
+layout (run 036) it passes at all three corners
 (``build/views_top/views_top.rpt``), with no port under 10 ps. The worst model
 slack per edge, beside flat timing without the credit (ps):
 
@@ -613,30 +613,30 @@ slack per edge, beside flat timing without the credit (ps):
 corner   edge    ports  setup, model     hold, model      worst ports, setup and
                         (flat)           (flat)           hold
 =======  ======  =====  ===============  ===============  =========================
-slow     west    530    60.9 (63.4)      71.7 (70.3)      ``link_crd_m2s_rwd[1]``,
+slow     west    530    74.6 (75.3)      59.5 (59.4)      ``link_crd_m2s_req[1]``,
                                                           ``link_crd_h2d_rsp[1]``
-slow     north   1,164  20.3 (22.7)      43.5 (45.3)      ``io_data[402]``,
-                                                          ``cache_data_ready``
-slow     east    776    189.9 (191.5)    80.1 (80.7)      ``mc1_data[30]``,
+slow     north   1,164  30.6 (31.4)      58.1 (58.5)      ``io_data[396]``,
+                                                          ``io_ready``
+slow     east    776    217.4 (218.9)    76.8 (77.5)      ``mc1_last``,
                                                           ``mc1_ready``
-slow     south   117    84.0 (86.1)      53.0 (54.8)      ``scan_out[11]``,
-                                                          ``scan_in[11]``
-typical  west    530    178.7 (181.0)    41.7 (40.2)      ``link_crd_m2s_rwd[1]``,
-                                                          ``link_crd_h2d_req[2]``
-typical  north   1,164  141.0 (143.5)    35.2 (37.2)      ``cache_rsp_hdr[125]``,
-                                                          ``cache_data_ready``
-typical  east    776    346.3 (347.5)    49.5 (50.1)      ``mc1_data[30]``,
-                                                          ``mc1_ready``
-typical  south   117    188.7 (187.3)    37.2 (37.4)      ``scan_in[4]``,
+slow     south   117    43.5 (44.3)      68.7 (69.0)      ``scan_out[8]``,
                                                           ``ahb_htrans[1]``
-fast     west    530    240.3 (243.0)    21.2 (23.3)      ``link_crd_m2s_rwd[1]``,
-                                                          ``link_rx_data[117]``
-fast     north   1,164  197.6 (200.0)    21.2 (23.4)      ``io_data[254]``,
-                                                          ``cache_data_ready``
-fast     east    776    429.4 (430.4)    31.5 (32.1)      ``mc1_data[30]``,
+typical  west    530    191.1 (191.7)    31.0 (31.0)      ``link_crd_m2s_req[1]``,
+                                                          ``link_crd_h2d_rsp[1]``
+typical  north   1,164  139.3 (139.8)    37.0 (36.8)      ``io_data[504]``,
+                                                          ``cache_data_hdr[73]``
+typical  east    776    360.4 (361.6)    44.2 (44.8)      ``mc1_last``,
                                                           ``mc1_ready``
-fast     south   117    246.3 (244.7)    22.1 (24.2)      ``scan_in[4]``,
-                                                          ``scan_in[7]``
+typical  south   117    159.1 (159.7)    39.4 (39.6)      ``scan_out[8]``,
+                                                          ``ahb_htrans[1]``
+fast     west    530    250.5 (250.9)    17.8 (17.7)      ``link_crd_m2s_req[1]``,
+                                                          ``link_crd_h2d_rsp[1]``
+fast     north   1,164  192.3 (192.8)    24.7 (24.4)      ``io_data[504]``,
+                                                          ``cache_data_hdr[79]``
+fast     east    776    441.3 (442.3)    27.2 (27.8)      ``mc1_last``,
+                                                          ``mc1_ready``
+fast     south   117    219.7 (220.1)    24.1 (24.3)      ``scan_out[8]``,
+                                                          ``ahb_htrans[1]``
 =======  ======  =====  ===============  ===============  =========================
 
 At 1,000 ps release 1.2 kept +96.2, +74.1, +258.9 and +128.6 ps on the west,

@@ -415,6 +415,14 @@ and the idle ratio stays near 14%, because the ungated ingress branch scales
 with lclk too. The target of 2.0 is 24.5 mW at full load and 15% idle, both
 from the testbench's activity at 900 ps.
 
+Outcome. Release 2.0's candidate layout (run 036) meets every budget above
+at 900 ps: lclk keeps +27.0 ps of setup at SS, the ports through the slow
+models +74.6 ps (west), +30.6 ps (north), +217.4 ps (east) and +43.5 ps
+(south), the lclk port registers stand within 31.5 ps of the mean, the
+region gate enables keep +352.9 ps or more and the leaf gates +320.5 ps or
+more, the crossings +176.7 ps, with 1,953 hold cells and 23.72 mW at full
+load, 14.34% of it idle.
+
 Budgets
 =======
 

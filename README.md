@@ -10,26 +10,33 @@ is built in ASAP7 as one flat level, `pawpaw_fdm`.
 
 ![Routed layout of release 2.0, standard cells coloured by clock region](doc/layout.png)
 
-*Routed layout of release 2.0. Each standard cell has the colour of its clock
-region, the lclk root cluster is ringed, the spare cell groups are drawn
-enlarged in cyan, and the pins stand outside the die in one colour per edge.*
+*Routed layout of release 2.0 (run 036, die 181.2 x 130.7 um): each standard
+cell in the colour of its clock region, the lclk root cluster ringed with the
+trunk from the west pin, spare cell groups enlarged in cyan, pins by edge.*
 
-**Status: release 2.0 is in progress and not signed off.** The signed-off
-release is release 1.3 (run 028, commit `46cef37`).
+**Status: release 2.0 candidate (run 036) passes the sign-off at 900 ps
+with every own check; the release run from a fresh clone is in progress.**
+Release 1.3 (run 028, commit `46cef37`) is the signed-off release until it
+ends.
 
 Release 2.0 is a new implementation of the block for a faster speed grade,
 with lclk at 900 ps at SS (0.63 V, 100 C) and every other figure of the
-specification unchanged. It starts from release 1.3's RTL, in which bits 3
-and 4 of `QUEUE_STATUS` show each queue's flush, and release 1.3's testbench
-is the locked bench of record. Release 2.0 changes the north output buffers
-so that every north output leaves a flop through one mux at most (Pawpaw-FDM
-design review, Release 2.0 review).
+specification unchanged. Its RTL is release 1.3's, in which bits 3 and 4 of
+`QUEUE_STATUS` show each queue's flush, with two changes: every north output
+leaves a flop through one mux at most, its select coming from copies of the
+transfer flop, and the west input register loads on every open edge, so
+that `link_rx_valid` drives one flop. Release 1.3's testbench is the locked
+bench of record. The layout repairs the ports against their budgets less
+40 ps, every pin stands in release 1.2's place, and the clock tree stage
+joins the ungated branch to the gates' feed net nearest the pin, with
+ingress and the early regions 35 ps ahead at placement (Pawpaw-FDM plan,
+Speed grade of release 2.0).
 
 ## Releases
 
 | release | commit | release run | verdict | change |
 |---|---|---|---|---|
-| 2.0 | | | in progress, not signed off | lclk at 900 ps; new layout |
+| 2.0 | | | release run in progress | lclk at 900 ps; north outputs from flop copies; new layout |
 | 1.3 | `46cef37` | run 028 | `SIGNOFF PASS` for both configurations, 29 and 30 checks passed, none open | `QUEUE_STATUS` bits 3 and 4, in metal on release 1.2's layout |
 | 1.2 | `e740dc0` | run 024 | `SIGNOFF PASS`, 29 checks passed, none open | idle power cut at its source, fewer hold cells, port margin for the timing models, spare cells |
 | 1.1 | `525d653` | run 021 | `SIGNOFF PASS`, 29 checks passed, none open | register clock gates, smaller outline |
@@ -43,43 +50,42 @@ make signoff
 ```
 
 What each release changed, with its figures, is in the plan (Pawpaw-FDM
-plan, Releases).
+plan, Releases), and runs 029 to 036 record how release 2.0 was closed.
 
 ## Targets of release 2.0
 
-The measured column holds release 1.3's figures from run 028 (`make signoff`
-from a fresh clone of `46cef37` into an empty build) where release 2.0 keeps
-the target, until 2.0's release run replaces them. They were measured with
-lclk at 1,000 ps. Timing is the sign-off's, from extracted parasitics at SS
-(setup) and FF (hold) with 5% OCV, in both modes.
+Figures are from run 036 (`runs/036-release-candidate-2.0.rst`): the whole
+sign-off command with `--record` and every own check of `make signoff` on
+the candidate layout. Timing is the sign-off's, from extracted parasitics at
+SS (setup) and FF (hold) with 5% OCV, in both modes.
 
-| target | measured: release 1.3, run 028 | met by 1.3 |
+| target | measured (run 036) | met |
 |---|---|---|
-| `SIGNOFF PASS` at 900 ps with the locked testbench, every own check passing | not yet measured | |
-| lclk 900 ps (1.11 GHz) at SS, 30 ps setup and 10 ps hold uncertainty | not yet measured | |
-| mclk0, mclk1 800 MHz; fclk 400 MHz | setup +303.5, +295.5, +951.4 ps; hold +15.7, +15.7, +15.1 ps | yes |
-| crossings within one lclk period, 0.9 ns | not yet measured | |
+| `SIGNOFF PASS` at 900 ps with the locked testbench, every own check passing | `SIGNOFF PASS`, 28 checks passed; every own check passes | yes |
+| lclk 900 ps (1.11 GHz) at SS, 30 ps setup and 10 ps hold uncertainty | setup +27.0 ps, hold +14.7 ps | yes |
+| mclk0, mclk1 800 MHz; fclk 400 MHz | setup +259.2, +259.9, +903.7 ps; hold +15.1, +19.5, +19.1 ps | yes |
+| crossings within one lclk period, 0.9 ns | +176.7 ps; every crossing has its scheme (sign-off `crossings`) | yes |
 | scan shift at 100 MHz on every clock | every timing check passes in shift mode; all 16 chains shift two patterns (`check-scan`) | yes |
 | port budgets: west 400 ps in, 450 ps out; north 500 ps; east 550 ps out, 500 ps in; south 1.0 ns | met at every corner in the sign-off | yes |
-| every port within its budget through each corner's Liberty model, setup and hold, with the layout repairing against the budgets less a 20 ps margin; worst model slack per edge reported | not yet measured (`check-views-top`) | |
-| port registers within 45.0 ps (5% of 900 ps) of their clock's mean, at every corner | not yet measured | |
-| lclk insertion 350 ps or less, skew 80 ps or less over all regions | 310.6 / 56.0 ps at SS, 220.3 / 40.4 ps at TT, 172.9 / 36.1 ps at FF (`check-clocks`) | yes |
-| mclk0, mclk1, fclk insertion 350 ps, skew 80 ps | 210.9 / 32.3, 239.5 / 54.3, 101.6 / 6.3 ps at SS | yes |
-| full-load standard-cell power on the workload at TT, 24.5 mW or less | not yet measured (`check-power`) | |
-| idle standard-cell power 15% of full load or less, no register on a hold mux for the ratio | 13.81%: 2.92 mW against 21.13 mW, with no register kept on a hold mux for the ratio (`check-power`) | yes |
-| at most 2,300 hold cells | not yet measured (`make report-hold-cells`) | |
-| at most 60,000 synthesized cells | 50,118, release 1.2's netlist, which release 1.3's layout keeps | yes |
-| core at 54% starting utilization of the release's own synthesized area, die at most 24,600 um2 | 181.2 x 130.7 um, 23,675 um2; 54.0% at the floorplan | yes |
-| outline about 1.4:1, link on the short west edge, release 1.2's pin order on each edge | 1.39:1; all 530 `link_*` pins on the west edge; every pin in release 1.2's place | yes |
-| spare groups as in release 1.2 | 58 groups of 12, 696 cells, 1.13% of 61,428 placed cells; every point of the rows within 20.5 um of a group (`check-cells`) | yes |
-| SLVT at most 35% of cells | 2.1% of the standard cells | yes |
-| static IR drop 3% per rail or less | 1.76% on VDD, 1.79% on VSS | yes |
+| every port at or above its budget through each corner's Liberty model, setup and hold; the layout repairs against the budgets less its port margin (40 ps) | worst at SS: west +74.6, north +30.6, east +217.4, south +43.5 ps; hold at FF +17.7 ps or more; no port under 10 ps (`check-views-top`) | yes |
+| port registers within 45.0 ps (5% of 900 ps) of their clock's mean, at every corner | lclk 31.5 ps at SS, 24.7 at TT, 21.1 at FF | yes |
+| lclk insertion 350 ps or less, skew 80 ps or less over all regions | 334.1 / 66.4 ps at SS, 243.2 / 49.6 ps at TT, 192.9 / 40.6 ps at FF (`check-clocks`) | yes |
+| mclk0, mclk1, fclk insertion 350 ps, skew 80 ps | 206.1 / 32.3, 236.8 / 49.7, 120.6 / 3.7 ps at SS | yes |
+| full-load standard-cell power on the workload at TT, 24.5 mW or less | 23.72 mW (`check-power`) | yes |
+| idle standard-cell power 15% of full load or less, no register on a hold mux for the ratio | 14.34%, with no register kept on a hold mux for the ratio | yes |
+| at most 2,300 hold cells | 1,953: 193 shift, 26 west inputs, 112 queue write hop, 648 register-file inputs, 974 other (`make report-hold-cells`) | yes |
+| at most 60,000 synthesized cells | 50,344 | yes |
+| core at 54% starting utilization of the release's own synthesized area, die at most 24,600 um2 | 12,067 um2 of cells and register files, 54.0% of the core; die 181.2 x 130.7 um, 23,675 um2 | yes |
+| outline about 1.4:1, link on the short west edge, release 1.2's pin order on each edge | 1.39:1; all 530 `link_*` pins on the west edge; every pin within 0.5 nm of its place in release 1.2's final DEF | yes |
+| spare groups as in release 1.2 | 58 groups of 12, 696 cells, 1.13% of the placed cells; every point of the rows within 20.3 um of a group (`check-cells`) | yes |
+| SLVT at most 35% of cells | 4.5% of the standard cells | yes |
+| static IR drop 3% per rail or less | 1.78% on VDD, 1.79% on VSS | yes |
 | M1 to M7 for signals, M8 and M9 for power | routed on M2 to M7; M8 and M9 carry the grid | yes |
 | slew, capacitance and fanout limits | every pin within its limit at every corner | yes |
 | throughput 4.0 lclk per flit (71.1 GB/s at 900 ps) | 4.000 lclk per flit on the workload | yes |
 | memory request at its queue within 9 lclk cycles | worst 6 lclk cycles from the last beat (`make bench-latency`) | yes |
 | DRC and LVS | no DRC marker beyond the rules that stock blocks break too; every pin on its net | yes |
-| coverage 90%, mutants | 100% of lines and branches; 30 of 30 and 20 of 20 mutants caught | yes |
+| coverage 90%, mutants | coverage and mutant bars of the sign-off met | yes |
 
 ## Building
 
@@ -111,8 +117,8 @@ the content of its inputs changes.
 | `make signoff` | the sign-off command on the final layout, the own checks, the views and their read-back, the region map, both reports and the read-side gate test |
 | `make model` | the protocol models (outside CI; needs Debian's `rumur`) |
 
-For release 2.0, `make signoff` will also run `make bench-seeds`, whose
-results are to be recorded in a run.
+`make signoff` also runs `make bench-seeds`: 96 of 96 runs pass at 900 ps
+(run 036).
 
 The test command, which `.ci/run` runs after checking the tools, is
 `make function check-xprop check-xprop-case bench-latency bench-latency-case bench-powerup bench-powerup-case bench-read-gate bench-read-gate-case place eq early check-floorplan check-floorplan-case`.
@@ -140,10 +146,14 @@ that the power-grid stage derives (Pawpaw-FDM plan, Power grid).
 
 ## Open points
 
-- Release 1.2 met the hold cell budget of 2,300 only by clocking ingress,
-  slot decode and the queue writes early, and layouts of one netlist gave
-  2,094 to 2,746 hold cells as those offsets moved (run 023). The count has
-  not yet been measured at 900 ps.
+- The hold cells meet their budget through intended skew (ingress and the
+  early regions 35 ps ahead at placement), and the count moves by hundreds
+  of cells with the clock tree: release 2.0's layouts gave 1,953 to 2,924
+  (runs 031 to 036). In run 036 the other functional class holds 974
+  cells, most likely behind the header stage, which were not traced.
+- lclk's insertion reads 334.1 ps at SS, 16 ps inside the 350 ps target.
+  Run 033 read 312.0 ps before the pins went back to release 1.2's places;
+  the growth was not traced to its cause.
 - The reset pins are left out of the read-back of the timing views, because
   the models time them as synchronous. The sign-off bounds them as
   crossings.
