@@ -467,7 +467,7 @@ Results
 =======
 
 The results in this section were made with lclk at 1,000 ps, on the RTL and
-bench of the commits named. Results at 900 ps will come from the runs of
+bench of the commits named. Results at 900 ps come from the runs of
 release 2.0 (Runs at 900 ps).
 
 Every run passes with seeds 1 to 20 in Verilator, 240 runs, on the RTL of
@@ -1067,9 +1067,17 @@ At 900 ps the bench can't keep its drive points clear of the other clocks'
 edges, so one seed per run, as the sign-off makes it, tries few of the
 phase relations that a run can meet. ``make bench-seeds`` therefore
 repeats each of the bench's twelve runs with eight seeds at 900 ps, as a
-project run beside the sign-off, and ``make signoff`` will run it for
-release 2.0. Its results are to be recorded in a run. None has been
-recorded yet.
+project run beside the sign-off, and ``make signoff`` runs it. Each run
+fails on a missing log, a time-out or no final ``BENCH PASS``, and
+``make bench-seeds-case`` runs the latency test on a copy whose Gray write
+pointer reaches the read side four edges late, which must fail.
+
+In run 036 all 96 runs passed on the RTL of release 2.0, in about 10 s on
+eight processes. The workload read 4.000 lclk per flit with every
+seed, the all-RwD figure 4.037 to 4.175, and the worst queue write 6 lclk
+cycles. The bench draws its phases from the seed alone, so every test meets
+the same eight sets of phases, and by the grid above none of them keeps the
+50 ps clearance.
 
 Read-side gate from a planted start
 ===================================
