@@ -478,9 +478,9 @@ Release 2.0 review
 
 The plan for release 2.0, the 900 ps speed grade with the RTL changes that
 it brings, was read in the same way against the specification and the
-figures of releases 1.2 and 1.3. Release 2.0 is not yet signed off, so each
-fix is one that the release is to carry, and the last column names the check
-that is to show it.
+figures of releases 1.2 and 1.3. The last column names the check that
+shows each fix and the runs in which it did; release 2.0 was signed off in
+run 037.
 
 .. list-table::
    :header-rows: 1

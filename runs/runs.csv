@@ -35,3 +35,4 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,note
 034,2026-12-21,6_final,,,,0,0,,,pins in release 1.2's places from flow/pins_release_1_2.tsv (within 0.5 nm); early regions 4 to 9 ps short of 30 ps; 2406 hold cells (614 queue write hop); decided the 35 ps aim
 035,2026-12-21,6_final,,,,0,0,,,early regions aimed at 35 ps: queue write hop 86 but west inputs 829; 2319 hold cells; lclk 336.3/69.0 ps at SS; decided the -35 ps ingress offset
 036,2026-12-21,6_final,27.0,0.0,14.7,0,0,11528,65.8,release 2.0 candidate: release 1.2's pins; early regions aimed at 35 ps; ingress offset -35 ps; whole sign-off PASS 28 with --record at 900 ps; 23.72 mW at 14.34% idle; 1953 hold cells; lclk 334.1/66.4 ps at SS; port registers 31.5 ps; worst model slack +30.6 ps (north); every own check passes
+037,2026-12-22,6_final,27.0,0.0,14.7,0,0,11528,65.8,release 2.0: make signoff from a fresh clone of c5f6f3a (exit 0; 52 min) then --release on its build: SIGNOFF PASS 29 passed at 900 ps; layout identical to run 036; every own check passes; 23.72 mW at 14.34% idle; 1953 hold cells

@@ -14,10 +14,10 @@ is built in ASAP7 as one flat level, `pawpaw_fdm`.
 cell in the colour of its clock region, the lclk root cluster ringed with the
 trunk from the west pin, spare cell groups enlarged in cyan, pins by edge.*
 
-**Status: release 2.0 candidate (run 036) passes the sign-off at 900 ps
-with every own check; the release run from a fresh clone is in progress.**
-Release 1.3 (run 028, commit `46cef37`) is the signed-off release until it
-ends.
+**Status: release 2.0 signed off.** The release run of the sign-off
+command (run 037) gives `SIGNOFF PASS` with none open at 900 ps, on the
+build that one `make signoff` made from a fresh clone of `c5f6f3a`, and
+every own check passes. `signoff/pending` is empty.
 
 Release 2.0 is a new implementation of the block for a faster speed grade,
 with lclk at 900 ps at SS (0.63 V, 100 C) and every other figure of the
@@ -36,7 +36,7 @@ Speed grade of release 2.0).
 
 | release | commit | release run | verdict | change |
 |---|---|---|---|---|
-| 2.0 | | | release run in progress | lclk at 900 ps; north outputs from flop copies; new layout |
+| 2.0 | `c5f6f3a` | run 037 | `SIGNOFF PASS`, 29 checks passed, none open | lclk at 900 ps; north outputs from flop copies; release 1.3's flush bits in the RTL; new layout with release 1.2's pins |
 | 1.3 | `46cef37` | run 028 | `SIGNOFF PASS` for both configurations, 29 and 30 checks passed, none open | `QUEUE_STATUS` bits 3 and 4, in metal on release 1.2's layout |
 | 1.2 | `e740dc0` | run 024 | `SIGNOFF PASS`, 29 checks passed, none open | idle power cut at its source, fewer hold cells, port margin for the timing models, spare cells |
 | 1.1 | `525d653` | run 021 | `SIGNOFF PASS`, 29 checks passed, none open | register clock gates, smaller outline |
@@ -45,7 +45,7 @@ Speed grade of release 2.0).
 Each release is rebuilt from its commit into an empty build folder:
 
 ```
-git checkout 46cef37    # release 1.3; e740dc0 for 1.2, 525d653 for 1.1, e894d34 for 1.0
+git checkout c5f6f3a    # release 2.0; 46cef37 for 1.3, e740dc0 for 1.2, 525d653 for 1.1, e894d34 for 1.0
 make signoff
 ```
 
@@ -56,12 +56,14 @@ plan, Releases), and runs 029 to 036 record how release 2.0 was closed.
 
 Figures are from run 036 (`runs/036-release-candidate-2.0.rst`): the whole
 sign-off command with `--record` and every own check of `make signoff` on
-the candidate layout. Timing is the sign-off's, from extracted parasitics at
+the candidate layout. Run 037, the release, rebuilt that layout byte for
+byte from a fresh clone of `c5f6f3a`, and its `make signoff` (52 min) and
+release run (25 min) gave the same figures. Timing is the sign-off's, from extracted parasitics at
 SS (setup) and FF (hold) with 5% OCV, in both modes.
 
 | target | measured (run 036) | met |
 |---|---|---|
-| `SIGNOFF PASS` at 900 ps with the locked testbench, every own check passing | `SIGNOFF PASS`, 28 checks passed; every own check passes | yes |
+| `SIGNOFF PASS` at 900 ps with the locked testbench, every own check passing | `SIGNOFF PASS` with `--release`, 29 checks passed, none open (run 037); every own check passes | yes |
 | lclk 900 ps (1.11 GHz) at SS, 30 ps setup and 10 ps hold uncertainty | setup +27.0 ps, hold +14.7 ps | yes |
 | mclk0, mclk1 800 MHz; fclk 400 MHz | setup +259.2, +259.9, +903.7 ps; hold +15.1, +19.5, +19.1 ps | yes |
 | crossings within one lclk period, 0.9 ns | +176.7 ps; every crossing has its scheme (sign-off `crossings`) | yes |
