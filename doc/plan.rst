@@ -489,10 +489,10 @@ estimate. The line-buffer count is 2, the smallest that meets 4.0 lclk per
 flit on the workload (run 005).
 
 The frozen RTL synthesizes to 70,720 cells with the same 18,772 flops (run
-012). The specification caps the sign-off's size check at 100,000 cells,
-twice the estimate, because synthesis settings alone move the count by about
-half. The Releases section gives the count of each release against the
-50,000 estimate.
+012). The specification sets the sign-off's size at the estimate of 50,000
+cells, and its size check allows synthesized counts up to 1.5 times that,
+75,000. The Releases section gives the count of each release against the
+estimate.
 
 The layout adds port buffers, the clock trees, 897 cells in the scan enable
 tree and the hold cells. Hold cells are budgeted at about 10% of the flops,

@@ -76,7 +76,7 @@ SS (setup) and FF (hold) with 5% OCV, in both modes.
 | full-load standard-cell power on the workload at TT, 24.5 mW or less | 23.72 mW (`check-power`) | yes |
 | idle standard-cell power 15% of full load or less, no register on a hold mux for the ratio | 14.34%, with no register kept on a hold mux for the ratio | yes |
 | at most 2,300 hold cells | 1,953: 193 shift, 26 west inputs, 112 queue write hop, 648 register-file inputs, 974 other (`make report-hold-cells`) | yes |
-| at most 60,000 synthesized cells | 50,344 | yes |
+| at most 60,000 synthesized cells; the sign-off's size check allows 75,000 (1.5 times the specification's 50,000) | 50,344 | yes |
 | core at 54% starting utilization of the release's own synthesized area, die at most 24,600 um2 | 12,067 um2 of cells and register files, 54.0% of the core; die 181.2 x 130.7 um, 23,675 um2 | yes |
 | outline about 1.4:1, link on the short west edge, release 1.2's pin order on each edge | 1.39:1; all 530 `link_*` pins on the west edge; every pin within 0.5 nm of its place in release 1.2's final DEF | yes |
 | spare groups as in release 1.2 | 58 groups of 12, 696 cells, 1.13% of the placed cells; every point of the rows within 20.3 um of a group (`check-cells`) | yes |
