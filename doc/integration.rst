@@ -32,11 +32,9 @@ sites again, and keeps every pin where release 1.2 put it. Its SDC views carry t
 are timed at that period, and every crossing is bounded at 0.9 ns. The
 ports, their edges, the budgets and the resets are those of release 1.0.
 
-Bits 3 and 4 of ``QUEUE_STATUS`` show the flush of queue 0 and queue 1
-(Pawpaw-FDM interface, Flush in progress). Software that resets a memory
-controller must wait for the queue's bit to fall before it reads
-``FLUSH_DROPPED`` as final, because the flag in ``RESET_STATUS`` falls when
-the reset ends and the flush ends a few cycles of both clocks later.
+Software that resets a memory controller must wait for the queue's bit of
+``QUEUE_STATUS`` to fall before it reads ``FLUSH_DROPPED`` as final
+(Pawpaw-FDM interface, Flush in progress).
 
 Views
 =====

@@ -198,7 +198,9 @@ format  class         data slots   destination
 ======  ============  ===========  ========================================
 
 An H2D Data or M2S RwD header is followed by four data slots that carry the
-64-byte line, bytes 0 to 15 first. Data slots have no format field. They are
+64-byte line, bytes 0 to 15 first. Byte k of a slot is in its bits 8k+7 to
+8k, and a half-line on ``cache_data`` or ``mcN_data`` carries its earlier
+slot in bits 127 to 0. Data slots have no format field. They are
 the next four message slots in order, skipping slots 15 and 0, so a line can
 continue into the next cache-mem flit. Idle and CXL.io flits between the two
 parts of a line don't take part. For example, an RwD header in slot 12 has
@@ -254,8 +256,8 @@ whatever the other classes do, so a blocked stream never makes the block lose
 or refuse a message. After an lclk reset both sides start again from the
 initial grants, so the link partner must be reset with the lclk domain.
 
-Credit returns follow the event by a few cycles, and the crossing from a
-memory clock adds up to four lclk cycles more. With all traffic drained and
+While lclk runs, an H2D credit is returned within 3 lclk cycles of its
+transfer, and an M2S credit within 8 lclk cycles of the controller's take. With all traffic drained and
 the ports idle for 40 lclk cycles, the link partner again holds exactly the
 initial grant of every class.
 
@@ -264,10 +266,12 @@ Throughput and latency
 
 With all ready inputs high, credits available and no idle flits, the block
 takes one beat in every lclk cycle, so one flit every four cycles (71.1 GB/s
-at 900 ps), for any mix of classes in which no output path carries more than
-80% of its rate. The path rates per lclk cycle are one header and 256 bits of
+at 900 ps), for any steady mix of classes in which no output path carries
+more than 80% of its rate. The path rates per lclk cycle are one header and 256 bits of
 data for each channel queue, one header for each of ``cache_req_`` and
 ``cache_rsp_``, 256 bits for ``cache_data_`` and 512 bits for ``io_``.
+Random traffic has bursts above that and may stall the input a few cycles in
+ten thousand (Pawpaw-FDM plan, Line buffer count).
 
 An M2S message is written into its channel queue by the ninth lclk edge after
 the edge that takes the beat holding its last slot, without contention: that
@@ -284,7 +288,8 @@ The registers are 32 bits wide at word addresses. Only word accesses
 (``ahb_hsize`` 2) at an address that is a multiple of four are legal. An
 illegal size, a misaligned address or an address not in the table gets an
 ERROR response and changes nothing. A write to a read-only register is ignored
-and answered OKAY. Read data is valid in the cycle that completes with OKAY,
+and answered OKAY. Unused bits read 0. A write to ``INTERLEAVE`` uses bits
+[1:0] and ignores the rest. Read data is valid in the cycle that completes with OKAY,
 and is 0 with ERROR. ERROR is the usual two-cycle response.
 
 ==========  =================  ======  ======  ===================================
@@ -322,11 +327,12 @@ address     name               access  domain  description
 
 The counters count up by one for each event and wrap at 2^32. An lclk reset
 clears them. A message is counted when its header is decoded, so a message
-that a flush drops later stays counted.
+that a flush drops later stays counted. A flit is counted from its beat 0, as
+a message is from its header.
 
 The fclk registers answer with no wait state. An access to an lclk register is
 passed to lclk by a request and acknowledge handshake and completes with wait
-states, usually within 12 fclk cycles. Reads return the value when lclk takes
+states, within 12 fclk cycles while lclk runs outside reset. Reads return the value when lclk takes
 the request, so a counter is read as one consistent 32-bit value.
 
 Interleave change
@@ -377,8 +383,9 @@ handshake steps of the two clocks.
    * - no reset
      - 0, for a read whose address phase starts 32 cycles of both lclk and
        mclkN or more after ``lclk_rst_n`` and ``mcN_rst_n`` were last
-       released, and after a transfer that was offered on ``mcN_`` when lclk
-       was last reset has been taken (lclk reset)
+       released, and 32 cycles of both lclk and mclkN after a transfer that
+       was offered on ``mcN_`` when lclk was last reset has been taken
+       (lclk reset)
    * - ``mcN_rst_n`` low
      - 1, for a read whose address phase starts 10 mclkN cycles and 4 lclk
        cycles or more after ``mcN_rst_n`` fell, and that completes while
@@ -410,12 +417,15 @@ Resets
 lclk reset
 ----------
 
-While ``lclk_rst_n`` is low, and until its synchronizer releases the domain,
-``link_rx_ready``, ``io_valid`` and the three ``cache_*_valid`` are low and
-the credit fields are 0. Every message inside the lclk pipeline is dropped,
+From the edge at which the reset reaches the logic until its synchronizer
+releases the domain, ``link_rx_ready``, ``io_valid`` and the three
+``cache_*_valid`` are low and the credit fields are 0. Every message inside the lclk pipeline is dropped,
 the counters clear, and ``INTERLEAVE`` returns to bit 6. Both queues are
 flushed. A memory controller that has taken beat 0 of an RwD still gets its
-beat 1, and then its port goes idle until the flush ends. The entries that the
+beat 1. Until the read side sees the flush, no later than 5 lclk and 5 mclkN
+cycles after ``lclk_rst_n`` falls, it may also offer further entries written
+before the reset, in order. They return no credit. The port then goes idle
+until the flush ends. The entries that the
 flush drops are not counted in ``FLUSH_DROPPED``, which the reset clears. The
 link partner must be reset too, and both start from the initial grants.
 
@@ -426,12 +436,14 @@ runs as after power-up.
 mclk reset
 ----------
 
-While ``mcN_rst_n`` is low, ``mcN_valid`` is low. Queue N is flushed as a
+From the edge at which the reset reaches the logic until its synchronizer
+releases the domain, ``mcN_valid`` is low. Queue N is flushed as a
 unit: every entry that has been written into it and not read is dropped, its
 credit is returned, and ``FLUSH_DROPPED`` counts it. Messages for channel N
 that are still on their way through the lclk pipeline wait, and are written
 once the flush ends, so the flit input keeps running except for a stall while
-they wait. Channel N's stream after the reset therefore continues with a
+they wait. A message whose last slot is taken 6 mclkN and 6 lclk cycles or
+more after ``mcN_rst_n`` falls waits, and that flush never drops it. Channel N's stream after the reset therefore continues with a
 later message than the last one delivered, and the messages in between are
 dropped, each returning its credit once. The other channel and the north
 streams are not affected.
@@ -443,12 +455,14 @@ the reset is released. It also completes when no traffic is flowing.
 fclk reset
 ----------
 
-While ``fclk_rst_n`` is low and until its synchronizer releases the domain,
-``SCRATCH`` returns to 0 and any access in progress is abandoned. Traffic, the
+From the edge at which the reset reaches the logic until its synchronizer
+releases the domain, ``SCRATCH`` is 0 and any access in progress is abandoned. Traffic, the
 counters and ``INTERLEAVE`` are not affected. ``ahb_hreadyout`` is high in
 reset, except for an ERROR response: a transfer whose address phase is taken
 while the fclk domain is in reset, or whose data phase is cut off by the
-reset, is answered ERROR, so a write is never lost with OKAY.
+reset, is answered ERROR, so a write is never lost with OKAY. It also ends a
+pending request (Accesses while lclk is unavailable), so later lclk accesses
+are served again, or time out while lclk is stopped.
 
 Collisions and races
 ====================
@@ -491,8 +505,11 @@ Where a section above already fixes the rule, the table names it.
    * - lclk reset against a transfer on ``mcN_``
      - A transfer offered before the reset stays offered, unchanged, until
        the controller takes it, because the mclk domain is not reset. Beat 1
-       of an RwD follows its beat 0. Then the port is idle until the flush
-       ends, and no other entry of the queue is offered (lclk reset).
+       of an RwD follows its beat 0. Until the read side sees the flush, no
+       later than 5 lclk and 5 mclkN cycles after ``lclk_rst_n`` falls, it
+       may also offer further entries written before the reset, in order.
+       They return no credit. Then the port is idle until the flush ends
+       (lclk reset).
    * - lclk reset against an access to an lclk register
      - An access in progress ends in ERROR, or in OKAY with the value from
        before the reset if lclk served it first. One that ends in ERROR has
