@@ -52,6 +52,11 @@ make signoff
 What each release changed, with its figures, is in the plan (Pawpaw-FDM
 plan, Releases), and runs 029 to 036 record how release 2.0 was closed.
 
+Release 1.3's change in metal on release 1.2's database stays in `eco/`,
+with its sign-off configuration `signoff/pawpaw_fdm_eco.toml` and its
+synthesis include and route hook in `tools/`. These files are not part of
+the build or CI, and run from a checkout of `46cef37` (`make eco-signoff`).
+
 ## Targets of release 2.0
 
 Figures are from run 036 (`runs/036-release-candidate-2.0.rst`): the whole
