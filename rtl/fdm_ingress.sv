@@ -84,7 +84,9 @@ module fdm_ingress
     end
   end
 
-  assign link_rx_ready = !stall_link;
+  // Ready falls with the synchronized reset, one edge before the stall flop
+  // takes it, so that no beat is taken on the edge at which the reset acts.
+  assign link_rx_ready = !stall_link && !rst;
   assign event_stall = stall_link && !rst;
 
   // Input register

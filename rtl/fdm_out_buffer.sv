@@ -1,10 +1,11 @@
 // Output buffer of a north stream. A transfer on an edge is registered with
 // that edge, so the buffer only acts on it one cycle later. Until the entries
 // shift on the next edge, the port shows the second entry in place of the
-// first. Every output leaves a flop through one mux at most: the valid is a
-// flop of its own, and the data mux takes its select from copies of the
-// transfer flop, one for each SLICE bits, which placement puts beside the bits
-// they drive. The ready input reaches those copies through a buffer tree.
+// first. Every output leaves a flop through one gate at most: the valid is a
+// flop of its own, masked by the synchronized reset, and the data mux takes
+// its select from copies of the transfer flop, one for each SLICE bits, which
+// placement puts beside the bits they drive. The ready input reaches those
+// copies through a buffer tree.
 module fdm_out_buffer #(
   parameter int DEPTH = 2,
   parameter int WIDTH = 128,
@@ -32,11 +33,17 @@ module fdm_out_buffer #(
   logic [WIDTH-1:0]         entry [DEPTH];
   logic [LEVEL_BITS-1:0]    held;
   logic [LEVEL_BITS-1:0]    next_held;
+  logic                     offered;
   logic                     transfer;
   logic [SELECTS-1:0]       select;
 
   // Port side
-  assign transfer = out_valid && out_ready;
+  // The port's valid is low in the cycle before the reset acts, so nothing is
+  // transferred on that edge. transfer stays on the flop to keep the reset off
+  // the ready path. It differs from the port only in that cycle, and every flop
+  // that takes it loads its reset on the next edge.
+  assign out_valid = offered && !rst;
+  assign transfer = offered && out_ready;
   assign level = held - LEVEL_BITS'(taken);
 
   always_comb begin
@@ -63,13 +70,13 @@ module fdm_out_buffer #(
       held <= '0;
       taken <= 1'b0;
       select <= '0;
-      out_valid <= 1'b0;
+      offered <= 1'b0;
       busy <= 1'b0;
     end else begin
       held <= next_held;
       taken <= transfer;
       select <= {SELECTS{transfer}};
-      out_valid <= next_held != LEVEL_BITS'(transfer);
+      offered <= next_held != LEVEL_BITS'(transfer);
       busy <= next_held != '0;
     end
   end
@@ -79,5 +86,6 @@ module fdm_out_buffer #(
   held_taken: assert property (@(posedge clk) disable iff (rst !== 1'b0) taken |-> held != '0);
   valid_level: assert property (@(posedge clk) disable iff (rst !== 1'b0) out_valid == (level != '0));
   select_copies: assert property (@(posedge clk) disable iff (rst !== 1'b0) select == {SELECTS{taken}});
+  quiet_in_reset: assert property (@(posedge clk) rst |-> !out_valid);
 
 endmodule

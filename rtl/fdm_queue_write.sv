@@ -65,6 +65,7 @@ module fdm_queue_write (
 
   // Flush handshake
   logic answer_start;
+  logic answer_wait;
   logic zero;
   logic running;
   logic credit_enable;
@@ -75,7 +76,7 @@ module fdm_queue_write (
     .peer_req_seen    (peer_req_seen),
     .peer_zeroed_seen (peer_zeroed_seen),
     .peer_ack_seen    (peer_ack_seen),
-    .busy             (1'b0),
+    .busy             (answer_wait),
     .flush_req        (flush_req),
     .flush_zeroed     (flush_zeroed),
     .flush_ack        (flush_ack),
@@ -85,8 +86,13 @@ module fdm_queue_write (
     .flushing         (flushing)
   );
 
-  // The read pointer seen with the request is final and is still counted
-  assign credit_enable = running && (!peer_req_seen || answer_start);
+  // The read pointer seen with a request that is not yet zeroed is final, so
+  // it is counted up to the answer. After a stop of lclk it can arrive with
+  // the request more than two entries ahead, so an answer while running waits
+  // while more than two remain and frees the last of them in its own cycle.
+  // An answer during this side's own flush never waits, because the lclk
+  // reset has cleared every count and nothing is counted until it ends.
+  assign credit_enable = running && !(peer_req_seen && peer_zeroed_seen);
 
   // Staging
   logic         take;
@@ -169,6 +175,7 @@ module fdm_queue_write (
   end
 
   assign freed_gap = read_seen_ptr - freed_ptr;
+  assign answer_wait = running && freed_gap > 7'd2;
   assign free_one = credit_enable && (freed_gap != 7'd0);
   assign free_two = credit_enable && (freed_gap[6:1] != 6'd0);
   assign class_first = entry_class[freed_ptr[5:0]];
@@ -252,7 +259,22 @@ module fdm_queue_write (
       take |-> (entry_rwd == (entry_hdr[3:0] == fdm_pkg::FMT_M2S_RWD));
   endproperty
 
+  // Every entry is either freed or dropped, once: an answer while running
+  // comes only when its own cycle frees every entry read, and no cycle frees
+  // more than are outstanding.
+  property answer_after_frees;
+    @(posedge lclk) disable iff (lclk_rst !== 1'b0)
+      answer_start && running |-> credit_enable && freed_gap <= 7'd2;
+  endproperty
+
+  property frees_within_outstanding;
+    @(posedge lclk) disable iff (lclk_rst !== 1'b0)
+      {5'd0, free_total_now} <= out_total && out_total == out_req + out_rwd;
+  endproperty
+
   assert property (gray_single_step);
   assert property (entry_class_matches_header);
+  assert property (answer_after_frees);
+  assert property (frees_within_outstanding);
 
 endmodule

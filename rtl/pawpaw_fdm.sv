@@ -542,13 +542,27 @@ module pawpaw_fdm #(
   );
 
   // Stall and region enables. Each enable is an OR of flop outputs: the
-  // enable flops, the region's busy flags and the valid flags that feed it.
+  // synchronized reset, the enable flops, the region's busy flags and the
+  // valid flags that feed it.
   assign stall_request = reasm_stall_request || egress_stall_request;
-  assign decode_enable = wake_decode || b_valid || cm_valid;
-  assign reasm_enable = wake_reset || reasm_busy || b_feeds_reasm;
-  assign qw0_enable = wake_reset || q0_entry_valid || q0_wake;
-  assign qw1_enable = wake_reset || q1_entry_valid || q1_wake;
-  assign egress_enable = wake_egress || egress_busy || io_beat_valid || b_feeds_egress;
+
+  // The enable flops take the reset only on the edge at which it acts, and
+  // at power-up every other term may start at 0. lclk_rst is high in the
+  // cycle before that edge, so it opens each gate in time for the reset.
+  assign decode_enable = lclk_rst || wake_decode || b_valid || cm_valid;
+  assign reasm_enable = lclk_rst || wake_reset || reasm_busy || b_feeds_reasm;
+  assign qw0_enable = lclk_rst || wake_reset || q0_entry_valid || q0_wake;
+  assign qw1_enable = lclk_rst || wake_reset || q1_entry_valid || q1_wake;
+  assign egress_enable = lclk_rst || wake_egress || egress_busy || io_beat_valid || b_feeds_egress;
+
+  // Checks: every region is clocked, and every port that takes or offers a
+  // transfer is quiet, while its domain's synchronized reset is high.
+  regions_open_in_reset: assert property (@(posedge lclk)
+    lclk_rst |-> decode_enable && reasm_enable && qw0_enable && qw1_enable && egress_enable);
+  lclk_ports_quiet_in_reset: assert property (@(posedge lclk)
+    lclk_rst |-> !link_rx_ready && !io_valid && !cache_req_valid && !cache_rsp_valid && !cache_data_valid);
+  mc0_quiet_in_reset: assert property (@(posedge mclk0) mclk0_rst |-> !mc0_valid);
+  mc1_quiet_in_reset: assert property (@(posedge mclk1) mclk1_rst |-> !mc1_valid);
 
   // Scan chains are stitched in the layout.
   assign scan_out = '0;
