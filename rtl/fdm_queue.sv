@@ -26,6 +26,7 @@ module fdm_queue (
   output logic         drop_valid,
   output logic [6:0]   drop_req,
   output logic [6:0]   drop_rwd,
+  output logic [6:0]   drop_count,
 
   // Memory controller, on mclk
   input  logic         mclk,
@@ -79,6 +80,7 @@ module fdm_queue (
     .drop_valid        (drop_valid),
     .drop_req          (drop_req),
     .drop_rwd          (drop_rwd),
+    .drop_count        (drop_count),
     .write_gray        (write_gray),
     .read_gray         (read_gray),
     .flush_req         (write_flush_req),

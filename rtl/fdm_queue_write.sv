@@ -25,6 +25,7 @@ module fdm_queue_write (
   output logic         drop_valid,
   output logic [6:0]   drop_req,
   output logic [6:0]   drop_rwd,
+  output logic [6:0]   drop_count,
 
   // Crossing to and from the read side
   output logic [6:0]   write_gray,
@@ -65,7 +66,6 @@ module fdm_queue_write (
 
   // Flush handshake
   logic answer_start;
-  logic answer_wait;
   logic zero;
   logic running;
   logic credit_enable;
@@ -76,7 +76,7 @@ module fdm_queue_write (
     .peer_req_seen    (peer_req_seen),
     .peer_zeroed_seen (peer_zeroed_seen),
     .peer_ack_seen    (peer_ack_seen),
-    .busy             (answer_wait),
+    .busy             (1'b0),
     .flush_req        (flush_req),
     .flush_zeroed     (flush_zeroed),
     .flush_ack        (flush_ack),
@@ -86,13 +86,8 @@ module fdm_queue_write (
     .flushing         (flushing)
   );
 
-  // The read pointer seen with a request that is not yet zeroed is final, so
-  // it is counted up to the answer. After a stop of lclk it can arrive with
-  // the request more than two entries ahead, so an answer while running waits
-  // while more than two remain and frees the last of them in its own cycle.
-  // An answer during this side's own flush never waits, because the lclk
-  // reset has cleared every count and nothing is counted until it ends.
-  assign credit_enable = running && !(peer_req_seen && peer_zeroed_seen);
+  // The read pointer seen with the request is final and is still counted
+  assign credit_enable = running && (!peer_req_seen || answer_start);
 
   // Staging
   logic         take;
@@ -175,7 +170,6 @@ module fdm_queue_write (
   end
 
   assign freed_gap = read_seen_ptr - freed_ptr;
-  assign answer_wait = running && freed_gap > 7'd2;
   assign free_one = credit_enable && (freed_gap != 7'd0);
   assign free_two = credit_enable && (freed_gap[6:1] != 6'd0);
   assign class_first = entry_class[freed_ptr[5:0]];
@@ -241,6 +235,21 @@ module fdm_queue_write (
   assign drop_req = out_req;
   assign drop_rwd = out_rwd;
 
+  // Entries dropped unread
+  // After a stop of lclk the read pointer can arrive with the request many
+  // entries ahead of the freed pointer. The answer frees two of them and the
+  // drop returns the credits of the rest, so FLUSH_DROPPED gets the drop less
+  // the entries read, and the answer's own frees cancel out of it. An answer
+  // during this side's own flush drops nothing and sees a stale gap, so it
+  // counts 0.
+  always_ff @(posedge lclk) begin
+    if (answer_start && running) begin
+      drop_count <= out_total + {6'd0, take} - freed_gap;
+    end else begin
+      drop_count <= '0;
+    end
+  end
+
   // Ready for the next cycle
   always_ff @(posedge lclk) begin
     entry_ready <= !flushing && !(take && entry_rwd) && (out_total_next != 7'd64);
@@ -259,22 +268,28 @@ module fdm_queue_write (
       take |-> (entry_rwd == (entry_hdr[3:0] == fdm_pkg::FMT_M2S_RWD));
   endproperty
 
-  // Every entry is either freed or dropped, once: an answer while running
-  // comes only when its own cycle frees every entry read, and no cycle frees
-  // more than are outstanding.
-  property answer_after_frees;
-    @(posedge lclk) disable iff (lclk_rst !== 1'b0)
-      answer_start && running |-> credit_enable && freed_gap <= 7'd2;
-  endproperty
-
+  // Every entry is either freed or dropped, once, and no cycle frees more
+  // than are outstanding. FLUSH_DROPPED counts only entries never read, which
+  // is every entry dropped when the answer's own cycle frees all those read.
   property frees_within_outstanding;
     @(posedge lclk) disable iff (lclk_rst !== 1'b0)
       {5'd0, free_total_now} <= out_total && out_total == out_req + out_rwd;
   endproperty
 
+  property drop_count_within_drops;
+    @(posedge lclk) disable iff (lclk_rst !== 1'b0)
+      drop_valid |-> {1'b0, drop_count} <= {1'b0, drop_req} + {1'b0, drop_rwd};
+  endproperty
+
+  property drop_count_all_when_freed;
+    @(posedge lclk) disable iff (lclk_rst !== 1'b0)
+      answer_start && freed_gap == {5'd0, free_total_now} |=> drop_count == drop_req + drop_rwd;
+  endproperty
+
   assert property (gray_single_step);
   assert property (entry_class_matches_header);
-  assert property (answer_after_frees);
   assert property (frees_within_outstanding);
+  assert property (drop_count_within_drops);
+  assert property (drop_count_all_when_freed);
 
 endmodule

@@ -17,11 +17,9 @@ module fdm_reg_bank (
   input  logic [2:0]  count_malformed,
   input  logic        count_stall,
   input  logic        drop0_valid,
-  input  logic [6:0]  drop0_req,
-  input  logic [6:0]  drop0_rwd,
+  input  logic [6:0]  drop0_count,
   input  logic        drop1_valid,
-  input  logic [6:0]  drop1_req,
-  input  logic [6:0]  drop1_rwd,
+  input  logic [6:0]  drop1_count,
 
   // Interleave control
   input  logic        queue0_empty,
@@ -105,8 +103,8 @@ module fdm_reg_bank (
       m2s_rwd_events <= count_m2s_rwd;
       malformed_events <= count_malformed;
       stall_event <= count_stall;
-      drop0_events <= drop0_valid ? {1'b0, drop0_req} + {1'b0, drop0_rwd} : 8'd0;
-      drop1_events <= drop1_valid ? {1'b0, drop1_req} + {1'b0, drop1_rwd} : 8'd0;
+      drop0_events <= drop0_valid ? {1'b0, drop0_count} : 8'd0;
+      drop1_events <= drop1_valid ? {1'b0, drop1_count} : 8'd0;
     end
   end
 

@@ -177,11 +177,13 @@ module pawpaw_fdm #(
   logic                 q0_drop_valid;
   logic [6:0]           q0_drop_req;
   logic [6:0]           q0_drop_rwd;
+  logic [6:0]           q0_drop_count;
   logic [1:0]           q1_freed_req;
   logic [1:0]           q1_freed_rwd;
   logic                 q1_drop_valid;
   logic [6:0]           q1_drop_req;
   logic [6:0]           q1_drop_rwd;
+  logic [6:0]           q1_drop_count;
   logic                 event_flit;
   logic                 event_idle;
   logic                 event_io;
@@ -433,6 +435,7 @@ module pawpaw_fdm #(
     .drop_valid  (q0_drop_valid),
     .drop_req    (q0_drop_req),
     .drop_rwd    (q0_drop_rwd),
+    .drop_count  (q0_drop_count),
     .mclk        (mclk0),
     .mclk_rst    (mclk0_rst),
     .mc_valid    (mc0_valid),
@@ -461,6 +464,7 @@ module pawpaw_fdm #(
     .drop_valid  (q1_drop_valid),
     .drop_req    (q1_drop_req),
     .drop_rwd    (q1_drop_rwd),
+    .drop_count  (q1_drop_count),
     .mclk        (mclk1),
     .mclk_rst    (mclk1_rst),
     .mc_valid    (mc1_valid),
@@ -521,11 +525,9 @@ module pawpaw_fdm #(
     .count_malformed (count_malformed),
     .count_stall     (event_stall),
     .drop0_valid     (q0_drop_valid),
-    .drop0_req       (q0_drop_req),
-    .drop0_rwd       (q0_drop_rwd),
+    .drop0_count     (q0_drop_count),
     .drop1_valid     (q1_drop_valid),
-    .drop1_req       (q1_drop_req),
-    .drop1_rwd       (q1_drop_rwd),
+    .drop1_count     (q1_drop_count),
     .queue0_empty    (q0_empty),
     .queue1_empty    (q1_empty),
     .queue0_flushing (q0_flushing),
