@@ -25,6 +25,7 @@ module fdm_queue_write (
   output logic         drop_valid,
   output logic [6:0]   drop_req,
   output logic [6:0]   drop_rwd,
+  output logic [6:0]   drop_count,
 
   // Crossing to and from the read side
   output logic [6:0]   write_gray,
@@ -234,6 +235,21 @@ module fdm_queue_write (
   assign drop_req = out_req;
   assign drop_rwd = out_rwd;
 
+  // Entries dropped unread
+  // After a stop of lclk the read pointer can arrive with the request many
+  // entries ahead of the freed pointer. The answer frees two of them and the
+  // drop returns the credits of the rest, so FLUSH_DROPPED gets the drop less
+  // the entries read, and the answer's own frees cancel out of it. An answer
+  // during this side's own flush drops nothing and sees a stale gap, so it
+  // counts 0.
+  always_ff @(posedge lclk) begin
+    if (answer_start && running) begin
+      drop_count <= out_total + {6'd0, take} - freed_gap;
+    end else begin
+      drop_count <= '0;
+    end
+  end
+
   // Ready for the next cycle
   always_ff @(posedge lclk) begin
     entry_ready <= !flushing && !(take && entry_rwd) && (out_total_next != 7'd64);
@@ -252,7 +268,28 @@ module fdm_queue_write (
       take |-> (entry_rwd == (entry_hdr[3:0] == fdm_pkg::FMT_M2S_RWD));
   endproperty
 
+  // Every entry is either freed or dropped, once, and no cycle frees more
+  // than are outstanding. FLUSH_DROPPED counts only entries never read, which
+  // is every entry dropped when the answer's own cycle frees all those read.
+  property frees_within_outstanding;
+    @(posedge lclk) disable iff (lclk_rst !== 1'b0)
+      {5'd0, free_total_now} <= out_total && out_total == out_req + out_rwd;
+  endproperty
+
+  property drop_count_within_drops;
+    @(posedge lclk) disable iff (lclk_rst !== 1'b0)
+      drop_valid |-> {1'b0, drop_count} <= {1'b0, drop_req} + {1'b0, drop_rwd};
+  endproperty
+
+  property drop_count_all_when_freed;
+    @(posedge lclk) disable iff (lclk_rst !== 1'b0)
+      answer_start && freed_gap == {5'd0, free_total_now} |=> drop_count == drop_req + drop_rwd;
+  endproperty
+
   assert property (gray_single_step);
   assert property (entry_class_matches_header);
+  assert property (frees_within_outstanding);
+  assert property (drop_count_within_drops);
+  assert property (drop_count_all_when_freed);
 
 endmodule
