@@ -35,7 +35,7 @@ bench_case = mkdir -p $(BENCH_DIR)/$(3)_case; \
     || { echo "the $(3) run did not fail first on $(4), see $(BENCH_DIR)/$(3)_case/$(3).log"; exit 1; }
 
 .PHONY: bench-test bench-latency bench-latency-case bench-powerup bench-powerup-case \
-  bench-read-gate bench-read-gate-case
+  bench-read-gate bench-read-gate-case bench-reset-edge bench-powerup-start bench-flush-count
 
 bench-test: | $(BUILD)
 	@$(call bench_run,$(BENCH_DIR)/$(BENCH_TEST).$(BENCH_SEED).log,$(RTL_FILES),$(BENCH_TEST))
@@ -83,3 +83,38 @@ bench-read-gate: | $(BUILD)
 
 bench-read-gate-case: | $(BUILD)
 	@$(call bench_case,$(BENCH_READ_GATE_CASE),rtl/fdm_queue_read.sv,$(BENCH_READ_GATE_TEST),$(BENCH_READ_GATE_FAILURE))
+
+# lclk resets in mid-traffic, the pin falling at seven phases of the cycle,
+# from a bench of its own. Nothing may be transferred on the flit input or a
+# north stream from the third lclk edge with the pin low.
+BENCH_RESET_EDGE_BENCH := checks/reset_edge_tb.sv
+
+bench-reset-edge: BENCH_TOP := pawpaw_fdm_reset_edge_tb
+bench-reset-edge: BENCH_FILES := $(BENCH_RESET_EDGE_BENCH)
+
+bench-reset-edge: | $(BUILD)
+	@$(call bench_run,$(BENCH_DIR)/reset_edge.$(BENCH_SEED).log,$(RTL_FILES),reset_edge)
+
+# Power-up from planted states in which a gated lclk region holds values while
+# all its enable terms are low, every other register starting at 0. No north
+# valid may be high from the third lclk edge on, and nothing spurious may come
+# out once the block runs.
+BENCH_POWERUP_START_BENCH := checks/powerup_start_tb.sv
+
+bench-powerup-start: BENCH_TOP := pawpaw_fdm_powerup_start_tb
+bench-powerup-start: BENCH_FILES := $(BENCH_POWERUP_START_BENCH)
+bench-powerup-start: BENCH_SIM = $(BENCH_START_SIM)
+
+bench-powerup-start: | $(BUILD)
+	@$(call bench_run,$(BENCH_DIR)/powerup_start.$(BENCH_SEED).log,$(RTL_FILES),powerup_start)
+
+# mclk resets while lclk is stopped, after the controller has taken all ten
+# Reqs of its queue: FLUSH_DROPPED must not move and every credit must come
+# back once, on both channels.
+BENCH_FLUSH_COUNT_BENCH := checks/flush_count_tb.sv
+
+bench-flush-count: BENCH_TOP := pawpaw_fdm_flush_count_tb
+bench-flush-count: BENCH_FILES := $(BENCH_FLUSH_COUNT_BENCH)
+
+bench-flush-count: | $(BUILD)
+	@$(call bench_run,$(BENCH_DIR)/flush_count.$(BENCH_SEED).log,$(RTL_FILES),flush_count)

@@ -1095,6 +1095,135 @@ register at 0, and fails if the planted state does not take.
 ``fdm_queue_read.sv`` and must fail on the planted header offered after the
 mclk reset. The locked bench passes on that copy.
 
+lclk reset against transfers
+============================
+
+The interface lets a transfer happen on the two lclk edges after
+``lclk_rst_n`` falls and on none from the third, where the reset reaches the
+logic (Pawpaw-FDM interface, Collisions and races). The locked bench checks
+the outputs only from five cycles into a reset, so ``make bench-reset-edge``
+runs a bench of its own, ``checks/reset_edge_tb.sv``, around ``pawpaw_fdm``
+alone.
+
+Its link partner offers a beat in every cycle, with cache-mem flits of every
+class taking turns with CXL.io flits as the credits allow, and every ready is
+high. The pin falls 112 times, 16 times at each of seven points of the lclk
+cycle (0.05 to 0.95 of the period after an edge), each at another offset into
+the flit pattern. It is held for 20 cycles and released at a drive point,
+where the partner starts again from beat 0 and the initial grants. Counting
+edges from the last one before the pin falls (E0), the run checks the
+following:
+
+* No beat is taken and no north stream transfers from E3 up to the second
+  edge after the release. With every ready and ``link_rx_valid`` high, this
+  holds ``link_rx_ready`` and the four north valids low in the cycle before
+  E3 and after it.
+* The credit fields are 0 from E3, and ``link_rx_ready`` rises within four
+  cycles of the release (lclk reset).
+* At each of the seven points, every north stream had a message inside the
+  block at E3, taken on the flit input and not yet delivered, in at least
+  one reset. A stream that never had one would go unchecked, so the run
+  fails then.
+
+Transfers on E1 and E2 are allowed and only counted. In the present run each
+stream holds a message at E3 in 7 to 13 of the 16 resets at each point, and
+the two edges before E3 take 192 beats.
+
+Power-up from planted region states
+===================================
+
+Each gated lclk region (decode, reassembly, the two queue write regions and
+egress) opens its clock gate on an OR of flops: enable flops, busy flags and
+the valid flags that feed it. At power-up these hold any value until the
+reset reaches them on the third lclk edge (E3), and the interface wants every
+valid low from that edge (Pawpaw-FDM interface, Clocks and resets). ``make
+bench-powerup-start`` runs ``checks/powerup_start_tb.sv``, which holds every
+reset pin low from time 0 with the clocks running and every ready high, from
+six start states, one block each. As in ``bench-read-gate``, every register
+starts at 0, so every enable term is low, and the planted flops are forced
+before the first edge. The lclk synchronizer starts at 1, so that the reset
+reaches the logic on E3 and not before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - start
+     - planted state
+   * - ``io`` output buffer
+     - valid 1 and busy 0 in the egress buffer of ``io_``, holding beat 0 of
+       a flit that was never sent
+   * - ``cache_req``, ``cache_rsp``, ``cache_data`` output buffer
+     - the same in the buffer of each cache stream, with a header of serial
+       ``ffffffff``, which the partner never sends
+   * - slot decode
+     - selects and counts of stage B with its valid low, and an RwD line
+       open with two data slots still to come
+   * - reassembly
+     - both line buffers taken, one complete, and a channel 0 header in the
+       output register with its valid low
+
+From E3 up to the second edge after the release, the four north valids and
+``link_rx_ready`` must be low and the credit fields 0, and ``mc0_valid`` and
+``mc1_valid`` low from the third edge of their own clocks. After the release
+the partner sends one CXL.io flit and one cache-mem flit with an H2D Req,
+Rsp and Data line, an M2S Req to each channel and an RwD to channel 0. Every
+stream must deliver exactly those, and every credit must come back. A start state that does not take fails the run.
+
+The egress buffers drive north valids straight from gated flops, and they
+are the starts that fail when the egress gate stays shut on E3. The queue
+write regions can't be shut then, because their enable holds the write
+side's flushing flag, which is high whenever lclk is in reset. The decode
+and reassembly starts show at no port, because those regions' outputs are
+qualified by valid flags that are enable terms themselves, and every region
+is reset on E4, where the enable flops set on E3 open its gate. They check
+that nothing planted comes out later.
+
+Note that the lclk reset term in the region enables and the one on the
+north valids each keep the valids low from E3 on their own, so the run
+passes as long as either is in place.
+
+FLUSH_DROPPED with lclk stopped
+===============================
+
+``FLUSH_DROPPED`` counts the entries that an mclk reset drops, which are the
+entries written and not read (Pawpaw-FDM interface, mclk reset). ``make
+bench-flush-count`` runs ``checks/flush_count_tb.sv``, a bench of its own,
+where the controller reads the whole queue while lclk is stopped, so that
+the write side learns of the reads only when lclk runs again, together with
+the flush.
+
+Each round sends ten M2S Reqs for one channel in one flit and lets them wait
+in the queue with ``mcN_ready`` low for 60 lclk cycles. lclk then stops, the
+controller raises ``mcN_ready`` and takes all ten, and ``mclkN_rst_n`` falls
+four mclk cycles after the last transfer. Four rounds are run on each
+channel:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - release
+     - lclk
+   * - after 16 mclk cycles
+     - restarts 8 mclk cycles after the release
+   * - after 40 mclk cycles
+     - restarts 8 mclk cycles after the release
+   * - 40 lclk cycles after lclk restarts, 34 mclk cycles in all
+     - restarts 4 mclk cycles into the reset
+   * - 40 lclk cycles after lclk restarts, 38 mclk cycles in all
+     - restarts 8 mclk cycles into the reset
+
+Once lclk runs and the reset has ended, ``QUEUE_STATUS`` is read until bit
+3 + N is 0, and ``FLUSH_DROPPED`` must then read as before the round. In the
+rounds in which lclk restarts first, a ``QUEUE_STATUS`` read that starts
+5 lclk cycles after the restart and ends inside the reset must show the bit
+set (Flush in progress). Each transfer must carry the next of the headers
+sent, with first and last high and zero data. Exactly ten M2S Req credits
+must have come back 40 lclk cycles after the read, and one more Req must
+then arrive with its credit. At the end ``M2S_REQ`` must have counted all 88
+Reqs.
+
 What is not covered
 ===================
 
@@ -1103,10 +1232,11 @@ What is not covered
   only when the block is quiet). The counters can't be preloaded.
 * Scan: ``scan_en`` is held at 0 and ``scan_out`` is not checked, because
   it carries the chains once they are stitched.
-* A reset while lclk is stopped, and resets held for fewer than 16 cycles.
-  The specification excludes them, and they lie outside what the protocol
-  model of the flush handshake proves. Every reset in the bench is held for
-  at least 16 cycles of its clock.
+* An lclk reset while lclk is stopped, and resets held for fewer than 16
+  cycles. The specification excludes them, and they lie outside what the
+  protocol model of the flush handshake proves. Every reset in the bench is
+  held for at least 16 cycles of its clock. An mclk reset while lclk is
+  stopped is run only by ``bench-flush-count``.
 * ``QUEUE_STATUS`` and ``INTERLEAVE`` in the cycles that the ports leave
   open, around a decode, a queue write, a transfer or a flush. Directed
   writes are made only where the model fixes the outcome, and reads during
