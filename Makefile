@@ -118,9 +118,9 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(BUMPS)
 	$(MAKE) --no-print-directory views region-map report-hold-cells report-gate-enables || status=1; \
 	$(MAKE) --no-print-directory check-views-top || status=1; \
 	$(MAKE) --no-print-directory bench-read-gate bench-read-gate-case || status=1; \
-	$(MAKE) --no-print-directory bench-reset-edge || status=1; \
-	$(MAKE) --no-print-directory bench-powerup-start || status=1; \
-	$(MAKE) --no-print-directory bench-flush-count || status=1; \
+	$(MAKE) --no-print-directory bench-reset-edge bench-reset-edge-case || status=1; \
+	$(MAKE) --no-print-directory bench-powerup-start bench-powerup-start-case || status=1; \
+	$(MAKE) --no-print-directory bench-flush-count bench-flush-count-case || status=1; \
 	$(MAKE) --no-print-directory bench-seeds bench-seeds-case || status=1; \
 	exit $$status
 

@@ -24,18 +24,20 @@ bench_run = mkdir -p $(dir $(1)); echo "$(3), seed $(BENCH_SEED), log in $(1)"; 
   grep -E '^FIGURE|^BENCH|error' $(1) | grep -v '^BENCH note' | head -20 || true; \
   [[ $$status == 0 ]] && ! grep -q 'BENCH FAIL' $(1) && [[ "$$(tail -1 $(1))" == "BENCH PASS" ]]
 
-# $(call bench_case,SED,SOURCE,TEST,MESSAGE) runs a test on a copy of the
-# RTL with one file changed by a sed script. It passes only if the run fails
-# and its first failure matches MESSAGE.
+# $(call bench_case,SED,SOURCES,TEST,MESSAGE) runs a test on a copy of the
+# RTL in which each file of SOURCES is changed by one sed script. It passes
+# only if the script changes every one of them, the run fails and its first
+# failure matches MESSAGE.
 bench_case = mkdir -p $(BENCH_DIR)/$(3)_case; \
-  sed -f $(1) $(2) > $(BENCH_DIR)/$(3)_case/$(notdir $(2)); \
-  ! cmp -s $(2) $(BENCH_DIR)/$(3)_case/$(notdir $(2)) || { echo "$(1) no longer changes $(2)"; exit 1; }; \
-  ! { $(call bench_run,$(BENCH_DIR)/$(3)_case/$(3).log,$(patsubst $(2),$(BENCH_DIR)/$(3)_case/$(notdir $(2)),$(RTL_FILES)),$(3)); } > /dev/null; \
+  $(foreach source,$(2),sed -f $(1) $(source) > $(BENCH_DIR)/$(3)_case/$(notdir $(source)); \
+    ! cmp -s $(source) $(BENCH_DIR)/$(3)_case/$(notdir $(source)) || { echo "$(1) no longer changes $(source)"; exit 1; };) \
+  ! { $(call bench_run,$(BENCH_DIR)/$(3)_case/$(3).log,$(foreach file,$(RTL_FILES),$(if $(filter $(file),$(2)),$(BENCH_DIR)/$(3)_case/$(notdir $(file)),$(file))),$(3)); } > /dev/null; \
   grep -m1 'BENCH FAIL at' $(BENCH_DIR)/$(3)_case/$(3).log | grep -E '$(4)' \
     || { echo "the $(3) run did not fail first on $(4), see $(BENCH_DIR)/$(3)_case/$(3).log"; exit 1; }
 
 .PHONY: bench-test bench-latency bench-latency-case bench-powerup bench-powerup-case \
-  bench-read-gate bench-read-gate-case bench-reset-edge bench-powerup-start bench-flush-count
+  bench-read-gate bench-read-gate-case bench-reset-edge bench-reset-edge-case bench-powerup-start \
+  bench-powerup-start-case bench-flush-count bench-flush-count-case
 
 bench-test: | $(BUILD)
 	@$(call bench_run,$(BENCH_DIR)/$(BENCH_TEST).$(BENCH_SEED).log,$(RTL_FILES),$(BENCH_TEST))
@@ -89,11 +91,18 @@ bench-read-gate-case: | $(BUILD)
 # north stream from the third lclk edge with the pin low.
 BENCH_RESET_EDGE_BENCH := checks/reset_edge_tb.sv
 
-bench-reset-edge: BENCH_TOP := pawpaw_fdm_reset_edge_tb
-bench-reset-edge: BENCH_FILES := $(BENCH_RESET_EDGE_BENCH)
+BENCH_RESET_EDGE_CASE := tests/cases/bench_ports_without_reset.sed
+BENCH_RESET_EDGE_SOURCES := rtl/fdm_ingress.sv rtl/fdm_out_buffer.sv
+BENCH_RESET_EDGE_FAILURE := lclk reset at 0.05 of the cycle: beat taken on edge E3
+
+bench-reset-edge bench-reset-edge-case: BENCH_TOP := pawpaw_fdm_reset_edge_tb
+bench-reset-edge bench-reset-edge-case: BENCH_FILES := $(BENCH_RESET_EDGE_BENCH)
 
 bench-reset-edge: | $(BUILD)
 	@$(call bench_run,$(BENCH_DIR)/reset_edge.$(BENCH_SEED).log,$(RTL_FILES),reset_edge)
+
+bench-reset-edge-case: | $(BUILD)
+	@$(call bench_case,$(BENCH_RESET_EDGE_CASE),$(BENCH_RESET_EDGE_SOURCES),reset_edge,$(BENCH_RESET_EDGE_FAILURE))
 
 # Power-up from planted states in which a gated lclk region holds values while
 # all its enable terms are low, every other register starting at 0. No north
@@ -101,20 +110,33 @@ bench-reset-edge: | $(BUILD)
 # out once the block runs.
 BENCH_POWERUP_START_BENCH := checks/powerup_start_tb.sv
 
-bench-powerup-start: BENCH_TOP := pawpaw_fdm_powerup_start_tb
-bench-powerup-start: BENCH_FILES := $(BENCH_POWERUP_START_BENCH)
-bench-powerup-start: BENCH_SIM = $(BENCH_START_SIM)
+BENCH_POWERUP_START_CASE := tests/cases/bench_regions_without_reset.sed
+BENCH_POWERUP_START_SOURCES := rtl/pawpaw_fdm.sv rtl/fdm_out_buffer.sv
+BENCH_POWERUP_START_FAILURE := io output buffer start: io_valid high after lclk edge 3
+
+bench-powerup-start bench-powerup-start-case: BENCH_TOP := pawpaw_fdm_powerup_start_tb
+bench-powerup-start bench-powerup-start-case: BENCH_FILES := $(BENCH_POWERUP_START_BENCH)
+bench-powerup-start bench-powerup-start-case: BENCH_SIM = $(BENCH_START_SIM)
 
 bench-powerup-start: | $(BUILD)
 	@$(call bench_run,$(BENCH_DIR)/powerup_start.$(BENCH_SEED).log,$(RTL_FILES),powerup_start)
+
+bench-powerup-start-case: | $(BUILD)
+	@$(call bench_case,$(BENCH_POWERUP_START_CASE),$(BENCH_POWERUP_START_SOURCES),powerup_start,$(BENCH_POWERUP_START_FAILURE))
 
 # mclk resets while lclk is stopped, after the controller has taken all ten
 # Reqs of its queue: FLUSH_DROPPED must not move and every credit must come
 # back once, on both channels.
 BENCH_FLUSH_COUNT_BENCH := checks/flush_count_tb.sv
 
-bench-flush-count: BENCH_TOP := pawpaw_fdm_flush_count_tb
-bench-flush-count: BENCH_FILES := $(BENCH_FLUSH_COUNT_BENCH)
+BENCH_FLUSH_COUNT_CASE := tests/cases/bench_flush_answer_early.sed
+BENCH_FLUSH_COUNT_FAILURE := mc0.* released before lclk restarts: FLUSH_DROPPED rose by [0-9]+ though the controller had taken every entry
+
+bench-flush-count bench-flush-count-case: BENCH_TOP := pawpaw_fdm_flush_count_tb
+bench-flush-count bench-flush-count-case: BENCH_FILES := $(BENCH_FLUSH_COUNT_BENCH)
 
 bench-flush-count: | $(BUILD)
 	@$(call bench_run,$(BENCH_DIR)/flush_count.$(BENCH_SEED).log,$(RTL_FILES),flush_count)
+
+bench-flush-count-case: | $(BUILD)
+	@$(call bench_case,$(BENCH_FLUSH_COUNT_CASE),rtl/fdm_queue_write.sv,flush_count,$(BENCH_FLUSH_COUNT_FAILURE))

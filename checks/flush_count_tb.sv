@@ -444,6 +444,8 @@ module pawpaw_fdm_flush_count_tb;
     if (returned != REQUESTS)
       fail($sformatf("%s: %0d M2S Req credits returned for %0d Reqs delivered, expected each once (Pawpaw-FDM interface, Credits)",
                      round_name, returned, REQUESTS));
+    $display("BENCH flush_count: %s: reset held %0.1f mclk cycles, FLUSH_DROPPED %0d to %0d, %0d credits back",
+             round_name, (release_time - fall_time) / MCLK_PERIOD, dropped_before, dropped_after, returned);
     send_requests(channel, 1);
     wait_lclk(60);
     if (taken[channel] != REQUESTS + 1 || returned != REQUESTS + 1)

@@ -149,7 +149,7 @@ module pawpaw_fdm_powerup_start_case #(
   // The lclk synchronizer starts at 1, as if the pin had been high, so the
   // reset reaches the logic on the third lclk edge and not before.
   `define PLANT_BUFFER(BUFFER, ENTRY) \
-    force BUFFER.out_valid = 1'b1; \
+    force BUFFER.offered = 1'b1; \
     force BUFFER.busy = 1'b0; \
     force BUFFER.held = '0; \
     force BUFFER.taken = 1'b0; \
@@ -157,7 +157,7 @@ module pawpaw_fdm_powerup_start_case #(
     force BUFFER.entry[0] = ENTRY;
 
   `define FREE_BUFFER(BUFFER) \
-    release BUFFER.out_valid; \
+    release BUFFER.offered; \
     release BUFFER.busy; \
     release BUFFER.held; \
     release BUFFER.taken; \
@@ -256,13 +256,13 @@ module pawpaw_fdm_powerup_start_case #(
     if (dut.u_lclk_reset.rst !== 1'b0)
       fail("the lclk synchronizer was not planted");
     case (START)
-      0: if (dut.u_egress.u_io_out.out_valid !== 1'b1 || dut.u_egress.u_io_out.entry[0][511:0] !== PLANTED_BEAT)
+      0: if (dut.u_egress.u_io_out.offered !== 1'b1 || dut.u_egress.u_io_out.entry[0][511:0] !== PLANTED_BEAT)
            fail("the start state was not planted");
-      1: if (dut.u_egress.u_req_out.out_valid !== 1'b1 || dut.u_egress.u_req_out.entry[0] !== PLANTED_REQ)
+      1: if (dut.u_egress.u_req_out.offered !== 1'b1 || dut.u_egress.u_req_out.entry[0] !== PLANTED_REQ)
            fail("the start state was not planted");
-      2: if (dut.u_egress.u_rsp_out.out_valid !== 1'b1 || dut.u_egress.u_rsp_out.entry[0] !== PLANTED_RSP)
+      2: if (dut.u_egress.u_rsp_out.offered !== 1'b1 || dut.u_egress.u_rsp_out.entry[0] !== PLANTED_RSP)
            fail("the start state was not planted");
-      3: if (dut.u_egress.u_data_out.out_valid !== 1'b1 || dut.u_egress.u_data_out.entry[0][383:256] !== PLANTED_DATA)
+      3: if (dut.u_egress.u_data_out.offered !== 1'b1 || dut.u_egress.u_data_out.entry[0][383:256] !== PLANTED_DATA)
            fail("the start state was not planted");
       4: if (dut.u_decode.carry !== 3'd2 || dut.u_decode.b_req_select !== 16'h8421 || dut.u_decode.b_valid !== 1'b0)
            fail("the start state was not planted");

@@ -1129,6 +1129,12 @@ Transfers on E1 and E2 are allowed and only counted. In the present run each
 stream holds a message at E3 in 7 to 13 of the 16 resets at each point, and
 the two edges before E3 take 192 beats.
 
+``bench-reset-edge-case`` (``bench_ports_without_reset.sed``) takes the
+reset term out of ``link_rx_ready`` in ``fdm_ingress.sv`` and out of the port
+valid in ``fdm_out_buffer.sv``. It must fail first on ``lclk reset at 0.05 of
+the cycle: beat taken on edge E3``, and the run reports transfers of all four
+north streams on E3 as well. Either change alone also fails the run.
+
 Power-up from planted region states
 ===================================
 
@@ -1168,10 +1174,11 @@ From E3 up to the second edge after the release, the four north valids and
 ``mc1_valid`` low from the third edge of their own clocks. After the release
 the partner sends one CXL.io flit and one cache-mem flit with an H2D Req,
 Rsp and Data line, an M2S Req to each channel and an RwD to channel 0. Every
-stream must deliver exactly those, and every credit must come back. A start state that does not take fails the run.
+stream must deliver exactly those, and every credit must come back. A start
+state that does not take fails the run.
 
-The egress buffers drive north valids straight from gated flops, and they
-are the starts that fail when the egress gate stays shut on E3. The queue
+The egress buffers drive the north valids from gated flops, so theirs are
+the starts that fail when the egress gate stays shut on E3. The queue
 write regions can't be shut then, because their enable holds the write
 side's flushing flag, which is high whenever lclk is in reset. The decode
 and reassembly starts show at no port, because those regions' outputs are
@@ -1181,7 +1188,13 @@ that nothing planted comes out later.
 
 Note that the lclk reset term in the region enables and the one on the
 north valids each keep the valids low from E3 on their own, so the run
-passes as long as either is in place.
+passes as long as either is in place. ``bench-powerup-start-case``
+(``bench_regions_without_reset.sed``) therefore takes both out, the term of
+the five enables in ``pawpaw_fdm.sv`` and that of the port valid in
+``fdm_out_buffer.sv``. It must fail first on ``io output buffer start:
+io_valid high after lclk edge 3``, and the three cache buffer starts fail in
+the same cycle. While the valid term is in place, no port shows the enable
+term, and only the RTL's assertion ``regions_open_in_reset`` checks it.
 
 FLUSH_DROPPED with lclk stopped
 ===============================
@@ -1209,20 +1222,29 @@ channel:
      - restarts 8 mclk cycles after the release
    * - after 40 mclk cycles
      - restarts 8 mclk cycles after the release
-   * - 40 lclk cycles after lclk restarts, 34 mclk cycles in all
+   * - 40 lclk cycles after lclk restarts, 33 mclk cycles in all
      - restarts 4 mclk cycles into the reset
-   * - 40 lclk cycles after lclk restarts, 38 mclk cycles in all
+   * - 40 lclk cycles after lclk restarts, 37 mclk cycles in all
      - restarts 8 mclk cycles into the reset
 
 Once lclk runs and the reset has ended, ``QUEUE_STATUS`` is read until bit
 3 + N is 0, and ``FLUSH_DROPPED`` must then read as before the round. In the
 rounds in which lclk restarts first, a ``QUEUE_STATUS`` read that starts
 5 lclk cycles after the restart and ends inside the reset must show the bit
-set (Flush in progress). Each transfer must carry the next of the headers
+set (Pawpaw-FDM interface, Flush in progress). Each transfer must carry the next of the headers
 sent, with first and last high and zero data. Exactly ten M2S Req credits
 must have come back 40 lclk cycles after the read, and one more Req must
 then arrive with its credit. At the end ``M2S_REQ`` must have counted all 88
 Reqs.
+
+``bench-flush-count-case`` (``bench_flush_answer_early.sed``) makes the
+credit unit in ``fdm_queue_write.sv`` stop counting at the request and answer
+it at once. It must fail first on ``FLUSH_DROPPED rose by 8`` in the first
+round. Every round then fails, with 4 where lclk restarts 4 mclk cycles into
+the reset, since part of the pointer's move arrives before the request.
+
+Each of the three benches runs in about 2 s, build included, and so does
+each case.
 
 What is not covered
 ===================
