@@ -111,8 +111,8 @@ bench-reset-edge-case: | $(BUILD)
 BENCH_POWERUP_START_BENCH := checks/powerup_start_tb.sv
 
 BENCH_POWERUP_START_CASE := tests/cases/bench_regions_without_reset.sed
-BENCH_POWERUP_START_SOURCES := rtl/pawpaw_fdm.sv rtl/fdm_out_buffer.sv
-BENCH_POWERUP_START_FAILURE := io output buffer start: io_valid high after lclk edge 3
+BENCH_POWERUP_START_SOURCES := rtl/pawpaw_fdm.sv
+BENCH_POWERUP_START_FAILURE := start: planted state kept after lclk edge 3
 
 bench-powerup-start bench-powerup-start-case: BENCH_TOP := pawpaw_fdm_powerup_start_tb
 bench-powerup-start bench-powerup-start-case: BENCH_FILES := $(BENCH_POWERUP_START_BENCH)
@@ -129,7 +129,7 @@ bench-powerup-start-case: | $(BUILD)
 # back once, on both channels.
 BENCH_FLUSH_COUNT_BENCH := checks/flush_count_tb.sv
 
-BENCH_FLUSH_COUNT_CASE := tests/cases/bench_flush_answer_early.sed
+BENCH_FLUSH_COUNT_CASE := tests/cases/bench_flush_count_read_entries.sed
 BENCH_FLUSH_COUNT_FAILURE := mc0.* released before lclk restarts: FLUSH_DROPPED rose by [0-9]+ though the controller had taken every entry
 
 bench-flush-count bench-flush-count-case: BENCH_TOP := pawpaw_fdm_flush_count_tb

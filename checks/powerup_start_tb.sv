@@ -371,6 +371,18 @@ module pawpaw_fdm_powerup_start_case #(
     end
   endfunction
 
+  function automatic bit planted_reset();
+    case (START)
+      0: return dut.u_egress.u_io_out.offered === 1'b0;
+      1: return dut.u_egress.u_req_out.offered === 1'b0;
+      2: return dut.u_egress.u_rsp_out.offered === 1'b0;
+      3: return dut.u_egress.u_data_out.offered === 1'b0;
+      4: return dut.u_decode.carry === 3'd0;
+      5: return dut.u_reasm.line_busy === 2'b00 && dut.u_reasm.u_fifo0.count === 4'd0;
+      default: return 1'b1;
+    endcase
+  endfunction
+
   function automatic void lclk_sample();
     bit in_reset;
     logic [3:0] north_valid;
@@ -381,6 +393,11 @@ module pawpaw_fdm_powerup_start_case #(
     north_valid = {cache_data_valid, cache_rsp_valid, cache_req_valid, io_valid};
     credit_fields = {link_crd_h2d_req, link_crd_h2d_rsp, link_crd_h2d_data, link_crd_m2s_req,
                      link_crd_m2s_rwd};
+
+    // The planted flops themselves take the reset on E3, whether or not any
+    // of them shows at a port.
+    if (lclk_edges == 3 && !planted_reset())
+      fail("planted state kept after lclk edge 3, where the reset reaches the logic (Pawpaw-FDM interface, Clocks and resets)");
 
     if (lclk_edges >= 3 && in_reset) begin
       for (int stream = 0; stream < 4; stream++)

@@ -1169,7 +1169,9 @@ reaches the logic on E3 and not before.
      - both line buffers taken, one complete, and a channel 0 header in the
        output register with its valid low
 
-From E3 up to the second edge after the release, the four north valids and
+The planted flops of each start must hold their reset values after E3, where
+the reset reaches the logic, whether or not they show at a port. From E3 up
+to the second edge after the release, the four north valids and
 ``link_rx_ready`` must be low and the credit fields 0, and ``mc0_valid`` and
 ``mc1_valid`` low from the third edge of their own clocks. After the release
 the partner sends one CXL.io flit and one cache-mem flit with an H2D Req,
@@ -1177,24 +1179,20 @@ Rsp and Data line, an M2S Req to each channel and an RwD to channel 0. Every
 stream must deliver exactly those, and every credit must come back. A start
 state that does not take fails the run.
 
-The egress buffers drive the north valids from gated flops, so theirs are
-the starts that fail when the egress gate stays shut on E3. The queue
-write regions can't be shut then, because their enable holds the write
-side's flushing flag, which is high whenever lclk is in reset. The decode
-and reassembly starts show at no port, because those regions' outputs are
-qualified by valid flags that are enable terms themselves, and every region
-is reset on E4, where the enable flops set on E3 open its gate. They check
-that nothing planted comes out later.
+A region whose gate stays shut on E3 is reset on E4, where the enable flops
+set on E3 open it, and the reset term on the north valids keeps the ports
+low in between. The ports alone would therefore show a missing enable term
+only together with a missing valid term, so the run also reads the planted
+flops at E3. The queue write regions can't be shut then in any case,
+because their enable holds the write side's flushing flag, which is high
+whenever lclk is in reset, and they have no start of their own.
 
-Note that the lclk reset term in the region enables and the one on the
-north valids each keep the valids low from E3 on their own, so the run
-passes as long as either is in place. ``bench-powerup-start-case``
-(``bench_regions_without_reset.sed``) therefore takes both out, the term of
-the five enables in ``pawpaw_fdm.sv`` and that of the port valid in
-``fdm_out_buffer.sv``. It must fail first on ``io output buffer start:
-io_valid high after lclk edge 3``, and the three cache buffer starts fail in
-the same cycle. While the valid term is in place, no port shows the enable
-term, and only the RTL's assertion ``regions_open_in_reset`` checks it.
+``bench-powerup-start-case`` (``bench_regions_without_reset.sed``) takes the
+reset term out of the five enables in ``pawpaw_fdm.sv``. It must fail first
+on ``io output buffer start: planted state kept after lclk edge 3``, and the
+other five starts fail in the same cycle. Taking the term out of
+``decode_enable`` alone, as one of the sign-off's mutants does, fails the
+slot decode start. The reset-edge case covers the valid term.
 
 FLUSH_DROPPED with lclk stopped
 ===============================
@@ -1237,11 +1235,10 @@ must have come back 40 lclk cycles after the read, and one more Req must
 then arrive with its credit. At the end ``M2S_REQ`` must have counted all 88
 Reqs.
 
-``bench-flush-count-case`` (``bench_flush_answer_early.sed``) makes the
-credit unit in ``fdm_queue_write.sv`` stop counting at the request and answer
-it at once. It must fail first on ``FLUSH_DROPPED rose by 8`` in the first
-round. Every round then fails, with 4 where lclk restarts 4 mclk cycles into
-the reset, since part of the pointer's move arrives before the request.
+``bench-flush-count-case`` (``bench_flush_count_read_entries.sed``) makes
+the write side in ``fdm_queue_write.sv`` count every entry that its answer
+drops, the entries already read included. It must fail first on
+``FLUSH_DROPPED rose by 8`` in the first round.
 
 Each of the three benches runs in about 2 s, build included, and so does
 each case.
