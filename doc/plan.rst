@@ -99,9 +99,12 @@ same cluster through a buffer, set a little ahead of the gated regions
 own, and each mclk read side runs behind a gate at its root.
 
 Each gate's enable is the OR of registered terms and live terms. The
-registered terms come from enable flops on the ungated branch, which reset to
-1: the wake decoded from the flit type, and the domain's synchronized reset,
-so that every region is clocked during reset. The live terms are the region's
+registered terms are the domain's synchronized reset and enable flops on the
+ungated branch, which reset to 1: the wake decoded from the flit type, and a
+flop that only carries the reset. The synchronized reset is high in the cycle
+before the reset reaches the logic, while at power-up every other term may
+start at 0, so it opens every gate for that edge, and the enable flops keep
+the gates open through the rest of the reset. The live terms are the region's
 own busy flag and the valid flag of every register that feeds the region,
 which wakes a region one edge ahead of its data and keeps it on while it holds
 any. The queue write regions also take the queue's flush state, so that a
@@ -684,7 +687,8 @@ Cache-mem and CXL.io beats move into the header stage.
 The enable flops for slot decode and egress take the wake on edge 1 from the
 beat in the input register, so that a region's first clock edge is edge 2.
 Both flops, and a third that only carries the reset, are set while the domain
-is in reset, so every region is clocked through it.
+is in reset, and with the synchronized reset itself in every enable, every
+region is clocked from the edge at which the reset reaches the logic.
 
 The credit unit keeps, for each class, the count of freed entries not yet paid
 back to the link partner, and returns up to seven of them a cycle on
@@ -752,9 +756,10 @@ ready input) into one flop, so the transfer is known only in the next cycle,
 and until the entries shift on the following edge the port shows the second
 entry in place of the first. The same flop has copies, one for every 16 bits
 of the stream, which select the 2:1 mux after the entry flops, and the valid
-output is a flop of its own. Every output therefore leaves a flop through one
-mux at most, and the ready input reaches the copies and the valid flop
-through a buffer tree. Assertions hold the copies equal to the flop and the
+output is a flop of its own, masked by the synchronized reset so that nothing
+is offered on the edge at which the reset reaches the logic. Every output
+therefore leaves a flop through one gate at most, and the ready input reaches
+the copies and the valid flop through a buffer tree. Assertions hold the copies equal to the flop and the
 valid equal to the buffer's fill in every cycle.
 
 Flow control
@@ -763,8 +768,9 @@ Flow control
 The stall is computed from the state after the coming edge and registered, so
 it freezes the edge after that. Each source therefore asks for the stall while
 one more beat would not fit. The stall flop is copied five times on the
-ungated branch: one drives ``link_rx_ready`` and one serves each of ingress,
-slot decode, reassembly and egress.
+ungated branch: one drives ``link_rx_ready``, masked by the synchronized
+reset like the north valids, and one serves each of ingress, slot decode,
+reassembly and egress.
 
 =====================  ========  ============================================
 source                 size      the stall is requested when
@@ -795,9 +801,10 @@ once and wait for ever, so ``LINE_BUFFERS`` must be 2 or 3.
 Regions
 -------
 
-Each gated region's enable is an OR of flop outputs, registered terms from the
-enable flops and live terms from the region's own busy flag and the valid flags
-of the registers that feed it.
+Each gated region's enable is an OR of flop outputs: the synchronized lclk
+reset, registered terms from the enable flops and live terms from the region's
+own busy flag and the valid flags of the registers that feed it. The table
+leaves out the synchronized reset, which every enable holds.
 
 =============  ================================  =================================
 region         holds                             enable
@@ -978,7 +985,8 @@ from its take until the read pointer, synchronized into lclk, has passed it.
 Each cycle it compares the synchronized read pointer with its own freed
 pointer, takes up to two entries, looks up their class bits and reports them
 on ``freed_req`` and ``freed_rwd`` on the next edge. The read side moves its
-pointer at most once per mclk cycle, so two per lclk cycle is always enough.
+pointer at most once per mclk cycle, so while lclk runs two per lclk cycle
+are always enough (Flush gives the case of a stopped lclk).
 
 ``empty`` is high when no entry is outstanding. It feeds the interleave check,
 and because an entry stays outstanding until its credit is returned, a queue
@@ -1126,13 +1134,19 @@ starts its own flush, until it runs again. The read side fetches nothing in
 that time, and the credit unit counts no pointer movement.
 
 The write responder has nothing to finish. In the cycle in which it answers
-while running, the credit unit still returns the credits of the entries that
+while running, the credit unit still frees up to two of the entries that
 the read pointer seen with the request shows as read. On the next edge it
 pulses ``drop_valid`` with the entries still outstanding per class, including
-one taken on the edge of the answer, for the credit unit and the
-``FLUSH_DROPPED`` counter. The read responder first completes any transfer
-already offered on ``mc_valid``, and beat 1 of an RwD whose beat 0 was
-offered, and offers nothing new. It answers once the port is idle.
+one taken on the edge of the answer, for the credit unit. With it goes
+``drop_count``, the entries dropped unread: the outstanding ones less those
+that the read pointer seen with the request shows as read but not yet
+freed, which is what ``FLUSH_DROPPED`` adds. While lclk runs, at most two
+entries are read but not freed when it answers. After a stop of lclk the
+pointer's whole move arrives with the request, and the drop then also
+returns the credits of the entries read. The read responder first completes
+any transfer already offered on ``mc_valid``, and beat 1 of an RwD whose
+beat 0 was offered, and offers nothing new. It answers once the port is
+idle.
 
 A reset that arrives while the request is already up joins that flush, and
 only the drop of the request waits for the reset to end. A reset clears the
@@ -1194,6 +1208,7 @@ port               dir   clock   description
 ``drop_valid``     out   lclk    one pulse per flush that an mclk reset started
 ``drop_req``       out   lclk    Req entries dropped, valid with ``drop_valid``
 ``drop_rwd``       out   lclk    RwD entries dropped, valid with ``drop_valid``
+``drop_count``     out   lclk    entries dropped unread, valid with ``drop_valid``
 ``mclk``           in            the channel's clock
 ``mclk_rst``       in    mclk    synchronized mclk reset
 ``mc_*``           both  mclk    the channel port of the interface document
@@ -1312,7 +1327,7 @@ event by one lclk cycle. Every counter is 32 bits, wraps and is cleared by an
 lclk reset. From release 1.2 a counter loads only on its reset or on a
 nonzero event, so that synthesis clocks it through a register gate of its
 own and an idle link clocks only the flit and idle-flit counters, once a
-flit. ``FLUSH_DROPPED`` adds the Req and RwD counts of each queue's
+flit. ``FLUSH_DROPPED`` adds each queue's ``drop_count`` at its
 ``drop_valid`` pulse.
 
 ``INTERLEAVE`` accepts a write of 0, 1 or 2 on the access edge only if both
@@ -1516,11 +1531,10 @@ acknowledge (it has answered the other side's request).
    one whose first beat it has offered, and the lclk side stops writing. It
    then zeroes its pointer and raises the acknowledge. It drops the
    acknowledge and runs again when it sees the request low.
-4. When the lclk side answers while it was running, the credit unit first
-   returns the credits of the entries that the synchronized read pointer,
-   seen with the request, shows as read. It then returns the remaining
-   outstanding entries as dropped and adds them to the queue's drop counter.
-   An lclk reset clears the drop counter and the outstanding counts, so the
+4. When the lclk side answers while it was running, the credit unit returns
+   the credit of every outstanding entry, and adds to the queue's drop
+   counter only those that the synchronized read pointer, seen with the
+   request, shows as unread. An lclk reset clears the drop counter and the outstanding counts, so the
    entries that its own flush drops are not counted.
 5. From the moment a side sees a request, or starts its own flush, until it
    runs again, it ignores the other side's pointer, and the credit unit
