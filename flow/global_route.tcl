@@ -14,7 +14,11 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_hold $hold_margin
+set hold_repaired 0
+run_hook global_route
+if {!$hold_repaired} {
+  repair_hold $hold_margin
+}
 
 # The scan enable tree is built again on the rows that now hold every hold
 # cell, so that its leaves stand among their flops.
