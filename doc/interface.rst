@@ -257,9 +257,10 @@ or refuse a message. After an lclk reset both sides start again from the
 initial grants, so the link partner must be reset with the lclk domain.
 
 While lclk runs, an H2D credit is returned within 3 lclk cycles of its
-transfer, and an M2S credit within 8 lclk cycles of the controller's take. With all traffic drained and
-the ports idle for 40 lclk cycles, the link partner again holds exactly the
-initial grant of every class.
+transfer, and an M2S credit within 8 lclk cycles of the controller's take or
+of the 32nd lclk cycle after lclk restarts, whichever is later. With all
+traffic drained and the ports idle for 40 lclk cycles, the link partner again
+holds exactly the initial grant of every class.
 
 Throughput and latency
 ======================
