@@ -4,123 +4,17 @@
 // entry of its queue
 module pawpaw_fdm_flush_count_tb;
 
-  localparam real MCLK_PERIOD = 1.25;
-  localparam real FCLK_PERIOD = 2.5;
   localparam int REQUESTS = 10;
-  localparam int M2S_REQ_GRANT = 40;
 
   localparam logic [11:0] REG_QUEUE_STATUS = 12'h014;
   localparam logic [11:0] REG_M2S_REQ = 12'h03C;
   localparam logic [11:0] REG_FLUSH_DROPPED = 12'h04C;
 
-  // Clocks and resets
-  real lclk_period = 0.9;
-  bit lclk_run = 1'b1;
-  logic lclk = 1'b0;
-  logic [1:0] mclk = 2'b00;
-  logic fclk = 1'b0;
-  logic lclk_rst_n = 1'b0;
-  logic [1:0] mclk_rst_n = 2'b00;
-  logic fclk_rst_n = 1'b0;
+  // The controllers start not ready, and registers are read over AHB
+  localparam bit [1:0] MC_READY_START = 2'b00;
+  localparam bit AHB_READS = 1'b1;
 
-  // Ports
-  logic link_rx_valid = 1'b0;
-  logic link_rx_first = 1'b0;
-  logic [511:0] link_rx_data = '0;
-  wire link_rx_ready;
-  wire [2:0] link_crd_h2d_req;
-  wire [2:0] link_crd_h2d_rsp;
-  wire [2:0] link_crd_h2d_data;
-  wire [2:0] link_crd_m2s_req;
-  wire [2:0] link_crd_m2s_rwd;
-  wire io_valid;
-  wire io_first;
-  wire io_last;
-  wire [511:0] io_data;
-  wire cache_req_valid;
-  wire [127:0] cache_req_hdr;
-  wire cache_rsp_valid;
-  wire [127:0] cache_rsp_hdr;
-  wire cache_data_valid;
-  wire cache_data_first;
-  wire cache_data_last;
-  wire [127:0] cache_data_hdr;
-  wire [255:0] cache_data;
-  wire [1:0] mc_valid;
-  wire [1:0] mc_first;
-  wire [1:0] mc_last;
-  wire [127:0] mc_hdr [2];
-  wire [255:0] mc_data [2];
-  logic [1:0] mc_ready = 2'b00;
-  logic ahb_hsel = 1'b0;
-  logic [11:0] ahb_haddr = '0;
-  logic [1:0] ahb_htrans = 2'b00;
-  wire [31:0] ahb_hrdata;
-  wire ahb_hreadyout;
-  wire ahb_hresp;
-  wire [15:0] scan_out;
-
-  pawpaw_fdm dut (
-    .lclk              (lclk),
-    .lclk_rst_n        (lclk_rst_n),
-    .mclk0             (mclk[0]),
-    .mclk0_rst_n       (mclk_rst_n[0]),
-    .mclk1             (mclk[1]),
-    .mclk1_rst_n       (mclk_rst_n[1]),
-    .fclk              (fclk),
-    .fclk_rst_n        (fclk_rst_n),
-    .link_rx_valid     (link_rx_valid),
-    .link_rx_first     (link_rx_first),
-    .link_rx_data      (link_rx_data),
-    .link_rx_ready     (link_rx_ready),
-    .link_crd_h2d_req  (link_crd_h2d_req),
-    .link_crd_h2d_rsp  (link_crd_h2d_rsp),
-    .link_crd_h2d_data (link_crd_h2d_data),
-    .link_crd_m2s_req  (link_crd_m2s_req),
-    .link_crd_m2s_rwd  (link_crd_m2s_rwd),
-    .io_valid          (io_valid),
-    .io_first          (io_first),
-    .io_last           (io_last),
-    .io_data           (io_data),
-    .io_ready          (1'b1),
-    .cache_req_valid   (cache_req_valid),
-    .cache_req_hdr     (cache_req_hdr),
-    .cache_req_ready   (1'b1),
-    .cache_rsp_valid   (cache_rsp_valid),
-    .cache_rsp_hdr     (cache_rsp_hdr),
-    .cache_rsp_ready   (1'b1),
-    .cache_data_valid  (cache_data_valid),
-    .cache_data_first  (cache_data_first),
-    .cache_data_last   (cache_data_last),
-    .cache_data_hdr    (cache_data_hdr),
-    .cache_data        (cache_data),
-    .cache_data_ready  (1'b1),
-    .mc0_valid         (mc_valid[0]),
-    .mc0_first         (mc_first[0]),
-    .mc0_last          (mc_last[0]),
-    .mc0_hdr           (mc_hdr[0]),
-    .mc0_data          (mc_data[0]),
-    .mc0_ready         (mc_ready[0]),
-    .mc1_valid         (mc_valid[1]),
-    .mc1_first         (mc_first[1]),
-    .mc1_last          (mc_last[1]),
-    .mc1_hdr           (mc_hdr[1]),
-    .mc1_data          (mc_data[1]),
-    .mc1_ready         (mc_ready[1]),
-    .ahb_hsel          (ahb_hsel),
-    .ahb_haddr         (ahb_haddr),
-    .ahb_htrans        (ahb_htrans),
-    .ahb_hwrite        (1'b0),
-    .ahb_hsize         (3'd2),
-    .ahb_hwdata        (32'h0),
-    .ahb_hready        (ahb_hreadyout),
-    .ahb_hrdata        (ahb_hrdata),
-    .ahb_hreadyout     (ahb_hreadyout),
-    .ahb_hresp         (ahb_hresp),
-    .scan_en           (1'b0),
-    .scan_in           (16'h0000),
-    .scan_out          (scan_out)
-  );
+  `include "bench_harness.svh"
 
   // Reports
   int errors = 0;
@@ -135,10 +29,8 @@ module pawpaw_fdm_flush_count_tb;
   // Link partner
   // It sends one cache-mem flit at a time and counts the M2S Req credits
   // that come back.
-  logic [512:0] tx [$];
-  bit link_taken = 1'b0;
   int unsigned serial = 1;
-  int credits = M2S_REQ_GRANT;
+  int credits = GRANT[M2S_REQ];
   int returned = 0;
 
   function automatic logic [127:0] request(int channel);
@@ -154,7 +46,6 @@ module pawpaw_fdm_flush_count_tb;
   int taken [2] = '{0, 0};
 
   function automatic void send_requests(int channel, int count);
-    logic [127:0] slots [16];
     for (int slot = 0; slot < 16; slot++)
       slots[slot] = '0;
     slots[0][1:0] = 2'd2;
@@ -163,25 +54,13 @@ module pawpaw_fdm_flush_count_tb;
       expected[channel].push_back(slots[slot]);
     end
     credits -= count;
-    for (int beat = 0; beat < 4; beat++)
-      tx.push_back({beat == 0, slots[4 * beat + 3], slots[4 * beat + 2], slots[4 * beat + 1],
-                    slots[4 * beat]});
+    push_flit();
   endfunction
 
   // lclk domain
-  int lclk_edges = 0;
-  event lclk_driven;
-
   function automatic void lclk_drive();
-    if (link_taken) begin
-      void'(tx.pop_front());
-      link_taken = 1'b0;
-    end
-    link_rx_valid = tx.size() != 0 && lclk_rst_n;
-    if (tx.size() != 0) begin
-      link_rx_first = tx[0][512];
-      link_rx_data = tx[0][511:0];
-    end
+    drop_taken_beat();
+    offer_beat(lclk_rst_n);
   endfunction
 
   function automatic void lclk_sample();
@@ -190,41 +69,14 @@ module pawpaw_fdm_flush_count_tb;
     if (lclk_rst_n) begin
       credits += int'(link_crd_m2s_req);
       returned += int'(link_crd_m2s_req);
-      if (credits > M2S_REQ_GRANT)
+      if (credits > GRANT[M2S_REQ])
         fail($sformatf("%s: link partner holds %0d M2S Req credits, grant %0d (Pawpaw-FDM interface, Credits)",
-                       round_name, credits, M2S_REQ_GRANT));
+                       round_name, credits, GRANT[M2S_REQ]));
     end
   endfunction
 
-  // The clock stops low at the end of a cycle and starts again with a
-  // rising edge as soon as it is allowed to run.
-  initial begin
-    string text;
-    if ($value$plusargs("period_ns=%s", text))
-      lclk_period = text.atoreal();
-    #0.5;
-    forever begin
-      if (!lclk_run)
-        wait (lclk_run);
-      lclk = 1'b1;
-      lclk_edges++;
-      #(lclk_period / 4.0);
-      lclk_drive();
-      -> lclk_driven;
-      #(lclk_period / 4.0);
-      lclk = 1'b0;
-      #(lclk_period / 4.0);
-      lclk_sample();
-      #(lclk_period / 4.0);
-    end
-  end
-
   // mclk domains
-  // The controller's ready follows mc_ready_next from a drive point, and a
-  // transfer is checked against the channel's headers at the sample.
-  bit [1:0] mc_ready_next = 2'b00;
-  event mclk_driven [2];
-
+  // A transfer is checked against the channel's headers at the sample.
   function automatic void mclk_sample(int channel);
     if (mc_valid[channel] !== 1'b1 || !mc_ready[channel])
       return;
@@ -242,49 +94,7 @@ module pawpaw_fdm_flush_count_tb;
     taken[channel]++;
   endfunction
 
-  // A quarter of 1.25 ns is not a whole number of picoseconds, so the
-  // quarters alternate between 312 and 313 ps to keep the period exact.
-  for (genvar channel = 0; channel < 2; channel++) begin : g_mclk
-    initial begin
-      #(0.3 + 0.4 * channel);
-      forever begin
-        mclk[channel] = 1'b1;
-        #0.312;
-        mc_ready[channel] = mc_ready_next[channel];
-        -> mclk_driven[channel];
-        #0.313;
-        mclk[channel] = 1'b0;
-        #0.312;
-        mclk_sample(channel);
-        #0.313;
-      end
-    end
-  end
-
-  // fclk and the AHB master
-  event fclk_driven;
-  event fclk_sampled;
-  logic fclk_ready_seen;
-  logic fclk_resp_seen;
-  logic [31:0] fclk_rdata_seen;
-
-  initial begin
-    #0.2;
-    forever begin
-      fclk = 1'b1;
-      #(FCLK_PERIOD / 4.0);
-      -> fclk_driven;
-      #(FCLK_PERIOD / 4.0);
-      fclk = 1'b0;
-      #(FCLK_PERIOD / 4.0);
-      fclk_ready_seen = ahb_hreadyout;
-      fclk_resp_seen = ahb_hresp;
-      fclk_rdata_seen = ahb_hrdata;
-      -> fclk_sampled;
-      #(FCLK_PERIOD / 4.0);
-    end
-  end
-
+  // Register reads
   task automatic reg_read(logic [11:0] address, output logic [31:0] value, output bit error);
     @(fclk_driven);
     ahb_hsel = 1'b1;
@@ -327,17 +137,6 @@ module pawpaw_fdm_flush_count_tb;
         break;
       end
     end
-  endtask
-
-  // Waits
-  task automatic wait_lclk(int count);
-    repeat (count)
-      @(lclk_driven);
-  endtask
-
-  task automatic wait_mclk(int channel, int count);
-    repeat (count)
-      @(mclk_driven[channel]);
   endtask
 
   // One round
@@ -483,18 +282,14 @@ module pawpaw_fdm_flush_count_tb;
       fail($sformatf("M2S_REQ read %0d, expected %0d", value, 8 * (REQUESTS + 1)));
     $display("BENCH flush_count: %0d rounds of %0d Reqs, mclk resets held %0.1f to %0.1f cycles, %0d QUEUE_STATUS reads inside an mclk reset",
              rounds, REQUESTS, hold_shortest / MCLK_PERIOD, hold_longest / MCLK_PERIOD, status_reads_in_reset);
-    if (errors == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL: %0d errors", errors);
-    $finish;
+    finish_run(errors);
   end
 
+  // Watchdog
   initial begin
     #20000.0;
     fail("watchdog: run still going after 20 us");
-    $display("BENCH FAIL: %0d errors", errors);
-    $finish;
+    finish_run(errors);
   end
 
 endmodule

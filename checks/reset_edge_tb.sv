@@ -3,140 +3,17 @@
 // lclk resets in mid-traffic, the pin falling at several phases of the cycle
 module pawpaw_fdm_reset_edge_tb;
 
-  localparam real MCLK_PERIOD = 1.25;
-  localparam real FCLK_PERIOD = 2.5;
   localparam int HOLD_CYCLES = 20;
   localparam int OFFSETS = 16;
-
-  // Message classes, numbered as their format codes
-  localparam int REQ = 1;
-  localparam int RSP = 2;
-  localparam int DATA = 3;
-  localparam int M2S_REQ = 4;
-  localparam int M2S_RWD = 5;
-  localparam int GRANT [6] = '{0, 8, 8, 6, 40, 24};
-
-  // North streams
-  localparam int IO = 0;
-  localparam int CACHE_REQ = 1;
-  localparam int CACHE_RSP = 2;
-  localparam int CACHE_DATA = 3;
-  localparam string STREAM_NAME [4] = '{"io", "cache_req", "cache_rsp", "cache_data"};
 
   localparam int PHASES = 7;
   localparam real PHASE [PHASES] = '{0.05, 0.2, 0.35, 0.5, 0.65, 0.8, 0.95};
 
-  // Clocks and resets
-  real lclk_period = 0.9;
-  logic lclk = 1'b0;
-  logic mclk0 = 1'b0;
-  logic mclk1 = 1'b0;
-  logic fclk = 1'b0;
-  logic lclk_rst_n = 1'b0;
-  logic mclk0_rst_n = 1'b0;
-  logic mclk1_rst_n = 1'b0;
-  logic fclk_rst_n = 1'b0;
+  // Every ready high, and the AHB bus idle
+  localparam bit [1:0] MC_READY_START = 2'b11;
+  localparam bit AHB_READS = 1'b0;
 
-  // Ports
-  logic link_rx_valid = 1'b0;
-  logic link_rx_first = 1'b0;
-  logic [511:0] link_rx_data = '0;
-  wire link_rx_ready;
-  wire [2:0] link_crd_h2d_req;
-  wire [2:0] link_crd_h2d_rsp;
-  wire [2:0] link_crd_h2d_data;
-  wire [2:0] link_crd_m2s_req;
-  wire [2:0] link_crd_m2s_rwd;
-  wire io_valid;
-  wire io_first;
-  wire io_last;
-  wire [511:0] io_data;
-  wire cache_req_valid;
-  wire [127:0] cache_req_hdr;
-  wire cache_rsp_valid;
-  wire [127:0] cache_rsp_hdr;
-  wire cache_data_valid;
-  wire cache_data_first;
-  wire cache_data_last;
-  wire [127:0] cache_data_hdr;
-  wire [255:0] cache_data;
-  wire mc0_valid;
-  wire mc0_first;
-  wire mc0_last;
-  wire [127:0] mc0_hdr;
-  wire [255:0] mc0_data;
-  wire mc1_valid;
-  wire mc1_first;
-  wire mc1_last;
-  wire [127:0] mc1_hdr;
-  wire [255:0] mc1_data;
-  wire [31:0] ahb_hrdata;
-  wire ahb_hreadyout;
-  wire ahb_hresp;
-  wire [15:0] scan_out;
-
-  // Every ready high
-  pawpaw_fdm dut (
-    .lclk              (lclk),
-    .lclk_rst_n        (lclk_rst_n),
-    .mclk0             (mclk0),
-    .mclk0_rst_n       (mclk0_rst_n),
-    .mclk1             (mclk1),
-    .mclk1_rst_n       (mclk1_rst_n),
-    .fclk              (fclk),
-    .fclk_rst_n        (fclk_rst_n),
-    .link_rx_valid     (link_rx_valid),
-    .link_rx_first     (link_rx_first),
-    .link_rx_data      (link_rx_data),
-    .link_rx_ready     (link_rx_ready),
-    .link_crd_h2d_req  (link_crd_h2d_req),
-    .link_crd_h2d_rsp  (link_crd_h2d_rsp),
-    .link_crd_h2d_data (link_crd_h2d_data),
-    .link_crd_m2s_req  (link_crd_m2s_req),
-    .link_crd_m2s_rwd  (link_crd_m2s_rwd),
-    .io_valid          (io_valid),
-    .io_first          (io_first),
-    .io_last           (io_last),
-    .io_data           (io_data),
-    .io_ready          (1'b1),
-    .cache_req_valid   (cache_req_valid),
-    .cache_req_hdr     (cache_req_hdr),
-    .cache_req_ready   (1'b1),
-    .cache_rsp_valid   (cache_rsp_valid),
-    .cache_rsp_hdr     (cache_rsp_hdr),
-    .cache_rsp_ready   (1'b1),
-    .cache_data_valid  (cache_data_valid),
-    .cache_data_first  (cache_data_first),
-    .cache_data_last   (cache_data_last),
-    .cache_data_hdr    (cache_data_hdr),
-    .cache_data        (cache_data),
-    .cache_data_ready  (1'b1),
-    .mc0_valid         (mc0_valid),
-    .mc0_first         (mc0_first),
-    .mc0_last          (mc0_last),
-    .mc0_hdr           (mc0_hdr),
-    .mc0_data          (mc0_data),
-    .mc0_ready         (1'b1),
-    .mc1_valid         (mc1_valid),
-    .mc1_first         (mc1_first),
-    .mc1_last          (mc1_last),
-    .mc1_hdr           (mc1_hdr),
-    .mc1_data          (mc1_data),
-    .mc1_ready         (1'b1),
-    .ahb_hsel          (1'b0),
-    .ahb_haddr         (12'h000),
-    .ahb_htrans        (2'b00),
-    .ahb_hwrite        (1'b0),
-    .ahb_hsize         (3'd2),
-    .ahb_hwdata        (32'h0),
-    .ahb_hready        (1'b1),
-    .ahb_hrdata        (ahb_hrdata),
-    .ahb_hreadyout     (ahb_hreadyout),
-    .ahb_hresp         (ahb_hresp),
-    .scan_en           (1'b0),
-    .scan_in           (16'h0000),
-    .scan_out          (scan_out)
-  );
+  `include "bench_harness.svh"
 
   // Reports
   int errors = 0;
@@ -165,21 +42,11 @@ module pawpaw_fdm_reset_edge_tb;
   // It offers a beat in every cycle. A flit of cache-mem messages and a CXL.io
   // flit take turns, so that every north stream and both channels carry
   // traffic, and headers are placed only against credits.
-  typedef struct {
-    logic [511:0] data;
-    bit first;
-    int units [4];
-  } beat_t;
-
-  beat_t tx [$];
-  logic [127:0] slots [16];
-  int slot_units [16][4];
   int credits [6];
   int flit_number = 0;
   int rwd_channel = 0;
   int unsigned serial = 1;
   bit partner_live = 1'b0;
-  bit link_taken = 1'b0;
 
   function automatic void clear_slots(int flit_type);
     for (int slot = 0; slot < 16; slot++) begin
@@ -189,21 +56,6 @@ module pawpaw_fdm_reset_edge_tb;
         slot_units[slot][stream] = 0;
     end
     slots[0][1:0] = 2'(flit_type);
-  endfunction
-
-  function automatic void push_flit();
-    beat_t beat;
-    for (int index = 0; index < 4; index++) begin
-      beat.data = {slots[4 * index + 3], slots[4 * index + 2], slots[4 * index + 1], slots[4 * index]};
-      beat.first = index == 0;
-      for (int stream = 0; stream < 4; stream++) begin
-        beat.units[stream] = 0;
-        for (int slot = 4 * index; slot < 4 * index + 4; slot++)
-          beat.units[stream] += slot_units[slot][stream];
-      end
-      tx.push_back(beat);
-    end
-    flit_number++;
   endfunction
 
   function automatic void make_idle();
@@ -281,10 +133,7 @@ module pawpaw_fdm_reset_edge_tb;
   // Through an lclk reset the partner goes on offering beats, idle flits once
   // its flits run out, and whatever the block takes counts as taken.
   function automatic void lclk_drive();
-    if (link_taken) begin
-      void'(tx.pop_front());
-      link_taken = 1'b0;
-    end
+    drop_taken_beat();
     if (tx.size() == 0) begin
       if (!partner_live)
         make_idle();
@@ -292,17 +141,15 @@ module pawpaw_fdm_reset_edge_tb;
         make_cache_mem();
       else
         make_io();
+      flit_number++;
     end
-    link_rx_valid = 1'b1;
-    link_rx_first = tx[0].first;
-    link_rx_data = tx[0].data;
+    offer_beat(1'b1);
   endfunction
 
   // Reset rounds
   // reset_base is the last lclk edge before the pin falls (E0), so the logic
   // is in reset from edge reset_base + 3. It stays in reset up to
   // release_edge, the second edge after the pin rises.
-  int lclk_edges = 0;
   int reset_base = -1;
   int release_edge = -1;
   int release_base = -1;
@@ -325,17 +172,9 @@ module pawpaw_fdm_reset_edge_tb;
     int next_edge;
     bit in_reset;
     bit link_move;
-    logic north_valid [4];
-    logic [14:0] credit_fields;
 
     next_edge = lclk_edges + 1;
     in_reset = reset_base >= 0 && (release_edge < 0 || next_edge <= release_edge);
-    north_valid[IO] = io_valid;
-    north_valid[CACHE_REQ] = cache_req_valid;
-    north_valid[CACHE_RSP] = cache_rsp_valid;
-    north_valid[CACHE_DATA] = cache_data_valid;
-    credit_fields = {link_crd_h2d_req, link_crd_h2d_rsp, link_crd_h2d_data, link_crd_m2s_req,
-                     link_crd_m2s_rwd};
 
     // From the edge at which the reset reaches the logic, nothing is taken
     // and nothing offered.
@@ -377,17 +216,9 @@ module pawpaw_fdm_reset_edge_tb;
         delivered[stream]++;
 
     // Credits
-    if (partner_live) begin
-      credits[REQ] += int'(link_crd_h2d_req);
-      credits[RSP] += int'(link_crd_h2d_rsp);
-      credits[DATA] += int'(link_crd_h2d_data);
-      credits[M2S_REQ] += int'(link_crd_m2s_req);
-      credits[M2S_RWD] += int'(link_crd_m2s_rwd);
-      for (int kind = 1; kind <= 5; kind++)
-        if (credits[kind] > GRANT[kind])
-          fail($sformatf("class %0d: link partner holds %0d credits, grant %0d (Pawpaw-FDM interface, Credits)",
-                         kind, credits[kind], GRANT[kind]));
-    end
+    if (partner_live)
+      count_credits(credits, GRANT,
+                    "class %0d: link partner holds %0d credits, grant %0d (Pawpaw-FDM interface, Credits)");
 
     // After the release
     if (release_base >= 0 && lclk_edges > release_base) begin
@@ -399,7 +230,9 @@ module pawpaw_fdm_reset_edge_tb;
     end
   endfunction
 
-  event lclk_driven;
+  // No checks in the mclk domains
+  function automatic void mclk_sample(int channel);
+  endfunction
 
   // The pin falls at the given fraction of the cycle after edge E0 and is
   // released at a drive point, where the partner offers beat 0 of a flit.
@@ -412,8 +245,7 @@ module pawpaw_fdm_reset_edge_tb;
     release_base = -1;
     lclk_rst_n = 1'b0;
     partner_live = 1'b0;
-    repeat (HOLD_CYCLES)
-      @(lclk_driven);
+    wait_lclk(HOLD_CYCLES);
     lclk_rst_n = 1'b1;
     release_base = lclk_edges;
     release_edge = lclk_edges + 2;
@@ -426,82 +258,26 @@ module pawpaw_fdm_reset_edge_tb;
     rounds++;
   endtask
 
-  // Clocks
-  // lclk's process also drives the inputs a quarter period after each rising
-  // edge and samples the outputs a quarter period before the next.
-  initial begin
-    string text;
-    if ($value$plusargs("period_ns=%s", text))
-      lclk_period = text.atoreal();
-    #0.5;
-    forever begin
-      lclk = 1'b1;
-      lclk_edges++;
-      #(lclk_period / 4.0);
-      lclk_drive();
-      -> lclk_driven;
-      #(lclk_period / 4.0);
-      lclk = 1'b0;
-      #(lclk_period / 4.0);
-      lclk_sample();
-      #(lclk_period / 4.0);
-    end
-  end
-
-  initial begin
-    #0.3;
-    forever begin
-      mclk0 = 1'b1;
-      #(MCLK_PERIOD / 2.0);
-      mclk0 = 1'b0;
-      #(MCLK_PERIOD / 2.0);
-    end
-  end
-
-  initial begin
-    #0.7;
-    forever begin
-      mclk1 = 1'b1;
-      #(MCLK_PERIOD / 2.0);
-      mclk1 = 1'b0;
-      #(MCLK_PERIOD / 2.0);
-    end
-  end
-
-  initial begin
-    #0.2;
-    forever begin
-      fclk = 1'b1;
-      #(FCLK_PERIOD / 2.0);
-      fclk = 1'b0;
-      #(FCLK_PERIOD / 2.0);
-    end
-  end
-
   // Run
   initial begin
     string summary;
 
     // Power-up, with every reset pin low from time 0
     #45.0;
-    mclk0_rst_n = 1'b1;
-    mclk1_rst_n = 1'b1;
+    mclk_rst_n = 2'b11;
     fclk_rst_n = 1'b1;
-    @(lclk_driven);
+    wait_lclk(1);
     lclk_rst_n = 1'b1;
     partner_restart();
 
     // Each phase meets the flit stream at every offset of its four-flit pattern.
-    repeat (60)
-      @(lclk_driven);
+    wait_lclk(60);
     for (int phase = 0; phase < PHASES; phase++)
       for (int offset = 0; offset < OFFSETS; offset++) begin
-        repeat (40 + offset)
-          @(lclk_driven);
+        wait_lclk(40 + offset);
         reset_round(phase);
       end
-    repeat (40)
-      @(lclk_driven);
+    wait_lclk(40);
 
     // A phase at which some stream never held a message at E3 proves little.
     for (int phase = 0; phase < PHASES; phase++)
@@ -522,19 +298,14 @@ module pawpaw_fdm_reset_edge_tb;
     $display("BENCH reset_edge: transfers on E1 and E2: link %0d, io %0d, cache_req %0d, cache_rsp %0d, cache_data %0d",
              moves_before[4], moves_before[IO], moves_before[CACHE_REQ], moves_before[CACHE_RSP],
              moves_before[CACHE_DATA]);
-    if (errors == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL: %0d errors", errors);
-    $finish;
+    finish_run(errors);
   end
 
   // Watchdog
   initial begin
     #50000.0;
     fail("watchdog: run still going after 50 us");
-    $display("BENCH FAIL: %0d errors", errors);
-    $finish;
+    finish_run(errors);
   end
 
 endmodule
