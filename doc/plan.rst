@@ -2404,5 +2404,5 @@ minutes.
 
 From release 2.0 the change is part of the RTL and release 1.3's testbench
 is the locked bench of record. The patches, the stage and its sign-off
-configuration acted on release 1.2's database and are no longer in the
-tree, so release 1.3 is rebuilt from its commit.
+configuration acted on release 1.2's database. They stay in ``eco/``,
+outside the build, and run from a checkout of ``46cef37``.
