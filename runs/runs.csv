@@ -38,3 +38,4 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,note
 037,2026-12-22,6_final,27.0,0.0,14.7,0,0,11528,65.8,release 2.0: make signoff from a fresh clone of c5f6f3a (exit 0; 52 min) then --release on its build: SIGNOFF PASS 29 passed at 900 ps; layout identical to run 036; every own check passes; 23.72 mW at 14.34% idle; 1953 hold cells
 038,2026-12-22,6_final,11.6,,15.3,0,,,,first layout of the reset and flush mends with release 2.0's flow (flow figures; no sign-off): 50570 cells; 2248 hold cells of which 870 on the global routes; decided the hold repair on the global routes at missed ends only
 039,2026-12-22,6_final,37.2,0.0,15.2,0,0,11451,66.0,release 2.1 candidate: hold repaired on the global routes at missed ends only; whole sign-off PASS 28 with --record at 900 ps; 23.14 mW at 14.30% idle; 1939 hold cells; lclk 301.1/71.0 ps at SS; port registers 41.1 ps; worst model slack +40.7 ps (north); every own check passes
+040,2026-12-22,6_final,37.2,0.0,15.2,0,0,11451,66.0,release 2.1: make signoff from a fresh clone of e287550 (exit 0; 56 min) then --release on its build: SIGNOFF PASS 29 passed at 900 ps; layout identical to run 039; every own check passes; 23.14 mW at 14.30% idle; 1939 hold cells
