@@ -12,15 +12,17 @@ pin and we take it from there.
 
 The ports and their protocols are defined in the Pawpaw-FDM interface, and
 the budgets and the floorplan in the Pawpaw-FDM plan. These notes add what
-the top needs to use the block's views. They describe release 2.0, which
+the top needs to use the block's views. They describe release 2.1, which
 runs lclk at 900 ps (1.11 GHz) with every other figure of the specification
-unchanged.
+unchanged. Release 2.1 changes release 2.0's RTL only in its behaviour at
+the resets, so its ports, budgets and views are release 2.0's, laid out
+again.
 
-The clock, leaf gate and model slack tables below are release 2.0's, from
-its candidate layout (run 036). The other figures come from earlier layouts
+The clock, leaf gate and model slack tables below are release 2.1's, from
+its candidate layout (run 039). The other figures come from earlier layouts
 and name their runs: runs 023 and 024 are release 1.2, whose layout release
 1.3 kept apart from its change in metal, and run 020 is release 1.1. Release
-2.0's block has release 1.2's outline, 181.17 by 130.68 um, and every pin in
+2.1's block has release 1.2's outline, 181.17 by 130.68 um, and every pin in
 release 1.2's place.
 
 Release 1.1 clocked most registers through clock gates of their own below
@@ -227,7 +229,7 @@ behind each of the block's clock pins. Because the port budgets count from the
 mean arrival, the top balances its own flops on port paths against the mean
 of the corner that it builds for.
 
-The figures are release 2.0's, from ``make check-clocks`` on run 036's final
+The figures are release 2.1's, from ``make check-clocks`` on run 039's final
 layout (``build/layout/6_final.def``) with its extracted wires. Each is the
 late arrival of the rising edge at a clock pin, without the on-chip variation
 derates, in picoseconds from the block's clock pin. The register files' clock
@@ -237,36 +239,36 @@ no sinks.
 =======  =======  =====  =====  =====  =====
 clock    corner   min    mean   max    skew
 =======  =======  =====  =====  =====  =====
-lclk     slow     267.8  313.7  334.1   66.4
-lclk     typical  193.6  227.2  243.2   49.6
-lclk     fast     152.2  179.3  192.9   40.6
-mclk0    slow     173.8  181.4  206.1   32.3
-mclk0    typical  125.9  129.5  145.8   20.0
-mclk0    fast      98.8  100.9  112.0   13.2
-mclk1    slow     187.1  192.1  236.8   49.7
-mclk1    typical  129.6  134.4  166.7   37.1
-mclk1    fast      98.3  103.0  127.3   29.0
-fclk     slow     116.9  118.8  120.6    3.7
-fclk     typical   85.1   85.9   89.3    4.2
-fclk     fast      66.7   67.8   72.6    5.8
+lclk     slow     230.1  275.6  301.1   71.0
+lclk     typical  165.8  196.0  213.4   47.6
+lclk     fast     127.7  152.3  166.2   38.5
+mclk0    slow     178.0  182.3  229.9   51.9
+mclk0    typical  123.5  127.3  160.9   37.4
+mclk0    fast      93.8   97.3  121.4   27.6
+mclk1    slow     194.3  199.0  236.0   41.7
+mclk1    typical  134.6  139.2  166.6   32.0
+mclk1    fast     102.0  106.5  128.1   26.0
+fclk     slow     114.6  117.3  118.8    4.1
+fclk     typical   83.4   84.5   86.5    3.1
+fclk     fast      65.0   66.7   70.2    5.2
 =======  =======  =====  =====  =====  =====
 
 lclk splits into its regions as below, with the mean and latest arrival and
-the skew of each (run 036). The register block (``u_reg_bank``) sits on the
+the skew of each (run 039). The register block (``u_reg_bank``) sits on the
 ungated branch behind register gates of its own.
 
 =========  =======  ====================  ====================  ====================
 region     flops,   slow                  typical               fast
            files    mean / max / skew     mean / max / skew     mean / max / skew
 =========  =======  ====================  ====================  ====================
-ingress    1,212    288.4 / 294.9 / 16.9  211.5 / 217.9 / 13.6  168.2 / 174.1 / 11.5
-regbank    494      285.4 / 294.4 / 19.4  207.9 / 216.0 / 16.3  164.7 / 171.9 / 14.3
-decode     641      284.8 / 293.0 / 25.2  204.6 / 212.0 / 18.4  159.9 / 166.6 / 14.3
-reasm      4,423    321.2 / 334.1 / 32.5  232.6 / 243.2 / 25.0  183.4 / 192.9 / 21.2
-qw0        727, 6   286.5 / 303.1 / 31.6  207.7 / 222.6 / 27.2  163.7 / 178.2 / 25.1
-qw1        727, 6   287.3 / 296.1 / 16.9  209.8 / 218.5 / 17.3  166.6 / 175.2 / 17.5
-egress     8,855    321.4 / 333.4 / 31.4  232.4 / 241.8 / 23.7  183.3 / 191.2 / 19.9
-all        17,079   313.7 / 334.1 / 66.4  227.2 / 243.2 / 49.6  179.3 / 192.9 / 40.6
+ingress    1,226    242.7 / 257.1 / 27.0  176.4 / 184.7 / 17.7  139.2 / 146.3 / 15.0
+regbank    494      245.3 / 256.3 / 22.3  176.0 / 185.3 / 18.7  137.2 / 145.3 / 16.6
+decode     641      257.3 / 262.9 / 25.2  184.2 / 189.2 / 18.1  144.8 / 149.3 / 14.4
+reasm      4,423    281.8 / 301.1 / 35.5  200.0 / 213.4 / 25.3  155.3 / 166.2 / 20.6
+qw0        727, 6   251.8 / 266.1 / 30.5  179.4 / 192.3 / 26.5  139.7 / 152.0 / 24.3
+qw1        727, 6   254.0 / 260.4 / 14.1  183.1 / 189.9 / 14.2  144.2 / 151.3 / 14.1
+egress     8,855    283.7 / 300.3 / 36.8  201.0 / 211.3 / 22.6  155.6 / 163.1 / 18.0
+all        17,093   275.6 / 301.1 / 71.0  196.0 / 213.4 / 47.6  152.3 / 166.2 / 38.5
 =========  =======  ====================  ====================  ====================
 
 The specification's limits are 350 ps of insertion and 80 ps of skew for
@@ -276,11 +278,10 @@ write regions, with their register files, are clocked about 35 ps ahead of
 reassembly and egress, and ingress about 35 ps ahead at placement, so that
 the straight hops between them meet hold without delay cells (Pawpaw-FDM
 plan, Hold cells). The latest lclk sink is a reassembly flop at SS
-(334.1 ps). Each mclk has a gated read side behind the root gate (180.0 ps
-mean at SS for mclk0, 189.6 ps for mclk1) and a short ungated branch with the
+(301.1 ps). Each mclk has a gated read side behind the root gate (179.5 ps
+mean at SS for mclk0, 197.0 ps for mclk1) and a short ungated branch with the
 synchronizers, the read pointer, the flush handshake and the register files'
-read clocks, whose latest sinks are those read clocks (206.1 ps and
-236.8 ps at SS). Every register on a port path must stand within 5% of the
+read clocks, whose latest sinks arrive at 229.9 ps and 236.0 ps at SS. Every register on a port path must stand within 5% of the
 lclk period of its clock's mean arrival, 45.0 ps at 900 ps. Release 1.3's
 sign-off measured 45.2 ps (run 028), inside the 50 ps of its 1,000 ps period.
 
@@ -290,7 +291,7 @@ Register clock gates
 Release 1.0 held every stored bit through a hold mux. From release 1.1 most
 registers that load under an enable are clocked through a clock gate of their
 own, a leaf gate, below their region gate, and from release 1.2 every one of
-them is, the lclk register bank's included. Release 2.0 (run 036) has 1,266
+them is, the lclk register bank's included. Release 2.1 (run 039) has 1,266
 lclk leaf gates and 4 on fclk, ``ICGx1`` to ``ICGx5`` cells named
 ``clockgate$_N``, or ``clockgate$_N_splitM`` where layout cut one gate's
 flops into placement clusters. Each clocks 1 to 16 flops within about 35 um.
@@ -299,15 +300,15 @@ flops into placement clusters. Each clocks 1 to 16 flops within about 35 um.
 below            region          leaf   flops  leaf tree at SS,     leaf tree at FF,
                                  gates         mean / deepest       mean / deepest
 ===============  ==============  =====  =====  ===================  ===================
-lclk (ungated)   register block  27     416    56.5 / 71.2 ps       29.5 / 36.5 ps
-lclk             decode          41     637    52.5 / 63.2 ps       27.3 / 33.7 ps
-lclk             reasm           572    4,386  48.7 / 69.9 ps       25.4 / 36.6 ps
-lclk             egress          626    8,714  58.5 / 74.0 ps       30.3 / 38.0 ps
-fclk             registers       4      64     54.5 / 54.9 ps       29.7 / 30.0 ps
+lclk (ungated)   register block  26     416    52.2 / 72.4 ps       26.4 / 37.3 ps
+lclk             decode          42     637    48.8 / 58.2 ps       25.2 / 31.6 ps
+lclk             reasm           473    4,386  48.7 / 67.9 ps       24.8 / 35.2 ps
+lclk             egress          725    8,714  52.2 / 72.3 ps       26.6 / 37.2 ps
+fclk             registers       4      64     46.0 / 52.0 ps       24.4 / 28.7 ps
 ===============  ==============  =====  =====  ===================  ===================
 
 The leaf tree is the delay from a leaf gate's clock pin to its flops
-(``make check-clocks``, run 036). The register block's gates stand on the
+(``make check-clocks``, run 039). The register block's gates stand on the
 ungated branch, below its branch buffer, and clock the register bank's
 counters; ingress, the stall copies and the region enable
 flops keep no gate, and the queue writes, the reset synchronizers and the
@@ -581,7 +582,7 @@ of its domain's tree and a place in a scan chain (scan input, scan enable),
 and the chain's order and length change with it. Spare cells draw only
 leakage, and their outputs are left open.
 
-Release 2.0 lays out its spare groups in the same way as release 1.2, and
+Releases 2.0 and 2.1 lay out their spare groups in the same way as release 1.2, and
 every spare cell is free, with its inputs tied, which ``check-cells``
 checks. Release 1.2's layout holds 58 groups (run 023).
 
@@ -602,8 +603,8 @@ SS (14 ps at FF) than a top sees through the models, so the block's own
 timing reports overstate the output slack that a top will see.
 
 From release 1.2 the check also fails on any negative slack through a model,
-setup or hold, and lists every port with less than 10 ps. On release 2.0's
-layout (run 036) it passes at all three corners
+setup or hold, and lists every port with less than 10 ps. On release 2.1's
+layout (run 039) it passes at all three corners
 (``build/views_top/views_top.rpt``), with no port under 10 ps. The worst model
 slack per edge, beside flat timing without the credit (ps):
 
@@ -611,30 +612,30 @@ slack per edge, beside flat timing without the credit (ps):
 corner   edge    ports  setup, model     hold, model      worst ports, setup and
                         (flat)           (flat)           hold
 =======  ======  =====  ===============  ===============  =========================
-slow     west    530    74.6 (75.3)      59.5 (59.4)      ``link_crd_m2s_req[1]``,
-                                                          ``link_crd_h2d_rsp[1]``
-slow     north   1,164  30.6 (31.4)      58.1 (58.5)      ``io_data[396]``,
-                                                          ``io_ready``
-slow     east    776    217.4 (218.9)    76.8 (77.5)      ``mc1_last``,
+slow     west    530    62.8 (65.3)      58.0 (56.6)      ``link_crd_m2s_req[1]``,
+                                                          ``link_crd_h2d_req[2]``
+slow     north   1,164  40.7 (43.1)      52.6 (54.5)      ``io_data[89]``,
+                                                          ``cache_data_ready``
+slow     east    776    219.5 (220.6)    73.0 (73.5)      ``mc1_valid``,
                                                           ``mc1_ready``
-slow     south   117    43.5 (44.3)      68.7 (69.0)      ``scan_out[8]``,
-                                                          ``ahb_htrans[1]``
-typical  west    530    191.1 (191.7)    31.0 (31.0)      ``link_crd_m2s_req[1]``,
-                                                          ``link_crd_h2d_rsp[1]``
-typical  north   1,164  139.3 (139.8)    37.0 (36.8)      ``io_data[504]``,
-                                                          ``cache_data_hdr[73]``
-typical  east    776    360.4 (361.6)    44.2 (44.8)      ``mc1_last``,
+slow     south   117    71.9 (74.2)      21.7 (23.1)      ``scan_out[5]``,
+                                                          ``scan_in[6]``
+typical  west    530    170.1 (172.4)    36.2 (34.8)      ``link_crd_m2s_req[1]``,
+                                                          ``link_crd_h2d_req[2]``
+typical  north   1,164  138.9 (141.1)    34.2 (35.9)      ``io_data[242]``,
+                                                          ``cache_req_ready``
+typical  east    776    355.6 (356.9)    43.3 (43.9)      ``mc1_valid``,
                                                           ``mc1_ready``
-typical  south   117    159.1 (159.7)    39.4 (39.6)      ``scan_out[8]``,
-                                                          ``ahb_htrans[1]``
-fast     west    530    250.5 (250.9)    17.8 (17.7)      ``link_crd_m2s_req[1]``,
-                                                          ``link_crd_h2d_rsp[1]``
-fast     north   1,164  192.3 (192.8)    24.7 (24.4)      ``io_data[504]``,
-                                                          ``cache_data_hdr[79]``
-fast     east    776    441.3 (442.3)    27.2 (27.8)      ``mc1_last``,
+typical  south   117    178.5 (180.7)    22.0 (23.5)      ``scan_out[5]``,
+                                                          ``scan_in[6]``
+fast     west    530    232.9 (235.5)    20.1 (18.5)      ``link_crd_m2s_req[1]``,
+                                                          ``link_crd_h2d_req[2]``
+fast     north   1,164  196.0 (198.4)    21.3 (23.4)      ``io_data[242]``,
+                                                          ``cache_data_ready``
+fast     east    776    431.8 (432.7)    27.0 (27.5)      ``mc1_valid``,
                                                           ``mc1_ready``
-fast     south   117    219.7 (220.1)    24.1 (24.3)      ``scan_out[8]``,
-                                                          ``ahb_htrans[1]``
+fast     south   117    239.1 (241.4)    23.0 (24.7)      ``scan_out[5]``,
+                                                          ``scan_in[6]``
 =======  ======  =====  ===============  ===============  =========================
 
 At 1,000 ps release 1.2 kept +96.2, +74.1, +258.9 and +128.6 ps on the west,

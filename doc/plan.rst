@@ -418,13 +418,13 @@ and the idle ratio stays near 14%, because the ungated ingress branch scales
 with lclk too. The target of 2.0 is 24.5 mW at full load and 15% idle, both
 from the testbench's activity at 900 ps.
 
-Outcome. Release 2.0's candidate layout (run 036) meets every budget above
-at 900 ps: lclk keeps +27.0 ps of setup at SS, the ports through the slow
-models +74.6 ps (west), +30.6 ps (north), +217.4 ps (east) and +43.5 ps
-(south), the lclk port registers stand within 31.5 ps of the mean, the
-region gate enables keep +352.9 ps or more and the leaf gates +320.5 ps or
-more, the crossings +176.7 ps, with 1,953 hold cells and 23.72 mW at full
-load, 14.34% of it idle.
+Outcome. Release 2.1's candidate layout (run 039) meets every budget above
+at 900 ps: lclk keeps +37.2 ps of setup at SS, the ports through the slow
+models +62.8 ps (west), +40.7 ps (north), +219.5 ps (east) and +71.9 ps
+(south), the lclk port registers stand within 41.1 ps of the mean, the
+region gate enables keep +400.0 ps or more and the leaf gates +301.0 ps or
+more, the crossings +186.0 ps, with 1,939 hold cells and 23.14 mW at full
+load, 14.30% of it idle.
 
 Budgets
 =======
@@ -599,24 +599,37 @@ is release 1.3's RTL with release 1.2's flow at 900 ps, run 031 the first
 2.0 layout with the 40 ps port margin, run 032 the ungated branch on the
 gates' nearest feed net, run 033 the ingress offset at -25 ps, run 034 the
 pins back in release 1.2's places, run 035 the early regions aimed at 35 ps
-and run 036 the ingress offset at -35 ps:
+and run 036 the ingress offset at -35 ps. Runs 038 and 039 are release
+2.1's RTL with that flow, run 039 with hold repaired on the global routes
+only where it is missed:
 
-=============================  =====  =====  =====  =====  =====  =====  =====
-hold cells                     029    031    032    033    034    035    036
-=============================  =====  =====  =====  =====  =====  =====  =====
-scan shift                     154    209    196    199    210    191    193
-west inputs                    571    1,391  797    399    372    829    26
-queue write hop                280    266    408    427    614    86     112
-register-file inputs           736    742    768    751    656    718    648
-other functional               445    316    235    336    554    495    974
-all                            2,186  2,924  2,404  2,112  2,406  2,319  1,953
-=============================  =====  =====  =====  =====  =====  =====  =====
+=====================  =====  =====  =====  =====  =====  =====  =====  =====  =====
+hold cells             029    031    032    033    034    035    036    038    039
+=====================  =====  =====  =====  =====  =====  =====  =====  =====  =====
+scan shift             154    209    196    199    210    191    193    191    182
+west inputs            571    1,391  797    399    372    829    26     70     17
+queue write hop        280    266    408    427    614    86     112    215    215
+register-file inputs   736    742    768    751    656    718    648    825    750
+other functional       445    316    235    336    554    495    974    947    775
+all                    2,186  2,924  2,404  2,112  2,406  2,319  1,953  2,248  1,939
+=====================  =====  =====  =====  =====  =====  =====  =====  =====  =====
 
-In run 036 the other functional class rose to 974. Ingress stands 33 ps
-ahead of reassembly and egress at SS there (288.4 against 321.2 ps mean),
-and the header stage's beats reach the CXL.io output entries in egress
-through one inverter, so that hop is the likely place; the cells were not
-traced one by one. The budget counts the total, which stays 347 under it.
+The other functional class holds 775 cells in run 039. Ingress stands
+39 ps ahead of reassembly and egress at SS there (242.7 against 281.8 and
+283.7 ps mean), and the header stage's beats reach the CXL.io output
+entries in egress through one inverter, so that hop is the likely place;
+the cells were not traced one by one.
+
+On the global routes the router's hold repair finds a handful of ends that
+miss the margin and then pads every end that meets it narrowly, up to 0.6%
+of the area, so that stage's count follows the spread of the trees (865 of
+run 038's cells, 1,439 in an earlier layout of the same RTL). That padding
+stands for coupling and variation, which the last repair on extracted wires
+measures directly with its 12 ps margin, and the sign-off's 10 ps of hold
+uncertainty at FF covers the rest. From run 039 the global route stage
+therefore repairs only the ends that miss the margin (9 cells), and the
+last repair inserts 903 instead of 351. The budget counts the total, which
+stays 361 under it.
 
 
 Pipeline
@@ -2126,8 +2139,8 @@ regions take the gated mean ahead. In run 032 ingress stood 12 ps ahead of
 the gated mean at SS and 4 ps behind it at FF, and once release 1.2's pins
 moved the placement, an aim of 30 ps left the early regions a buffer short
 (run 034). Release 2.0 therefore aims the early regions at 35 ps and sets
-``ungated_offset`` to -35 ps (release 1.2: 30 and -15 ps), which left 26
-west-input and 112 queue-write hold cells in run 036. Those buffers only delayed a small region to match the
+``ungated_offset`` to -35 ps (release 1.2: 30 and -15 ps), which left 17
+west-input and 215 queue-write hold cells in run 039. Those buffers only delayed a small region to match the
 large ones, so the cut also takes their power out. The register files
 follow their queue write region, since each file's clock pin is hung at the
 mean arrival of its branch's flops.
@@ -2406,3 +2419,49 @@ From release 2.0 the change is part of the RTL and release 1.3's testbench
 is the locked bench of record. The patches, the stage and its sign-off
 configuration acted on release 1.2's database. They stay in ``eco/``,
 outside the build, and run from a checkout of ``46cef37``.
+
+Release 2.0
+-----------
+
+Release 2.0 (commit ``c5f6f3a``, run 037) implements the block again with
+lclk at 900 ps (Speed grade of release 2.0).
+
+Release 2.1
+-----------
+
+=======================================  ================================  ================================
+item                                     2.0 (run 036)                     2.1 (run 039)
+=======================================  ================================  ================================
+``link_rx_ready`` and the north valids   low from the lclk reset edge      low from the cycle before it
+lclk region enables                      wake, busy and valid flops        the same, and the synchronized
+                                                                           lclk reset
+``FLUSH_DROPPED`` after a stop of lclk   counts entries read in the stop   counts unread entries only
+synthesized / placed cells               50,344 / 61,765                   50,558 / 61,663
+lclk setup / hold, SS / FF               +27.0 / +14.7 ps                  +37.2 / +15.2 ps
+lclk insertion / skew at SS              334.1 / 66.4 ps                   301.1 / 71.0 ps
+port registers, lclk at SS               31.5 ps                           41.1 ps
+worst model slack at SS                  +30.6 ps (north)                  +40.7 ps (north)
+full load / idle at TT                   23.72 mW, 14.34%                  23.14 mW, 14.30%
+hold cells                               1,953                             1,939
+=======================================  ================================  ================================
+
+Release 2.1 (commit ``e287550``, run 040) mends three points where the
+RTL broke the interface document at a reset (Pawpaw-FDM interface, Clocks
+and resets, Collisions and races). ``link_rx_ready`` and each north output
+buffer's valid are qualified with the synchronized lclk reset, which is
+high in the cycle before the logic takes the reset, so nothing is
+transferred on that edge. Each lclk region enable includes the same reset,
+so no region's gate stays shut through the first reset edge from an
+arbitrary power-up state. The flush answer reports as dropped only the
+entries that the read side has not taken, counted from the read pointer
+that comes with the request, so ``FLUSH_DROPPED`` stays 0 when a controller
+took every entry while lclk was stopped (Channel queues, Flush). The locked testbench
+is unchanged. Each mend has a test of the project's own that fails on
+release 2.0's RTL (``bench-reset-edge``, ``bench-powerup-start``,
+``bench-flush-count``, Pawpaw-FDM verification).
+
+The layout is release 2.0's flow with one change. On the global routes
+hold is repaired only at the ends that miss the margin, because the
+router's own repair there also pads every end that meets it narrowly (870
+cells in run 038), and the last repair on extracted wires measures those
+ends directly (Hold cells).

@@ -1072,7 +1072,7 @@ fails on a missing log, a time-out or no final ``BENCH PASS``, and
 ``make bench-seeds-case`` runs the latency test on a copy whose Gray write
 pointer reaches the read side four edges late, which must fail.
 
-In run 036 all 96 runs passed on the RTL of release 2.0, in about 10 s on
+In run 039 all 96 runs passed on the RTL of release 2.1, in about 10 s on
 eight processes. The workload read 4.000 lclk per flit with every
 seed, the all-RwD figure 4.037 to 4.175, and the worst queue write 6 lclk
 cycles. The bench draws its phases from the seed alone, so every test meets
